@@ -1,0 +1,151 @@
+..
+   ============================================================================
+   design_review.rst : review findings against the plan and their cover
+   ============================================================================
+
+=========================
+ROMANSH-PDP design review
+=========================
+
+1 Findings
+==========
+
+The ROMANSH-PDP plan was reviewed against the requirements before design work
+began. The review worked concrete cases through the plan, recomputed its
+budgets, and kept only faults that it could show with a failing case. The plan
+was then corrected. Each finding is listed in the following table with its
+severity, the change to the plan or the reason for none, and the test or run
+that covers it.
+
+.. list-table:: Review findings
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Errors clamped to 6 bits inside the loop reach a pixel with at most 31
+       levels. A flat tone of 64 never reaches the threshold of 128 and prints
+       white, and tones of 160 and above print solid. A model with the same
+       clamp agrees with the RTL, so the bit-exact check cannot see it.
+     - high
+     - Errors keep 9 signed bits inside and between lanes. The 6-bit clamp
+       applies only where errors are written to the error store.
+     - tone_ramp
+   * - 2
+     - Skew counted in cycles breaks on any input gap. With SKEW 5 and a gap
+       of 3 cycles after column 100, lane 1 reads the error of lane 0 for
+       column 101 before it exists, and the fault spreads to every later row.
+     - high
+     - The front pipeline advances on accepted beats and holds in gaps. After
+       a batch's last beat, steps run without beats until the batch has left
+       the last lane.
+     - gaps
+   * - 3
+     - The toggle handshakes fail under a reset of one domain. After
+       ``hresetn`` alone the print side sees a toggle edge and applies reset
+       values, which changes the printed output. After ``prst_n`` alone a stale
+       acknowledge ends the next map read with the previous read's data.
+     - high
+     - Both ends of every toggle pair are cleared while either domain is in
+       reset. A pending access ends with ERROR when ``prst_n`` asserts, and
+       accesses end with ERROR until PREADY rises.
+     - reset_print, reset_fabric
+   * - 4
+     - A line that one die never sends is never released. With ``fire_ready``
+       low for three line periods, strobes are dropped, each die skips other
+       lines, and ``ct_ready`` stays low for good within two batches. A
+       stagger change during a job leaves lines unsent in the same way.
+     - high
+     - Every strobe is counted once printing has started. Lines skipped by an
+       overrun count as sent. Stagger and offsets change only between jobs.
+     - overrun
+   * - 5
+     - Printing had no job start or end. Strobes before the first beat release
+       slots that batch 0 then fills, and the ring deadlocks after about
+       11,700 cycles. A stagger makes a die ask for lines -1 to -3, which sets
+       UNDERRUN in every fault-free job. Lane 0 reads an unwritten error store
+       on the first batch.
+     - high
+     - Jobs of N lines are configured and started by software. Strobes are
+       ignored until line 0 is complete. Each die's line count starts at minus
+       its stagger, and lines outside the job go out blank without a flag.
+       Lane 0 takes a zero row error on a job's first batch. A job ends after N
+       plus the largest stagger strobes, with the ring empty.
+     - job_rules
+   * - 6
+     - The ring write load was understated. Overlap columns go to two dies, so
+       a batch needs 5,120 byte writes in 4,928 cycles, and 1.25 bytes a cycle
+       around each overlap. One write a cycle gives 642 to 655 cycles a line
+       and refills staging groups before they have drained.
+     - high
+     - Each ring macro has a write queue, the path from the staging groups
+       carries at least two bytes a cycle, and an assertion checks that no
+       staging group refills before it has drained.
+     - workload
+   * - 7
+     - The middle and lower macro rows cannot abut, because their port-1 pins
+       face each other. With 60 um gaps everywhere, the logic regions of the
+       north revision run at about 71% density, above 68%, the density taken
+       as the limit for routing such logic on met1 to met4.
+     - high
+     - A routing slot of 10 um under a hard placement blockage replaces the
+       gap between the middle and lower rows. The south band grows by 50 um,
+       and the logic regions run at about 61% in the north revision. Region
+       densities are reported for both revisions.
+     - north revision global route, floorplan check in CI
+   * - 8
+     - The halftone loop meets 12.0 ns with one structure only. A ripple of
+       full-adder cells takes about 19 ns, and a second addition after the
+       comparison about 14 ns.
+     - medium
+     - The loop structure and its budget of 10.0 ns are part of the plan, and
+       synthesis is kept from mapping the loop's adders to a ripple chain.
+     - lane-alone timing run (runs/lane_trial.rst)
+   * - 9
+     - A port-1 input that faces a core edge cannot be reached by a tie cell.
+       This hits the east macro column in the base and the upper row in the
+       north revision.
+     - medium
+     - Every macro keeps at least 15 um from the core edge and from the strip
+       line.
+     - macro input tie listing
+   * - 10
+     - Lane counts other than 8 break the requirements. Ten lanes need a
+       23-line ring in eight macros, and six lanes a two-row buffer, because a
+       beat always carries eight rows.
+     - medium
+     - The lane count is fixed at 8. A first cell count far from 37,000
+       corrects the planned size.
+     - first synthesis cell count (runs/)
+   * - 11
+     - The sign-off figure ``utilisation_pct`` counts macros and reads about
+       82%, so a 42% target held to it would fail.
+     - low
+     - Utilization is defined in the plan and measured by the project's own
+       script, and stays out of the specification's limits.
+     - floorplan check in CI
+
+2 Points without change
+=======================
+
+Three further points need no change to the plan, for the reasons given in the
+following table.
+
+.. list-table:: Points without change
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Point
+     - Reason
+   * - The SRAMs have a typical view only, and a 10% derate on it may be
+       optimistic.
+     - Every figure that rests on that view is marked as an estimate.
+   * - Each ``dout0`` pin allows 27.6 fF.
+     - Read data are buffered beside the macro.
+   * - The SRAM model drives read data unknown one nanosecond after each
+       rising edge.
+     - Every read word is captured at that edge, in the SRAM wrapper.

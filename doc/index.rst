@@ -1,0 +1,16 @@
+..
+   ============================================================================
+   index.rst : contents of the ROMANSH-PDP documents
+   ============================================================================
+
+=====================
+ROMANSH-PDP documents
+=====================
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   design_review
+   integration

@@ -1,0 +1,178 @@
+..
+   ============================================================================
+   integration.rst : notes for placing romansh_pdp in the chip
+   ============================================================================
+
+===============================
+ROMANSH-PDP integration notes
+===============================
+
+1 Design
+========
+
+``romansh_pdp`` is the print-data path of one ink plane, a hard block in
+sky130hd with nine ``sky130_sram_2kbyte_1rw1r_32x512_8`` macros. The chip holds
+four copies, one per ink plane. Its function, ports and registers are given in
+the ROMANSH-PDP interface description, and its floorplan, clocks and power grid
+in the ROMANSH-PDP plan. This document gives what the chip needs to place,
+connect and time it.
+
+2 Hand-off views
+================
+
+The Makefile builds the following views of each revision, ``base`` and
+``north``, from a clean checkout. None of them is committed.
+
+.. table:: Hand-off views
+
+   ================ ============================== ===========================================
+   View             Form                           Scope
+   ================ ============================== ===========================================
+   GDS              GDSII                          full layout, macros merged
+   LEF              abstract                       outline, pins, supply pins, obstructions
+   Liberty          one file a corner              ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+   Netlist          Verilog                        routed netlist with scan chains
+   SPEF             one file a corner              slow with maximum RC, fast with minimum RC,
+                                                   typical with nominal RC
+   SDC              one file a mode                ``func``, ``shift``, ``capture``
+   Sign-off result  report of the sign-off command every check, with its figures
+   ================ ============================== ===========================================
+
+Each Liberty view is written with one corner loaded and from constraints
+without the input driving cell, so that the chip's own drivers apply and the
+fast view carries the fast clock to output. The sign-off command judges the
+block's layout and timing, not the views against the layout. Flat timing of the
+chip with the block's netlist and SPEF is therefore the check of record for
+paths that cross the boundary.
+
+3 Pins
+======
+
+The sides of the block's pins are given in the following table. The pins of
+both revisions have the same coordinates and layers, and the LEF gives each
+one.
+
+.. table:: Pin sides
+
+   ======= ====== =============================================================
+   Edge    Pins   Ports
+   ======= ====== =============================================================
+   South   109    contone and fire streams, in the order below
+   West    87     AHB-Lite and ``irq``
+   East    23     ``pclk``, ``hclk``, ``prst_n``, ``hresetn``, ``line_start``,
+                  ``scan_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   North   0
+   ======= ====== =============================================================
+
+The south order is set by the print-pipeline hub. From the west corner it is
+``ct_data[0]`` to ``ct_data[63]``, ``ct_valid``, ``ct_ready``, ``fire_data[0]``
+to ``fire_data[31]``, ``fire_die[1:0]``, ``fire_addr[5:0]``, ``fire_sol``,
+``fire_valid`` and ``fire_ready``. All of them lie within the western 60% of
+the edge, at a pitch of about 13.5 um. Every pin is on a signal layer, met1 to
+met4. No pin lies on the north edge or within the strip that the north revision
+cedes.
+
+4 Clocks and resets at the boundary
+===================================
+
+``pclk`` (12.0 ns) and ``hclk`` (20.0 ns) are asynchronous to each other. The
+block divides and forwards no clock. Every port belongs to one clock, as the
+ROMANSH-PDP interface description, section 2, shows, and ``line_start`` is a
+synchronous input on ``pclk``. The port budgets count from the mean clock
+arrival at the block's registers, so the chip's clock to the block must be
+balanced against the insertion delay that the Liberty views carry.
+
+The budgets are listed in the following table. Each is the time that the block
+takes of the period, outside it.
+
+.. table:: Port budgets
+
+   ============================== ======== ============== ===============
+   Ports                          Clock    Input delay    Output delay
+   ============================== ======== ============== ===============
+   ``ct_*``, ``fire_*``           ``pclk`` 4.8 ns         5.4 ns
+   ``line_start``                 ``pclk`` 6.0 ns
+   AHB-Lite, ``irq``              ``hclk`` 9.0 ns         10.0 ns
+   ``scan_*``                     both     40% of period  40% of period
+   ============================== ======== ============== ===============
+
+Every input is taken as driven by ``sky130_fd_sc_hd__buf_4``, and every output
+as loaded with 20 fF. Every port path begins or ends at a register of the
+block, never at a macro.
+
+``prst_n`` and ``hresetn`` are asynchronous and active low. Assertion acts at
+once, and release is synchronized inside, so the chip may release them at any
+time. Either can be asserted alone, and the ROMANSH-PDP interface description,
+section 8, gives what the ports show meanwhile. ``scan_mode`` and ``scan_en``
+must be 0 in functional operation. With ``scan_mode`` high the reset pins act
+directly, and the eight chains run at 25 MHz.
+
+5 Revisions
+===========
+
+Both revisions ship, because the printhead drive block to the north has grown
+and the chip floorplan review is pending. They are given in the following
+table.
+
+.. table:: Revisions
+
+   ========== ===================================== ==========================
+   Revision   Outline                               Utilization
+   ========== ===================================== ==========================
+   ``base``   core about 2,450 x 1,530 um           42%
+   ``north``  base less a full-width north strip    48%
+              of about 61 um
+   ========== ===================================== ==========================
+
+The figures are those of the planning estimate. The outline is recomputed from
+the first routed cell area and then frozen. ``north`` reuses the frozen netlist
+of ``base`` with repair cells only, and every south, west and east pin keeps
+its coordinates and layer. A scripted pin comparison checks every pin of
+``north`` against ``base`` and fails on any difference of position, size or
+layer.
+
+6 Power and IR drop
+===================
+
+The block has one supply pair, ``vccd1`` and ``vssd1``, shared by cells and
+macros. Its supply pins are the met5 straps where they meet the west and east
+edges below the strip line, and the chip connects to them there. met5 carries
+nothing but the grid.
+
+The block is signed off at a static drop of at most 3% on each rail, counted
+from its own supply pins, with each SRAM taken as 6 mW. In a hierarchy the
+IR-drop limit is shared out between the levels, because their drops add. The
+drop of the chip grid up to these pins therefore comes on top of the block's,
+and the chip must hold its own share so that the sum stays within the chip's
+budget. The block's measured drop is reported with its sign-off result, so that
+the remainder can be allotted.
+
+7 SRAM estimates
+================
+
+The kit gives the SRAM macros a typical-corner Liberty only. Their timing at
+the slow and fast corners is that view with a 10% derate, which may be
+optimistic. Every slack and delay in the block's sign-off result that involves
+a macro pin is therefore an estimate, and so is any figure derived from it.
+The boundary arcs of the hand-off Liberty do not pass through a macro, because
+every port path ends at a register. Each macro's power is taken as 6 mW, as
+the requirements state.
+
+8 Open points
+=============
+
+The points that stay open are listed in the following table.
+
+.. table:: Open points
+
+   ====================================== ==========================================================
+   Point                                  State
+   ====================================== ==========================================================
+   Sign-off of ``base``                   open
+   Sign-off of ``north``                  open
+   Pin comparison of ``north``            open
+   Frozen outline                         open until the first routed cell area
+   Share of the IR-drop limit             to be set with the chip's power grid
+   SRAM timing at slow and fast corners   estimate for as long as the kit has a typical view only
+   North strip                            pending the chip floorplan review, so both revisions ship
+   ====================================== ==========================================================
