@@ -1,0 +1,117 @@
+# ============================================================================
+# config.mk : layout flow settings by stage
+# ============================================================================
+
+export DESIGN_NAME       = romansh_pdp
+export FLOW_OUT         ?= build/flow/base
+export FLOW_THREADS      = 4
+
+# ----------------------------------------------------------------------------
+# Kit views
+# ----------------------------------------------------------------------------
+
+export CELL_PLATFORM     = $(FLOW_HOME)/platforms/sky130hd
+export TECH_LEF          = $(CELL_PLATFORM)/lef/sky130_fd_sc_hd.tlef
+export CELL_LEF          = $(CELL_PLATFORM)/lef/sky130_fd_sc_hd_merged.lef
+export CELL_LIB_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export SLOW_LIB          = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib
+export FAST_LIB          = $(CELL_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib
+
+export SRAM_CELL         = sky130_sram_2kbyte_1rw1r_32x512_8
+export SRAM_KIT_DIR      = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+export SRAM_KIT_LEF      = $(SRAM_KIT_DIR)/lef/$(SRAM_CELL).lef
+export SRAM_KIT_LIB      = $(SRAM_KIT_DIR)/lib/$(SRAM_CELL)_TT_1p8V_25C.lib
+
+# Run-time SRAM views, with antenna gate area and no 0.04 ns pin limit
+export VIEW_DIR          = build/flow/views
+export SRAM_LEF          = $(VIEW_DIR)/$(SRAM_CELL).lef
+export SRAM_LIB          = $(VIEW_DIR)/$(SRAM_CELL)_TT_1p8V_25C.lib
+export SRAM_GATE_AREA    = 0.06
+
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+export SDC_FUNC          = constraints/romansh_pdp_func.sdc
+export SDC_SHIFT         = constraints/romansh_pdp_shift.sdc
+export SDC_CAPTURE       = constraints/romansh_pdp_capture.sdc
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Scan twins come from the swap after the floorplan, and enable flops would
+# become slow scan flops.
+export DONT_USE_CELLS    = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
+                           sky130_fd_sc_hd__lpflow_* \
+                           sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf* \
+                           sky130_fd_sc_hd__edf* \
+                           sky130_fd_sc_hd__dlx* sky130_fd_sc_hd__dlr*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+export CORE_UTILIZATION  = 0.42
+export CORE_ASPECT       = 1.6
+# Taps, clock tree and repair cells on top of the scan netlist
+export CELL_GROWTH       = 1.15
+# Placed cell area in um2 in place of the netlist's, to try an outline
+export CELL_AREA_UM2    ?=
+export CORE_MARGIN       = 10.0
+export STRIP_SHARE       = 0.125
+
+export MACRO_CLEARANCE   = 15.0
+export MACRO_HALO        = 2.0
+export RING_STREET       = 60.0
+export MACRO_SLOT        = 10.0
+export MACRO_CHANNEL     = 60.0
+# SRAM top edges stand this far above a multiple of the grid step
+export MACRO_TOP_STEP    = 6.9
+export MACRO_TOP_OFFSET  = 0.8
+export SOUTH_BAND_MIN    = 120.0
+
+export PIN_LAYER_HOR     = met3
+export PIN_LAYER_VER     = met2
+export SOUTH_PIN_SHARE   = 0.60
+export PIN_CORNER_MARGIN = 20.0
+
+export TAP_CELL          = sky130_fd_sc_hd__tapvpwrvgnd_1
+export TAP_DISTANCE      = 14
+export ROW_MIN_WIDTH     = 14.0
+
+export REGION_DENSITY_MAX = 0.68
+
+export SIGNAL_LAYERS     = met1-met4
+export CLOCK_LAYERS      = met3-met4
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+export POWER_NET         = VDD
+export GROUND_NET        = VSS
+export RAIL_WIDTH        = 0.48
+export MET4_WIDTH        = 1.60
+export MET4_PITCH        = 27.14
+export MET4_OFFSET       = 13.57
+export MET5_WIDTH        = 1.60
+export MET5_PITCH        = 27.20
+export MET5_OFFSET       = 13.60
+export SUPPLY_PIN_LENGTH = 4.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY     = 0.60
+export PLACE_SEED        = 1
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+export SCAN_CHAINS_PCLK  = 7
+export SCAN_CHAIN_HCLK   = 7
+export SCAN_BAND         = 40.0
+export SCAN_BALANCE      = 0.10

@@ -1,0 +1,189 @@
+# ============================================================================
+# load.tcl : libraries, databases and constraints for each stage
+# ============================================================================
+
+set out_dir $env(FLOW_OUT)
+set design  $env(DESIGN_NAME)
+set_thread_count $env(FLOW_THREADS)
+
+proc env_number {name} {
+  return [expr {double($::env($name))}]
+}
+
+# Slow corner and the SRAM view, for timing-driven steps
+proc read_libraries {} {
+  read_liberty $::env(SLOW_LIB)
+  read_liberty $::env(SRAM_LIB)
+}
+
+# The previous stage's database, with libraries, constraints and wire values
+proc open_stage {name} {
+  read_libraries
+  read_db $::out_dir/$name.odb
+  read_sdc $::env(SDC_FUNC)
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met4
+}
+
+# Database and DEF of a finished stage
+proc save_stage {name} {
+  write_db $::out_dir/$name.odb
+  write_def $::out_dir/$name.def
+}
+
+# Scan twin of a flip-flop master, or "" where it has none
+proc scan_twin {db master_name} {
+  if {![regexp {^(sky130_fd_sc_hd__)(e?)(df[a-z]+_[0-9]+)$} $master_name -> prefix enable rest]} {
+    return ""
+  }
+  set twin "${prefix}s${enable}${rest}"
+  if {[$db findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# North strip line, from the core, the macros and the strip's share of the free area
+proc strip_line {block} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set core_width [expr {double([$core dx]) / $dbu}]
+  set core_height [expr {double([$core dy]) / $dbu}]
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+    }
+  }
+  set strip [expr {$::env(STRIP_SHARE) * ($core_width * $core_height - $macro_area) / $core_width}]
+  return [expr {double([$core yMax]) / $dbu - $strip}]
+}
+
+# Unconstrained endpoints, unclocked registers, missing output delays and loops
+# fail the stage. Scan data pins still unconnected before the stitch, and clock
+# pins tied off on purpose (the SRAMs' deselected port 1), are counted apart.
+proc check_constraints {report} {
+  set block [ord::get_db_block]
+  set failed {}
+  set waiting 0
+  set tied 0
+  foreach option {-unconstrained_endpoints -no_clock -no_output_delay -loops -generated_clocks} {
+    check_setup -verbose $option > $report
+    set file [open $report]
+    set lines [split [read $file] "\n"]
+    close $file
+    foreach line $lines {
+      set name [string trim $line]
+      if {$name eq "" || [string match Warning:* $name]} {
+        continue
+      }
+      set iterm [$block findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+        incr waiting
+        continue
+      }
+      if {$iterm ne "NULL" && $option eq "-no_clock" && [$iterm getNet] ne "NULL" && [is_tied [$iterm getNet]]} {
+        incr tied
+        continue
+      }
+      lappend failed "$option $name"
+    }
+  }
+  puts "constraints: $waiting scan data pins wait for the stitch, $tied clock pins tied off"
+  if {[llength $failed]} {
+    puts [join $failed "\n"]
+    error "constraints: [llength $failed] points unconstrained or unclocked"
+  }
+}
+
+# Whether a net is driven by a tie cell
+proc is_tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *conb* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Tracing through the netlist
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return $bterm
+    }
+  }
+  return ""
+}
+
+# The clock port behind a register's clock pin, through buffers, inverters
+# and clock gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[string match *dbBTerm* $driver]} {
+      return [$driver getName]
+    }
+    set inst [$driver getInst]
+    set next [$inst findITerm CLK]
+    if {$next eq "NULL"} {
+      set next [$inst findITerm A]
+    }
+    if {$next eq "NULL" || [$next getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$next getNet]
+  }
+  return ""
+}
+
+# Whether a data net's fan-in, through a few gates, holds a register of
+# another domain, or is a tie
+proc crosses_in {net own domain} {
+  set front [list $net]
+  set seen [dict create]
+  for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
+    set next {}
+    foreach net $front {
+      set driver [driver_of $net]
+      if {$driver eq "" || [string match *dbBTerm* $driver]} {
+        continue
+      }
+      set inst [$driver getInst]
+      if {[dict exists $seen $inst]} {
+        continue
+      }
+      dict set seen $inst 1
+      set master [$inst getMaster]
+      if {[string match *conb* [$master getName]] && $depth == 0} {
+        return 1
+      }
+      if {[dict exists $domain $inst]} {
+        if {[dict get $domain $inst] ne $own} {
+          return 1
+        }
+        continue
+      }
+      if {[$master isSequential] || [$master isBlock]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend next [$iterm getNet]
+        }
+      }
+    }
+    set front $next
+  }
+  return 0
+}

@@ -1,0 +1,240 @@
+# ============================================================================
+# scan_stitch.tcl : scan chains by location after global placement
+# ============================================================================
+
+source [file join [file dirname [info script]] load.tcl]
+
+open_stage 4_place
+
+set block [ord::get_db_block]
+set dbu   [[$block getTech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Scan flip-flops and their domains
+# ----------------------------------------------------------------------------
+
+set flops {}
+set domain [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  if {$port ni {pclk hclk}} {
+    error "scan stitch: [$inst getName] is clocked from '$port'"
+  }
+  dict set domain $inst $port
+  lappend flops $inst
+}
+
+# A synchronizer's first stage takes a foreign register or a constant and
+# feeds one register of its own domain. It is stitched just ahead of that
+# register, so that its output still reaches that register alone and never
+# ends a chain.
+set follower [dict create]
+set first_stages 0
+foreach inst $flops {
+  set q_net [[$inst findITerm Q] getNet]
+  set d_net [[$inst findITerm D] getNet]
+  if {$q_net eq "NULL" || $d_net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  foreach iterm [$q_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] != 1 || [llength [$q_net getBTerms]]} {
+    continue
+  }
+  set next [[lindex $sinks 0] getInst]
+  if {[[lindex $sinks 0] getMTerm] eq "NULL" || [[[lindex $sinks 0] getMTerm] getName] ne "D"
+      || ![dict exists $domain $next] || [dict get $domain $next] ne [dict get $domain $inst]} {
+    continue
+  }
+  if {[crosses_in $d_net [dict get $domain $inst] $domain]} {
+    dict set follower $inst $next
+    incr first_stages
+  }
+}
+puts "scan stitch: [llength $flops] scan flip-flops, $first_stages synchronizer first stages"
+
+# Units of one flop, or a first stage with its second
+set taken [dict create]
+dict for {first second} $follower {
+  dict set taken $second 1
+}
+set units {pclk {} hclk {}}
+foreach inst $flops {
+  if {[dict exists $taken $inst]} {
+    continue
+  }
+  set unit [list $inst]
+  if {[dict exists $follower $inst]} {
+    lappend unit [dict get $follower $inst]
+  }
+  dict lappend units [dict get $domain $inst] $unit
+}
+
+# ----------------------------------------------------------------------------
+# Order by location
+# ----------------------------------------------------------------------------
+
+# Horizontal bands, west to east and back, from south to north
+set band [expr {round($env(SCAN_BAND) * $dbu)}]
+proc serpentine {units band} {
+  set keyed {}
+  foreach unit $units {
+    set inst [lindex $unit 0]
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along [$inst getName] $unit]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
+# Consecutive pieces of about equal length
+proc split_units {units count} {
+  set total 0
+  foreach unit $units {
+    incr total [llength $unit]
+  }
+  set chains {}
+  set chain {}
+  set length 0
+  set done 0
+  foreach unit $units {
+    lappend chain $unit
+    incr length [llength $unit]
+    if {[llength $chains] < $count - 1 && $done + $length >= ($total * ([llength $chains] + 1)) / $count} {
+      lappend chains $chain
+      incr done $length
+      set chain {}
+      set length 0
+    }
+  }
+  lappend chains $chain
+  return $chains
+}
+
+# Falling-edge flip-flops go last in their chain, so that no lockup latch is needed.
+proc falling_last {chain} {
+  set rising {}
+  set falling {}
+  foreach unit $chain {
+    if {[string match *_sdfrtn_* [[[lindex $unit 0] getMaster] getName]]} {
+      lappend falling $unit
+    } else {
+      lappend rising $unit
+    }
+  }
+  return [concat $rising $falling]
+}
+
+set chains [split_units [serpentine [dict get $units pclk] $band] $env(SCAN_CHAINS_PCLK)]
+lappend chains [serpentine [dict get $units hclk] $band]
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+proc port_net {name} {
+  set bterm [$::block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "scan stitch: no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc output_net {inst} {
+  set iterm [$inst findITerm Q]
+  if {[$iterm getNet] eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan_q"]
+    $iterm connect $net
+  }
+  return [$iterm getNet]
+}
+
+set listing [open $out_dir/scan_chains.txt w]
+set lengths {}
+set index 0
+foreach chain $chains {
+  set chain [falling_last $chain]
+  set previous [port_net "scan_in\[$index\]"]
+  set names {}
+  foreach unit $chain {
+    foreach inst $unit {
+      [$inst findITerm SCD] connect $previous
+      set previous [output_net $inst]
+      lappend names [$inst getName]
+    }
+  }
+
+  # The output port leaves its tie and takes the chain's last register.
+  set out_bterm [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$out_bterm getNet]
+  if {$old_net ne "NULL"} {
+    $out_bterm disconnect
+    if {[llength [$old_net getBTerms]] == 0} {
+      set loads 0
+      foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      if {$loads == 0} {
+        foreach iterm [$old_net getITerms] {
+          set tie [$iterm getInst]
+          $iterm disconnect
+          if {[string match *conb* [[$tie getMaster] getName]]} {
+            set used 0
+            foreach other [$tie getITerms] {
+              if {[$other getNet] ne "NULL" && [[$other getMTerm] getSigType] eq "SIGNAL"} {
+                set used 1
+              }
+            }
+            if {!$used} {
+              odb::dbInst_destroy $tie
+            }
+          }
+        }
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+  $out_bterm connect $previous
+
+  puts $listing "chain $index [dict get $domain [lindex $chain 0 0]] [llength $names] scan_in\[$index\] [join $names { }] scan_out\[$index\]"
+  lappend lengths [llength $names]
+  incr index
+}
+close $listing
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+set print_lengths [lrange $lengths 0 end-1]
+set longest  [tcl::mathfunc::max {*}$print_lengths]
+set shortest [tcl::mathfunc::min {*}$print_lengths]
+puts "scan stitch: chain lengths $lengths"
+if {$longest > $shortest * (1.0 + $env(SCAN_BALANCE))} {
+  error "scan stitch: print-domain chains differ by more than [expr {100 * $env(SCAN_BALANCE)}]%"
+}
+
+set report_dir $out_dir/reports
+file mkdir $report_dir
+check_constraints $report_dir/5_scan_stitch_check_setup.txt
+
+save_stage 5_scan_stitch
