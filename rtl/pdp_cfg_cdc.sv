@@ -1,0 +1,374 @@
+// ============================================================================
+// pdp_cfg_cdc.sv : configuration, status and map crossing
+// ============================================================================
+
+module pdp_cfg_cdc (
+  input  logic         pclk,
+  input  logic         prst_n,
+  input  logic         hclk,
+  input  logic         hrst_n,
+  input  logic         prst_n_pin,
+  input  logic         hresetn_pin,
+  input  logic         scan_mode,
+
+  // Fabric side
+  input  logic         host_start,
+  output logic         host_start_pending,
+  output logic         host_busy,
+  output logic         host_pready,
+  output logic         host_done_event,
+  output logic         host_underrun_event,
+  output logic         host_overrun_event,
+  input  logic         host_map_launch,
+  input  logic         host_map_write,
+  input  logic [8:0]   host_map_addr,
+  input  logic [31:0]  host_map_wdata,
+  output logic         host_map_done,
+  output logic [31:0]  host_map_rdata,
+  input  logic [15:0]  reg_lines,
+  input  logic [15:0]  reg_weights,
+  input  logic [7:0]   reg_threshold,
+  input  logic [7:0]   reg_dither_mask,
+  input  logic [15:0]  reg_dither_seed,
+  input  logic [7:0]   reg_weak_gain,
+  input  logic [1:0]   reg_skew_extra,
+  input  logic [7:0]   reg_stagger,
+  input  logic [31:0]  reg_offset,
+  input  logic [23:0]  reg_start_addr,
+  input  logic [5:0]   reg_rot_step,
+  input  logic [191:0] reg_ramp,
+
+  // Print side job configuration
+  output logic         job_start,
+  output logic [15:0]  cfg_lines,
+  output logic [15:0]  cfg_weights,
+  output logic [7:0]   cfg_threshold,
+  output logic [7:0]   cfg_dither_mask,
+  output logic [15:0]  cfg_dither_seed,
+  output logic [7:0]   cfg_weak_gain,
+  output logic [1:0]   cfg_skew_extra,
+  output logic [7:0]   cfg_stagger,
+  output logic [31:0]  cfg_offset,
+  output logic [23:0]  cfg_start_addr,
+  output logic [5:0]   cfg_rot_step,
+  output logic [191:0] cfg_ramp,
+
+  // Print side status
+  input  logic         job_busy,
+  input  logic         ev_done,
+  input  logic         ev_underrun,
+  input  logic         ev_overrun,
+
+  // Print side map host port
+  output logic         map_req,
+  output logic         map_write,
+  output logic [8:0]   map_addr,
+  output logic [31:0]  map_wdata,
+  input  logic         map_ack,
+  input  logic [31:0]  map_rdata
+);
+
+  // ==========================================================================
+  // Link resets
+  // ==========================================================================
+
+  // Each end of a handshake is also held in reset by the other domain's
+  // reset, synchronized into its own clock, so that both ends restart at zero
+  // and a reset never looks like a request or an acknowledge.
+  logic print_reset_fabric_n;
+  logic fabric_reset_print_n;
+  logic fabric_link_rst_n;
+  logic print_link_rst_n;
+
+  pdp_reset_sync u_print_reset_fabric (
+    .clk        (hclk),
+    .rst_n      (prst_n_pin),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (print_reset_fabric_n)
+  );
+
+  pdp_reset_sync u_fabric_reset_print (
+    .clk        (pclk),
+    .rst_n      (hresetn_pin),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (fabric_reset_print_n)
+  );
+
+  assign fabric_link_rst_n = hrst_n & print_reset_fabric_n;
+  assign print_link_rst_n  = prst_n & fabric_reset_print_n;
+
+  // ==========================================================================
+  // Fabric side
+  // ==========================================================================
+
+  logic        start_toggle;
+  logic        start_ack_sync;
+  logic        map_toggle;
+  logic        map_ack_sync;
+  logic        map_wait;
+  logic        busy_sync;
+  logic [2:0]  event_sync;
+  logic [2:0]  event_seen;
+  logic        map_write_hold;
+  logic [8:0]  map_addr_hold;
+  logic [31:0] map_wdata_hold;
+
+  // Print side registers read across
+  logic        start_ack_toggle;
+  logic        map_ack_toggle;
+  logic        busy_level;
+  logic        print_ready;
+  logic [2:0]  event_toggle;
+  logic [31:0] map_rdata_hold;
+
+  // Synchronizers
+  pdp_sync u_start_ack_sync (
+    .clk   (hclk),
+    .rst_n (fabric_link_rst_n),
+    .d     (start_ack_toggle),
+    .q     (start_ack_sync)
+  );
+
+  pdp_sync u_map_ack_sync (
+    .clk   (hclk),
+    .rst_n (fabric_link_rst_n),
+    .d     (map_ack_toggle),
+    .q     (map_ack_sync)
+  );
+
+  pdp_sync u_busy_sync (
+    .clk   (hclk),
+    .rst_n (fabric_link_rst_n),
+    .d     (busy_level),
+    .q     (busy_sync)
+  );
+
+  pdp_sync u_ready_sync (
+    .clk   (hclk),
+    .rst_n (fabric_link_rst_n),
+    .d     (print_ready),
+    .q     (host_pready)
+  );
+
+  for (genvar index = 0; index < 3; index++) begin : g_event
+    pdp_sync u_event_sync (
+      .clk   (hclk),
+      .rst_n (fabric_link_rst_n),
+      .d     (event_toggle[index]),
+      .q     (event_sync[index])
+    );
+  end
+
+  // Start request
+  always_ff @(posedge hclk or negedge fabric_link_rst_n) begin
+    if (!fabric_link_rst_n) begin
+      start_toggle <= 1'b0;
+    end else if (host_start) begin
+      start_toggle <= !start_toggle;
+    end
+  end
+
+  assign host_start_pending = start_toggle ^ start_ack_sync;
+  assign host_busy          = busy_sync | host_start_pending;
+
+  // Status events
+  always_ff @(posedge hclk or negedge fabric_link_rst_n) begin
+    if (!fabric_link_rst_n) begin
+      event_seen <= '0;
+    end else begin
+      event_seen <= event_sync;
+    end
+  end
+
+  assign host_done_event     = event_sync[0] ^ event_seen[0];
+  assign host_underrun_event = event_sync[1] ^ event_seen[1];
+  assign host_overrun_event  = event_sync[2] ^ event_seen[2];
+
+  // Map request
+  always_ff @(posedge hclk or negedge fabric_link_rst_n) begin
+    if (!fabric_link_rst_n) begin
+      map_toggle <= 1'b0;
+      map_wait   <= 1'b0;
+    end else if (host_map_launch) begin
+      map_toggle <= !map_toggle;
+      map_wait   <= 1'b1;
+    end else if (host_map_done) begin
+      map_wait   <= 1'b0;
+    end
+  end
+
+  assign host_map_done = map_wait & (map_ack_sync == map_toggle);
+
+  // Map held data, both ways
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      map_write_hold <= 1'b0;
+      map_addr_hold  <= '0;
+      map_wdata_hold <= '0;
+      host_map_rdata <= '0;
+    end else begin
+      if (host_map_launch) begin
+        map_write_hold <= host_map_write;
+        map_addr_hold  <= host_map_addr;
+        map_wdata_hold <= host_map_wdata;
+      end
+      if (host_map_done) begin
+        host_map_rdata <= map_rdata_hold;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Print side
+  // ==========================================================================
+
+  logic       start_request_sync;
+  logic       start_waiting;
+  logic       start_accept;
+  logic [2:0] start_stage;
+  logic       map_request_sync;
+  logic       map_waiting;
+  logic       map_accept;
+  logic       map_live;
+  logic [1:0] busy_tail;
+
+  pdp_sync u_start_request_sync (
+    .clk   (pclk),
+    .rst_n (print_link_rst_n),
+    .d     (start_toggle),
+    .q     (start_request_sync)
+  );
+
+  pdp_sync u_map_request_sync (
+    .clk   (pclk),
+    .rst_n (print_link_rst_n),
+    .d     (map_toggle),
+    .q     (map_request_sync)
+  );
+
+  // Start handover
+  assign start_waiting = start_request_sync ^ start_ack_toggle;
+  assign start_accept  = start_waiting & !job_start & (start_stage == 3'b000);
+
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      job_start <= 1'b0;
+    end else begin
+      job_start <= start_accept;
+    end
+  end
+
+  // The acknowledge toggles two cycles after busy_level has risen, so that
+  // BUSY never drops between START and the job, even with the crossing paths
+  // one pclk period apart in delay.
+  always_ff @(posedge pclk or negedge print_link_rst_n) begin
+    if (!print_link_rst_n) begin
+      start_stage      <= '0;
+      start_ack_toggle <= 1'b0;
+    end else begin
+      start_stage <= {start_stage[1:0], job_start};
+      if (start_stage[2]) begin
+        start_ack_toggle <= start_request_sync;
+      end
+    end
+  end
+
+  // Shadow configuration
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      cfg_lines[15:3] <= '0;
+      cfg_weights     <= '0;
+      cfg_threshold   <= '0;
+      cfg_dither_mask <= '0;
+      cfg_dither_seed <= '0;
+      cfg_weak_gain   <= '0;
+      cfg_skew_extra  <= '0;
+      cfg_stagger     <= '0;
+      cfg_offset      <= '0;
+      cfg_start_addr  <= '0;
+      cfg_rot_step    <= '0;
+      cfg_ramp        <= '0;
+    end else if (start_accept) begin
+      cfg_lines[15:3] <= reg_lines[15:3];
+      cfg_weights     <= reg_weights;
+      cfg_threshold   <= reg_threshold;
+      cfg_dither_mask <= reg_dither_mask;
+      cfg_dither_seed <= reg_dither_seed;
+      cfg_weak_gain   <= reg_weak_gain;
+      cfg_skew_extra  <= reg_skew_extra;
+      cfg_stagger     <= reg_stagger;
+      cfg_offset      <= reg_offset;
+      cfg_start_addr  <= reg_start_addr;
+      cfg_rot_step    <= reg_rot_step;
+      cfg_ramp        <= reg_ramp;
+    end
+  end
+
+  assign cfg_lines[2:0] = 3'b000;
+
+  // Busy and ready levels
+  // busy_level falls two cycles after job_busy, so that DONE, which
+  // toggles with or one cycle after the fall of job_busy, is seen first.
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      busy_tail   <= '0;
+      busy_level  <= 1'b0;
+      print_ready <= 1'b0;
+    end else begin
+      busy_tail   <= {busy_tail[0], job_busy};
+      busy_level  <= job_busy | (busy_tail != 2'b00);
+      print_ready <= 1'b1;
+    end
+  end
+
+  // Status events
+  always_ff @(posedge pclk or negedge print_link_rst_n) begin
+    if (!print_link_rst_n) begin
+      event_toggle <= '0;
+    end else begin
+      event_toggle <= event_toggle ^ {ev_overrun, ev_underrun, ev_done};
+    end
+  end
+
+  // Map service
+  // map_req stays up until the map port acknowledges, even when the fabric
+  // is reset meanwhile. map_live marks a request that the fabric still waits
+  // for, and only such a request is acknowledged back.
+  assign map_waiting = map_request_sync ^ map_ack_toggle;
+  assign map_accept  = map_waiting & !map_req & !map_live;
+
+  always_ff @(posedge pclk or negedge print_link_rst_n) begin
+    if (!print_link_rst_n) begin
+      map_live       <= 1'b0;
+      map_ack_toggle <= 1'b0;
+    end else if (map_accept) begin
+      map_live       <= 1'b1;
+    end else if (map_ack & map_live) begin
+      map_live       <= 1'b0;
+      map_ack_toggle <= !map_ack_toggle;
+    end
+  end
+
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      map_req        <= 1'b0;
+      map_write      <= 1'b0;
+      map_addr       <= '0;
+      map_wdata      <= '0;
+      map_rdata_hold <= '0;
+    end else begin
+      if (map_accept) begin
+        map_req   <= 1'b1;
+        map_write <= map_write_hold;
+        map_addr  <= map_addr_hold;
+        map_wdata <= map_wdata_hold;
+      end else if (map_ack) begin
+        map_req   <= 1'b0;
+      end
+      if (map_ack & map_live) begin
+        map_rdata_hold <= map_rdata;
+      end
+    end
+  end
+
+endmodule
