@@ -151,7 +151,9 @@ Bits not named read as zero. ROT_STEP and START_ADDR hold 0 to 39, and a write
 of 40 to 63 stores 39. The configuration registers, JOB_LINES to RAMP2_HI, can
 be written at any time. Their values are copied into the print domain when a job
 starts and are used for the whole job, so a write during a job acts from the
-next job on.
+next job on. A write to them while a START is being passed to the print domain
+is held with wait states, for at most 12 ``hclk`` cycles, until the copy is
+made.
 
 4.2 Status and interrupt
 ------------------------
@@ -210,7 +212,9 @@ value v of line 8 b + k at that column, where 0 is no ink and 255 full ink.
 
 ``ct_ready`` is low outside a job, after the last beat of a job, while the
 print domain is in reset, and before the first beat of a batch until the ring
-has eight free lines for it (section 7.1). Within a batch the hub can pause at
+has eight free lines for it (section 7.5). After the last beat of a batch it
+also stays low until that batch has left the last lane, about 34 to 55
+cycles. Within a batch the hub can pause at
 any time by holding ``ct_valid`` low. A pause changes no printed dot.
 
 5.2 Throughput
@@ -306,9 +310,9 @@ of die d in line L.
 
 A rising edge of ``line_start``, sampled on ``pclk``, is a strobe. Strobes are
 ignored outside a job and, within a job, until the 4 x 40 fire words of line 0
-are complete. From then on every strobe is counted, k = 0, 1, 2 and so on, and
-the job ends after strobe N - 1 + S_max, where S_d is die d's STAGGER and S_max
-the largest of the four.
+are complete. From then on every strobe is counted, k = 0, 1, 2 and so on, up
+to the last strobe of the job, k = N - 1 + S_max, where S_d is die d's STAGGER
+and S_max the largest of the four. Later strobes are ignored.
 
 At strobe k, die d sends line k - S_d. A line below 0 or at N and above is sent
 as 40 all-zero words, with no flag. A line from 0 to N - 1 whose fire words are
