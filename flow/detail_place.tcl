@@ -10,6 +10,14 @@ set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
 # Tie cells keep a site free on each side, since some neighbours break npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Electrical repair and setup repair on placement estimates
+# Without them a weak gate drove a long net in the corner turn's channel
+# select, with a 3.2 ns slew, and the path missed by 1.0 ns.
+estimate_parasitics -placement
+set_dont_use $env(REPAIR_DONT_USE)
+repair_design
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose
