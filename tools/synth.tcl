@@ -28,6 +28,11 @@ set_design_rules -same_polarity
 read_rtl -top $env(DESIGN_NAME) {*}$rtl
 read_sdc -read_dir /opt/signoff $env(SDC_FUNC)
 
+# Synthesis spends any spare time on area, which rebuilt the lane loop's
+# prefix carries as a slow chain. Aiming 1.5 ns inside the print clock keeps
+# the loop's slack through placement and scan; sign-off keeps 0.36 ns.
+set_clock_uncertainty -setup 1.86 [get_clocks pclk]
+
 synthesize -stages $out_dir/stages
 
 # Reports
