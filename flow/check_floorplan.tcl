@@ -379,6 +379,44 @@ verdict supplies [expr {[llength $open_pins] == 0}] "[llength $open_pins] supply
 # ----------------------------------------------------------------------------
 
 set domain [dict create]
+# Repair may put buffers on chain nets, so a chain link is followed through
+# buffers and inverter pairs to the next scan data pin.
+proc buffered_nets {net} {
+  set nets [list $net]
+  set todo [list $net]
+  while {[llength $todo]} {
+    set todo [lassign $todo current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {![regexp {__(buf|inv|clkbuf|clkinv|dlygate)} [$master getName]]} {
+        continue
+      }
+      foreach output [[$iterm getInst] getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [lsearch -exact $nets [$output getNet]] < 0} {
+          lappend nets [$output getNet]
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+proc scan_data_loads {net} {
+  set loads {}
+  foreach reached [buffered_nets $net] {
+    foreach iterm [$reached getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
+        lappend loads $iterm
+      }
+    }
+  }
+  return $loads
+}
+
 set scan_flops 0
 foreach inst $cells {
   if {[$inst findITerm SCD] ne "NULL"} {
@@ -408,13 +446,11 @@ if {$stitched == 0} {
     set last ""
     while {$net ne "NULL" && $length <= $scan_flops} {
       set next ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SCD"} {
-          if {$next ne ""} {
-            lappend problems "chain $index forks at [$net getName]"
-          }
-          set next [$iterm getInst]
+      foreach iterm [scan_data_loads $net] {
+        if {$next ne ""} {
+          lappend problems "chain $index forks at [$net getName]"
         }
+        set next [$iterm getInst]
       }
       if {$next eq ""} {
         break
@@ -427,7 +463,7 @@ if {$stitched == 0} {
       set net [[$next findITerm Q] getNet]
     }
     set out [$block findBTerm "scan_out\[$index\]"]
-    if {$last eq "" || [$out getNet] ne [[$last findITerm Q] getNet]} {
+    if {$last eq "" || [lsearch -exact [buffered_nets [[$last findITerm Q] getNet]] [$out getNet]] < 0} {
       lappend problems "chain $index does not reach scan_out\[$index\]"
     } else {
       # A synchronizer's first stage feeds its second stage only.
