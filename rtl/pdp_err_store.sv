@@ -112,8 +112,14 @@ module pdp_err_store (
   end
 
   always_ff @(posedge clk) begin
-    if (write_event && write_slot != 3'd4) begin
-      write_pack[6*write_slot[1:0] +: 6] <= clamped;
+    if (write_event) begin
+      case (write_slot)
+        3'd0:    write_pack[5:0]   <= clamped;
+        3'd1:    write_pack[11:6]  <= clamped;
+        3'd2:    write_pack[17:12] <= clamped;
+        3'd3:    write_pack[23:18] <= clamped;
+        default: ;
+      endcase
     end
   end
 

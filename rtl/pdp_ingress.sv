@@ -117,6 +117,7 @@ module pdp_ingress #(
   logic [63:0] skid_data;
   logic        gap;
   logic        pop;
+  logic [5:0]  tail;
   logic [1:0]  count_next;
 
   assign beat_valid = head_valid & ~gap & (tail == 6'd0);
@@ -149,6 +150,12 @@ module pdp_ingress #(
 
   assign beat_data = head_data;
 
+  // A batch's first beat also waits until the last one has left the lanes,
+  // so that the hub sees the pause between batches and none inside one.
+  logic front_empty;
+
+  assign front_empty = ~head_valid & ~skid_valid & ~accept & (tail == 6'd0) & ~gap;
+
   // Ready register
   // The first beat of a batch waits for batch_free, which only falls when a
   // batch begins here, so its value one cycle old is still valid.
@@ -161,7 +168,7 @@ module pdp_ingress #(
                 & ~job_start
                 & map_ready
                 & (count_next != 2'd2)
-                & (~port_first_next | batch_free);
+                & (~port_first_next | (batch_free & front_empty));
     end
   end
 
@@ -170,7 +177,6 @@ module pdp_ingress #(
   // ==========================================================================
 
   logic [12:0] step_column;
-  logic [5:0]  tail;
   logic [5:0]  flush_steps;
 
   // Steps until a batch's last beat has left lane 7
