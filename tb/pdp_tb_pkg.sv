@@ -1,0 +1,1862 @@
+// ============================================================================
+// pdp_tb_pkg.sv : testbench agents, scoreboard and runs for romansh_pdp
+// ============================================================================
+
+package pdp_tb_pkg;
+
+  import pdp_model_pkg::*;
+
+  // ==========================================================================
+  // Bench limits
+  // ==========================================================================
+
+  localparam int     AHB_WAIT_LIMIT  = 200;
+  localparam int     MAP_WAIT_LIMIT  = 40;
+  localparam int     RING_BOUND      = 400;
+  localparam int     PACE_MARGIN     = 420;
+  localparam longint WATCHDOG_CYCLES = 400000;
+
+  localparam int     STROBE_OFF      = 0;
+  localparam int     STROBE_PERIODIC = 1;
+  localparam int     STROBE_PACED    = 2;
+
+  localparam int     READY_ALWAYS    = 0;
+  localparam int     READY_RANDOM    = 1;
+  localparam int     READY_WINDOW    = 2;
+
+  typedef struct {
+    logic [31:0] data;
+    bit          error;
+    int          waits;
+    int          held;
+  } ahb_result_t;
+
+  // Port values at a clock edge, before the edge takes effect
+  typedef struct {
+    logic        prst_n;
+    logic        ct_valid;
+    logic        ct_ready;
+    logic [31:0] fire_data;
+    logic [1:0]  fire_die;
+    logic [5:0]  fire_addr;
+    logic        fire_sol;
+    logic        fire_valid;
+    logic        fire_ready;
+    logic        line_start;
+    logic        hreadyout;
+    logic        hresp;
+    logic        irq;
+    logic [7:0]  scan_out;
+  } pclk_sample_t;
+
+  typedef struct {
+    logic        hresetn;
+    logic        hreadyout;
+    logic        hresp;
+    logic [31:0] hrdata;
+    logic        irq;
+  } hclk_sample_t;
+
+  // ==========================================================================
+  // Random numbers
+  // ==========================================================================
+
+  // The bench draws from its own generators, so that every run repeats
+  // whatever the simulator does with $urandom.
+  function automatic int unsigned next_random(inout bit [63:0] state);
+    state = state ^ (state << 13);
+    state = state ^ (state >> 7);
+    state = state ^ (state << 17);
+    return state[47:16];
+  endfunction
+
+  function automatic int random_range(inout bit [63:0] state, input int low, input int high);
+    int unsigned span;
+    span = int'(high - low + 1);
+    return low + int'(next_random(state) % span);
+  endfunction
+
+  // ==========================================================================
+  // One job as the bench sees it
+  // ==========================================================================
+
+  class job_record;
+
+    string    name;
+    pdp_model model;
+    int       lines;
+    int       batches;
+    int       beats;
+    longint   batch_first [];
+    longint   batch_last  [];
+    int       strobe_base;
+    bit       done;
+    int       words;
+    bit [63:0] signature;
+
+    function new(string job_name, pdp_model job_model);
+      name    = job_name;
+      model   = job_model;
+      lines   = job_model.cfg.lines;
+      batches = lines / LANES;
+      beats   = batches * COLUMNS;
+      batch_first = new[batches];
+      batch_last  = new[batches];
+      foreach (batch_first[b]) begin
+        batch_first[b] = -1;
+        batch_last[b]  = -1;
+      end
+      strobe_base = 0;
+      done        = 0;
+      words       = 0;
+      signature   = 64'h0;
+    endfunction
+
+    // Contone beat i: byte k is line 8 b + k at column c
+    function logic [63:0] beat(int index);
+      logic [63:0] data;
+      int          batch;
+      int          column;
+      batch  = index / COLUMNS;
+      column = index % COLUMNS;
+      for (int k = 0; k < LANES; k++) begin
+        data[8 * k +: 8] = model.image[(LANES * batch + k) * COLUMNS + column];
+      end
+      return data;
+    endfunction
+
+    // Order-sensitive digest of the words sent, to compare two jobs directly
+    function void add_word(logic [31:0] data, int die, int addr);
+      signature = {signature[62:0], signature[63]} ^ {24'h0, 2'(die), 6'(addr), data};
+      words++;
+    endfunction
+
+  endclass
+
+  // ==========================================================================
+  // The bench
+  // ==========================================================================
+
+  class pdp_bench;
+
+    virtual pdp_tb_if vif;
+
+    longint pcycle       = 0;
+    longint hcycle       = 0;
+    string  test_name    = "basic";
+    bit     bench_failed = 1'b0;
+
+    // ==========================================================================
+    // Verdict
+    // ==========================================================================
+
+    function void fail(string message);
+      if (!bench_failed) begin
+        bench_failed = 1'b1;
+        $display("BENCH FAIL test=%s cycle=%0d : %s", test_name, pcycle, message);
+      end
+      $finish;
+    endfunction
+
+    function void note(string message);
+      $display("[%0d] %s", pcycle, message);
+    endfunction
+
+    // ==========================================================================
+    // Shared bench state
+    // ==========================================================================
+
+    bit [63:0] rng_test  = 64'h9E37_79B9_7F4A_7C15;
+    bit [63:0] rng_ct    = 64'hD1B5_4A32_D192_ED03;
+    bit [63:0] rng_fire  = 64'hAEF1_7502_3C6B_11E9;
+
+    // Port values at the last edges
+    pclk_sample_t ps;
+    hclk_sample_t hs;
+
+    // Drives that the module applies at each pclk edge
+    logic        next_ct_valid   = 1'b0;
+    logic [63:0] next_ct_data    = 64'h0;
+    logic        next_fire_ready = 1'b1;
+    logic        next_line_start = 1'b0;
+
+    // Contone driver
+    job_record ct_job;
+    job_record ct_next;
+    bit        ct_run          = 1'b0;
+    bit        ct_go           = 1'b1;
+    bit        ct_job_open     = 1'b0;
+    int        ct_index        = 0;
+    int        ct_gap          = 0;
+    int        ct_gap_permille = 0;
+    int        ct_gap_max      = 0;
+    bit        ct_edge_gaps    = 1'b0;
+    int        ct_stalls       = 0;
+
+    // Strobes
+    int        strobe_mode     = STROBE_OFF;
+    int        strobe_period   = 250;
+    int        strobe_width    = 3;
+    int        strobe_left     = 0;
+    int        strobe_manual   = 0;
+    int        strobe_high     = 0;
+    int        strobe_cool     = 0;
+    longint    strobe_next     = 0;
+    longint    strobe_last     = -1000000;
+    job_record pace_job;
+    int        pace_k          = 0;
+    longint    strobe_times [$];
+    bit        line_start_seen = 1'b0;
+
+    // Fire side
+    int        ready_mode      = READY_ALWAYS;
+    int        ready_permille  = 1000;
+    longint    ready_low_from  = 0;
+    longint    ready_low_to    = 0;
+
+    bit          fire_valid_prev = 1'b0;
+    bit          fire_ready_prev = 1'b0;
+    logic [40:0] fire_word_prev;
+
+    // Scoreboard
+    job_record  sb_job;
+    bit         sb_active      = 1'b0;
+    bit         sb_check_data  = 1'b1;
+    bit         sb_allow_skip  = 1'b0;
+    bit         sb_allow_blank = 1'b0;
+    bit         sb_capture     = 1'b0;
+    bit         sb_obs_dots [];
+    int         sb_strobe      = 0;
+    int         sb_slot        = 0;
+    int         sb_word        = 0;
+    int         sb_total       = 0;
+    int         sb_k0          = -1;
+    longint     sb_valid_rise  = -1;
+    longint     sb_strobe_time = 0;
+    longint     sb_prev_first  = -1;
+    longint     sb_group_first = -1;
+    int         sb_skipped     = 0;
+    int         sb_blank       = 0;
+    int         sb_lines       = 0;
+    bit         sb_done        = 1'b0;
+    fire_word_t sb_expect [LINE_WORDS];
+    logic [31:0] sb_line [ADDRESSES];
+
+    // Registers and map as the design must hold them
+    logic [31:0] cfg_regs   [CONFIG_REGS];
+    logic [31:0] map_shadow [MAP_WORDS];
+
+    // Reset bookkeeping
+    longint  prst_high_cycles = 0;
+    longint  hrst_high_cycles = 0;
+
+    // ==========================================================================
+    // Print-clock agents
+    // ==========================================================================
+
+    // Fire monitor and the checks on the fire stream
+    function void fire_monitor();
+      logic [40:0] word;
+
+      word = {ps.fire_data, ps.fire_die, ps.fire_addr, ps.fire_sol};
+
+      if (ps.prst_n !== 1'b1) begin
+        if (ps.fire_valid !== 1'b0) begin
+          fail("fire_valid not low during print reset");
+        end
+        fire_valid_prev = 1'b0;
+        return;
+      end
+
+      if (fire_valid_prev && !fire_ready_prev) begin
+        if (ps.fire_valid !== 1'b1 || word !== fire_word_prev) begin
+          fail("fire word withdrawn or changed before its transfer");
+        end
+      end
+
+      if (ps.fire_valid === 1'b1) begin
+        if ($isunknown(word)) begin
+          fail("unknown value on a valid fire word");
+        end
+        if (!sb_active) begin
+          fail($sformatf("fire_valid outside a job (die %0d addr %0d)", ps.fire_die, ps.fire_addr));
+        end
+        if (sb_valid_rise < 0) begin
+          sb_valid_rise = pcycle;
+        end
+        if (ps.fire_ready) begin
+          scoreboard_take(ps.fire_data, int'(ps.fire_die), int'(ps.fire_addr), ps.fire_sol);
+        end
+      end
+
+      fire_valid_prev = (ps.fire_valid === 1'b1);
+      fire_ready_prev = ps.fire_ready;
+      fire_word_prev  = word;
+    endfunction
+
+    function void fire_ready_agent();
+      case (ready_mode)
+        READY_RANDOM: next_fire_ready = (random_range(rng_fire, 0, 999) < ready_permille);
+        READY_WINDOW: next_fire_ready = !((pcycle + 1 >= ready_low_from) && (pcycle + 1 < ready_low_to));
+        default:      next_fire_ready = 1'b1;
+      endcase
+    endfunction
+
+    // Contone driver and the checks on the contone stream
+    function void contone_agent();
+      int batch;
+      int column;
+
+      if (ps.prst_n !== 1'b1) begin
+        if (ps.ct_ready !== 1'b0) begin
+          fail("ct_ready not low during print reset");
+        end
+        next_ct_valid = 1'b0;
+        return;
+      end
+
+      if (ps.ct_valid === 1'b1 && ps.ct_ready === 1'b1) begin
+        if (!ct_job_open || ct_job == null || ct_index >= ct_job.beats) begin
+          fail("beat accepted outside a job");
+        end
+        batch  = ct_index / COLUMNS;
+        column = ct_index % COLUMNS;
+        if (column == 0) begin
+          ct_job.batch_first[batch] = pcycle;
+        end
+        if (column == COLUMNS - 1) begin
+          ct_job.batch_last[batch] = pcycle;
+        end
+        ct_index++;
+
+        ct_gap = 0;
+        if (ct_gap_permille > 0 && random_range(rng_ct, 0, 999) < ct_gap_permille) begin
+          ct_gap = random_range(rng_ct, 1, ct_gap_max);
+        end
+        if (ct_edge_gaps && (ct_index % COLUMNS == 0 || ct_index % COLUMNS == COLUMNS - 1)) begin
+          ct_gap = random_range(rng_ct, 0, 50);
+        end
+
+        if (ct_index == ct_job.beats) begin
+          ct_job_open = 1'b0;
+          if (ct_next != null) begin
+            ct_job   = ct_next;
+            ct_next  = null;
+            ct_index = 0;
+          end
+        end
+      end else begin
+        if (ps.ct_ready === 1'b1 && !ct_job_open) begin
+          fail("ct_ready high outside a job");
+        end
+        if (ps.ct_valid === 1'b1 && ct_index % COLUMNS != 0) begin
+          if (ct_stalls < 8) begin
+            note($sformatf("beat %0d of batch %0d waits", ct_index % COLUMNS, ct_index / COLUMNS));
+          end
+          ct_stalls++;
+        end
+      end
+
+      // Next beat, held until it is taken
+      if (ps.ct_valid === 1'b1 && ps.ct_ready !== 1'b1) begin
+        return;
+      end
+      if (ct_gap > 0) begin
+        ct_gap--;
+        next_ct_valid = 1'b0;
+      end else if (ct_run && ct_go && ct_job != null && ct_index < ct_job.beats) begin
+        next_ct_valid = 1'b1;
+        next_ct_data  = ct_job.beat(ct_index);
+      end else begin
+        next_ct_valid = 1'b0;
+      end
+    endfunction
+
+    // Strobe generator and recorder
+    function bit pace_ready();
+      int line;
+      int batch;
+      if (pace_job == null) begin
+        return 1'b0;
+      end
+      line = pace_k;
+      if (line >= pace_job.lines) begin
+        return 1'b1;
+      end
+      batch = line / LANES;
+      return pace_job.batch_last[batch] >= 0 && pcycle >= pace_job.batch_last[batch] + PACE_MARGIN;
+    endfunction
+
+    function void strobe_agent();
+      bit issue;
+      bit counted;
+
+      if (ps.line_start === 1'b1 && !line_start_seen) begin
+        strobe_times.push_back(pcycle);
+      end
+      line_start_seen = (ps.line_start === 1'b1);
+
+      if (strobe_high > 0) begin
+        strobe_high--;
+        if (strobe_high == 0) begin
+          next_line_start = 1'b0;
+          strobe_cool = 1;
+        end
+        return;
+      end
+      if (strobe_cool > 0) begin
+        strobe_cool--;
+        return;
+      end
+
+      issue   = 1'b0;
+      counted = 1'b0;
+      if (strobe_manual > 0) begin
+        strobe_manual--;
+        issue = 1'b1;
+      end else if (strobe_mode == STROBE_PERIODIC && strobe_left != 0 && pcycle >= strobe_next) begin
+        strobe_next = strobe_next + strobe_period;
+        issue   = 1'b1;
+        counted = 1'b1;
+      end else if (strobe_mode == STROBE_PACED && strobe_left != 0
+                   && pcycle >= strobe_last + strobe_period && pace_ready()) begin
+        pace_k++;
+        issue   = 1'b1;
+        counted = 1'b1;
+      end
+
+      if (issue) begin
+        if (counted && strobe_left > 0) begin
+          strobe_left--;
+        end
+        strobe_last = pcycle;
+        next_line_start = 1'b1;
+        strobe_high = strobe_width;
+      end
+    endfunction
+
+    // Every rising edge of pclk, before the module applies the drives
+    function void pclk_edge(pclk_sample_t sample);
+      ps = sample;
+      if (pcycle > WATCHDOG_CYCLES) begin
+        fail("watchdog: the run did not finish");
+      end
+      if (prst_high_cycles > 4 && hrst_high_cycles > 4) begin
+        if ($isunknown({ps.ct_ready, ps.fire_valid, ps.hreadyout, ps.hresp, ps.irq, ps.scan_out})) begin
+          fail("unknown value on a control output after reset");
+        end
+      end
+
+      fire_monitor();
+      contone_agent();
+      strobe_agent();
+      fire_ready_agent();
+
+      pcycle++;
+      prst_high_cycles = (ps.prst_n === 1'b1) ? prst_high_cycles + 1 : 0;
+    endfunction
+
+    // Every rising edge of hclk
+    function void hclk_edge(hclk_sample_t sample);
+      hs = sample;
+      if (hs.hresetn !== 1'b1) begin
+        check_fabric_rest(hs, "during fabric reset");
+      end
+      hcycle++;
+      hrst_high_cycles = (hs.hresetn === 1'b1) ? hrst_high_cycles + 1 : 0;
+    endfunction
+
+    function void check_fabric_rest(hclk_sample_t sample, string when);
+      if (sample.hreadyout !== 1'b1 || sample.hresp !== 1'b0 || sample.irq !== 1'b0
+          || sample.hrdata !== 32'h0) begin
+        fail({"AHB outputs not at rest ", when});
+      end
+    endfunction
+
+    function void check_print_rest(pclk_sample_t sample);
+      if (sample.ct_ready !== 1'b0 || sample.fire_valid !== 1'b0) begin
+        fail("ct_ready or fire_valid not low at print reset");
+      end
+    endfunction
+
+    // ==========================================================================
+    // Scoreboard
+    // ==========================================================================
+
+    function bit first_word_fits(fire_word_t expected, logic [31:0] data, int die, int addr);
+      if (expected.die != die || expected.addr != addr) begin
+        return 1'b0;
+      end
+      if (!sb_check_data) begin
+        return 1'b1;
+      end
+      return data == expected.data || (sb_allow_blank && data == 32'h0);
+    endfunction
+
+    // First strobe of the job, found from the first fire word
+    function void scoreboard_find_k0();
+      longint line0_last;
+      sb_k0 = -1;
+      for (int i = sb_job.strobe_base; i < strobe_times.size(); i++) begin
+        if (strobe_times[i] < sb_valid_rise) begin
+          sb_k0 = i;
+        end
+      end
+      if (sb_k0 < 0) begin
+        fail("fire words without a strobe in the job");
+      end
+      line0_last = sb_job.batch_last[0];
+      if (line0_last < 0 || strobe_times[sb_k0] <= line0_last) begin
+        fail($sformatf("strobe at %0d was acted on before line 0 was complete (last beat %0d)",
+                       strobe_times[sb_k0], line0_last));
+      end
+      if (sb_k0 > sb_job.strobe_base && strobe_times[sb_k0 - 1] > line0_last + RING_BOUND + 2) begin
+        fail($sformatf("strobe at %0d was ignored though line 0 was due at %0d",
+                       strobe_times[sb_k0 - 1], line0_last + RING_BOUND));
+      end
+    endfunction
+
+    function void scoreboard_group(logic [31:0] data, int die, int addr);
+      fire_word_t candidate [LINE_WORDS];
+      int         found;
+
+      if (sb_k0 < 0) begin
+        scoreboard_find_k0();
+      end
+
+      sb_job.model.strobe_words(sb_strobe, sb_expect);
+      if (sb_allow_skip && !first_word_fits(sb_expect[0], data, die, addr)) begin
+        found = 0;
+        for (int skip = 1; skip <= 8 && sb_strobe + skip < sb_total; skip++) begin
+          sb_job.model.strobe_words(sb_strobe + skip, candidate);
+          if (found == 0 && first_word_fits(candidate[0], data, die, addr)) begin
+            found = skip;
+          end
+        end
+        if (found > 0) begin
+          for (int k = sb_strobe; k < sb_strobe + found; k++) begin
+            if (sb_k0 + k >= strobe_times.size()) begin
+              fail($sformatf("strobe %0d skipped before it arrived", k));
+            end
+            if (sb_prev_first < strobe_times[sb_k0 + k]) begin
+              fail($sformatf("strobe %0d skipped though no strobe was held", k));
+            end
+            note($sformatf("strobe %0d skipped", k));
+          end
+          sb_skipped += found;
+          sb_strobe  += found;
+          sb_job.model.strobe_words(sb_strobe, sb_expect);
+        end
+      end
+
+      if (sb_k0 + sb_strobe >= strobe_times.size()) begin
+        fail($sformatf("words of strobe %0d sent before the strobe", sb_strobe));
+      end
+      sb_strobe_time = strobe_times[sb_k0 + sb_strobe];
+      sb_group_first = pcycle;
+    endfunction
+
+    function void scoreboard_line_end();
+      fire_word_t first;
+      int         mismatch;
+      bit         blank;
+      int         column;
+
+      first    = sb_expect[sb_slot * ADDRESSES];
+      mismatch = -1;
+      blank    = 1'b1;
+      for (int w = 0; w < ADDRESSES; w++) begin
+        if (sb_line[w] != 32'h0) begin
+          blank = 1'b0;
+        end
+        if (mismatch < 0 && sb_line[w] !== sb_expect[sb_slot * ADDRESSES + w].data) begin
+          mismatch = w;
+        end
+      end
+
+      if (sb_capture && first.line >= 0 && first.line < sb_job.lines) begin
+        for (int w = 0; w < ADDRESSES; w++) begin
+          for (int q = 0; q < PRIMITIVES; q++) begin
+            if (sb_line[w][q]) begin
+              column = DIE_PITCH * first.die + ADDRESSES * q + sb_expect[sb_slot * ADDRESSES + w].addr;
+              sb_obs_dots[first.line * COLUMNS + column] = 1'b1;
+            end
+          end
+        end
+      end
+
+      if (first.line < 0 || first.line >= sb_job.lines) begin
+        if (!blank) begin
+          fail($sformatf("line %0d of die %0d is outside the job but not blank", first.line, first.die));
+        end
+        return;
+      end
+
+      sb_lines++;
+      if (!sb_check_data || mismatch < 0) begin
+        return;
+      end
+      if (sb_allow_blank && blank) begin
+        sb_blank++;
+        note($sformatf("line %0d of die %0d sent blank at strobe %0d", first.line, first.die, sb_strobe));
+        return;
+      end
+      fail($sformatf("strobe %0d die %0d line %0d addr %0d: got %08h, expected %08h",
+                     sb_strobe, first.die, first.line, sb_expect[sb_slot * ADDRESSES + mismatch].addr,
+                     sb_line[mismatch], sb_expect[sb_slot * ADDRESSES + mismatch].data));
+    endfunction
+
+    function void scoreboard_take(logic [31:0] data, int die, int addr, bit sol);
+      fire_word_t expected;
+      int         offset;
+
+      if (!sb_active) begin
+        fail("fire word outside a job");
+      end
+      if (sb_slot == 0 && sb_word == 0) begin
+        scoreboard_group(data, die, addr);
+      end
+
+      expected = sb_expect[sb_slot * ADDRESSES + sb_word];
+      if (die != expected.die || addr != expected.addr || sol != expected.sol) begin
+        fail($sformatf("strobe %0d word %0d: die %0d addr %0d sol %0d, expected die %0d addr %0d sol %0d",
+                       sb_strobe, sb_slot * ADDRESSES + sb_word, die, addr, sol,
+                       expected.die, expected.addr, expected.sol));
+      end
+      if (sb_word == 0) begin
+        offset = sb_job.model.cfg.offset[die];
+        if (pcycle < sb_strobe_time + offset) begin
+          fail($sformatf("die %0d line started %0d cycles after its strobe, OFFSET is %0d",
+                         die, pcycle - sb_strobe_time, offset));
+        end
+      end
+
+      sb_line[sb_word] = data;
+      sb_job.add_word(data, die, addr);
+      sb_word++;
+      if (sb_word < ADDRESSES) begin
+        return;
+      end
+
+      scoreboard_line_end();
+      sb_word = 0;
+      sb_slot++;
+      if (sb_slot < DIES) begin
+        return;
+      end
+
+      sb_slot       = 0;
+      sb_prev_first = sb_group_first;
+      sb_strobe++;
+      if (sb_strobe >= sb_total) begin
+        sb_active     = 1'b0;
+        sb_done       = 1'b1;
+        sb_job.done   = 1'b1;
+      end
+    endfunction
+
+    // ==========================================================================
+    // AHB-Lite master
+    // ==========================================================================
+
+    event ahb_address_taken;
+
+    task ahb_transfer(input bit write, input logic [11:0] addr, input logic [2:0] size,
+                      input logic [31:0] wdata, output ahb_result_t result);
+      bit last_wait_error;
+      bit any_wait_error;
+
+      // Inputs change 1 ns after an edge, never at it
+      #1;
+      vif.hsel   = 1'b1;
+      vif.htrans = 2'b10;
+      vif.haddr  = addr;
+      vif.hwrite = write;
+      vif.hsize  = size;
+      result.held = -1;
+      do begin
+        @(vif.hclk_tick);
+        result.held++;
+      end while (hs.hreadyout !== 1'b1);
+      -> ahb_address_taken;
+
+      #1;
+      vif.hsel   = 1'b0;
+      vif.htrans = 2'b00;
+      vif.hwrite = 1'b0;
+      vif.hwdata = write ? wdata : 32'h0;
+
+      result.waits    = 0;
+      last_wait_error = 1'b0;
+      any_wait_error  = 1'b0;
+      forever begin
+        @(vif.hclk_tick);
+        if (hs.hreadyout === 1'b1) begin
+          break;
+        end
+        last_wait_error = (hs.hresp === 1'b1);
+        any_wait_error  = any_wait_error | last_wait_error;
+        result.waits++;
+        if (result.waits > AHB_WAIT_LIMIT) begin
+          fail($sformatf("AHB access to 0x%03h not answered", addr));
+        end
+      end
+      result.data  = hs.hrdata;
+      result.error = (hs.hresp === 1'b1);
+      if (result.error && !last_wait_error) begin
+        fail($sformatf("ERROR response to 0x%03h without its first cycle", addr));
+      end
+      if (!result.error && any_wait_error) begin
+        fail($sformatf("ERROR response to 0x%03h ended as OKAY", addr));
+      end
+      if (!result.error && !write && $isunknown(result.data)) begin
+        fail($sformatf("unknown read data from 0x%03h", addr));
+      end
+    endtask
+
+    task reg_write(input logic [11:0] addr, input logic [31:0] data);
+      ahb_result_t result;
+      ahb_transfer(1'b1, addr, 3'd2, data, result);
+      if (result.error) begin
+        fail($sformatf("write to 0x%03h ended with ERROR", addr));
+      end
+      if (addr >= REG_MAP && result.waits > MAP_WAIT_LIMIT) begin
+        fail($sformatf("map write took %0d wait states", result.waits));
+      end
+    endtask
+
+    task reg_read(input logic [11:0] addr, output logic [31:0] data);
+      ahb_result_t result;
+      ahb_transfer(1'b0, addr, 3'd2, 32'h0, result);
+      if (result.error) begin
+        fail($sformatf("read of 0x%03h ended with ERROR", addr));
+      end
+      if (addr >= REG_MAP && result.waits > MAP_WAIT_LIMIT) begin
+        fail($sformatf("map read took %0d wait states", result.waits));
+      end
+      data = result.data;
+    endtask
+
+    task reg_expect(input logic [11:0] addr, input logic [31:0] expected, input string what);
+      logic [31:0] data;
+      reg_read(addr, data);
+      if (data !== expected) begin
+        fail($sformatf("%s: 0x%03h read %08h, expected %08h", what, addr, data, expected));
+      end
+    endtask
+
+    task status_read(output logic [31:0] status);
+      reg_read(REG_STATUS, status);
+    endtask
+
+    task wait_pready(input int limit);
+      logic [31:0] status;
+      for (int i = 0; i < limit; i++) begin
+        status_read(status);
+        if (status[STATUS_PREADY]) begin
+          return;
+        end
+      end
+      fail("PREADY did not rise");
+    endtask
+
+    task hclk_cycles(input int count);
+      repeat (count) begin
+        @(posedge vif.hclk);
+      end
+    endtask
+
+    task pclk_cycles(input int count);
+      repeat (count) begin
+        @(posedge vif.pclk);
+      end
+    endtask
+
+    // ==========================================================================
+    // Configuration and map
+    // ==========================================================================
+
+    function logic [11:0] map_address(int word);
+      return REG_MAP + 12'(4 * word);
+    endfunction
+
+    function void config_shadow_reset();
+      for (int i = 0; i < CONFIG_REGS; i++) begin
+        cfg_regs[i] = config_reg(i).reset_value;
+      end
+    endfunction
+
+    task config_write(input int index, input logic [31:0] value);
+      reg_write(config_reg(index).offset, value);
+      cfg_regs[index] = config_readback(index, value);
+    endtask
+
+    task config_expect_all(input string what);
+      for (int i = 0; i < CONFIG_REGS; i++) begin
+        reg_expect(config_reg(i).offset, cfg_regs[i], what);
+      end
+    endtask
+
+    task config_defaults(input int lines);
+      for (int i = 0; i < CONFIG_REGS; i++) begin
+        config_write(i, (i == 0) ? 32'(lines) : config_reg(i).reset_value);
+      end
+    endtask
+
+    function logic [31:0] die_word(int stagger, int offset, int start_addr);
+      return {10'h0, 6'(start_addr), 8'(offset), 6'h0, 2'(stagger)};
+    endfunction
+
+    task set_staggers(input int s0, input int s1, input int s2, input int s3);
+      int s [DIES];
+      s = '{s0, s1, s2, s3};
+      for (int d = 0; d < DIES; d++) begin
+        config_write(6 + d, {cfg_regs[6 + d][31:2], 2'(s[d])});
+      end
+    endtask
+
+    // Map codes: dead columns at both edges, at a word boundary, in pairs and
+    // beside the overlaps, the rest drawn at random
+    function void map_make(int dead_permille, int weak_permille);
+      int code;
+      int special [$];
+      special = '{0, 15, 16, 100, 101, 1215, 1217, 1280, 2431, 3649, 4926, 4927};
+      for (int c = 0; c < COLUMNS; c++) begin
+        code = 0;
+        if (random_range(rng_test, 0, 999) < dead_permille) begin
+          code = random_range(rng_test, 2, 3);
+        end else if (random_range(rng_test, 0, 999) < weak_permille) begin
+          code = 1;
+        end
+        if (dead_permille > 0) begin
+          foreach (special[i]) begin
+            if (special[i] == c) begin
+              code = (c % 2 == 0) ? 2 : 3;
+            end
+          end
+          if (c == 1 || c == 17 || c == 1216 || c == 4925) begin
+            code = 1;
+          end
+        end
+        map_shadow[c / 16][2 * (c % 16) +: 2] = 2'(code);
+      end
+    endfunction
+
+    task map_load(input int dead_permille, input int weak_permille);
+      map_make(dead_permille, weak_permille);
+      for (int w = 0; w < MAP_USED; w++) begin
+        reg_write(map_address(w), map_shadow[w]);
+      end
+    endtask
+
+    // ==========================================================================
+    // Jobs
+    // ==========================================================================
+
+    function pdp_model model_from_registers();
+      pdp_model m;
+      m           = new();
+      m.cfg       = decode_config(cfg_regs);
+      m.map_words = map_shadow;
+      return m;
+    endfunction
+
+    // Contone images: noise, flat runs, ramps and full-scale runs mixed
+    function void image_mixed(pdp_model m);
+      int run;
+      int kind;
+      int value;
+      int c;
+      m.image = new[m.cfg.lines * COLUMNS];
+      for (int line = 0; line < m.cfg.lines; line++) begin
+        c = 0;
+        while (c < COLUMNS) begin
+          run   = random_range(rng_test, 1, 300);
+          kind  = random_range(rng_test, 0, 5);
+          value = random_range(rng_test, 0, 255);
+          for (int i = 0; i < run && c < COLUMNS; i++) begin
+            case (kind)
+              0:       m.image[line * COLUMNS + c] = 8'(value);
+              1:       m.image[line * COLUMNS + c] = 8'((value + i) % 256);
+              2:       m.image[line * COLUMNS + c] = 8'hFF;
+              3:       m.image[line * COLUMNS + c] = 8'h00;
+              default: m.image[line * COLUMNS + c] = 8'(random_range(rng_test, 0, 255));
+            endcase
+            c++;
+          end
+        end
+      end
+    endfunction
+
+    function job_record job_new(string name, int lines);
+      pdp_model  m;
+      job_record j;
+      if (int'(cfg_regs[0]) != lines) begin
+        fail($sformatf("job %s of %0d lines, JOB_LINES holds %0d", name, lines, cfg_regs[0]));
+      end
+      m = model_from_registers();
+      image_mixed(m);
+      j = new(name, m);
+      return j;
+    endfunction
+
+    function job_record job_copy(string name, job_record source);
+      job_record j;
+      j = new(name, source.model);
+      return j;
+    endfunction
+
+    // Scoreboard and driver for a job, before its START
+    function void job_arm(job_record j, bit check_data);
+      sb_job         = j;
+      sb_check_data  = check_data;
+      sb_strobe      = 0;
+      sb_slot        = 0;
+      sb_word        = 0;
+      sb_total       = j.model.job_strobes();
+      sb_k0          = -1;
+      sb_valid_rise  = -1;
+      sb_prev_first  = -1;
+      sb_skipped     = 0;
+      sb_blank       = 0;
+      sb_lines       = 0;
+      sb_done        = 1'b0;
+      if (sb_capture) begin
+        sb_obs_dots = new[j.lines * COLUMNS];
+      end
+      if (ct_job == null || ct_index >= ct_job.beats) begin
+        ct_job   = j;
+        ct_index = 0;
+      end else if (ct_job != j) begin
+        ct_next = j;
+      end
+      ct_run = 1'b1;
+    endfunction
+
+    task job_start(job_record j);
+      logic [31:0] status;
+      if (j.model.cfg.lines != int'(cfg_regs[0])) begin
+        fail("job length differs from JOB_LINES");
+      end
+      if (sb_check_data && !j.model.computed) begin
+        j.model.compute();
+      end
+      j.strobe_base = strobe_times.size();
+      ct_job_open   = 1'b1;
+      sb_active     = 1'b1;
+      reg_write(REG_CTRL, 32'h1);
+      status_read(status);
+      if (!status[STATUS_BUSY]) begin
+        fail("BUSY low after START");
+      end
+      note($sformatf("job %s started, %0d lines", j.name, j.lines));
+    endtask
+
+    function void pace_start(job_record j, int min_period, int extra);
+      pace_job      = j;
+      pace_k        = 0;
+      strobe_period = min_period;
+      strobe_left   = j.model.job_strobes() + extra;
+      strobe_mode   = STROBE_PACED;
+    endfunction
+
+    function void periodic_start(int period, int count);
+      strobe_period = period;
+      strobe_next   = pcycle + 1;
+      strobe_left   = count;
+      strobe_mode   = STROBE_PERIODIC;
+    endfunction
+
+    task wait_job_words(job_record j, longint limit);
+      longint start;
+      start = pcycle;
+      while (!j.done) begin
+        @(posedge vif.pclk);
+        if (pcycle - start > limit) begin
+          fail($sformatf("job %s: %0d of %0d strobes printed after %0d cycles",
+                         j.name, sb_strobe, sb_total, limit));
+        end
+      end
+    endtask
+
+    task wait_done(output logic [31:0] status);
+      longint start;
+      start = pcycle;
+      do begin
+        status_read(status);
+      end while (!status[STATUS_DONE] && pcycle - start < 20000);
+    endtask
+
+    // After the last word: no further word, then DONE with the expected flags
+    task job_close(job_record j, input bit underrun, input bit overrun);
+      logic [31:0] status;
+      pclk_cycles(600);
+      strobe_mode = STROBE_OFF;
+      wait_done(status);
+      if (!status[STATUS_DONE]) begin
+        fail($sformatf("job %s: DONE not set", j.name));
+      end
+      if (status[STATUS_BUSY]) begin
+        fail($sformatf("job %s: BUSY high after DONE", j.name));
+      end
+      if (ct_job_open) begin
+        fail($sformatf("job %s: DONE before its last beat", j.name));
+      end
+      if (status[STATUS_UNDERRUN] != underrun) begin
+        fail($sformatf("job %s: UNDERRUN is %0d, expected %0d", j.name, status[STATUS_UNDERRUN], underrun));
+      end
+      if (status[STATUS_OVERRUN] != overrun) begin
+        fail($sformatf("job %s: OVERRUN is %0d, expected %0d", j.name, status[STATUS_OVERRUN], overrun));
+      end
+      reg_write(REG_STATUS, 32'h0000_000E);
+      status_read(status);
+      if (status[3:1] != 3'b000) begin
+        fail($sformatf("job %s: flags not cleared by writing 1 (STATUS %08h)", j.name, status));
+      end
+      note($sformatf("job %s done: %0d die lines, %0d blank, %0d strobes skipped",
+                     j.name, sb_lines, sb_blank, sb_skipped));
+    endtask
+
+    // A whole job with paced strobes, every word checked
+    task job_run(job_record j, int min_period);
+      job_arm(j, 1'b1);
+      job_start(j);
+      pace_start(j, min_period, 2);
+      wait_job_words(j, 200000);
+      job_close(j, 1'b0, 1'b0);
+    endtask
+
+    task abandon_job();
+      ct_run      = 1'b0;
+      ct_job_open = 1'b0;
+      ct_job      = null;
+      ct_next     = null;
+      ct_index    = 0;
+      sb_active   = 1'b0;
+      strobe_mode = STROBE_OFF;
+    endtask
+
+    // ==========================================================================
+    // Bring-up
+    // ==========================================================================
+
+    task bench_reset();
+      vif.prst_n     = 1'b1;
+      vif.hresetn    = 1'b1;
+      vif.hsel       = 1'b0;
+      vif.haddr      = 12'h0;
+      vif.htrans     = 2'b00;
+      vif.hwrite     = 1'b0;
+      vif.hsize      = 3'd2;
+      vif.hwdata     = 32'h0;
+      vif.scan_mode  = 1'b0;
+      vif.scan_en    = 1'b0;
+      vif.scan_in    = 8'h0;
+      config_shadow_reset();
+      for (int w = 0; w < MAP_WORDS; w++) begin
+        map_shadow[w] = 32'h0;
+      end
+
+      // Both resets assert with an edge, so that a two-state start resets too
+      #1;
+      vif.prst_n  = 1'b0;
+      vif.hresetn = 1'b0;
+      #(53.7);
+      vif.hresetn = 1'b1;
+      #(31.1);
+      vif.prst_n = 1'b1;
+      hclk_cycles(4);
+      wait_pready(20);
+    endtask
+
+    // ==========================================================================
+    // Test basic
+    // ==========================================================================
+
+    task test_basic();
+      job_record j;
+      int        lines;
+      if (!$value$plusargs("lines=%d", lines)) begin
+        lines = 16;
+      end
+      map_load(40, 60);
+      config_defaults(lines);
+      j = job_new("basic", lines);
+      job_arm(j, 1'b1);
+      job_start(j);
+      pace_start(j, 250, 2);
+
+      // Map reads and status while compensation reads the map
+      while (ct_index < 3000) begin
+        @(posedge vif.pclk);
+      end
+      for (int w = 0; w < MAP_USED; w += 37) begin
+        reg_expect(map_address(w), map_shadow[w], "map read during a job");
+      end
+      reg_expect(REG_STATUS, 32'h0000_0011, "STATUS during a job");
+
+      wait_job_words(j, 200000);
+      job_close(j, 1'b0, 1'b0);
+    endtask
+
+    // ==========================================================================
+    // Test tone_ramp
+    // ==========================================================================
+
+    function int tone_of_stripe(int stripe);
+      return (stripe == 16) ? 255 : 16 * stripe;
+    endfunction
+
+    task test_tone_ramp();
+      job_record j;
+      pdp_model  m;
+      int        stripe;
+      int        low;
+      int        high;
+      int        count;
+      int        ones;
+      real       density;
+      real       expected;
+      real       worst;
+
+      map_load(0, 0);
+      config_defaults(64);
+      m = model_from_registers();
+      m.image = new[64 * COLUMNS];
+      for (int line = 0; line < 64; line++) begin
+        for (int c = 0; c < COLUMNS; c++) begin
+          m.image[line * COLUMNS + c] = 8'(tone_of_stripe(c * 17 / COLUMNS));
+        end
+      end
+      j = new("tone_ramp", m);
+
+      sb_capture = 1'b1;
+      job_arm(j, 1'b0);
+      job_start(j);
+      pace_start(j, 250, 2);
+      wait_job_words(j, 200000);
+      job_close(j, 1'b0, 1'b0);
+
+      // Density of each stripe, 16 columns in from its edges
+      worst = 0.0;
+      for (stripe = 0; stripe < 17; stripe++) begin
+        low   = (stripe * COLUMNS + 16) / 17 + 16;
+        high  = ((stripe + 1) * COLUMNS + 16) / 17 - 16;
+        count = 0;
+        ones  = 0;
+        for (int line = 0; line < 64; line++) begin
+          for (int c = low; c < high; c++) begin
+            count++;
+            ones += sb_obs_dots[line * COLUMNS + c];
+          end
+        end
+        density  = real'(ones) / real'(count);
+        expected = real'(tone_of_stripe(stripe)) / 255.0;
+        note($sformatf("tone %3d: density %.4f, expected %.4f", tone_of_stripe(stripe), density, expected));
+        if (density - expected > worst) begin
+          worst = density - expected;
+        end
+        if (expected - density > worst) begin
+          worst = expected - density;
+        end
+        if (density - expected > 0.02 || expected - density > 0.02) begin
+          fail($sformatf("tone %0d prints at density %.4f", tone_of_stripe(stripe), density));
+        end
+      end
+      note($sformatf("largest density error %.4f", worst));
+    endtask
+
+    // ==========================================================================
+    // Test gaps
+    // ==========================================================================
+
+    task test_gaps();
+      job_record j;
+      map_load(40, 60);
+      config_defaults(16);
+      write_halftone_skew(2);
+      ct_gap_permille = 12;
+      ct_gap_max      = 50;
+      ct_edge_gaps    = 1'b1;
+      j = job_new("gaps", 16);
+      job_run(j, 250);
+
+      // The last beat of this job is followed by idle input
+      config_write(0, 32'd8);
+      ct_gap_permille = 40;
+      ct_gap_max      = 3;
+      j = job_new("gaps_tail", 8);
+      job_run(j, 250);
+    endtask
+
+    task write_halftone_skew(input int skew_extra);
+      config_write(2, {14'h0, 2'(skew_extra), cfg_regs[2][15:0]});
+    endtask
+
+    // ==========================================================================
+    // Test reset_print
+    // ==========================================================================
+
+    task test_reset_print();
+      job_record   j;
+      ahb_result_t result;
+      logic [31:0] status;
+      logic [31:0] data;
+      logic [31:0] new_word;
+      int          word;
+      int          stop_beats [4];
+      int          after_taken [4];
+      real         stretch [4];
+      real         assert_ns [4];
+      real         release_ns [4];
+
+      stop_beats  = '{6500, 1200, 3000, 5400};
+      after_taken = '{1, 0, 5, 9};
+      stretch     = '{0.0, 2.7, 5.3, 8.9};
+      assert_ns   = '{0.7, 4.1, 9.9, 2.3};
+      release_ns  = '{1.9, 6.7, 11.3, 3.1};
+
+      map_load(40, 60);
+      config_defaults(16);
+
+      for (int round = 0; round < 4; round++) begin
+        vif.hclk_stretch_ns = stretch[round];
+        hclk_cycles(2);
+
+        j = job_new($sformatf("reset_print_%0d", round), 16);
+        job_arm(j, 1'b1);
+        job_start(j);
+        pace_start(j, 250, 2);
+        while (ct_job == j && ct_index < stop_beats[round]) begin
+          @(posedge vif.pclk);
+        end
+
+        // An access in flight when prst_n asserts
+        word     = 17 + 61 * round;
+        new_word = next_random(rng_test);
+        fork
+          begin
+            case (round)
+              1:       ahb_transfer(1'b1, REG_WEIGHTS, 3'd2, 32'h0000_2714, result);
+              2:       ahb_transfer(1'b1, map_address(word), 3'd2, new_word, result);
+              default: ahb_transfer(1'b0, map_address(word), 3'd2, 32'h0, result);
+            endcase
+          end
+          begin
+            @(ahb_address_taken);
+            hclk_cycles(after_taken[round]);
+            #(assert_ns[round]);
+            vif.prst_n = 1'b0;
+          end
+        join
+        abandon_job();
+
+        case (round)
+          1: begin
+            if (result.error) begin
+              fail("configuration write ended with ERROR during print reset");
+            end
+            cfg_regs[1] = 32'h0000_2714;
+          end
+          2: begin
+            if (!result.error) begin
+              map_shadow[word] = new_word;
+            end
+          end
+          default: begin
+            if (!result.error && result.data !== map_shadow[word]) begin
+              fail($sformatf("map read in flight returned %08h, expected %08h", result.data, map_shadow[word]));
+            end
+          end
+        endcase
+        note($sformatf("round %0d: access in flight ended with %s", round, result.error ? "ERROR" : "OKAY"));
+
+        // While the print domain is in reset
+        hclk_cycles(3);
+        status_read(status);
+        if (status[STATUS_PREADY] || status[STATUS_BUSY] || status[STATUS_DONE]) begin
+          fail($sformatf("STATUS %08h during print reset", status));
+        end
+        config_write(3, 32'h0000_5A00 + 32'(round));
+        ahb_transfer(1'b0, map_address(3), 3'd2, 32'h0, result);
+        if (!result.error) begin
+          fail("map read during print reset ended as OKAY");
+        end
+        ahb_transfer(1'b1, REG_CTRL, 3'd2, 32'h1, result);
+        if (result.error) begin
+          fail("START write ended with ERROR during print reset");
+        end
+        strobe_manual = 2;
+        pclk_cycles(10 + 7 * round);
+
+        // Release, with an access in the first cycle after it
+        #(release_ns[round]);
+        vif.prst_n = 1'b1;
+        if (round % 2 == 0) begin
+          ahb_transfer(1'b0, map_address(word + 1), 3'd2, 32'h0, result);
+          if (!result.error && result.data !== map_shadow[word + 1]) begin
+            fail("map read in the first cycle after print reset returned wrong data");
+          end
+        end else begin
+          ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, result);
+          if (result.error || result.data !== ID_VALUE) begin
+            fail("ID read in the first cycle after print reset failed");
+          end
+        end
+        pclk_cycles(2);
+        hclk_cycles(8);
+        status_read(status);
+        if (!status[STATUS_PREADY]) begin
+          fail("PREADY not high eight hclk cycles after the print domain left reset");
+        end
+        if (status[STATUS_BUSY] || status[STATUS_DONE]) begin
+          fail($sformatf("STATUS %08h after print reset: no job may run", status));
+        end
+
+        // Map contents
+        if (round == 2) begin
+          reg_read(map_address(word), data);
+          if (data !== map_shadow[word] && data !== new_word) begin
+            fail($sformatf("map word %0d holds %08h after a write cut by reset", word, data));
+          end
+          map_shadow[word] = data;
+        end
+        reg_expect(map_address(word), map_shadow[word], "map after print reset");
+        reg_expect(map_address(word + 1), map_shadow[word + 1], "map after print reset");
+        reg_expect(REG_DITHER_SEED, cfg_regs[3], "register after print reset");
+        reg_expect(REG_WEIGHTS, cfg_regs[1], "register after print reset");
+        pclk_cycles(200);
+      end
+
+      // A full job afterwards, with the settings written during reset
+      config_write(0, 32'd8);
+      j = job_new("after_reset", 8);
+      job_run(j, 250);
+    endtask
+
+    // ==========================================================================
+    // Test reset_fabric
+    // ==========================================================================
+
+    task test_reset_fabric();
+      job_record   j;
+      ahb_result_t result;
+      logic [31:0] status;
+      int          held;
+
+      map_load(40, 60);
+      config_defaults(16);
+      config_write(1, 32'h0000_3625);
+      config_write(2, 32'h0001_1F70);
+      config_write(3, 32'h0000_1D2B);
+      config_write(5, 32'd3);
+      set_staggers(1, 0, 0, 2);
+      j = job_new("reset_fabric", 16);
+      job_arm(j, 1'b1);
+      job_start(j);
+      pace_start(j, 250, 2);
+
+      for (int round = 0; round < 2; round++) begin
+        while (ct_job == j && ct_index < 5600 + 2500 * round) begin
+          @(posedge vif.pclk);
+        end
+        if (round == 1) begin
+          vif.hclk_stretch_ns = 6.1;
+          hclk_cycles(2);
+        end
+
+        #(1.3 + 7.9 * round);
+        vif.hresetn = 1'b0;
+        hclk_cycles(5 + round);
+        #(2.2 + 9.4 * round);
+        vif.hresetn = 1'b1;
+        config_shadow_reset();
+
+        // Access in the first cycle after release: held, then correct
+        if (round == 0) begin
+          ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, result);
+          if (result.error || result.data !== ID_VALUE) begin
+            fail($sformatf("ID read in the first cycle after fabric reset gave %08h", result.data));
+          end
+        end else begin
+          ahb_transfer(1'b1, REG_IRQ_EN, 3'd2, 32'h0000_000E, result);
+          if (result.error) begin
+            fail("IRQ_EN write in the first cycle after fabric reset ended with ERROR");
+          end
+          reg_expect(REG_IRQ_EN, 32'h0000_000E, "IRQ_EN written in the first cycle after fabric reset");
+        end
+        held = result.held;
+        note($sformatf("round %0d: first access after fabric reset held %0d cycles", round, held));
+        if (held > 3) begin
+          fail("access after fabric reset held past the release of the fabric logic");
+        end
+
+        if (round == 0) begin
+          reg_expect(REG_IRQ_EN, 32'h0, "IRQ_EN after fabric reset");
+        end
+        config_expect_all("register after fabric reset");
+        status_read(status);
+        if (!status[STATUS_BUSY] || !status[STATUS_PREADY] || status[3:1] != 3'b000) begin
+          fail($sformatf("STATUS %08h after fabric reset in mid-job", status));
+        end
+        reg_expect(map_address(5), map_shadow[5], "map after fabric reset");
+        if (hs.irq !== 1'b0) begin
+          fail("irq high in mid-job");
+        end
+      end
+
+      wait_job_words(j, 200000);
+      job_close_irq(j);
+    endtask
+
+    // Job end with IRQ_EN set for DONE, UNDERRUN and OVERRUN
+    task job_close_irq(job_record j);
+      pclk_cycles(300);
+      hclk_cycles(4);
+      if (hs.irq !== 1'b1) begin
+        fail("irq low after DONE with its enable set");
+      end
+      job_close(j, 1'b0, 1'b0);
+      hclk_cycles(3);
+      if (hs.irq !== 1'b0) begin
+        fail("irq high after DONE was cleared");
+      end
+    endtask
+
+    // ==========================================================================
+    // Test overrun
+    // ==========================================================================
+
+    task test_overrun();
+      job_record j;
+      int        period;
+
+      period = 660;
+      map_load(40, 60);
+      config_defaults(32);
+      set_staggers(0, 1, 2, 3);
+      j = job_new("overrun", 32);
+
+      sb_allow_skip = 1'b1;
+      job_arm(j, 1'b1);
+      job_start(j);
+      periodic_start(period, -1);
+
+      // The hub stalls for three line periods
+      while (sb_strobe < 9) begin
+        @(posedge vif.pclk);
+      end
+      ready_low_from = pcycle + 2;
+      ready_low_to   = pcycle + 2 + 3 * period;
+      ready_mode     = READY_WINDOW;
+
+      // Stagger written in mid-job acts from the next job
+      set_staggers(3, 2, 0, 1);
+
+      wait_job_words(j, 200000);
+      if (sb_skipped == 0) begin
+        fail("no strobe was skipped while the hub stalled");
+      end
+      job_close(j, 1'b0, 1'b1);
+      ready_mode    = READY_ALWAYS;
+      sb_allow_skip = 1'b0;
+
+      // Next job uses the new staggers and finds the ring empty
+      config_write(0, 32'd8);
+      j = job_new("after_overrun", 8);
+      job_run(j, 250);
+    endtask
+
+    // ==========================================================================
+    // Test job_rules
+    // ==========================================================================
+
+    task strobes_before_first_beat(job_record j, int count);
+      ct_go = 1'b0;
+      job_arm(j, 1'b1);
+      job_start(j);
+      pclk_cycles(40);
+      for (int i = 0; i < count; i++) begin
+        strobe_manual = 1;
+        pclk_cycles(120);
+      end
+      ct_go = 1'b1;
+    endtask
+
+    task test_job_rules();
+      job_record first;
+      job_record second;
+      job_record j;
+
+      map_load(40, 60);
+      config_defaults(8);
+
+      // Staggers 0 to 3, three strobes before the first beat, then the same
+      // job again with its first beat waiting at the port
+      set_staggers(0, 1, 2, 3);
+      first  = job_new("rules_a", 8);
+      second = job_copy("rules_b", first);
+      strobes_before_first_beat(first, 3);
+      ct_next = second;
+      pace_start(first, 250, 2);
+      wait_job_words(first, 200000);
+      job_close(first, 1'b0, 1'b0);
+      if (ct_job != second || ct_index != 0 || ps.ct_valid !== 1'b1) begin
+        fail("the next job's first beat is not waiting at the port");
+      end
+      job_arm(second, 1'b1);
+      job_start(second);
+      pace_start(second, 250, 2);
+      wait_job_words(second, 200000);
+      job_close(second, 1'b0, 1'b0);
+      if (first.signature != second.signature || first.words != second.words) begin
+        fail("two identical jobs gave different fire words");
+      end
+
+      // Staggers all 3, one and two strobes before the first beat
+      set_staggers(3, 3, 3, 3);
+      for (int count = 1; count <= 2; count++) begin
+        j = job_new($sformatf("rules_s3_%0d", count), 8);
+        strobes_before_first_beat(j, count);
+        pace_start(j, 250, 2);
+        wait_job_words(j, 200000);
+        job_close(j, 1'b0, 1'b0);
+      end
+
+      // Strobes that come too early for the second batch
+      set_staggers(0, 0, 0, 0);
+      config_write(0, 32'd16);
+      j = job_new("rules_underrun", 16);
+      sb_allow_blank = 1'b1;
+      job_arm(j, 1'b1);
+      job_start(j);
+      while (j.batch_last[0] < 0 || pcycle < j.batch_last[0] + PACE_MARGIN) begin
+        @(posedge vif.pclk);
+      end
+      periodic_start(300, 20);
+      wait_job_words(j, 200000);
+      if (sb_blank == 0) begin
+        fail("no line was sent blank by the early strobes");
+      end
+      job_close(j, 1'b1, 1'b0);
+      sb_allow_blank = 1'b0;
+    endtask
+
+    // ==========================================================================
+    // Test workload
+    // ==========================================================================
+
+    task test_workload();
+      job_record j;
+      longint    span;
+      int        line_cycles;
+      int        period;
+
+      map_load(40, 60);
+      config_defaults(64);
+      write_halftone_skew(3);
+      if (!$value$plusargs("strobe_period=%d", period)) begin
+        period = 630;
+      end
+      j = job_new("workload", 64);
+      job_arm(j, 1'b1);
+      job_start(j);
+      periodic_start(period, -1);
+      wait_job_words(j, 300000);
+      job_close(j, 1'b0, 1'b0);
+
+      span        = j.batch_last[7] - j.batch_first[0];
+      line_cycles = int'((span + RING_BOUND + 63) / 64);
+      note($sformatf("band of 64 lines: first beat %0d, last beat %0d", j.batch_first[0], j.batch_last[7]));
+      $display("FIGURE line_cycles %0d", line_cycles);
+      note($sformatf("%0d cycles without a beat inside batches", ct_stalls));
+      if (line_cycles > 640) begin
+        fail($sformatf("%0d cycles per line, more than 640", line_cycles));
+      end
+    endtask
+
+    // ==========================================================================
+    // Test batch_rate
+    // ==========================================================================
+
+    // With ct_valid held high and the fire side keeping up, every cycle
+    // inside a batch takes a beat
+    task test_batch_rate();
+      job_record j;
+      map_load(40, 60);
+      config_defaults(16);
+      j = job_new("batch_rate", 16);
+      job_run(j, 250);
+      if (ct_stalls != 0) begin
+        fail($sformatf("%0d cycles without a beat inside batches", ct_stalls));
+      end
+    endtask
+
+    // ==========================================================================
+    // Test registers
+    // ==========================================================================
+
+    task expect_error(input bit write, input logic [11:0] addr, input logic [2:0] size, input string what);
+      ahb_result_t result;
+      ahb_transfer(write, addr, size, 32'hFFFF_FFFF, result);
+      if (!result.error) begin
+        fail($sformatf("%s to 0x%03h (size %0d) ended as OKAY", what, addr, size));
+      end
+    endtask
+
+    task irq_expect(input bit level, input string what);
+      hclk_cycles(3);
+      if (hs.irq !== level) begin
+        fail($sformatf("irq is %0d, expected %0d: %s", hs.irq, level, what));
+      end
+    endtask
+
+    task test_registers();
+      logic [31:0] data;
+      logic [31:0] status;
+      logic [31:0] values [CONFIG_REGS];
+      job_record   j;
+      int          unmapped [$];
+
+      // Reset values
+      reg_expect(REG_ID, ID_VALUE, "ID");
+      reg_expect(REG_CTRL, 32'h0, "CTRL");
+      reg_expect(REG_STATUS, 32'h0000_0010, "STATUS after reset");
+      reg_expect(REG_IRQ_EN, 32'h0, "IRQ_EN");
+      config_expect_all("reset value");
+      if (hs.irq !== 1'b0) begin
+        fail("irq high after reset");
+      end
+
+      // Writable bits, clamps and unnamed bits
+      for (int i = 0; i < CONFIG_REGS; i++) begin
+        config_write(i, 32'hFFFF_FFFF);
+      end
+      config_expect_all("all ones written");
+      for (int i = 0; i < CONFIG_REGS; i++) begin
+        values[i] = next_random(rng_test);
+        config_write(i, values[i]);
+      end
+      config_expect_all("random value written");
+      config_write(5, 32'd40);
+      reg_expect(REG_ROTATION, 32'd39, "ROT_STEP of 40");
+      config_write(5, 32'd38);
+      reg_expect(REG_ROTATION, 32'd38, "ROT_STEP of 38");
+      config_write(7, 32'h0028_0000);
+      reg_expect(12'h034, 32'h0027_0000, "START_ADDR of 40");
+      reg_write(REG_IRQ_EN, 32'hFFFF_FFFF);
+      reg_expect(REG_IRQ_EN, 32'h0000_000E, "IRQ_EN all ones");
+      reg_write(REG_IRQ_EN, 32'h0);
+      reg_write(REG_STATUS, 32'hFFFF_FFFF);
+      reg_expect(REG_STATUS, 32'h0000_0010, "STATUS after writing ones");
+      reg_write(REG_ID, 32'h0);
+      reg_expect(REG_ID, ID_VALUE, "ID after a write");
+
+      // Unmapped addresses
+      unmapped = '{12'h028, 12'h02C, 12'h058, 12'h100, 12'h3FC, 12'h7FC};
+      foreach (unmapped[i]) begin
+        reg_write(12'(unmapped[i]), 32'hFFFF_FFFF);
+        reg_expect(12'(unmapped[i]), 32'h0, "unmapped address");
+      end
+
+      // Narrow and unaligned accesses end with ERROR and change nothing
+      expect_error(1'b1, REG_WEIGHTS, 3'd0, "byte write");
+      expect_error(1'b1, REG_WEIGHTS, 3'd1, "halfword write");
+      expect_error(1'b1, REG_WEIGHTS + 12'd1, 3'd2, "unaligned write");
+      expect_error(1'b1, REG_WEIGHTS + 12'd2, 3'd2, "unaligned write");
+      expect_error(1'b1, REG_WEIGHTS + 12'd3, 3'd2, "unaligned write");
+      expect_error(1'b0, REG_ID, 3'd0, "byte read");
+      expect_error(1'b0, REG_ID, 3'd1, "halfword read");
+      expect_error(1'b0, REG_ID + 12'd2, 3'd2, "unaligned read");
+      expect_error(1'b1, REG_CTRL, 3'd0, "byte write of START");
+      expect_error(1'b1, REG_STATUS, 3'd0, "byte write of STATUS");
+      expect_error(1'b1, map_address(9), 3'd0, "byte write to the map");
+      expect_error(1'b1, map_address(9) + 12'd2, 3'd2, "unaligned write to the map");
+      expect_error(1'b1, REG_WEIGHTS, 3'd3, "doubleword write");
+      reg_expect(REG_WEIGHTS, cfg_regs[1], "WEIGHTS after refused writes");
+      reg_expect(REG_STATUS, 32'h0000_0010, "STATUS after a refused START");
+
+      // Map window, every word
+      for (int w = 0; w < MAP_WORDS; w++) begin
+        map_shadow[w] = next_random(rng_test);
+        reg_write(map_address(w), map_shadow[w]);
+      end
+      for (int w = 0; w < MAP_WORDS; w++) begin
+        reg_expect(map_address(w), map_shadow[w], "map word");
+      end
+      reg_expect(map_address(9), map_shadow[9], "map word after refused writes");
+
+      // START with N of zero is ignored
+      config_defaults(0);
+      reg_write(REG_CTRL, 32'h1);
+      reg_expect(REG_STATUS, 32'h0000_0010, "STATUS after START with N of zero");
+
+      // A job that sets all three flags: a held strobe, a skipped one, and
+      // strobes too early for the second batch
+      config_defaults(16);
+      set_staggers(0, 1, 0, 2);
+      j = job_new("registers", 16);
+      sb_allow_skip  = 1'b1;
+      sb_allow_blank = 1'b1;
+      job_arm(j, 1'b1);
+      job_start(j);
+
+      // START while BUSY is ignored, as is a new N
+      config_write(0, 32'd24);
+      reg_write(REG_CTRL, 32'h1);
+
+      while (j.batch_last[0] < 0 || pcycle < j.batch_last[0] + PACE_MARGIN) begin
+        @(posedge vif.pclk);
+      end
+      strobe_manual = 1;
+      pclk_cycles(300);
+      strobe_manual = 1;
+      pclk_cycles(8);
+      strobe_manual = 1;
+      pclk_cycles(8);
+      strobe_manual = 1;
+      pclk_cycles(300);
+      periodic_start(300, 30);
+      wait_job_words(j, 200000);
+      if (sb_skipped == 0 || sb_blank == 0) begin
+        fail("the job did not skip a strobe and send a blank line");
+      end
+      pclk_cycles(600);
+      strobe_mode = STROBE_OFF;
+      wait_done(status);
+      if (status[4:0] != 5'b11110) begin
+        fail($sformatf("STATUS %08h after a job with underrun and overrun", status));
+      end
+      if (hs.irq !== 1'b0) begin
+        fail("irq high with no enable set");
+      end
+
+      // Each flag alone raises irq with its enable, and W1C clears one flag
+      for (int f = 1; f <= 3; f++) begin
+        reg_write(REG_IRQ_EN, 32'(1 << f));
+        irq_expect(1'b1, $sformatf("flag %0d enabled", f));
+      end
+      reg_write(REG_IRQ_EN, 32'h0000_0002);
+      reg_write(REG_STATUS, 32'h0000_0004);
+      reg_expect(REG_STATUS, 32'h0000_001A, "STATUS after clearing UNDERRUN");
+      irq_expect(1'b1, "DONE still set");
+      reg_write(REG_STATUS, 32'h0000_0002);
+      reg_expect(REG_STATUS, 32'h0000_0018, "STATUS after clearing DONE");
+      irq_expect(1'b0, "DONE cleared");
+      reg_write(REG_IRQ_EN, 32'h0000_0008);
+      irq_expect(1'b1, "OVERRUN enabled");
+      reg_write(REG_STATUS, 32'h0000_0000);
+      reg_expect(REG_STATUS, 32'h0000_0018, "STATUS after writing zero");
+      reg_write(REG_STATUS, 32'h0000_0008);
+      reg_expect(REG_STATUS, 32'h0000_0010, "STATUS after clearing OVERRUN");
+      irq_expect(1'b0, "OVERRUN cleared");
+      reg_write(REG_IRQ_EN, 32'h0);
+      reg_expect(REG_JOB_LINES, 32'd24, "JOB_LINES written during the job");
+      sb_allow_skip  = 1'b0;
+      sb_allow_blank = 1'b0;
+    endtask
+
+    // ==========================================================================
+    // Test backpressure
+    // ==========================================================================
+
+    task test_backpressure();
+      job_record j;
+      map_load(40, 60);
+      config_defaults(16);
+      config_write(1, 32'h0000_2946);
+      config_write(2, 32'h0001_3F64);
+      config_write(3, 32'h0000_1234);
+      config_write(4, 32'h0000_0090);
+      config_write(5, 32'd7);
+      config_write(6, die_word(1, 5, 3));
+      config_write(7, die_word(0, 0, 39));
+      config_write(8, die_word(2, 17, 20));
+      config_write(9, die_word(1, 5, 0));
+      for (int i = 10; i < 16; i++) begin
+        config_write(i, next_random(rng_test));
+      end
+      ct_gap_permille = 300;
+      ct_gap_max      = 3;
+      ready_mode      = READY_RANDOM;
+      ready_permille  = 600;
+      j = job_new("backpressure", 16);
+      job_run(j, 600);
+    endtask
+
+    // ==========================================================================
+    // Test config_edges
+    // ==========================================================================
+
+    task test_config_edges();
+      job_record j;
+      map_load(80, 100);
+      config_defaults(8);
+      config_write(1, 32'h0000_FFFF);
+      config_write(2, 32'h0002_FFFF);
+      config_write(3, 32'h0000_0000);
+      config_write(4, 32'h0000_00FF);
+      config_write(5, 32'd39);
+      config_write(6, die_word(3, 255, 39));
+      config_write(7, die_word(2, 0, 0));
+      config_write(8, die_word(1, 0, 1));
+      config_write(9, die_word(0, 200, 38));
+      config_write(10, 32'h0000_0000);
+      config_write(11, 32'hFFFF_FFFF);
+      config_write(12, 32'hAAAA_5555);
+      config_write(13, 32'h0F0F_F0F0);
+      config_write(14, 32'hFFFF_FFFF);
+      config_write(15, 32'hFFFF_FFFF);
+      j = job_new("edges_a", 8);
+      job_run(j, 700);
+
+      config_write(1, 32'h0000_0000);
+      config_write(2, 32'h0000_FF00);
+      config_write(3, 32'h0000_7777);
+      config_write(4, 32'h0000_0000);
+      config_write(5, 32'd0);
+      j = job_new("edges_b", 8);
+      job_run(j, 700);
+    endtask
+
+    // ==========================================================================
+    // Run selection
+    // ==========================================================================
+
+    task run();
+      int seed;
+      if (!$value$plusargs("test=%s", test_name)) begin
+        test_name = "basic";
+      end
+      if ($value$plusargs("seed=%d", seed)) begin
+        rng_test = rng_test ^ 64'(seed);
+        rng_ct   = rng_ct ^ (64'(seed) << 7);
+        rng_fire = rng_fire ^ (64'(seed) << 19);
+      end
+
+      bench_reset();
+      case (test_name)
+        "basic":        test_basic();
+        "tone_ramp":    test_tone_ramp();
+        "gaps":         test_gaps();
+        "reset_print":  test_reset_print();
+        "reset_fabric": test_reset_fabric();
+        "overrun":      test_overrun();
+        "job_rules":    test_job_rules();
+        "workload":     test_workload();
+        "batch_rate":   test_batch_rate();
+        "registers":    test_registers();
+        "backpressure": test_backpressure();
+        "config_edges": test_config_edges();
+        default:        fail($sformatf("no test named %s", test_name));
+      endcase
+      pclk_cycles(20);
+    endtask
+
+    function new(virtual pdp_tb_if bus);
+      vif = bus;
+    endfunction
+
+  endclass
+
+endpackage

@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_bench.sh : build the testbench in Verilator and run every run
+# ============================================================================
+#
+# Usage: tb/run_bench.sh [RUN ...]   (RUN is a test name, e.g. basic; default all)
+# BENCH_RTL may list other design files in place of those of design.json.
+
+set -u
+
+root=$(cd "$(dirname "$0")/.." && pwd)
+out=$root/build/bench
+cd "$root"
+
+# ============================================================================
+# Sources
+# ============================================================================
+
+json() {
+  python3 -c "import json,sys; d=json.load(open('design.json')); print($1)"
+}
+
+rtl=${BENCH_RTL:-$(json "' '.join(d['files'])")}
+bench_files=$(json "' '.join(d['bench']['files'])")
+bench_top=$(json "d['bench']['top']")
+period=$(json "d['clocks'][0]['period_ns']")
+mapfile -t runs < <(json "'\n'.join(d['bench']['plusargs'])")
+
+sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
+cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+
+for file in $rtl $bench_files "$sram" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
+  if [ ! -f "$file" ]; then
+    echo "run_bench: missing $file"
+    exit 1
+  fi
+done
+
+# ============================================================================
+# Build
+# ============================================================================
+
+mkdir -p "$out/logs"
+build_start=$(date +%s.%N)
+if ! verilator --binary --timing -j 4 --top-module "$bench_top" \
+      --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      -DFUNCTIONAL -DUNIT_DELAY= \
+      --Mdir "$out/obj" -o Vbench \
+      "$sram" -v "$cells/primitives.v" -v "$cells/sky130_fd_sc_hd.v" \
+      $bench_files $rtl > "$out/logs/build.log" 2>&1; then
+  tail -40 "$out/logs/build.log"
+  echo "run_bench: build failed"
+  exit 1
+fi
+printf "build %.1f s\n" "$(echo "$(date +%s.%N) - $build_start" | bc)"
+
+# ============================================================================
+# Runs
+# ============================================================================
+
+failed=0
+total=0
+for args in "${runs[@]}"; do
+  name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
+  test=$(echo "$args" | sed -n 's/.*+test=\([^ ]*\).*/\1/p')
+  if [ $# -gt 0 ] && ! printf '%s\n' "$@" | grep -qx "$test"; then
+    continue
+  fi
+  log=$out/logs/$name.log
+  start=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$out/obj/Vbench" $args "+period_ns=$period" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  total=$(echo "$total + $seconds" | bc)
+
+  # Simulator trailer lines start with "- "
+  last=$(grep -v '^- ' "$log" | tail -1)
+  verdict=PASS
+  if [ $status -ne 0 ] || [ "$last" != "BENCH PASS" ] \
+     || grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' -e '%Fatal' "$log"; then
+    verdict=FAIL
+    failed=$((failed + 1))
+  fi
+  figure=$(grep '^FIGURE' "$log" | tr '\n' ' ')
+  printf "%-24s %s %6.2f s  %s\n" "$name" "$verdict" "$seconds" "$figure"
+  if [ $verdict = FAIL ]; then
+    grep -v '^- ' "$log" | grep -e 'BENCH FAIL' -e '%Error' -e 'Assertion' -e '%Fatal' | head -5
+  fi
+done
+
+printf "runs total %.1f s, %d failed\n" "$total" "$failed"
+[ $failed -eq 0 ]
