@@ -1,0 +1,56 @@
+# ============================================================================
+# Makefile : build, test and sign-off targets of romansh_pdp
+# ============================================================================
+
+SHELL          := /bin/bash
+SIGNOFF_CONFIG := signoff/romansh_pdp.toml
+SIGNOFF_OUT    := build/signoff
+JOBS           ?= 4
+
+include tools/flow.mk
+include tools/equiv.mk
+
+.PHONY: help ci bench units lane-trial check-lock signoff-ci \
+        signoff signoff-timing handoff clean
+
+help:
+	@echo "ci            what CI runs: lock, design, bench and mutants checks, flow"
+	@echo "              through placement, floorplan check, equivalence, early sign-off"
+	@echo "bench         every testbench run in Verilator"
+	@echo "units         unit tests of the lane and the three unit groups"
+	@echo "lane-trial    the lane synthesized and timed alone"
+	@echo "signoff       full rebuild to GDS and the whole sign-off run"
+	@echo "handoff       GDS, LEF, Liberty, netlist, SPEF and SDC views"
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+
+bench:
+	bash tb/run_bench.sh
+
+units:
+	$(MAKE) -f tools/lane_trial.mk test
+	sh tests/unit/run_front.sh lane 1
+
+lane-trial:
+	$(MAKE) -f tools/lane_trial.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off command
+# ----------------------------------------------------------------------------
+
+signoff-ci:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+
+signoff-timing:
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only slack,electrical --out $(SIGNOFF_OUT)/timing
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: signoff-ci flow-check equiv flow-early
+
+clean:
+	rm -rf build/*
