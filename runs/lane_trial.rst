@@ -7,7 +7,7 @@ Halftone lane timing trial
 ===========================
 
 Run: ``make -f tools/lane_trial.mk`` from the repository root, at commit
-(filled in on landing). Outputs are written to ``build/lane``.
+eec99bf. Outputs are written to ``build/lane``.
 
 1 Purpose
 =========
