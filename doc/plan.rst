@@ -244,6 +244,13 @@ macros. Any other count also changes the port width. The RTL still takes LANES
 as a parameter, and the first synthesis counts cells at 8. If that count is far
 from 37,000, the planned size is corrected and the plan is reviewed again.
 
+The first synthesis gave 50,378 cells and 13,501 registers at eight lanes, 36%
+above the estimate (run P1 in the run table). The corner turn's 5,120 staging
+flip-flops with their hold multiplexers and the skew FIFOs' 1,568 delay
+flip-flops account for most of the excess. The planned size is corrected to
+about 50,000 cells, within the ceiling of 74,000, and section 10.2 gives the
+outline at that size.
+
 6 Jobs and flow control
 =======================
 
@@ -481,6 +488,24 @@ estimate it is derived as in the following table.
    Macro stack height                   1,319.6 um           3 x 416.54 + street 60 + slot 10
    North strip                          about 61 um          1.190 / 8 mm2 over 2,450 um
    South band                           about 136 um         1,531 - 61 - 15 - 1,319.6
+   ==================================== ==================== ============================================
+
+At the corrected size the floorplan script sizes the core from the synthesized
+netlist, with flip-flops counted at their scan twins' area (0.627 mm2) and 15%
+added for taps, clock tree and repair, 0.721 mm2 in all. The outline of run P2
+is given in the following table. It is frozen once the routed cell area is
+known.
+
+.. table:: Outline at the first synthesis (run P2)
+
+   ==================================== ==================== ============================================
+   Item                                 Value                Derivation
+   ==================================== ==================== ============================================
+   Standard-cell area, sized            0.721 mm2            netlist with scan twins, plus 15%
+   Die                                  2,636.72 x 1,659.20  core plus the margins
+   Core                                 2,616.48 x 1,637.44  aspect 1.598
+   North strip                          82.34 um             one eighth of the free area, from y 1,565.98
+   Utilization at legal placement       39.4%                0.678 mm2 placed, taps and repair included
    ==================================== ==================== ============================================
 
 10.3 Placement of macros and logic
