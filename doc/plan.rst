@@ -502,8 +502,8 @@ known.
    Item                                 Value                Derivation
    ==================================== ==================== ============================================
    Standard-cell area, sized            0.721 mm2            netlist with scan twins, plus 15%
-   Die                                  2,636.72 x 1,659.20  core plus the margins
-   Core                                 2,616.48 x 1,637.44  aspect 1.598
+   Die                                  2,636.72 x 1,659.20  um, core plus the margins
+   Core                                 2,616.48 x 1,637.44  um, aspect 1.598
    North strip                          82.34 um             one eighth of the free area, from y 1,565.98
    Utilization at legal placement       39.4%                0.678 mm2 placed, taps and repair included
    ==================================== ==================== ============================================
