@@ -115,3 +115,65 @@ export SCAN_CHAINS_PCLK  = 7
 export SCAN_CHAIN_HCLK   = 7
 export SCAN_BAND         = 40.0
 export SCAN_BALANCE      = 0.10
+
+# ----------------------------------------------------------------------------
+# Modes and corners after placement
+# ----------------------------------------------------------------------------
+
+export FLOW_MODES        = func shift capture
+export TYP_LIB           = $(CELL_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# Extraction rules of the kit, maximum for slow and minimum for fast
+export RCX_DIR           = $(PDK_ROOT)/sky130A/libs.tech/openlane
+export RCX_SLOW          = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
+export RCX_FAST          = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
+export RCX_TYP           = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+
+# Repairs may size scan flops, but take no probe or other-supply cells
+export REPAIR_DONT_USE   = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
+                           sky130_fd_sc_hd__lpflow_*
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export CTS_ROOT_BUFFER   = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS       = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_MAX_SKEW      = 0.15
+export CTS_CLUSTER_SIZE  = 24
+export CTS_CLUSTER_SPAN  = 60
+export PORT_BUFFER       = sky130_fd_sc_hd__buf_4
+export SETUP_MARGIN      = 0.05
+export HOLD_MARGIN       = 0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Global routing capacity held back on each layer, most on the crowded
+# lower layers, so that detailed routing finds room at the cell pins
+export ROUTE_ADJUSTMENT  = met1 0.45 met2 0.35 met3 0.20 met4 0.10
+export DIODE_CELL        = sky130_fd_sc_hd__diode_2
+export ANTENNA_MARGIN    = 30
+export ROUTE_SEED        = 1
+
+# ----------------------------------------------------------------------------
+# Finish and layout
+# ----------------------------------------------------------------------------
+
+export FILL_CELLS        = sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 \
+                           sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+export CELL_GDS          = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+export SRAM_GDS          = $(SRAM_KIT_DIR)/gds/$(SRAM_CELL).gds
+export GDS_LAYER_TECH    = $(CELL_PLATFORM)/sky130hd.lyt
+
+# ----------------------------------------------------------------------------
+# ECO on the routed design
+# ----------------------------------------------------------------------------
+
+# Sign-off's parasitics of the last routed design, where a run left them;
+# empty, the stage extracts its own
+export ECO_SPEF_SLOW    ?=
+export ECO_SPEF_FAST    ?=
+export ECO_SETUP_MARGIN  = 0.02
+export ECO_HOLD_MARGIN   = 0.05
