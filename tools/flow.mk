@@ -26,13 +26,21 @@ FLOW_SETTINGS  := flow/config.mk flow/load.tcl
 # exception that is dropped for it, from either tool
 FLOW_UNMATCHED := SDC-002|STA-036[0-9]|STA-0471
 
-# Run a stage, keep its log, and show its tail when it fails
+# Checksums of the inputs that made each output
+FLOW_STAMPS    := $(FLOW_OUT)/stamps
+
+# Run a stage, keep its log, and show its tail when it fails. A stage whose
+# output stands is skipped while its inputs' checksum equals the one in its
+# stamp, so that a change of content makes it again and a date never does.
 define flow_run
-	@mkdir -p $(FLOW_LOG)
-	@echo "flow: $(1)"
-	@start=$$(date +%s); \
+	@mkdir -p $(FLOW_LOG) $(FLOW_STAMPS)
+	@sum=$$(sha256sum /dev/null $(filter-out FORCE,$^) | sha256sum); \
+	if [ -e "$@" ] && [ "$$sum" = "$$(cat $(FLOW_STAMPS)/$(1) 2>/dev/null)" ]; then echo "flow: $(1) unchanged"; exit 0; fi; \
+	echo "flow: $(1)"; \
+	start=$$(date +%s); \
 	$(2) > $(FLOW_LOG)/$(1).log 2>&1 || { rm -f $@; tail -40 $(FLOW_LOG)/$(1).log; echo "flow: $(1) failed, see $(FLOW_LOG)/$(1).log"; exit 1; }; \
 	if grep -E "$(FLOW_UNMATCHED)" $(FLOW_LOG)/$(1).log; then rm -f $@; echo "flow: $(1) read a constraint that matches nothing"; exit 1; fi; \
+	echo "$$sum" > $(FLOW_STAMPS)/$(1); \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s" | tee -a $(FLOW_LOG)/times.txt
 endef
 
@@ -119,3 +127,79 @@ flow-ci: flow-check flow-early
 
 flow-clean:
 	rm -rf $(FLOW_OUT)
+
+# ----------------------------------------------------------------------------
+# Clock tree, routing, ECO and finish, in every mode at both corners
+# ----------------------------------------------------------------------------
+
+PYTHON         ?= python3
+FLOW_CORNERS   := flow/corners.tcl
+
+.PHONY: flow-cts flow-route flow-eco flow-finish flow-gds flow-picture flow-handoff flow-final
+
+flow-cts:       $(FLOW_OUT)/7_cts.odb
+flow-route:     $(FLOW_OUT)/8_route.odb
+flow-eco:       $(FLOW_OUT)/9_eco.odb
+flow-finish:    $(FLOW_OUT)/10_finish.odb
+flow-gds:       $(FLOW_OUT)/final.gds
+flow-picture:   $(FLOW_OUT)/final.png
+
+$(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/6_detail_place.odb flow/cts.tcl $(FLOW_CORNERS) $(FLOW_SETTINGS) $(FLOW_SDC)
+	$(call flow_run,7_cts,$(LAYPNR) -exit flow/cts.tcl)
+
+$(FLOW_OUT)/8_route.odb: $(FLOW_OUT)/7_cts.odb flow/route.tcl $(FLOW_CORNERS) $(FLOW_SETTINGS) $(FLOW_SDC)
+	$(call flow_run,8_route,$(LAYPNR) -exit flow/route.tcl)
+
+$(FLOW_OUT)/9_eco.odb: $(FLOW_OUT)/8_route.odb flow/eco.tcl $(FLOW_CORNERS) $(FLOW_SETTINGS) $(FLOW_SDC)
+	$(call flow_run,9_eco,$(LAYPNR) -exit flow/eco.tcl)
+
+$(FLOW_OUT)/10_finish.odb $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v &: $(FLOW_OUT)/9_eco.odb flow/finish.tcl $(FLOW_CORNERS) $(FLOW_SETTINGS) $(FLOW_SDC)
+	$(call flow_run,10_finish,$(LAYPNR) -exit flow/finish.tcl)
+
+# Layout of the final DEF with the kit's cell and SRAM layouts
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/gds.py flow/config.mk $(SRAM_LEF)
+	$(call flow_run,gds,$(PYTHON) flow/gds.py)
+
+$(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def flow/images.tcl
+	$(call flow_run,picture,env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_OUT)/final.def $(OPENROAD) -exit flow/images.tcl)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# Each timing view and each mode's constraints come from a session of their own.
+HANDOFF_DIR    := $(FLOW_OUT)/handoff
+HANDOFF_LIBS   := $(foreach corner,slow typ fast,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_SDCS   := $(foreach mode,$(FLOW_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
+HANDOFF_LEF    := $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+HANDOFF_GDS    := $(HANDOFF_DIR)/$(DESIGN_NAME).gds
+HANDOFF_INPUTS := $(FLOW_OUT)/10_finish.odb flow/handoff.tcl $(FLOW_CORNERS) $(FLOW_SETTINGS) $(FLOW_SDC)
+
+flow-handoff: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_GDS)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_INPUTS)
+	$(call flow_run,handoff_$*,env HANDOFF_VIEW=$* $(LAYPNR) -exit flow/handoff.tcl)
+
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_INPUTS)
+	$(call flow_run,handoff_$*,env HANDOFF_VIEW=$* $(LAYPNR) -exit flow/handoff.tcl)
+
+$(HANDOFF_LEF): $(HANDOFF_INPUTS)
+	$(call flow_run,handoff_abstract,env HANDOFF_VIEW=abstract $(LAYPNR) -exit flow/handoff.tcl)
+
+$(HANDOFF_GDS): $(FLOW_OUT)/final.gds
+	$(call flow_run,handoff_gds,cp $(FLOW_OUT)/final.gds $@)
+
+# From the stitched placement to the layout, its picture and the views
+flow-final: flow-gds flow-picture flow-handoff
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+
+# Every made file runs its recipe, which then compares checksums.
+FORCE:
+
+$(SRAM_LEF) $(SRAM_LIB) $(SYNTH_NETLIST) \
+$(foreach stage,1_floorplan 2_pdn 3_scan_swap 4_place 5_scan_stitch 6_detail_place 7_cts 8_route 9_eco 10_finish,$(FLOW_OUT)/$(stage).odb) \
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png \
+$(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_GDS): FORCE
