@@ -213,8 +213,8 @@ value v of line 8 b + k at that column, where 0 is no ink and 255 full ink.
 ``ct_ready`` is low outside a job, after the last beat of a job, while the
 print domain is in reset, and before the first beat of a batch until the ring
 has eight free lines for it (section 7.5). After the last beat of a batch it
-also stays low until that batch has left the last lane, about 34 to 55
-cycles. Within a batch the hub can pause at
+also stays low until that batch has left the last lane, for at least
+7 (4 + SKEW_EXTRA) and at most 60 cycles when the fire side keeps up. Within a batch the hub can pause at
 any time by holding ``ct_valid`` low. A pause changes no printed dot.
 
 5.2 Throughput
