@@ -214,7 +214,7 @@ value v of line 8 b + k at that column, where 0 is no ink and 255 full ink.
 print domain is in reset, and before the first beat of a batch until the ring
 has eight free lines for it (section 7.5). After the last beat of a batch it
 also stays low until that batch has left the last lane, for at least
-7 (4 + SKEW_EXTRA) and at most 60 cycles when the fire side keeps up. Within a batch the hub can pause at
+7 (4 + SKEW_EXTRA) and at most 64 cycles when the fire side keeps up. Within a batch the hub can pause at
 any time by holding ``ct_valid`` low. A pause changes no printed dot.
 
 5.2 Throughput
