@@ -99,7 +99,8 @@ output launched on the rising edge of its clock.
 
 Both streams use the valid/ready rule: a transfer takes place on each rising
 edge at which valid and ready are both high. The sender holds valid and the
-data stable until the transfer. ``ct_ready`` and ``fire_valid`` do not depend
+data stable until the transfer, except that ``prst_n`` withdraws a fire word at
+once (section 8.1). ``ct_ready`` and ``fire_valid`` do not depend
 on ``ct_valid`` or ``fire_ready`` in the same cycle.
 
 4 Registers
@@ -225,7 +226,10 @@ at one beat a cycle, and a 64-line band takes no more than 640 cycles per line
 on average, counted from the first beat of the band to the last ring write of
 the band. The fire words of a batch are complete in the ring at most 400 cycles
 after the batch's last beat, so the testbench takes the band's span of accepted
-beats plus 400 cycles as the bound on that count.
+beats plus 400 cycles as the bound on that count. The figure holds with
+``line_start`` every 630 cycles, all staggers and offsets 0, SKEW_EXTRA 3 and no
+UNDERRUN. Strobes much slower than that fill the ring, and the count then
+follows the strobe period.
 
 6 Image processing
 ==================
@@ -271,7 +275,9 @@ For c from 0 to 4927, with e[-1] = 0:
 * e[c] = clamp(s[c] - 255 dot[c]), where clamp limits the value to -256 to 255
 
 All values are signed integers, and floor rounds toward minus infinity. A dot
-of 1 is printed ink.
+of 1 is printed ink. Because the error reaching the first line of a batch is
+clamped to -32 to 31, a flat tone below about 8 prints no dot and one above
+about 249 prints solid over a 64-line band.
 
 6.3 Dither
 ----------
@@ -399,7 +405,14 @@ The cases in which two requests meet on one resource are resolved as follows.
    strobe before line 0 is complete     ignored
    W1C write and a new event together   the event wins, the flag stays set
    ``prst_n`` during a map access       ERROR, the word written or not
-   ``hresetn`` during a job             job goes on, its events during reset are lost
+   ``hresetn`` during a job             job goes on, its events while ``hresetn`` is
+                                        asserted and in the first 3 ``pclk`` cycles
+                                        after it rises are lost
+   ``hresetn`` during a map access      the word written or not
+   ``hresetn`` during a START pass      the job started or not
+   START just after ``prst_n`` asserts  no job runs, BUSY reads 0 once PREADY reads 0
+   write held by a START pass when      the pass is cancelled and the write completes
+   ``prst_n`` asserts                   with OKAY within 12 ``hclk`` cycles
    ==================================== ==================================================
 
 9 Test modes

@@ -215,23 +215,28 @@ takes about 14 steps more. The figures are derived in the following table.
 
 .. table:: Throughput
 
-   ============================================= ============== ==================================
+   ============================================= ============== ==========================================
    Case                                          Cycles a line  Derivation
-   ============================================= ============== ==================================
-   Single batch, SKEW 4                          about 621      (4,928 + 7 x 4 + fill 14) / 8
-   Single batch, SKEW 7                          about 624      (4,928 + 7 x 7 + fill 14) / 8
-   Band of eight batches back to back, SKEW 7    about 617      (8 x 4,928 + 49 + 14) / 64
-   Band with the 400-cycle ring allowance        622.3          (8 x 4,928 + 400) / 64
+   ============================================= ============== ==========================================
+   One batch with its flush, SKEW 4              about 620      (4,928 + 34) / 8
+   One batch with its flush, SKEW 7              about 623      (4,928 + 55) / 8
+   Band of eight batches, SKEW 7, bound          about 628      (8 x 4,928 + 7 x 55 + 400) / 64
+   Workload run, strobes every 630 cycles        629            run ``workload`` of the testbench
    Requirement                                   640            eight lanes over a 64-line band
    Web at 2.0 m/s and 1,200 dpi                  881            12.0 ns period, 94,488 lines/s
-   ============================================= ============== ==================================
+   ============================================= ============== ==========================================
 
-A band has 64 x 640 - 8 x 4,928 = 1,536 cycles of margin for pauses between
-batches and the last batch's tail. The input side can run at about 617 cycles a
-line only while the fire side frees eight ring slots every 4,928 cycles, that is
-while strobes come at least every 616 cycles. At the web's pace of 881 cycles a
-line the ring fills, and the ingress waits with ``ct_ready`` low, so the input
-side keeps a margin of about 30% over the web.
+Each batch is followed by a flush of 34 + 7 x SKEW_EXTRA steps, in which it
+leaves the last lane before the next batch's first beat is taken. The input side
+reaches these figures only while the fire side frees eight ring places for each
+batch, that is while strobes come about as fast as batches are made. Faster
+strobes than one every 623 cycles at SKEW 7 run ahead of the lines and give
+UNDERRUN, and slower ones fill the ring, so that the ingress waits with
+``ct_ready`` low and the count follows the strobe period. The figure is
+therefore measured with strobes every 630 cycles, staggers and offsets of 0, and
+no UNDERRUN, as the interface description states. At the web's pace of 881
+cycles a line the ring fills and the input side waits, with a margin of about
+29% over the web.
 
 5.2 Lane count
 --------------
@@ -462,7 +467,8 @@ estimated in the following table.
 Utilization is defined as standard-cell area over core area less macro area.
 Taps, clock tree and repair cells count as standard cells, and fill and decap do
 not. Only this definition turns the ceded strip of section 10.4 into 48%. The
-sign-off figure ``utilisation_pct`` counts macros and reads about 82%, so the
+sign-off figure ``utilisation_pct`` counts macros and reads about 77% (80.7% in
+the north revision at run P2), so the
 project's own floorplan check measures the 42% and 48%.
 
 10.2 Outline
