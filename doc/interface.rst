@@ -378,7 +378,8 @@ While ``hresetn`` is asserted, ``hreadyout`` is high, ``hresp`` is OKAY, ``irq``
 is low and ``hrdata`` is zero. Every register returns to its reset value. A job
 in progress goes on with the configuration it started with, and its fire words
 are unchanged. A status event of that job that occurs while ``hresetn`` is
-asserted is lost. After release BUSY shows the state of the job again.
+asserted, or in the first three ``pclk`` cycles after it rises, is lost. After
+release BUSY shows the state of the job again.
 
 A transfer whose address phase falls in the first two ``hclk`` cycles after
 ``hresetn`` rises is held with ``hreadyout`` low until the fabric logic has left
