@@ -149,3 +149,88 @@ following table.
    * - The SRAM model drives read data unknown one nanosecond after each
        rising edge.
      - Every read word is captured at that edge, in the SRAM wrapper.
+
+3 Review after the first synthesis
+==================================
+
+The planned size rose from 37,000 to about 50,000 cells at the first synthesis,
+and batches now flush out of the lanes before the next one begins. The plan and
+the interface description were then reviewed again against the requirements
+alone, in the same way. The findings are listed in the following table.
+
+.. list-table:: Findings of the second review
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - The throughput figure holds only for strobes between about 623 and 635
+       cycles with a stagger of 3. At the web's 881 cycles the workload would
+       read about 800, and at 616 cycles strobe 8 comes before line 8 is
+       complete and sets UNDERRUN. The plan still gave the figures of batches
+       without a flush.
+     - medium
+     - The measurement conditions (strobes every 630 cycles, staggers and
+       offsets 0, SKEW_EXTRA 3, no UNDERRUN) are part of the interface
+       description, and the plan's figures include the flush.
+     - workload
+   * - 13
+     - With the 6-bit clamp at each batch boundary, flat tones 1 to 7 print no
+       dot and 250 to 254 print solid, so a density test over every tone
+       would fail on a correct design.
+     - medium
+     - The dead bands are stated in the interface description. The tone-ramp
+       run judges v = 0, 16 to 240 and 255, where the model deviates by at most
+       0.016.
+     - tone_ramp
+   * - 14
+     - The block is held to the whole 3% drop from its own pins, so any drop in
+       the chip grid makes the total too high.
+     - medium
+     - Open. The share between block and chip is set in the integration notes
+       once the block's own drop is measured.
+     - sign-off ir check
+   * - 15
+     - Chain 7 holds the fabric domain only, about 450 flip-flops against about
+       1,860 in each print chain, so the eight chains cannot be balanced within
+       10%.
+     - low
+     - The 10% balance applies to chains 0 to 6. Chain 7 takes the fabric
+       domain whole.
+     - floorplan check in CI
+   * - 16
+     - Outcomes were missing for START just after ``prst_n`` asserts, a write
+       held by a START pass at a print reset, ``hresetn`` during a map access or
+       a START pass, and events in the first ``pclk`` cycles after ``hresetn``
+       rises.
+     - medium
+     - Each outcome is given in the interface description, section 8.
+     - reset_print, reset_fabric (the START pass cases are not driven yet)
+   * - 17
+     - An asynchronous reset that clears the map macro's address flip-flops
+       during a write could write another word.
+     - low-medium
+     - No change needed: the address, data and mask flip-flops of every macro
+       have no reset, so only the request can be cut short, and only the word
+       being written can change.
+     - reset_print
+   * - 18
+     - ``prst_n`` withdraws ``fire_valid`` without a transfer, against the
+       stream rule of section 3.
+     - low
+     - The exception is stated in section 3 of the interface description.
+     - reset_print
+   * - 19
+     - The utilization and region figures of the plan were those of the
+       estimate.
+     - low
+     - The plan gives the figures of run P2.
+     - floorplan check in CI
+
+The second review found the north revision, the pin counts, the port budgets,
+the loop budget, the SRAM read path, the ring and store mappings and the
+400-cycle ring bound sound at the new size.
