@@ -1,0 +1,136 @@
+# ============================================================================
+# eco.tcl : repair of the last violations on the routed design
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+set ::clock_tree_built 1
+open_scenes 8_route
+set block [ord::get_db_block]
+file mkdir $out_dir/reports
+
+# Tie cells keep a site free on each side, since some neighbours break npc.2.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+if {$env(ECO_SPEF_SLOW) ne "" && $env(ECO_SPEF_FAST) ne ""} {
+  foreach mode $modes {
+    read_spef -corner ${mode}_slow $env(ECO_SPEF_SLOW)
+    read_spef -corner ${mode}_fast $env(ECO_SPEF_FAST)
+  }
+} else {
+  extract_corners $out_dir/9_eco_before
+}
+report_scenes 9_eco_before
+
+# ----------------------------------------------------------------------------
+# Violations
+# ----------------------------------------------------------------------------
+
+# Failing setup and hold ends, then slew, capacitance and fanout limits with
+# the scan holds lifted
+proc violations {} {
+  set counts [list [sta::endpoint_violation_count max] [sta::endpoint_violation_count min]]
+  lift_scan_holds
+  lappend counts \
+    [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count] \
+    [sta::max_fanout_violation_count]
+  read_mode_constraints
+  puts [format "eco: %d setup ends, %d hold ends, %d slew, %d capacitance, %d fanout violations" {*}$counts]
+  return [tcl::mathop::+ {*}$counts]
+}
+
+if {[violations] == 0} {
+  puts "eco: nothing to repair"
+  save_stage 9_eco
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Each cell's master and place before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+repair_design_rules
+repair_timing -skip_cell_moves -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN)
+
+# Cells that the repair left alone are locked, so that legalizing moves only
+# new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Nets of new, resized or moved cells lose their wires and are routed again.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new or changed, [dict size $touched] nets routed again"
+
+global_route -end_incremental
+
+# Rerouted long nets can break the antenna rules again.
+repair_antennas $env(DIODE_CELL) -ratio_margin $env(ANTENNA_MARGIN)
+detailed_route \
+  -output_drc $out_dir/reports/9_eco_drc.rpt \
+  -or_seed $env(ROUTE_SEED) \
+  -bottom_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 0] \
+  -top_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 1]
+
+set markers [finish_route]
+set antennas [check_antennas -report_file $out_dir/reports/9_eco_antenna.txt]
+set opens [check_wiring]
+puts "eco: $markers router violations, $antennas antenna violations, $opens wiring faults"
+
+save_stage 9_eco
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+extract_corners $out_dir/9_eco
+violations
+report_stage 9_eco
+report_macro_clocks 9_eco
+check_scene_constraints $out_dir/reports/9_eco_check_setup.txt

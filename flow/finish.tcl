@@ -1,0 +1,60 @@
+# ============================================================================
+# finish.tcl : fill, final database, DEF, netlist and parasitics
+# ============================================================================
+
+source [file join [file dirname [info script]] corners.tcl]
+
+set ::clock_tree_built 1
+open_scenes 9_eco
+set block [ord::get_db_block]
+file mkdir $out_dir/reports
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+
+filler_placement $env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+set open_pins {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $open_pins]} {
+  error "finish: [llength $open_pins] supply pins unconnected, such as [lrange $open_pins 0 4]"
+}
+check_power_grid -net $env(POWER_NET)
+check_power_grid -net $env(GROUND_NET)
+
+# ----------------------------------------------------------------------------
+# Final checks
+# ----------------------------------------------------------------------------
+
+# The fillers must leave the wiring clean; finish_route mends and counts.
+set markers [finish_route]
+set antennas [check_antennas -report_file $out_dir/reports/10_finish_antenna.txt]
+set opens [check_wiring]
+puts "finish: $markers router violations, $antennas antenna violations, $opens wiring faults"
+
+# ----------------------------------------------------------------------------
+# Database, DEF and netlist
+# ----------------------------------------------------------------------------
+
+# Written before extraction, which drops the router's patches
+write_db $out_dir/10_finish.odb
+write_def $out_dir/final.def
+write_verilog -remove_cells $env(FILL_CELLS) $out_dir/final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics and reports
+# ----------------------------------------------------------------------------
+
+extract_corners $out_dir/final
+report_stage 10_finish
+report_macro_clocks 10_finish
+check_scene_constraints $out_dir/reports/10_finish_check_setup.txt
