@@ -5,9 +5,13 @@
 include = "signoff/romansh_pdp.limits.toml"
 design  = "design.json"
 
+# A placed stage can be judged with -D stage=6_detail_place
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/base/synth/romansh_pdp.v"
-def   = "build/flow/base/final.def"
+def   = "build/flow/base/$stage.def"
 gds   = "build/flow/base/final.gds"
 
 # ----------------------------------------------------------------------------
@@ -174,3 +178,45 @@ sources.VSS = [
   ["met5", 2.000, 51.680], ["met5", 2505.920, 51.680],
   ["met5", 2.000, 24.480], ["met5", 2505.920, 24.480],
 ]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["htrans[0]"]
+reason = "htrans[1] alone tells a NONSEQ or SEQ transfer from IDLE or BUSY, and the slave answers BUSY as IDLE"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+# Test modes bypass the reset synchronizers, so the tester drives both resets
+# straight to the flip-flops.
+[[crossing]]
+scheme = "other"
+from   = ["prst_n", "hresetn"]
+modes  = ["shift", "capture"]
+reason = "scan_mode bypasses the reset synchronizers and the tester holds both resets steady while it clocks"
+
+[[crossing]]
+scheme = "reset"
+from   = ["prst_n", "hresetn"]
+modes  = ["func"]
+reason = "asynchronous resets, released through a two-flop reset synchronizer in each domain that uses them"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_cdc.start_toggle", "u_cfg_cdc.map_toggle", "u_cfg_cdc.start_ack_toggle", "u_cfg_cdc.map_ack_toggle", "u_cfg_cdc.event_toggle", "u_cfg_cdc.busy_level", "u_cfg_cdc.print_ready"]
+reason = "toggle requests, acknowledges and events, and the busy and ready levels, each through a pdp_sync two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ahb_regs.job_lines", "u_ahb_regs.reg_weights", "u_ahb_regs.reg_threshold", "u_ahb_regs.reg_dither_mask", "u_ahb_regs.reg_dither_seed", "u_ahb_regs.reg_weak_gain", "u_ahb_regs.reg_skew_extra", "u_ahb_regs.reg_rot_step", "u_ahb_regs.die_stagger", "u_ahb_regs.die_offset", "u_ahb_regs.die_start_addr", "u_ahb_regs.ramp_word"]
+reason = "configuration held still from the START write until the print side acknowledges, loaded into the shadow registers under the synchronized START toggle"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_cdc.map_write_hold", "u_cfg_cdc.map_addr_hold", "u_cfg_cdc.map_wdata_hold", "u_cfg_cdc.map_rdata_hold"]
+reason = "map access data held still across the toggle handshake, taken under the synchronized request or acknowledge"
