@@ -53,7 +53,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 20,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=basic",

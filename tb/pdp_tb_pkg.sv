@@ -193,6 +193,17 @@ package pdp_tb_pkg;
     bit        ct_edge_gaps    = 1'b0;
     int        ct_stalls       = 0;
 
+    // Pause after the last beat of a batch
+    bit        pause_open      = 1'b0;
+    int        pause_cycles    = 0;
+    int        pause_low       = 0;
+    bit        pause_bounded   = 1'b0;
+    int        pause_batch     = 0;
+    int        pause_checked   = 0;
+    int        pause_in_bound  = 0;
+    int        pause_longest   = 0;
+    bit        fire_stalled    = 1'b0;
+
     // Strobes
     int        strobe_mode     = STROBE_OFF;
     int        strobe_period   = 250;
@@ -205,6 +216,9 @@ package pdp_tb_pkg;
     longint    strobe_last     = -1000000;
     job_record pace_job;
     int        pace_k          = 0;
+    int        pace_hold_line  = -1;
+    int        pace_hold_batch = 0;
+    int        pace_hold_for   = 0;
     longint    strobe_times [$];
     bit        line_start_seen = 1'b0;
 
@@ -238,6 +252,7 @@ package pdp_tb_pkg;
     int         sb_skipped     = 0;
     int         sb_blank       = 0;
     int         sb_lines       = 0;
+    int         sb_lines_freed = 0;
     bit         sb_done        = 1'b0;
     fire_word_t sb_expect [LINE_WORDS];
     logic [31:0] sb_line [ADDRESSES];
@@ -372,6 +387,63 @@ package pdp_tb_pkg;
       end
     endfunction
 
+    // Pause after the last beat of a batch: at least 7 (4 + SKEW_EXTRA)
+    // cycles, and at most 64 when the ring already has the next batch's
+    // places free and fire_ready stayed high since the batch began
+    function void pause_monitor();
+      int batch;
+
+      if (ps.prst_n !== 1'b1) begin
+        pause_open   = 1'b0;
+        fire_stalled = 1'b1;
+        return;
+      end
+      if (ps.fire_ready !== 1'b1) begin
+        fire_stalled = 1'b1;
+      end
+
+      if (pause_open) begin
+        if (ps.ct_ready === 1'b1) begin
+          pause_open = 1'b0;
+          pause_checked++;
+          pause_in_bound += int'(pause_bounded);
+          if (pause_cycles > pause_longest) begin
+            pause_longest = pause_cycles;
+          end
+          if (pause_cycles < pause_low) begin
+            fail($sformatf("ct_ready low %0d cycles after batch %0d, at least %0d expected",
+                           pause_cycles, pause_batch, pause_low));
+          end
+        end else begin
+          pause_cycles++;
+          if (pause_bounded && pause_cycles > 64) begin
+            fail($sformatf("ct_ready still low 64 cycles after batch %0d with the ring free", pause_batch));
+          end
+        end
+      end
+
+      if (ps.ct_valid === 1'b1 && ps.ct_ready === 1'b1 && ct_job_open && ct_job != null
+          && ct_index < ct_job.beats) begin
+        batch = ct_index / COLUMNS;
+        if (ct_index % COLUMNS == 0) begin
+          fire_stalled = (ps.fire_ready !== 1'b1);
+          if (sb_job == ct_job && sb_active && !sb_allow_skip
+              && sb_lines_freed < LANES * (batch + 1) - RING_LINES) begin
+            fail($sformatf("batch %0d began while line %0d, in the ring place of its line %0d, was not sent",
+                           batch, sb_lines_freed, sb_lines_freed + RING_LINES));
+          end
+        end
+        if (ct_index % COLUMNS == COLUMNS - 1 && batch < ct_job.batches - 1) begin
+          pause_open    = 1'b1;
+          pause_cycles  = 0;
+          pause_batch   = batch;
+          pause_low     = 7 * (4 + ct_job.model.cfg.skew_extra);
+          pause_bounded = !fire_stalled && sb_job == ct_job
+                          && sb_lines_freed >= LANES * (batch + 2) - RING_LINES;
+        end
+      end
+    endfunction
+
     // Strobe generator and recorder
     function bit pace_ready();
       int line;
@@ -384,6 +456,10 @@ package pdp_tb_pkg;
         return 1'b1;
       end
       batch = line / LANES;
+      if (line == pace_hold_line && (pace_job.batch_last[pace_hold_batch] < 0
+                                     || pcycle < pace_job.batch_last[pace_hold_batch] + pace_hold_for)) begin
+        return 1'b0;
+      end
       return pace_job.batch_last[batch] >= 0 && pcycle >= pace_job.batch_last[batch] + PACE_MARGIN;
     endfunction
 
@@ -448,6 +524,7 @@ package pdp_tb_pkg;
       end
 
       fire_monitor();
+      pause_monitor();
       contone_agent();
       strobe_agent();
       fire_ready_agent();
@@ -647,6 +724,9 @@ package pdp_tb_pkg;
 
       sb_slot       = 0;
       sb_prev_first = sb_group_first;
+      if (sb_strobe - max_stagger(sb_job.model.cfg) + 1 > sb_lines_freed) begin
+        sb_lines_freed = sb_strobe - max_stagger(sb_job.model.cfg) + 1;
+      end
       sb_strobe++;
       if (sb_strobe >= sb_total) begin
         sb_active     = 1'b0;
@@ -920,6 +1000,7 @@ package pdp_tb_pkg;
       sb_skipped     = 0;
       sb_blank       = 0;
       sb_lines       = 0;
+      sb_lines_freed = 0;
       sb_done        = 1'b0;
       if (sb_capture) begin
         sb_obs_dots = new[j.lines * COLUMNS];
@@ -1015,6 +1096,8 @@ package pdp_tb_pkg;
       end
       note($sformatf("job %s done: %0d die lines, %0d blank, %0d strobes skipped",
                      j.name, sb_lines, sb_blank, sb_skipped));
+      note($sformatf("%0d pauses between batches checked so far, %0d against 64 cycles, longest %0d",
+                     pause_checked, pause_in_bound, pause_longest));
     endtask
 
     // A whole job with paced strobes, every word checked
@@ -1097,6 +1180,107 @@ package pdp_tb_pkg;
 
       wait_job_words(j, 200000);
       job_close(j, 1'b0, 1'b0);
+
+      map_write_during_job();
+    endtask
+
+    // Map words written during a job. With all four weights zero each dot
+    // depends only on its own line, so every line can be checked against
+    // the old and the new value of each written word. A word's columns
+    // reach one column further on each side through dead neighbors.
+    task map_write_during_job();
+      job_record   j;
+      pdp_model    old_model;
+      pdp_model    new_model;
+      int          words [8];
+      int          after_beat [8];
+      logic [31:0] new_words [8];
+      int          new_lines [8];
+      int          code;
+      int          low;
+      int          high;
+      int          owner;
+      bit          observed;
+      bit          match_old;
+      bit          match_new;
+
+      // Some writes come just before compensation reaches the word
+      words      = '{5, 40, 77, 120, 151, 300, 200, 251};
+      after_beat = '{200, 300, 1200, 1500, 2400, 4700, 5500, 8900};
+      config_defaults(16);
+      config_write(1, 32'h0);
+      j = job_new("map_write", 16);
+      foreach (j.model.image[i]) begin
+        j.model.image[i] = 8'(random_range(rng_test, 0, 255));
+      end
+      old_model = j.model;
+      old_model.compute();
+
+      // Every column of a written word changes between good and dead
+      new_model = model_from_registers();
+      new_model.image = old_model.image;
+      foreach (words[i]) begin
+        for (int c = 0; c < 16; c++) begin
+          code = int'(map_shadow[words[i]][2 * c +: 2]);
+          new_words[i][2 * c +: 2] = (code >= 2) ? 2'(code - 2) : 2'(code + 2);
+        end
+        new_model.map_words[words[i]] = new_words[i];
+        new_lines[i] = 0;
+      end
+      new_model.compute();
+
+      sb_capture = 1'b1;
+      job_arm(j, 1'b0);
+      job_start(j);
+      pace_start(j, 250, 2);
+      foreach (words[i]) begin
+        while (ct_job == j && ct_index < after_beat[i]) begin
+          @(posedge vif.pclk);
+        end
+        reg_write(map_address(words[i]), new_words[i]);
+        map_shadow[words[i]] = new_words[i];
+      end
+      wait_job_words(j, 200000);
+      job_close(j, 1'b0, 1'b0);
+      sb_capture = 1'b0;
+
+      for (int line = 0; line < j.lines; line++) begin
+        for (int c = 0; c < COLUMNS; c++) begin
+          owner = -1;
+          foreach (words[i]) begin
+            if (c >= 16 * words[i] - 1 && c <= 16 * words[i] + 16) begin
+              owner = i;
+            end
+          end
+          if (owner < 0 && (sb_obs_dots[line * COLUMNS + c] != old_model.dots[line * COLUMNS + c]
+                            || old_model.dots[line * COLUMNS + c] != new_model.dots[line * COLUMNS + c])) begin
+            fail($sformatf("line %0d column %0d, away from the written words, differs", line, c));
+          end
+        end
+        foreach (words[i]) begin
+          low       = 16 * words[i] - 1;
+          high      = 16 * words[i] + 16;
+          match_old = 1'b1;
+          match_new = 1'b1;
+          for (int c = low; c <= high && c < COLUMNS; c++) begin
+            observed  = sb_obs_dots[line * COLUMNS + c];
+            match_old = match_old && (observed == old_model.dots[line * COLUMNS + c]);
+            match_new = match_new && (observed == new_model.dots[line * COLUMNS + c]);
+          end
+          if (!match_old && !match_new) begin
+            fail($sformatf("line %0d took neither the whole old nor the whole new map word %0d", line, words[i]));
+          end
+          if (!match_old) begin
+            new_lines[i]++;
+          end
+        end
+      end
+      note($sformatf("lines that took the new word: %p", new_lines));
+
+      reg_write(REG_WEIGHTS, cfg_regs[1]);
+      foreach (words[i]) begin
+        reg_expect(map_address(words[i]), new_words[i], "map word written during a job");
+      end
     endtask
 
     // ==========================================================================
@@ -1540,6 +1724,65 @@ package pdp_tb_pkg;
       end
       job_close(j, 1'b1, 1'b0);
       sb_allow_blank = 1'b0;
+
+      strobes_at_completion();
+    endtask
+
+    task strobe_at(longint cycle);
+      while (pcycle < cycle - 1) begin
+        @(posedge vif.pclk);
+      end
+      strobe_manual = 1;
+    endtask
+
+    // Strobes for lines 9, 20 and 31 come within a cycle of the time at
+    // which, in the present design, those lines turn complete. Die 3 goes
+    // first and starts at address 34, whose words a line receives last.
+    // Each die line must be whole or blank, never a mix.
+    task strobes_at_completion();
+      job_record j;
+      longint    last_beat;
+      int        lane [4];
+      int        after [4];
+      int        line;
+
+      lane  = '{0, 1, 4, 7};
+      after = '{0, 60, 102, 144};
+      config_defaults(32);
+      config_write(5, 32'd0);
+      for (int d = 0; d < DIES - 1; d++) begin
+        config_write(6 + d, die_word(0, 1, 0));
+      end
+      config_write(9, die_word(0, 0, 34));
+      j = job_new("at_completion", 32);
+      foreach (j.model.image[i]) begin
+        j.model.image[i] = 8'(random_range(rng_test, 0, 255));
+      end
+
+      sb_allow_blank = 1'b1;
+      job_arm(j, 1'b1);
+      job_start(j);
+      while (j.batch_last[0] < 0) begin
+        @(posedge vif.pclk);
+      end
+      for (int k = 0; k < LANES; k++) begin
+        strobe_at(j.batch_last[0] + PACE_MARGIN + 250 * k);
+      end
+      for (int b = 1; b < 4; b++) begin
+        while (j.batch_first[b] < 0) begin
+          @(posedge vif.pclk);
+        end
+        last_beat = j.batch_first[b] + COLUMNS - 1;
+        for (int k = 0; k < LANES; k++) begin
+          strobe_at(last_beat + after[b] + 250 * (k - lane[b]));
+        end
+      end
+      wait_job_words(j, 200000);
+      if (j.batch_last[3] != j.batch_first[3] + COLUMNS - 1) begin
+        fail("batch 3 was not taken at one beat a cycle");
+      end
+      job_close(j, 1'b1, 1'b0);
+      sb_allow_blank = 1'b0;
     endtask
 
     // ==========================================================================
@@ -1782,6 +2025,21 @@ package pdp_tb_pkg;
       ready_permille  = 600;
       j = job_new("backpressure", 16);
       job_run(j, 600);
+
+      // Ring held full: line 36 waits long after batch 5, so that batch 6,
+      // whose line 55 takes the ring place of line 36, must wait for it
+      ct_gap_permille = 0;
+      ready_mode      = READY_ALWAYS;
+      config_defaults(56);
+      j = job_new("ring_full", 56);
+      pace_hold_line  = 36;
+      pace_hold_batch = 5;
+      pace_hold_for   = 6000;
+      job_run(j, 250);
+      pace_hold_line  = -1;
+      if (j.batch_first[6] <= j.batch_last[5] + 6000) begin
+        fail("batch 6 did not wait for line 36");
+      end
     endtask
 
     // ==========================================================================
@@ -1817,6 +2075,14 @@ package pdp_tb_pkg;
       config_write(5, 32'd0);
       j = job_new("edges_b", 8);
       job_run(j, 700);
+
+      // A quarter of the columns weak. With GAIN 0x55 the low byte of
+      // v GAIN comes close to 256 for many unclamped values of v.
+      map_load(30, 260);
+      config_defaults(8);
+      config_write(4, 32'h0000_0055);
+      j = job_new("edges_weak", 8);
+      job_run(j, 250);
     endtask
 
     // ==========================================================================
