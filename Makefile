@@ -5,7 +5,7 @@
 SHELL          := /bin/bash
 SIGNOFF_CONFIG := signoff/romansh_pdp.toml
 SIGNOFF_OUT    := build/signoff
-JOBS           ?= 4
+JOBS           ?= 8
 
 include tools/flow.mk
 include tools/equiv.mk
