@@ -9,6 +9,7 @@ JOBS           ?= 8
 
 include tools/flow.mk
 include tools/equiv.mk
+include tools/checks.mk
 
 .PHONY: help ci bench units lane-trial check-lock signoff-ci \
         signoff signoff-timing handoff clean
@@ -20,6 +21,7 @@ help:
 	@echo "units         unit tests of the lane and the three unit groups"
 	@echo "lane-trial    the lane synthesized and timed alone"
 	@echo "signoff       full rebuild to GDS and the whole sign-off run"
+	@echo "checks        scan shift, four-state reset and macro tie checks"
 	@echo "handoff       GDS, LEF, Liberty, netlist, SPEF and SDC views"
 
 # ----------------------------------------------------------------------------
