@@ -54,7 +54,8 @@ $(EQUIV_IN)/placed.v $(EQUIV_IN)/placed_func.v &: $(EQUIV_DB) flow/write_netlist
 # Job file and check
 # ----------------------------------------------------------------------------
 
-$(EQUIV_DIR)/job.yaml: $(EQUIV_JOB_IN) $(EQUIV_STAGES)/hints.lec tools/equiv.mk
+# The synthesis run writes the stage hints beside its netlist.
+$(EQUIV_DIR)/job.yaml: $(EQUIV_JOB_IN) $(FLOW_OUT)/synth/$(DESIGN_NAME).v $(SRAM_LIB) tools/equiv.mk
 	@mkdir -p $(EQUIV_DIR)
 	sed -e 's|@TOP@|$(DESIGN_NAME)|g' \
 	    -e 's|@SLOW_LIB@|$(realpath $(SLOW_LIB))|g' \
