@@ -231,6 +231,7 @@ if {[dict size $boxes] == 3} {
     east_edge    [list $block_ux $block_ly $core_ux $block_uy] \
     north_band   [list $core_lx $block_uy $core_ux $core_uy]]
   set dense {}
+  set densities [dict create]
   foreach {name box} $regions {
     lassign $box x1 y1 x2 y2
     set row_area 0.0
@@ -252,12 +253,22 @@ if {[dict size $boxes] == 3} {
       }
     }
     set density [expr {$row_area > 0 ? $area / $row_area : 0.0}]
+    dict set densities $name [expr {100 * $density}]
     puts [format "region %-13s %6.2f%% (%.0f um2 of cells on %.0f um2 of rows)" $name [expr {100 * $density}] $area $row_area]
     if {$density > $env(REGION_DENSITY_MAX)} {
       lappend dense $name
     }
   }
   verdict region_density [expr {[llength $dense] == 0}] "at most [expr {100 * $env(REGION_DENSITY_MAX)}]% in each region, over: $dense"
+
+  # Street and channels within the caps of global placement, so that their
+  # tracks stay free for the ring's buses
+  set street_density [dict get $densities ring_street]
+  set channel_density [expr {max([dict get $densities channel_west], [dict get $densities channel_east])}]
+  verdict street_density [expr {$street_density <= $env(STREET_DENSITY)}] \
+    [format "%.2f%%, at most %.0f%%" $street_density $env(STREET_DENSITY)]
+  verdict channel_density [expr {$channel_density <= $env(CHANNEL_DENSITY)}] \
+    [format "%.2f%% in the denser channel, at most %.0f%%" $channel_density $env(CHANNEL_DENSITY)]
 }
 
 # ----------------------------------------------------------------------------
@@ -380,7 +391,7 @@ verdict supplies [expr {[llength $open_pins] == 0}] "[llength $open_pins] supply
 
 set domain [dict create]
 # Repair may put buffers on chain nets, so a chain link is followed through
-# buffers and inverter pairs to the next scan data pin.
+# buffers, hold delay cells and inverter pairs to the next scan data pin.
 proc buffered_nets {net} {
   set nets [list $net]
   set todo [list $net]
@@ -391,7 +402,7 @@ proc buffered_nets {net} {
         continue
       }
       set master [[$iterm getInst] getMaster]
-      if {![regexp {__(buf|inv|clkbuf|clkinv|dlygate)} [$master getName]]} {
+      if {![regexp {__(buf|inv|clkbuf|clkinv|clkdlybuf|dlygate|dlymetal)} [$master getName]]} {
         continue
       }
       foreach output [[$iterm getInst] getITerms] {

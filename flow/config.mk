@@ -63,7 +63,7 @@ export STRIP_SHARE       = 0.125
 
 export MACRO_CLEARANCE   = 15.0
 export MACRO_HALO        = 2.0
-export RING_STREET       = 60.0
+export RING_STREET       = 120.0
 export MACRO_SLOT        = 10.0
 export MACRO_CHANNEL     = 60.0
 # SRAM top edges stand this far above a multiple of the grid step
@@ -104,8 +104,16 @@ export SUPPLY_PIN_LENGTH = 4.0
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY     = 0.60
+export PLACE_DENSITY     = 0.55
 export PLACE_SEED        = 1
+# Ratio of routing demand to capacity above which the placer swells cells
+export PLACE_ROUTE_TARGET = 0.85
+# Highest cell density in percent in the channels and the ring street during
+# global placement
+export CHANNEL_DENSITY   = 15
+export STREET_DENSITY    = 25
+# Macro columns, from the west, over which the north band takes logic
+export NORTH_OPEN_COLUMNS = 2
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -152,7 +160,7 @@ export HOLD_MARGIN       = 0.10
 
 # Global routing capacity held back on each layer, most on the crowded
 # lower layers, so that detailed routing finds room at the cell pins
-export ROUTE_ADJUSTMENT  = met1 0.45 met2 0.35 met3 0.20 met4 0.10
+export ROUTE_ADJUSTMENT  = met1 0.45 met2 0.35 met3 0.10 met4 0.10
 export DIODE_CELL        = sky130_fd_sc_hd__diode_2
 export ANTENNA_MARGIN    = 30
 export ROUTE_SEED        = 1

@@ -187,3 +187,43 @@ proc crosses_in {net own domain} {
   }
   return 0
 }
+
+# Boxes between the SRAMs in microns: the ring street, the two channels and
+# the band north of the macros
+proc macro_gaps {block} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend xs [list [$box xMin] [$box xMax]]
+      lappend ys [list [$box yMin] [$box yMax]]
+    }
+  }
+  set columns [lsort -unique -integer -index 0 $xs]
+  set rows    [lsort -unique -integer -index 0 $ys]
+  if {[llength $columns] != 3 || [llength $rows] != 3} {
+    error "macro_gaps: SRAMs not in three rows of three"
+  }
+  set core [$block getCoreArea]
+  lassign [lindex $rows 0] lower_y -
+  lassign [lindex $rows 1] - street_ly
+  lassign [lindex $rows 2] street_uy block_uy
+  lassign [lindex $columns 0] block_lx channel0_lx
+  lassign [lindex $columns 1] channel0_ux channel1_lx
+  lassign [lindex $columns 2] channel1_ux block_ux
+  set gaps [dict create \
+    street   [list $block_lx $street_ly $block_ux $street_uy] \
+    channel0 [list $channel0_lx $lower_y $channel0_ux $block_uy] \
+    channel1 [list $channel1_lx $lower_y $channel1_ux $block_uy] \
+    north    [list [$core xMin] $block_uy [$core xMax] [$core yMax]]]
+  dict for {name box} $gaps {
+    set microns {}
+    foreach value $box {
+      lappend microns [expr {double($value) / $dbu}]
+    }
+    dict set gaps $name $microns
+  }
+  return $gaps
+}

@@ -7,10 +7,54 @@ source [file join [file dirname [info script]] load.tcl]
 open_stage 3_scan_swap
 set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
 
+# ----------------------------------------------------------------------------
+# Keep-outs during global placement
+# ----------------------------------------------------------------------------
+
+# Left to itself the placer spread the corner turn's staging over the ring
+# street, the channels and the north band, and the street then carried over
+# 1,100 nets on fewer than 600 tracks. The keep-outs guide global placement
+# alone and are removed after it, so that repair and legalization may still
+# put buffers into them.
+set block [ord::get_db_block]
+set gaps  [macro_gaps $block]
+set keep_outs {}
+
+# Logic north of the eastern columns would reach the street only down a
+# channel. The band over the western columns stays open, since its wires run
+# west along the band to the west column.
+lassign [dict get $gaps north] x1 y1 x2 y2
+set open_columns $env(NORTH_OPEN_COLUMNS)
+if {$open_columns > 0 && $open_columns < 3} {
+  set x1 [lindex [dict get $gaps channel[expr {$open_columns - 1}]] 0]
+}
+if {$open_columns < 3} {
+  lappend keep_outs [create_blockage -region [list $x1 $y1 $x2 $y2] -soft]
+}
+
+# Channels carry wires and the buffers at the macro control pins.
+foreach channel {channel0 channel1} {
+  lappend keep_outs [create_blockage -region [dict get $gaps $channel] -max_density $env(CHANNEL_DENSITY)]
+}
+
+# The street is left to the ring's queues, port registers and read capture.
+lappend keep_outs [create_blockage -region [dict get $gaps street] -max_density $env(STREET_DENSITY)]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
 # Timing with the constraints' derates and uncertainty, ports against the
-# latency of the tree still to come
+# latency of the tree still to come. A routing target under 1 swells cells
+# in crowded places earlier, which took most of the overflow left at the
+# south band's west end.
 global_placement -timing_driven -virtual_cts -routability_driven \
+  -routability_target_rc_metric $env(PLACE_ROUTE_TARGET) \
   -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
+
+foreach blockage $keep_outs {
+  odb::dbBlockage_destroy $blockage
+}
 
 estimate_parasitics -placement
 
