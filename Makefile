@@ -45,6 +45,16 @@ lane-trial:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
 
+# Whole sign-off of the routed design, with the project's own checks. The
+# checks run first, and the sign-off command runs whatever they give.
+signoff: flow-final
+	status=0; \
+	$(MAKE) checks CHECK_STAGE=final || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/romansh_pdp || status=1; \
+	exit $$status
+
+handoff: flow-handoff
+
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only slack,electrical --out $(SIGNOFF_OUT)/timing
 
