@@ -11,7 +11,7 @@ include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
 
-.PHONY: help ci bench units lane-trial check-lock signoff-ci \
+.PHONY: help ci bench units lane-trial check-lock signoff-ci picture \
         signoff signoff-timing handoff clean
 
 help:
@@ -54,6 +54,10 @@ signoff: flow-final
 	exit $$status
 
 handoff: flow-handoff
+
+# The README's picture, a reduced copy of the finished layout's
+picture: $(FLOW_OUT)/final.png
+	convert $< -resize 700x -colors 64 doc/layout.png
 
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only slack,electrical --out $(SIGNOFF_OUT)/timing
