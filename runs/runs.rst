@@ -22,7 +22,12 @@ used, and the record gives the details.
    L1     eec99bf   lane alone        +1.24    0.00     +0.92   n/a       n/a   1,165     11,312    lane_trial.rst
    P1     d78b005   legal placement   -1.01    -2.87    +0.36   n/a       n/a   50,378    675,349   first_placement.rst
    P2     10880a2   legal placement   0.00     0.00     +0.36   n/a       n/a   50,378    678,465   first_placement.rst
+   C1     5d3ff90   clock tree        +0.77    0.00     +0.10   38,069    n/a   50,378    n/a       ring_street.rst
+   R1     76a83b2   routed, GDS       +0.85    0.00     +0.09   223       0     50,378    734,927   ring_street.rst
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell
-area with taps and repair cells (the design area less the nine macros). Overflow and DRC are given from global routing on.
+area with taps and repair cells (the design area less the nine macros). From
+the clock tree on, hold is the worst of the slow and fast corners, and from
+routing on the timing uses extracted parasitics. Overflow is counted over the
+capacity that the router holds back, and C1 stopped at global routing. Overflow and DRC are given from global routing on.
