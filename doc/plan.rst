@@ -491,7 +491,7 @@ estimate it is derived as in the following table.
    Core                                 2,450 x 1,531 um     3.751 mm2 at 1.6:1
    Macro block width                    2,169.3 um           3 x 683.10 + 2 channels of 60
    West column                          about 265 um         2,450 - 15 - 2,169.3
-   Macro stack height                   1,319.6 um           3 x 416.54 + street 60 + slot 10
+   Macro stack height                   1,319.6 um           3 x 416.54 + street 60 + slot 10 (first plan)
    North strip                          about 61 um          1.190 / 8 mm2 over 2,450 um
    South band                           about 136 um         1,531 - 61 - 15 - 1,319.6
    ==================================== ==================== ============================================
@@ -514,14 +514,40 @@ known.
    Utilization at legal placement       39.4%                0.678 mm2 placed, taps and repair included
    ==================================== ==================== ============================================
 
+The routed design R1 holds 0.735 mm2 of cells with taps, clock tree and repair,
+42.62% by the plan's definition on that outline. The outline that 42% and 1.6:1
+give at this area is given in the following table. It is proposed as the frozen
+outline and is not yet built, because the routed design on the outline of run
+P2 differs from it by 0.6 points of utilization and about 0.6% of core area.
+
+.. table:: Outline from the routed cell area (proposed freeze)
+
+   ==================================== ==================== ============================================
+   Item                                 Value                Derivation
+   ==================================== ==================== ============================================
+   Standard-cell area, routed           0.735 mm2            run R1, taps, clock tree and repair
+   Free area                            1.750 mm2            0.735 / 0.42
+   Core area                            4.311 mm2            free area plus 2.561 mm2 of macros
+   Core                                 2,626 x 1,641 um     4.311 mm2 at 1.6:1
+   Die                                  2,646 x 1,663 um     core plus margins of 10.12 and 10.88 um
+   North strip                          about 83 um          1.750 / 8 mm2 over 2,626 um
+   ==================================== ==================== ============================================
+
 10.3 Placement of macros and logic
 ----------------------------------
 
 The floorplan follows the data flow. The nine macros form three rows of three
 in the north part of the core, on the east side. The upper row (``u_ring0`` to
 ``u_ring2``, R0) and the middle row (``u_ring3`` to ``u_ring5``, MX) face each
-other across a 60 um ring street, which holds the ring ports, the write queues
-and the fire read path. The lower row (``u_map``, ``u_err0``, ``u_err1``, R0)
+other across a ring street of 120 um, which holds the ring ports, the write
+queues and the fire read path. The first plan gave the street 60 um, and run C1
+then failed global routing there (run record ``ring_street.rst``): some 300
+nets run along the street at each cut, against about 185 horizontal tracks at
+60 um. During global placement the street is held to 25% cell density and each
+channel to 15%, and a soft blockage covers the north band east of the middle
+column, so that the corner-turn staging goes to the west column and the north
+band over the west and middle columns. These keep-outs are removed before
+repair and legalization. The lower row (``u_map``, ``u_err0``, ``u_err1``, R0)
 faces the south band. The port-1 faces of the middle and lower rows meet across
 a routing slot of 10 um under a hard placement blockage. The vertical channels
 between columns are 60 um wide, and alternate columns are mirrored so that the
@@ -559,6 +585,26 @@ density for both revisions.
 Both densities lie below 68%, the density taken as the limit for routing such
 logic on met1 to met4. The base's free area north of the macros is not counted, because the
 north revision takes most of it.
+
+The routed design R1 has the region densities given in the following table,
+measured by the floorplan check. With the street at 120 um the macro stack is
+1,379.6 um high, and the south band 152.98 um.
+
+.. table:: Logic regions of the routed design (run R1)
+
+   ====================== ==================
+   Region                 Density
+   ====================== ==================
+   South band             56.0%
+   West column            57.5%
+   Ring street            17.9%
+   Channels               11.6% or less
+   North band             42.5%
+   ====================== ==================
+
+The north band holds about 0.107 mm2 of logic, most of it corner-turn staging,
+which the north revision's strip takes. That revision must place it elsewhere,
+and has not been run.
 
 10.4 North revision
 -------------------
