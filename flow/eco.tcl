@@ -44,7 +44,41 @@ proc violations {} {
   return [tcl::mathop::+ {*}$counts]
 }
 
-if {[violations] == 0} {
+# ----------------------------------------------------------------------------
+# Abutments that break npc.2
+# ----------------------------------------------------------------------------
+
+# The kit's and2_0 beside an o21ai_0 leaves two nitride poly cut shapes closer
+# than npc.2 allows (seven markers in the first sign-off run). Each such
+# and2_0 is freed and legalized again with a site of padding on each side.
+proc npc_abutments {block} {
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match *__and2_0 $master] || [string match *__o21ai_0 $master]} {
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $master $inst]
+    }
+  }
+  set movers {}
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set index 1} {$index < [llength $cells]} {incr index} {
+      lassign [lindex $cells [expr {$index - 1}]] - left_end left_master left_inst
+      lassign [lindex $cells $index] right_start - right_master right_inst
+      if {$left_end != $right_start || $left_master eq $right_master} {
+        continue
+      }
+      lappend movers [expr {[string match *__and2_0 $left_master] ? $left_inst : $right_inst}]
+    }
+  }
+  return $movers
+}
+
+set npc_movers [npc_abutments $block]
+puts "eco: [llength $npc_movers] and2_0 cells abut an o21ai_0"
+
+if {[violations] == 0 && [llength $npc_movers] == 0} {
   puts "eco: nothing to repair"
   save_stage 9_eco
   exit
@@ -68,9 +102,15 @@ repair_timing -skip_cell_moves -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin
 
 # Cells that the repair left alone are locked, so that legalizing moves only
 # new and resized cells.
+if {[llength $npc_movers]} {
+  set_placement_padding -instances $npc_movers -left 1 -right 1
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[lsearch -exact $npc_movers $inst] >= 0} {
+    continue
+  }
   if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
     $inst setPlacementStatus LOCKED
