@@ -161,13 +161,17 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     }
 
     # Port 1 takes its own tie cell's output, whose net reaches nothing but
-    # port-1 pins of this macro that want the same level
+    # port-1 pins of this macro that want the same level. Antenna repair may
+    # add a diode to a long tie wire, which draws no current and is allowed.
     if {!$tied || [[$driver getMTerm] getName] ne $level} {
       lappend failures "$macro/$pin wants a tie cell's $level output, has [describe $driver]"
       continue
     }
     foreach other [$net getITerms] {
       if {$other eq $driver} {
+        continue
+      }
+      if {[string match sky130_fd_sc_hd__diode_* [[[$other getInst] getMaster] getName]]} {
         continue
       }
       set other_pin [[$other getMTerm] getName]

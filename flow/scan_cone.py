@@ -61,7 +61,9 @@ for statement in statements:
 
 # Cone from the scan outputs and every scan flop's shift pins
 kept = set()
+# The scan outputs, whether an assign or a port buffer drives them
 work = [right for left, right in assigns.items() if left.startswith("scan_out")]
+work.extend(net for net in driver if net.startswith("scan_out"))
 for index, (master, name, pins, _) in enumerate(instances):
     if "SCD" in pins:
         kept.add(index)
