@@ -47,13 +47,25 @@ signoff-ci:
 
 # Whole sign-off of the routed design, with the project's own checks. The
 # checks run first, and the sign-off command runs whatever they give.
-signoff: flow-final
+signoff: flow-final $(POWER_SOURCES)
 	status=0; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/romansh_pdp || status=1; \
 	exit $$status
 
 handoff: flow-handoff
+
+# Supply feed points of the sign-off drop analysis, as the power grid stage
+# finds them, with a header. The committed copy is held to this one by the
+# sign-off command's rebuilt check.
+POWER_SOURCES := build/flow/base/romansh_pdp_power.toml
+
+$(POWER_SOURCES): $(FLOW_OUT)/2_pdn.odb
+	{ printf '%s\n' '# romansh_pdp_power.toml : supply feed points, written by make from the power grid stage' '' '[power]'; \
+	  cat $(FLOW_OUT)/power_sources.toml; } > $@
+
+signoff/romansh_pdp_power.toml: $(POWER_SOURCES)
+	cp $< $@
 
 # The README's picture, a reduced copy of the finished layout's
 picture: $(FLOW_OUT)/final.png
