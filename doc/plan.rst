@@ -708,3 +708,14 @@ against the RTL, and the sign-off command's early check on the placed design.
 ``make signoff`` rebuilds both revisions from a clean checkout to GDS and runs
 the command and the own checks. The design is signed off when one such run
 passes at every level for both revisions and the pin comparison is clean.
+
+12.3 RTL freeze
+---------------
+
+The RTL is frozen at commit b602cdc. The whole sign-off run S1 on the routed
+design passed every function and logic check on it: the testbench's twelve
+runs, 99.6% of lines and 98.3% of branches covered, 28 of 30 and 18 of 20
+mutants caught, gate-level simulation of the synthesized and final netlists,
+equivalence and the RTL match, structure and crossings. A later change to the
+RTL needs a reason from a report, a review finding or a failing test, and is
+recorded with it in the run records.
