@@ -15,7 +15,7 @@ include tools/checks.mk
         signoff signoff-timing handoff clean
 
 help:
-	@echo "ci            what CI runs: lock, design, bench and mutants checks, flow"
+	@echo "ci            what CI runs: lock, design, bench, mutants and coverage checks, flow"
 	@echo "              through placement, floorplan check, equivalence, early sign-off"
 	@echo "bench         every testbench run in Verilator"
 	@echo "units         unit tests of the lane and the three unit groups"
@@ -43,7 +43,7 @@ lane-trial:
 # ----------------------------------------------------------------------------
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
 # Whole sign-off of the routed design, with the project's own checks. The
 # checks run first, and the sign-off command runs whatever they give.
