@@ -48,17 +48,20 @@ proc violations {} {
 # Abutments that break npc.2
 # ----------------------------------------------------------------------------
 
-# The kit's and2_0 beside an o21ai_0 leaves two nitride poly cut shapes closer
-# than npc.2 allows (seven markers in the first sign-off run). Each such
-# and2_0 is freed and legalized again with a site of padding on each side.
+# The kit's and2_0 leaves a nitride poly cut shape so near its edge that an
+# abutting o21ai_0 or a21boi breaks npc.2 (seven markers in the first
+# sign-off run, three more beside a21boi cells in the second). Each and2_0
+# that abuts a logic cell is freed and legalized again with a site of padding
+# on each side.
 proc npc_abutments {block} {
   set rows [dict create]
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match *__and2_0 $master] || [string match *__o21ai_0 $master]} {
-      set box [$inst getBBox]
-      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $master $inst]
+    if {[[$inst getMaster] isBlock] || [regexp {__(fill|decap|tap)} $master]} {
+      continue
     }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $master $inst]
   }
   set movers {}
   dict for {y cells} $rows {
@@ -66,17 +69,22 @@ proc npc_abutments {block} {
     for {set index 1} {$index < [llength $cells]} {incr index} {
       lassign [lindex $cells [expr {$index - 1}]] - left_end left_master left_inst
       lassign [lindex $cells $index] right_start - right_master right_inst
-      if {$left_end != $right_start || $left_master eq $right_master} {
+      if {$left_end != $right_start} {
         continue
       }
-      lappend movers [expr {[string match *__and2_0 $left_master] ? $left_inst : $right_inst}]
+      if {[string match *__and2_0 $left_master]} {
+        lappend movers $left_inst
+      }
+      if {[string match *__and2_0 $right_master]} {
+        lappend movers $right_inst
+      }
     }
   }
-  return $movers
+  return [lsort -unique $movers]
 }
 
 set npc_movers [npc_abutments $block]
-puts "eco: [llength $npc_movers] and2_0 cells abut an o21ai_0"
+puts "eco: [llength $npc_movers] and2_0 cells abut a logic cell"
 
 if {[violations] == 0 && [llength $npc_movers] == 0} {
   puts "eco: nothing to repair"
@@ -97,6 +105,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Repair takes no and2_0, whose abutment would need the padding again.
+set_dont_use sky130_fd_sc_hd__and2_0
 repair_design_rules
 repair_timing -skip_cell_moves -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN)
 
@@ -122,6 +132,10 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+set npc_left [npc_abutments $block]
+if {[llength $npc_left]} {
+  error "eco: [llength $npc_left] and2_0 cells still abut a logic cell"
+}
 
 # Nets of new, resized or moved cells lose their wires and are routed again.
 set touched [dict create]
