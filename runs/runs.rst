@@ -24,10 +24,16 @@ used, and the record gives the details.
    P2     10880a2   legal placement   0.00     0.00     +0.36   n/a       n/a   50,378    678,465   first_placement.rst
    C1     5d3ff90   clock tree        +0.77    0.00     +0.10   38,069    n/a   50,378    n/a       ring_street.rst
    R1     76a83b2   routed, GDS       +0.85    0.00     +0.09   223       0     50,378    734,927   ring_street.rst
+   S1     76a83b2   whole sign-off    +0.949   0.00     +0.081  223       7     50,612    707,423   signoff_first.rst
+   S2     01932e6   whole sign-off    +0.948   0.00     +0.081  223       3     50,612    708,283   signoff_first.rst
+   S3     edfa234   SIGNOFF PASS      +0.948   0.00     +0.081  223       0     50,612    708,283   signoff_first.rst
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell
 area with taps and repair cells (the design area less the nine macros). From
 the clock tree on, hold is the worst of the slow and fast corners, and from
 routing on the timing uses extracted parasitics. Overflow is counted over the
-capacity that the router holds back, and C1 stopped at global routing. Overflow and DRC are given from global routing on.
+capacity that the router holds back, and C1 stopped at global routing. The S
+runs are the sign-off command's own figures: DRC is the kit's deck, cells are
+those of its synthesized-netlist count, and area is its placed cell area
+without taps. Overflow and DRC are given from global routing on.
