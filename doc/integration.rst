@@ -145,7 +145,10 @@ IR-drop limit is shared out between the levels, because their drops add. The
 drop of the chip grid up to these pins therefore comes on top of the block's,
 and the chip must hold its own share so that the sum stays within the chip's
 budget. The block's measured drop is reported with its sign-off result, so that
-the remainder can be allotted.
+the remainder can be allotted. In sign-off run S3 the block dropped 0.45% (8.1
+mV) from its pins at the workload's power, so the chip grid may take up to
+2.55% of the 3% before the sum reaches the limit. A share of 1% for the block
+and 2% for the chip is proposed.
 
 7 SRAM estimates
 ================
@@ -168,11 +171,11 @@ The points that stay open are listed in the following table.
    ====================================== ==========================================================
    Point                                  State
    ====================================== ==========================================================
-   Sign-off of ``base``                   open
+   Sign-off of ``base``                   SIGNOFF PASS in run S3 (commit edfa234)
    Sign-off of ``north``                  open
    Pin comparison of ``north``            open
-   Frozen outline                         open until the first routed cell area
-   Share of the IR-drop limit             to be set with the chip's power grid
+   Frozen outline                         computed in the plan from run R1, not yet built
+   Share of the IR-drop limit             block 0.45% measured, 1% proposed for the block
    SRAM timing at slow and fast corners   estimate for as long as the kit has a typical view only
    North strip                            pending the chip floorplan review, so both revisions ship
    ====================================== ==========================================================
