@@ -57,6 +57,10 @@ the router holds back (no edge over its raw capacity, and detailed routing is
 clean); the share of the drop limit between block and chip, for which the
 integration notes give the block's 0.45%. `signoff/pending` is empty.
 
+The block is one flat level with no hardened partition, so the sign-off
+command's timing is the flat timing itself, and no separate flat-timing script
+is needed.
+
 ## Running
 
 The test command is `.ci/run`. It runs the sign-off command's lock, design,
