@@ -55,7 +55,7 @@ the plan computes from the routed cell area (core 2,626 x 1,641 um) but which
 is not yet built; a global-route overflow of 223 tracks over the capacity that
 the router holds back (no edge over its raw capacity, and detailed routing is
 clean); the share of the drop limit between block and chip, for which the
-integration notes give the block's 0.45%. `signoff/pending` is empty.
+integration notes give the block's 0.45%. No item is pending: `tb/pending`, the list of open items, is empty.
 
 The block is one flat level with no hardened partition, so the sign-off
 command's timing is the flat timing itself, and no separate flat-timing script
