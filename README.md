@@ -90,12 +90,12 @@ versions and the step each one runs, are described in `tools/README.rst`.
 |---|---|
 | `rtl/` | SystemVerilog of `romansh_pdp`, one module a file |
 | `model/` | bit-exact reference model |
-| `tb/` | self-checking top-level testbench |
+| `tb/` | self-checking top-level testbench and its list of open items |
 | `tests/unit/` | unit tests of the lane and the unit groups |
 | `tests/cases/`, `tests/fourstate/` | harnesses and inputs written by the project |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and check scripts |
-| `signoff/` | sign-off configuration and limits, pending misses |
+| `signoff/` | sign-off configuration, limits, feed points and report excerpts |
 | `runs/` | run table and run records |
 | `doc/` | plan, interface description, design review, integration notes |
 | `tools/` | tool-specific make includes, synthesis script and notes |
