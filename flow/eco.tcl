@@ -110,11 +110,12 @@ set_dont_use sky130_fd_sc_hd__and2_0
 repair_design_rules
 repair_timing -skip_cell_moves -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN)
 
-# Cells that the repair left alone are locked, so that legalizing moves only
-# new and resized cells.
 if {[llength $npc_movers]} {
   set_placement_padding -instances $npc_movers -left 1 -right 1
 }
+
+# Cells that the repair left alone, and that abut no cell as an and2_0 does,
+# are locked, so that legalizing moves only new, resized and padded cells.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
