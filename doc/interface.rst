@@ -52,8 +52,11 @@ them, as the following table shows.
 
 Both resets are active low. Assertion acts at once and release is synchronized
 to the domain's own clock, so the logic of a domain leaves reset on the second
-rising edge of its clock after the reset pin rises. Section 8 gives what a reset
-of one domain alone does.
+rising edge of its clock after the reset pin rises. ``prst_n`` can rise at any
+time. ``hresetn`` must rise synchronously to ``hclk``, at most 9.0 ns after a
+rising edge, as AHB-Lite requires, because the bus interface of the slave leaves
+reset on the first rising edge after it (section 8.2). Section 8 gives what a
+reset of one domain alone does.
 
 3 Ports
 =======
@@ -215,8 +218,10 @@ value v of line 8 b + k at that column, where 0 is no ink and 255 full ink.
 print domain is in reset, and before the first beat of a batch until the ring
 has eight free lines for it (section 7.5). After the last beat of a batch it
 also stays low until that batch has left the last lane, for at least
-7 (4 + SKEW_EXTRA) and at most 64 cycles when the fire side keeps up. Within a batch the hub can pause at
-any time by holding ``ct_valid`` low. A pause changes no printed dot.
+7 (4 + SKEW_EXTRA) and at most 64 cycles when the fire side keeps up, so the
+lines of a batch are completed however long the hub pauses after the first beat
+of the next batch. Within a batch the hub can pause at any time by holding
+``ct_valid`` low. A pause changes no printed dot.
 
 5.2 Throughput
 --------------
@@ -251,7 +256,8 @@ else 0, and right[c] = floor(v[c+1] / 2) if column c+1 exists and is dead, else
 to the right. A share that would go to a dead neighbor or past the edge of the
 line is lost. The map is read during the job, so a map write during a job takes
 effect from some later line, and the line at which it does is not specified.
-Each line uses either the old or the new value of every map word.
+Each line uses either the old or the new value of every map word. Whether a
+column is dead goes with its value u[c] to error diffusion.
 
 6.2 Error diffusion
 -------------------
@@ -262,22 +268,26 @@ W_SE (next line, previous, same and next column), each 0 to 15, in sixteenths.
 
 Let p[c] be the error of line L-1 at column c, with p[-1] = p[4928] = 0. For the
 first line of a job p is all zero. For a line that is the first of a batch other
-than the first, p is the error of line L-1 clamped to the range -32 to 31. For
-every other line p is the error of line L-1 with no further clamp.
+than the first, p[c] = 8 q[c], where q[c] is the stored error of line L-1
+(section 6.4). For every other line p is the error of line L-1 with no further
+clamp.
 
 For c from 0 to 4927, with e[-1] = 0:
 
 * r[c] = W_SE p[c-1] + W_S p[c] + W_SW p[c+1]
 * a[c] = W_E e[c-1] + r[c]
-* s[c] = u[c] + floor(a[c] / 16)
+* s[c] = u[c] + floor((a[c] + 8) / 16)
 * t[c] = THRESHOLD + (x[c] AND DITHER_MASK) - floor(DITHER_MASK / 2)
-* dot[c] = 1 if s[c] >= t[c], else 0
+* dot[c] = 0 if column c is dead, else 1 if s[c] >= t[c], else 0
 * e[c] = clamp(s[c] - 255 dot[c]), where clamp limits the value to -256 to 255
 
 All values are signed integers, and floor rounds toward minus infinity. A dot
-of 1 is printed ink. Because the error reaching the first line of a batch is
-clamped to -32 to 31, a flat tone below about 8 prints no dot and one above
-about 249 prints solid over a 64-line band.
+of 1 is printed ink. The weighted error is rounded to the nearest integer, so
+that a flat tone v prints at a mean density of v / 255 from the lightest to the
+darkest tone. A dead column never gets a dot, and its whole sum s[c] passes on
+as error to the live columns around it. The dot density of a flat tone
+therefore stays v / 255 over an area that contains dead columns, because
+compensation has moved their values to the neighbors.
 
 6.3 Dither
 ----------
@@ -289,7 +299,22 @@ for the pixel in question. After each pixel of the lane the register steps
 once, to {x[14:0], x[15] XOR x[13] XOR x[12] XOR x[10]}, so that it steps 4,928
 times for each batch and carries on from one batch to the next.
 
-6.4 Skew
+6.4 Error store
+---------------
+
+The errors of the last line of each batch, e[c] of line 8 b + 7, are stored in
+six bits for the first line of the next batch. The stored error is
+
+* q[c] = floor((e[c] + y[c]) / 8), limited to -32 to 31,
+
+where y[c] is the low three bits of a 16-bit rounding register. The register is
+loaded at the start of a job with SEED XOR 0x8888, or with 0x0001 if that is
+zero, and steps as in section 6.3 after each stored error, 4,928 times for each
+batch. The next batch receives p[c] = 8 q[c], from -256 to 248. Because y[c]
+is spread evenly over 0 to 7, the stored error is on average exactly e[c], so a
+light or dark tone keeps building its error across batch boundaries.
+
+6.5 Skew
 --------
 
 Line 8 b + k is processed 4 + SKEW_EXTRA beats behind line 8 b + k - 1. SKEW
@@ -359,6 +384,13 @@ falls. Strobes after that are ignored, and ``ct_ready`` stays low until the
 next job. Two jobs with the same input and configuration give the same fire
 words.
 
+A line is written only from its own beats. If the hub stops within a batch
+and the strobes run on, the lines of that batch are sent as zeros and set
+UNDERRUN, but their places stay taken and the job does not end. The remaining
+beats of the job are still accepted after the last strobe, their lines are
+written and freed, and only then does the job end. Every beat of a job is
+therefore taken by that job, and the next job starts with its own column 0.
+
 8 Resets of one domain
 ======================
 
@@ -381,9 +413,13 @@ are unchanged. A status event of that job that occurs while ``hresetn`` is
 asserted, or in the first three ``pclk`` cycles after it rises, is lost. After
 release BUSY shows the state of the job again.
 
-A transfer whose address phase falls in the first two ``hclk`` cycles after
-``hresetn`` rises is held with ``hreadyout`` low until the fabric logic has left
-reset, and then completes normally.
+The bus interface of the slave leaves reset on the first rising edge of
+``hclk`` after ``hresetn`` rises, and the rest of the fabric logic on the
+second. A transfer whose address phase ends on either edge is taken, held in
+its data phase with ``hreadyout`` low until the fabric logic has left reset, and
+then completes normally. PREADY reads 0 until at most eight ``hclk`` cycles
+after ``hresetn`` rises, so a map access in that time ends with ERROR
+(section 4.4).
 
 8.3 Requests that meet
 ----------------------
@@ -411,6 +447,8 @@ The cases in which two requests meet on one resource are resolved as follows.
                                         after it rises are lost
    ``hresetn`` during a map access      the word written or not
    ``hresetn`` during a START pass      the job started or not
+   transfer in the first two ``hclk``   held until the fabric logic has left reset,
+   cycles after ``hresetn`` rises       then done (a map access ends with ERROR)
    START just after ``prst_n`` asserts  no job runs, BUSY reads 0 once PREADY reads 0
    write held by a START pass when      the pass is cancelled and the write completes
    ``prst_n`` asserts                   with OKAY within 12 ``hclk`` cycles

@@ -225,7 +225,9 @@ package pdp_model_pkg;
     int           prev_error [COLUMNS];
     int           this_error [COLUMNS];
     int           row_error  [COLUMNS];
+    int           stored     [COLUMNS];
     bit [15:0]    lfsr       [LANES];
+    bit [15:0]    rounding;
 
     function new();
       computed = 1'b0;
@@ -300,7 +302,7 @@ package pdp_model_pkg;
         if (line == 0) begin
           row_error[c] = 0;
         end else if (line % LANES == 0) begin
-          row_error[c] = clamp(prev_error[c], -32, 31);
+          row_error[c] = 8 * stored[c];
         end else begin
           row_error[c] = prev_error[c];
         end
@@ -312,16 +314,22 @@ package pdp_model_pkg;
         p_right = (c < COLUMNS - 1) ? row_error[c + 1] : 0;
         r       = cfg.w_se * p_left + cfg.w_s * row_error[c] + cfg.w_sw * p_right;
         a       = cfg.w_e * e_left + r;
-        s       = int'(comp[line * COLUMNS + c]) + (a >>> 4);
+        s       = int'(comp[line * COLUMNS + c]) + ((a + 8) >>> 4);
 
         x   = lfsr[lane];
         t   = cfg.threshold + (int'(x[7:0]) & cfg.dither_mask) - (cfg.dither_mask >> 1);
-        dot = (s >= t);
+        dot = !is_dead(c) && (s >= t);
 
         this_error[c] = clamp(s - (dot ? 255 : 0), -256, 255);
         e_left        = this_error[c];
         dots[line * COLUMNS + c] = dot;
         lfsr[lane] = lfsr_step(x);
+
+        // Error store, scaled by 1/8 with the rounding register
+        if (lane == LANES - 1) begin
+          stored[c] = clamp((this_error[c] + int'(rounding[2:0])) >>> 3, -32, 31);
+          rounding  = lfsr_step(rounding);
+        end
       end
 
       prev_error = this_error;
@@ -368,6 +376,7 @@ package pdp_model_pkg;
       for (int k = 0; k < LANES; k++) begin
         lfsr[k] = lfsr_seed(cfg.dither_seed, k);
       end
+      rounding = lfsr_seed(cfg.dither_seed, LANES);
       for (int c = 0; c < COLUMNS; c++) begin
         code[c]       = map_code(c);
         prev_error[c] = 0;
