@@ -110,11 +110,14 @@ set_max_delay $pclk_period -from [get_ports prst_n]
 set_false_path -hold -from [get_ports prst_n]
 
 # Fabric-domain reset
-# hresetn is asynchronous and reaches the synchronizers, every reset pin through the test
-# bypass and the slave ready, so its delay is bounded to one period.
-set_max_delay $hclk_period -from [get_ports hresetn]
-# The synchronizers take the release, and the slave ready follows the pin at
-# once by design, so no hold check applies to the pin.
+# hresetn rises synchronously to hclk within the AHB input budget and also
+# clears the bus interface flops directly, which must leave reset on the next
+# edge. Its delay to every reset pin is therefore bounded to what the budget
+# leaves of the period.
+set_max_delay [expr {$hclk_period - $ahb_in}] -from [get_ports hresetn]
+# The synchronizers take the release, the bus interface flops see it a whole
+# budget after the launching edge, and the slave ready follows the pin at once
+# by design, so no hold check applies to the pin.
 set_false_path -hold -from [get_ports hresetn]
 
 # Reset to slave ready

@@ -127,8 +127,12 @@ module pdp_ahb_regs (
     end
   end
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
-    if (!hrst_n) begin
+  // Bus interface reset
+  // The address and response flops take hresetn directly, whose release is
+  // synchronous to hclk, so an address phase on the first edge after release
+  // is recorded. The rest of the fabric logic leaves reset one edge later.
+  always_ff @(posedge hclk or negedge hresetn_pin) begin
+    if (!hresetn_pin) begin
       data_valid <= 1'b0;
       data_write <= 1'b0;
       data_word  <= '0;
@@ -158,8 +162,8 @@ module pdp_ahb_regs (
   assign write_commit = register_access & data_write & !config_stall;
   assign read_active  = register_access & !data_write;
 
-  always_ff @(posedge hclk or negedge hrst_n) begin
-    if (!hrst_n) begin
+  always_ff @(posedge hclk or negedge hresetn_pin) begin
+    if (!hresetn_pin) begin
       resp_state <= RESP_READY;
     end else begin
       case (resp_state)
@@ -188,11 +192,11 @@ module pdp_ahb_regs (
 
   // Reset hold on hreadyout
   // The raw pin forces hreadyout high while hresetn is low and pulls it low
-  // at once when hresetn rises, until the synchronized reset releases this
-  // logic two hclk edges later. An address phase in that window is therefore
-  // held by the master and taken once the slave runs. The pin reaches the
-  // port through gates only, an asynchronous path that needs its own
-  // set_max_delay in the constraints.
+  // at once when hresetn rises, until the synchronized reset releases the
+  // register file two hclk edges later. A transfer taken in that window waits
+  // in its data phase and is done once the registers run. The pin reaches
+  // the port through gates only, a path that needs its own set_max_delay in
+  // the constraints.
   logic ready_logic;
 
   assign ready_logic = bus_done & !config_stall;

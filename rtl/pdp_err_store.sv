@@ -7,6 +7,7 @@ module pdp_err_store (
   input  logic        rst_n,
 
   input  logic        job_start,
+  input  logic [15:0] cfg_dither_seed,
   input  logic        step,
 
   // Lane 7 errors
@@ -34,8 +35,9 @@ module pdp_err_store (
 );
 
   // Word w holds columns 5 w to 5 w + 4 and lies in macro w mod 2, row w / 2
-  localparam logic [9:0] LAST_WORD = 10'd985;
-  localparam logic [2:0] LAST_SLOT = 3'd2;
+  localparam logic [9:0]  LAST_WORD      = 10'd985;
+  localparam logic [2:0]  LAST_SLOT      = 3'd2;
+  localparam logic [15:0] ROUNDING_SEED  = 16'h8888;
 
   logic        macro_req   [2];
   logic        macro_we    [2];
@@ -59,7 +61,7 @@ module pdp_err_store (
   assign macro_rdata[1] = err1_sram_rdata;
 
   // ==========================================================================
-  // Write side: clamp, pack, write
+  // Write side: scale, clamp, pack, write
   // ==========================================================================
 
   logic [2:0]  write_slot;
@@ -68,6 +70,10 @@ module pdp_err_store (
   logic        write_event;
   logic        write_end;
   logic [5:0]  clamped;
+  logic [15:0] rounding;
+  logic [15:0] rounding_seed;
+  logic [9:0]  rounded_sum;
+  logic [6:0]  scaled;
   logic [31:0] write_data;
   logic        write_issue;
   logic [9:0]  pending_word;
@@ -76,13 +82,29 @@ module pdp_err_store (
   assign write_event = step & last_lane_valid;
   assign write_end   = (write_slot == 3'd4) | ((write_word == LAST_WORD) & (write_slot == LAST_SLOT));
 
+  // Rounding register
+  // The error is divided by 8 with a random offset of 0 to 7 added first, so
+  // the stored value is unbiased and small errors are not lost.
+  assign rounding_seed = cfg_dither_seed ^ ROUNDING_SEED;
+
+  always_ff @(posedge clk) begin
+    if (job_start) begin
+      rounding <= (rounding_seed == 16'd0) ? 16'h0001 : rounding_seed;
+    end else if (write_event) begin
+      rounding <= {rounding[14:0], rounding[15] ^ rounding[13] ^ rounding[12] ^ rounding[10]};
+    end
+  end
+
+  assign rounded_sum = {last_lane_error[8], last_lane_error} + {7'd0, rounding[2:0]};
+  assign scaled      = rounded_sum[9:3];
+
   always_comb begin
-    if ($signed(last_lane_error) > 9'sd31) begin
+    if ($signed(scaled) > 7'sd31) begin
       clamped = 6'sd31;
-    end else if ($signed(last_lane_error) < -9'sd32) begin
+    end else if ($signed(scaled) < -7'sd32) begin
       clamped = -6'sd32;
     end else begin
-      clamped = last_lane_error[5:0];
+      clamped = scaled[5:0];
     end
   end
 
@@ -263,11 +285,11 @@ module pdp_err_store (
       store_error <= '0;
     end else if (step) begin
       if (!window_valid) begin
-        store_error <= first_batch ? 9'd0 : {{3{head_value[5]}}, head_value};
+        store_error <= first_batch ? 9'd0 : {head_value, 3'b000};
       end else if (first_batch || row_end) begin
         store_error <= 9'd0;
       end else begin
-        store_error <= {{3{row_value[5]}}, row_value};
+        store_error <= {row_value, 3'b000};
       end
 
       if (row_advance) begin

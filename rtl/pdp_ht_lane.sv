@@ -17,6 +17,7 @@ module pdp_ht_lane #(
   input  logic        in_valid,
   input  logic [12:0] in_column,
   input  logic [7:0]  in_pixel,
+  input  logic        in_dead,
   input  logic [8:0]  in_prev_error,
   output logic        out_valid,
   output logic [12:0] out_column,
@@ -34,7 +35,13 @@ module pdp_ht_lane #(
   // Sign bits of the four partial products are stored inverted, so their
   // weights 256 to 2048 are taken off here once.
   localparam logic signed [15:0] PRODUCT_BIAS = -16'sd3840;
+  localparam logic signed [15:0] ROUND_HALF   = 16'sd8;
   localparam logic signed [15:0] FULL_DOT     = 16'sd4080;
+
+  // A dead column's compare term lies further below zero than the biased
+  // product (0 to 7665) can reach, so its dot is always 0 and the loop gains
+  // no logic.
+  localparam logic signed [15:0] DEAD_COMPARE = -16'sd16384;
 
   // ==========================================================================
   // Carry-save and prefix arithmetic of the loop
@@ -129,6 +136,7 @@ module pdp_ht_lane #(
   logic        take_valid;
   logic [12:0] take_column;
   logic [7:0]  take_pixel;
+  logic        take_dead;
   logic [8:0]  error_after;
   logic [8:0]  error_here;
   logic [8:0]  error_before;
@@ -147,6 +155,7 @@ module pdp_ht_lane #(
     if (step) begin
       take_column  <= in_column;
       take_pixel   <= in_pixel;
+      take_dead    <= in_dead;
       error_after  <= in_prev_error;
       error_here   <= error_after;
       error_before <= error_here;
@@ -202,10 +211,10 @@ module pdp_ht_lane #(
   assign row_term       = weight_se * row_error_before + weight_s * row_error_here + weight_sw * row_error_after;
   assign threshold_term = {8'd0, cfg_threshold} + {8'd0, dither_state[7:0] & cfg_dither_mask} - {9'd0, cfg_dither_mask[7:1]};
 
-  // s >= t is tested as W_E e + r + 16 (u - t) >= 0
-  assign clear_term   = row_term + {4'd0, take_pixel, 4'd0} + PRODUCT_BIAS;
+  // s >= t is tested as W_E e + r + 8 + 16 (u - t) >= 0
+  assign clear_term   = row_term + {4'd0, take_pixel, 4'd0} + PRODUCT_BIAS + ROUND_HALF;
   assign fire_term    = clear_term - FULL_DOT;
-  assign compare_term = clear_term - (threshold_term <<< 4);
+  assign compare_term = take_dead ? DEAD_COMPARE : clear_term - (threshold_term <<< 4);
 
   logic        hold_valid;
   logic [12:0] hold_column;

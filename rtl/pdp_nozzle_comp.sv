@@ -23,6 +23,7 @@ module pdp_nozzle_comp (
   output logic        window_valid,
   output logic        pixel_valid,
   output logic [63:0] pixel_data,
+  output logic        pixel_dead,
 
   // Map host port
   input  logic        map_req,
@@ -273,6 +274,8 @@ module pdp_nozzle_comp (
 
   always_ff @(posedge clk) begin
     if (step) begin
+      pixel_dead <= w1_dead;
+
       for (int r = 0; r < ROWS; r++) begin
         logic [9:0] sum;
 

@@ -16,12 +16,14 @@ module pdp_skew_fifo #(
   input  logic         step,
   input  logic         pixel_valid,
   input  logic [63:0]  pixel_data,
+  input  logic         pixel_dead,
   input  logic [8:0]   store_error,
 
   // Lane inputs
   output logic [7:0]   lane_in_valid,
   output logic [103:0] lane_in_column,
   output logic [63:0]  lane_in_pixel,
+  output logic [7:0]   lane_in_dead,
   output logic [71:0]  lane_in_prev_error,
 
   // Lane outputs
@@ -62,6 +64,20 @@ module pdp_skew_fifo #(
   assign lane_in_pixel[7:0]  = pixel_data[7:0];
 
   // ==========================================================================
+  // Dead flags, one per column, shared by all rows
+  // ==========================================================================
+
+  logic [CHAIN:1] dead_chain;
+
+  always_ff @(posedge clk) begin
+    if (step) begin
+      dead_chain <= {dead_chain[CHAIN-1:1], pixel_dead};
+    end
+  end
+
+  assign lane_in_dead[0] = pixel_dead;
+
+  // ==========================================================================
   // Pixel delay lines, row k delayed by k (4 + SKEW_EXTRA) steps
   // ==========================================================================
 
@@ -83,6 +99,15 @@ module pdp_skew_fifo #(
         2'd1    : lane_in_pixel[8*k +: 8] = chain[5*k];
         2'd2    : lane_in_pixel[8*k +: 8] = chain[6*k];
         default : lane_in_pixel[8*k +: 8] = chain[7*k];
+      endcase
+    end
+
+    always_comb begin
+      case (cfg_skew_extra)
+        2'd0    : lane_in_dead[k] = dead_chain[4*k];
+        2'd1    : lane_in_dead[k] = dead_chain[5*k];
+        2'd2    : lane_in_dead[k] = dead_chain[6*k];
+        default : lane_in_dead[k] = dead_chain[7*k];
       endcase
     end
 

@@ -375,11 +375,13 @@ module romansh_pdp (
   logic               window_valid;
   logic               pixel_valid;
   logic [63:0]        pixel_data;
+  logic               pixel_dead;
   logic [8:0]         store_error;
 
   logic [LANES-1:0]    lane_in_valid;
   logic [13*LANES-1:0] lane_in_column;
   logic [8*LANES-1:0]  lane_in_pixel;
+  logic [LANES-1:0]    lane_in_dead;
   logic [9*LANES-1:0]  lane_in_prev_error;
   logic [LANES-1:0]    lane_out_valid;
   logic [13*LANES-1:0] lane_out_column;
@@ -428,6 +430,7 @@ module romansh_pdp (
     .window_valid   (window_valid),
     .pixel_valid    (pixel_valid),
     .pixel_data     (pixel_data),
+    .pixel_dead     (pixel_dead),
     .map_req        (map_req),
     .map_write      (map_write),
     .map_addr       (map_addr),
@@ -452,10 +455,12 @@ module romansh_pdp (
     .step               (step),
     .pixel_valid        (pixel_valid),
     .pixel_data         (pixel_data),
+    .pixel_dead         (pixel_dead),
     .store_error        (store_error),
     .lane_in_valid      (lane_in_valid),
     .lane_in_column     (lane_in_column),
     .lane_in_pixel      (lane_in_pixel),
+    .lane_in_dead       (lane_in_dead),
     .lane_in_prev_error (lane_in_prev_error),
     .lane_out_valid     (lane_out_valid),
     .lane_out_column    (lane_out_column),
@@ -482,6 +487,7 @@ module romansh_pdp (
       .in_valid        (lane_in_valid[k]),
       .in_column       (lane_in_column[13*k +: 13]),
       .in_pixel        (lane_in_pixel[8*k +: 8]),
+      .in_dead         (lane_in_dead[k]),
       .in_prev_error   (lane_in_prev_error[9*k +: 9]),
       .out_valid       (lane_out_valid[k]),
       .out_column      (lane_out_column[13*k +: 13]),
@@ -494,6 +500,7 @@ module romansh_pdp (
     .clk             (pclk),
     .rst_n           (prst_sync_n),
     .job_start       (job_start),
+    .cfg_dither_seed (cfg_dither_seed),
     .step            (step),
     .last_lane_valid (lane_out_valid[LANES-1]),
     .last_lane_error (lane_out_error[9*(LANES-1) +: 9]),

@@ -67,6 +67,8 @@ module pdp_front_tb;
   logic [7:0]   lane_in_valid;
   logic [103:0] lane_in_column;
   logic [63:0]  lane_in_pixel;
+  logic         pixel_dead;
+  logic [7:0]   lane_in_dead;
   logic [71:0]  lane_in_prev_error;
   logic [7:0]   lane_out_valid;
   logic [103:0] lane_out_column;
@@ -130,6 +132,7 @@ module pdp_front_tb;
     .window_valid   (window_valid),
     .pixel_valid    (pixel_valid),
     .pixel_data     (pixel_data),
+    .pixel_dead     (pixel_dead),
     .map_req        (map_req),
     .map_write      (map_write),
     .map_addr       (map_addr),
@@ -152,10 +155,12 @@ module pdp_front_tb;
     .step               (step),
     .pixel_valid        (pixel_valid),
     .pixel_data         (pixel_data),
+    .pixel_dead         (pixel_dead),
     .store_error        (store_error),
     .lane_in_valid      (lane_in_valid),
     .lane_in_column     (lane_in_column),
     .lane_in_pixel      (lane_in_pixel),
+    .lane_in_dead       (lane_in_dead),
     .lane_in_prev_error (lane_in_prev_error),
     .lane_out_valid     (lane_out_valid),
     .lane_out_column    (lane_out_column),
@@ -182,6 +187,7 @@ module pdp_front_tb;
       .in_valid        (lane_in_valid[k]),
       .in_column       (lane_in_column[13*k +: 13]),
       .in_pixel        (lane_in_pixel[8*k +: 8]),
+      .in_dead         (lane_in_dead[k]),
       .in_prev_error   (lane_in_prev_error[9*k +: 9]),
       .out_valid       (lane_out_valid[k]),
       .out_column      (lane_out_column[13*k +: 13]),
@@ -194,6 +200,7 @@ module pdp_front_tb;
     .clk             (clk),
     .rst_n           (rst_n),
     .job_start       (job_start),
+    .cfg_dither_seed (cfg_dither_seed),
     .step            (step),
     .last_lane_valid (lane_out_valid[7]),
     .last_lane_error (lane_out_error[71:63]),
@@ -287,6 +294,10 @@ module pdp_front_tb;
     return (sum > 255) ? 255 : sum;
   endfunction
 
+  function automatic int clamp6(int value);
+    return (value > 31) ? 31 : (value < -32) ? -32 : value;
+  endfunction
+
   function automatic int floor16(int a);
     return (a >= 0) ? a / 16 : -((-a + 15) / 16);
   endfunction
@@ -294,7 +305,9 @@ module pdp_front_tb;
   task automatic reference();
     int          prev [COLUMNS + 2];
     int          err  [COLUMNS];
+    int          stored [COLUMNS];
     logic [15:0] lfsr [LANES];
+    logic [15:0] rounding;
     int          w_e;
     int          w_sw;
     int          w_s;
@@ -312,9 +325,14 @@ module pdp_front_tb;
       seed    = cfg_dither_seed ^ (16'h1111 * 16'(k));
       lfsr[k] = (seed == 16'd0) ? 16'h0001 : seed;
     end
+    rounding = cfg_dither_seed ^ 16'h8888;
+    if (rounding == 16'd0) begin
+      rounding = 16'h0001;
+    end
 
     for (int c = 0; c < COLUMNS; c++) begin
-      err[c] = 0;
+      err[c]    = 0;
+      stored[c] = 0;
     end
 
     for (int line = 0; line < lines; line++) begin
@@ -330,7 +348,7 @@ module pdp_front_tb;
         if (line == 0) begin
           prev[c + 1] = 0;
         end else if (k == 0) begin
-          prev[c + 1] = (err[c] > 31) ? 31 : (err[c] < -32) ? -32 : err[c];
+          prev[c + 1] = 8 * stored[c];
         end else begin
           prev[c + 1] = err[c];
         end
@@ -347,9 +365,9 @@ module pdp_front_tb;
 
         r   = w_se * prev[c] + w_s * prev[c + 1] + w_sw * prev[c + 2];
         a   = w_e * e_left + r;
-        s   = compensate(line, c) + floor16(a);
+        s   = compensate(line, c) + floor16(a + 8);
         t   = int'(cfg_threshold) + (int'(lfsr[k][7:0]) & mask) - mask / 2;
-        dot = (s >= t) ? 1 : 0;
+        dot = (s >= t && map_code(c) < 2) ? 1 : 0;
         e   = s - 255 * dot;
         e   = (e > 255) ? 255 : (e < -256) ? -256 : e;
 
@@ -357,6 +375,11 @@ module pdp_front_tb;
         err[c]            = e;
         e_left            = e;
         lfsr[k]           = {lfsr[k][14:0], lfsr[k][15] ^ lfsr[k][13] ^ lfsr[k][12] ^ lfsr[k][10]};
+
+        if (k == LANES - 1) begin
+          stored[c] = clamp6((e + int'(rounding[2:0])) >>> 3);
+          rounding  = {rounding[14:0], rounding[15] ^ rounding[13] ^ rounding[12] ^ rounding[10]};
+        end
       end
     end
   endtask
@@ -524,10 +547,8 @@ module pdp_front_tb;
   int in_batch    [LANES];
   int last_taken  [LANES];
   int link_errors = 0;
-
-  function automatic int clamp6(int value);
-    return (value > 31) ? 31 : (value < -32) ? -32 : value;
-  endfunction
+  int stored_table [COLUMNS];
+  logic [15:0] monitor_rounding;
 
   function automatic int expected_row_error(int k, int index);
     if (index >= COLUMNS) begin
@@ -537,16 +558,26 @@ module pdp_front_tb;
     end else if (in_batch[0] == 0) begin
       return 0;
     end else begin
-      return clamp6(error_table[LANES - 1][index]);
+      return 8 * stored_table[index];
     end
   endfunction
 
   always @(posedge clk) begin
+    if (job_start) begin
+      monitor_rounding = cfg_dither_seed ^ 16'h8888;
+      if (monitor_rounding == 16'd0) begin
+        monitor_rounding = 16'h0001;
+      end
+    end
     if (step) begin
       for (int k = 0; k < LANES; k++) begin
         if (lane_out_valid[k]) begin
           error_table[k][int'(lane_out_column[13*k +: 13])] = int'($signed(lane_out_error[9*k +: 9]));
         end
+      end
+      if (lane_out_valid[LANES - 1]) begin
+        stored_table[int'(lane_out_column[13*(LANES-1) +: 13])] = clamp6((int'($signed(lane_out_error[9*(LANES-1) +: 9])) + int'(monitor_rounding[2:0])) >>> 3);
+        monitor_rounding = {monitor_rounding[14:0], monitor_rounding[15] ^ monitor_rounding[13] ^ monitor_rounding[12] ^ monitor_rounding[10]};
       end
 
       for (int k = 0; k < LANES; k++) begin

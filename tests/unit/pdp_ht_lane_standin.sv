@@ -18,6 +18,7 @@ module pdp_ht_lane #(
   input  logic        in_valid,
   input  logic [12:0] in_column,
   input  logic [7:0]  in_pixel,
+  input  logic        in_dead,
   input  logic [8:0]  in_prev_error,
 
   output logic        out_valid,
@@ -101,10 +102,10 @@ module pdp_ht_lane #(
 
         r    = weight_se * p_prev + weight_s * p_here + weight_sw * p_next;
         a    = weight_e * e_left + r;
-        s    = int'(in_pixel) + (a >>> 4);
+        s    = int'(in_pixel) + ((a + 8) >>> 4);
         mask = int'(cfg_dither_mask);
         t    = int'(cfg_threshold) + (int'(lfsr[7:0]) & mask) - (mask >> 1);
-        dot  = (s >= t) ? 1 : 0;
+        dot  = (s >= t && !in_dead) ? 1 : 0;
         e    = s - 255 * dot;
 
         if (e > 255) begin

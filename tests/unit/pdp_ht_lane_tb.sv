@@ -25,6 +25,7 @@ module pdp_ht_lane_tb;
   logic        in_valid = 1'b0;
   logic [12:0] in_column = 13'd0;
   logic [7:0]  in_pixel = 8'd0;
+  logic        in_dead = 1'b0;
   logic [8:0]  in_prev_error = 9'd0;
   logic        out_valid;
   logic [12:0] out_column;
@@ -46,6 +47,7 @@ module pdp_ht_lane_tb;
     .in_valid        (in_valid),
     .in_column       (in_column),
     .in_pixel        (in_pixel),
+    .in_dead         (in_dead),
     .in_prev_error   (in_prev_error),
     .out_valid       (out_valid),
     .out_column      (out_column),
@@ -60,6 +62,7 @@ module pdp_ht_lane_tb;
   // ==========================================================================
 
   int          pixel_line [COLUMNS];
+  bit          dead_line [COLUMNS];
   int          above_line [COLUMNS + 1];
   int          expect_dot [$];
   int          expect_error [$];
@@ -70,13 +73,14 @@ module pdp_ht_lane_tb;
   int          checked;
   int          failures;
   int          clamped;
+  int          dead_blocked;
 
   function automatic int weight(input int index);
     return int'(cfg_weights[4 * index +: 4]);
   endfunction
 
-  function automatic int floor16(input int value);
-    return value >>> 4;
+  function automatic int round16(input int value);
+    return (value + 8) >>> 4;
   endfunction
 
   function automatic int clamp(input int value);
@@ -109,9 +113,12 @@ module pdp_ht_lane_tb;
     for (int c = 0; c < COLUMNS; c++) begin
       row = weight(3) * ((c == 0) ? 0 : above_line[c - 1]) + weight(2) * above_line[c] + weight(1) * above_line[c + 1];
       sum = weight(0) * previous + row;
-      level = pixel_line[c] + floor16(sum);
+      level = pixel_line[c] + round16(sum);
       threshold = int'(cfg_threshold) + (int'(model_dither[7:0]) & mask) - mask / 2;
-      dot = (level >= threshold) ? 1 : 0;
+      dot = (level >= threshold && !dead_line[c]) ? 1 : 0;
+      if (dead_line[c] && level >= threshold) begin
+        dead_blocked++;
+      end
       previous = clamp(level - 255 * dot);
       if (previous != level - 255 * dot) begin
         clamped++;
@@ -136,17 +143,19 @@ module pdp_ht_lane_tb;
       in_valid = 1'($urandom % 2);
       in_column = 13'($urandom);
       in_pixel = 8'($urandom);
+      in_dead = 1'($urandom);
       in_prev_error = 9'($urandom);
     end
   endtask
 
-  task automatic drive_step(input logic valid, input int column, input int pixel, input int prev_error);
+  task automatic drive_step(input logic valid, input int column, input int pixel, input bit dead, input int prev_error);
     pause_cycles();
     @(negedge clk);
     step = 1'b1;
     in_valid = valid;
     in_column = 13'(column);
     in_pixel = 8'(pixel);
+    in_dead = dead;
     in_prev_error = 9'(prev_error);
     if (valid) begin
       expect_step.push_back(step_count + 1);
@@ -157,7 +166,7 @@ module pdp_ht_lane_tb;
 
   task automatic idle_steps(input int count);
     for (int k = 0; k < count; k++) begin
-      drive_step(1'b0, $urandom % COLUMNS, $urandom, $urandom);
+      drive_step(1'b0, $urandom % COLUMNS, $urandom, 1'($urandom), $urandom);
     end
   endtask
 
@@ -171,6 +180,7 @@ module pdp_ht_lane_tb;
       end else begin
         pixel_line[c] = $urandom % 256;
       end
+      dead_line[c] = (($urandom % 16) == 0);
       case (kind)
         0:       above_line[c] = 0;
         1:       above_line[c] = int'($urandom % 512) - 256;
@@ -183,9 +193,9 @@ module pdp_ht_lane_tb;
   // The step ahead of column 0 carries p[0]. The value taken with column
   // 4927 is the next line's p[0] when lines follow back to back, so the lane
   // must ignore it there.
-  task automatic send_line(input int pixels [COLUMNS], input int above [COLUMNS + 1], input int next_first);
+  task automatic send_line(input int pixels [COLUMNS], input bit dead [COLUMNS], input int above [COLUMNS + 1], input int next_first);
     for (int c = 0; c < COLUMNS; c++) begin
-      drive_step(1'b1, c, pixels[c], (c == COLUMNS - 1) ? next_first : above[c + 1]);
+      drive_step(1'b1, c, pixels[c], dead[c], (c == COLUMNS - 1) ? next_first : above[c + 1]);
     end
   endtask
 
@@ -260,11 +270,13 @@ module pdp_ht_lane_tb;
     int next_first;
     make_line(kind, tone);
     model_line();
-    drive_step(1'b0, $urandom % COLUMNS, $urandom, above_line[0]);
+    drive_step(1'b0, $urandom % COLUMNS, $urandom, 1'($urandom), above_line[0]);
     for (int n = 0; n < count; n++) begin
       int line_pixels [COLUMNS];
       int line_above [COLUMNS + 1];
+      bit line_dead [COLUMNS];
       line_pixels = pixel_line;
+      line_dead = dead_line;
       line_above = above_line;
       if (n + 1 < count) begin
         make_line(kind, tone);
@@ -273,7 +285,7 @@ module pdp_ht_lane_tb;
       end else begin
         next_first = $urandom % 512 - 256;
       end
-      send_line(line_pixels, line_above, next_first);
+      send_line(line_pixels, line_dead, line_above, next_first);
       line_count++;
     end
   endtask
@@ -284,6 +296,7 @@ module pdp_ht_lane_tb;
     checked = 0;
     failures = 0;
     clamped = 0;
+    dead_blocked = 0;
     line_count = 0;
     pause_percent = 0;
 
@@ -333,10 +346,14 @@ module pdp_ht_lane_tb;
       failures++;
       $error("no error reached the clamp");
     end
+    if (dead_blocked == 0) begin
+      failures++;
+      $error("no dead column reached its threshold");
+    end
     if (failures != 0) begin
       $fatal(1, "FAIL pdp_ht_lane: %0d mismatches in %0d results", failures, checked);
     end
-    $display("PASS pdp_ht_lane: %0d results over %0d lines, %0d clamped, latency %0d steps", checked, line_count, clamped, LATENCY);
+    $display("PASS pdp_ht_lane: %0d results over %0d lines, %0d clamped, %0d dead columns held at 0, latency %0d steps", checked, line_count, clamped, dead_blocked, LATENCY);
     $finish;
   end
 
