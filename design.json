@@ -67,7 +67,11 @@
       "+test=batch_rate",
       "+test=registers",
       "+test=backpressure",
-      "+test=config_edges"
+      "+test=config_edges",
+      "+test=tone_light",
+      "+test=dead_nozzles",
+      "+test=late_underrun",
+      "+test=batch_pause"
     ]
   },
   "spec": "doc/interface.rst",

@@ -184,9 +184,9 @@ alone, in the same way. The findings are listed in the following table.
        dot and 250 to 254 print solid, so a density test over every tone
        would fail on a correct design.
      - medium
-     - The dead bands are stated in the interface description. The tone-ramp
-       run judges v = 0, 16 to 240 and 255, where the model deviates by at most
-       0.016.
+     - The dead bands were stated in the interface description, and the
+       tone-ramp run judged v = 0, 16 to 240 and 255. Superseded by finding 20,
+       which removes the dead bands.
      - tone_ramp
    * - 14
      - The block is held to the whole 3% drop from its own pins, so any drop in
@@ -235,3 +235,71 @@ alone, in the same way. The findings are listed in the following table.
 The second review found the north revision, the pin counts, the port budgets,
 the loop budget, the SRAM read path, the ring and store mappings and the
 400-cycle ring bound sound at the new size.
+
+4 Third review of the plan
+==========================
+
+A third review worked five further cases through the plan and the interface
+description. Each case was given a directed run of the testbench, which was run
+on the design as it stood and again after the fix. Three cases held, and they
+are listed in the following table.
+
+.. list-table:: Findings of the third review
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 20
+     - With a plain 6-bit clamp at each batch boundary, the error of a flat
+       tone of 5 ends every batch at about 71 and is stored as 31, so it never
+       reaches the threshold. Tones 1 to 6 print white and 249 to 254 solid,
+       and a model written from the same rule agrees. Rounding the weighted
+       error down also loses about half a level a pixel, so tone 1 prints at
+       about half its density.
+     - high
+     - The stored error is the error divided by 8 with a random offset of 0 to
+       7 from a rounding register, clamped to 6 bits, and multiplied by 8 on
+       reading. The weighted error is rounded to nearest. Finding 13 is
+       superseded. Before the fix tones 1 to 6 and 250 to 254 printed at
+       none of their minority density, after it tones 2 to 253 print within
+       2% of it.
+     - tone_light, tone_ramp
+   * - 21
+     - A master starts a transfer in the first cycle after ``hresetn`` rises.
+       ``hready`` then comes from the default slave, so the address phase ends
+       while this slave's address flip-flops are still held by the reset
+       synchronizer. The slave then ends the data phase with OKAY and without
+       the access. The testbench tied ``hready`` to ``hreadyout`` and did not
+       see this.
+     - high
+     - ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite
+       requires, and clears the slave's address and response flip-flops
+       directly. The transfer waits in its data phase until the register file
+       leaves reset. The testbench models a default slave. Before the fix the
+       ID read on the first edge returned zero.
+     - reset_fabric
+   * - 22
+     - Compensation sets a dead column's value to 0, but its neighbors' errors
+       still reach it, so it can still get a dot, which the nozzle cannot
+       print. In light tones this loses much of the ink that compensation
+       moved.
+     - high
+     - The dead flag goes with the pixel to the lane, and a dead column's
+       compare term is replaced by a constant that gives no dot, so its whole
+       error passes to live columns without logic in the loop. Before the fix
+       a job with an 8-bit dither mask put 804 dots on dead columns.
+     - dead_nozzles
+
+Two cases did not hold. If the hub stops within the last batch of a job while
+the strobes run on, the lines of that batch go out as zeros with UNDERRUN, but
+their places stay taken until their beats have come and their fire words are
+written, so the job ends only after its last beat and the next job starts with
+its own column 0 (late_underrun). The rule is now stated in the interface
+description, section 7.5. If the hub sends the first beat of a batch and then
+pauses for several line times, the previous batch has already left the lanes,
+because ``ct_ready`` stays low after a batch's last beat until it has, so every
+line of it is printed (batch_pause).

@@ -107,6 +107,12 @@ parts:
 * the sign of the comparison, from a parallel-prefix carry,
 * a select between two candidate errors that are already clamped.
 
+The weighted error is rounded to the nearest integer by a constant of 8 in the
+precombined term, so that the loop gains nothing. A dead column carries its
+flag from compensation through the skew delay, and its compare term is replaced
+by a constant further below zero than the product can reach. Its dot is then 0
+and its whole sum passes on as error, again without logic in the loop.
+
 A ripple of full-adder cells in this loop is estimated at about 19 ns at the
 slow corner, and a second addition after the comparison at about 14 ns. Synthesis is therefore
 kept from mapping the loop's adders to a ripple chain, and the lane is
@@ -138,12 +144,23 @@ and wiring in the full block can take about 1 ns.
 ---------------
 
 Errors keep their full signed range, 9 bits from -256 to 255, inside a lane and
-from one lane to the next. They are clamped to 6 bits, -32 to 31, only where the
-last lane writes them to the error store for the next batch. A 6-bit clamp
-inside the loop would limit the error that a pixel can receive to 31 levels. At
-a threshold of 128 without dither, every flat tone below 97 would then print
-white (97 + 31 = 128), and every tone above 159 would print solid
-(160 - 32 = 128). The tone_ramp run of section 12 checks this without the
+from one lane to the next. A 6-bit clamp inside the loop would limit the error
+that a pixel can receive to 31 levels. At a threshold of 128 without dither,
+every flat tone below 97 would then print white (97 + 31 = 128), and every tone
+above 159 would print solid (160 - 32 = 128).
+
+Only the error store holds 6 bits. The last lane's error is divided by 8 before
+it is clamped to -32 to 31, and lane 0 of the next batch multiplies it by 8, so
+the whole range of -256 to 248 crosses the batch boundary. A plain division
+would lose up to 7 levels at each boundary, and a plain clamp would hold the
+error of a light tone at 31. A flat tone of 5, for example, builds its error by
+about 9 levels a line and ends a batch at about 71, still below the threshold.
+Clamped to 31 at every boundary, it would never print a dot, and tones 1 to 6
+would print white and 249 to 254 solid. The division therefore adds a random
+offset of 0 to 7 from a rounding register of its own before it rounds down, so
+the stored error is on average exactly the error, and small errors keep
+building across batches. The word format and both macros are unchanged. The
+tone_ramp and tone_light runs of section 12 check the densities without the
 reference model.
 
 4 Corner turn and ring
@@ -305,7 +322,12 @@ following table.
 
 Each domain has its own asynchronous, active-low reset, ``prst_n`` for the print
 domain and ``hresetn`` for the fabric domain. Assertion acts at once, and
-release is synchronized by ``pdp_reset_sync``. A reset of one domain alone
+release is synchronized by ``pdp_reset_sync``. AHB-Lite releases ``hresetn``
+synchronously to ``hclk``, and a master can start a transfer in the first cycle
+after it, whose address phase ends with ``hready`` from the default slave. The
+address and response flip-flops of the AHB slave are therefore reset by
+``hresetn`` directly and record that transfer, which then waits in its data
+phase until the register file leaves reset one edge later. A reset of one domain alone
 leaves the other working. No port accepts a transfer while the logic behind it
 is in reset, and an AHB access to print-domain resources while ``prst_n`` is
 asserted ends with ERROR. The ROMANSH-PDP interface description, section 8,
@@ -362,7 +384,9 @@ false path, and never by a clock group. The held data must settle before the
 synchronized toggle is seen, two receiving cycles after it is launched, so the
 bound is one period of the receiving clock. The path from ``hresetn`` to
 ``hreadyout``, which holds a transfer in the first two cycles after release,
-has a bound of its own.
+has a bound of its own. Every other path from ``hresetn`` is bounded to the
+period less the AHB input budget, 11.0 ns, so that the slave's bus interface
+leaves reset before the first edge after release.
 
 8 Ports
 =======
@@ -661,8 +685,9 @@ description, not from the RTL. Its runs are given in the following table.
                     idle input after a job's last beat, bit-exact and without underrun
    reset_print      ``prst_n`` alone in mid-traffic with a map read and a configuration write
                     in flight, an access in the first cycle after release
-   reset_fabric     ``hresetn`` alone in mid-job, print output unchanged, an access in the
-                    first cycle after release
+   reset_fabric     ``hresetn`` alone in mid-job, print output unchanged, accesses whose
+                    address phase ends on the first or second edge after release, with
+                    ``hready`` from a default slave
    overrun          ``fire_ready`` low for three line periods with staggers 0 to 3 and a
                     stagger write in mid-job, OVERRUN, ring empty at the end
    job_rules        first beat after 0 to 3 strobes, staggers (0,1,2,3) and (3,3,3,3), two
@@ -672,6 +697,16 @@ description, not from the RTL. Its runs are given in the following table.
    registers        reset values, W1C, ERROR on narrow and unaligned accesses, the whole map
                     window, ``irq``
    backpressure     random ``ct_valid`` and ``fire_ready`` with a non-default configuration
+   batch_rate       one beat every cycle inside a batch with ``ct_valid`` held high
+   config_edges     weights, dither, gain, rotation, staggers and offsets at their limits,
+                    a dither seed of zero
+   tone_light       tones 1 to 6 and 249 to 254 over 192 lines, the minority density within
+                    20% of its share (50% for tone 1), judged without the model
+   dead_nozzles     5% dead columns, no dot on any of them, stripe densities within 0.02
+   late_underrun    the hub stops within the last batch past the last strobe, then sends the
+                    rest, the job ends after it, the next job starts at its column 0
+   batch_pause      a pause of 3,000 cycles after the first beat of a batch, every line of
+                    the batch before printed, no UNDERRUN
    ================ ==========================================================================
 
 The workload run measures throughput by the bound of the ROMANSH-PDP interface

@@ -29,6 +29,7 @@ package pdp_tb_pkg;
     bit          error;
     int          waits;
     int          held;
+    longint      taken;
   } ahb_result_t;
 
   // Port values at a clock edge, before the edge takes effect
@@ -51,6 +52,7 @@ package pdp_tb_pkg;
 
   typedef struct {
     logic        hresetn;
+    logic        hready;
     logic        hreadyout;
     logic        hresp;
     logic [31:0] hrdata;
@@ -192,6 +194,8 @@ package pdp_tb_pkg;
     int        ct_gap_max      = 0;
     bit        ct_edge_gaps    = 1'b0;
     int        ct_stalls       = 0;
+    int        ct_limit        = -1;
+    int        ct_hold [int];
 
     // Pause after the last beat of a batch
     bit        pause_open      = 1'b0;
@@ -251,6 +255,7 @@ package pdp_tb_pkg;
     longint     sb_group_first = -1;
     int         sb_skipped     = 0;
     int         sb_blank       = 0;
+    int         sb_first_blank = -1;
     int         sb_lines       = 0;
     int         sb_lines_freed = 0;
     bit         sb_done        = 1'b0;
@@ -264,6 +269,7 @@ package pdp_tb_pkg;
     // Reset bookkeeping
     longint  prst_high_cycles = 0;
     longint  hrst_high_cycles = 0;
+    longint  hrst_release     = 0;
 
     // ==========================================================================
     // Print-clock agents
@@ -351,6 +357,9 @@ package pdp_tb_pkg;
         if (ct_edge_gaps && (ct_index % COLUMNS == 0 || ct_index % COLUMNS == COLUMNS - 1)) begin
           ct_gap = random_range(rng_ct, 0, 50);
         end
+        if (ct_hold.exists(ct_index)) begin
+          ct_gap = ct_hold[ct_index];
+        end
 
         if (ct_index == ct_job.beats) begin
           ct_job_open = 1'b0;
@@ -379,7 +388,8 @@ package pdp_tb_pkg;
       if (ct_gap > 0) begin
         ct_gap--;
         next_ct_valid = 1'b0;
-      end else if (ct_run && ct_go && ct_job != null && ct_index < ct_job.beats) begin
+      end else if (ct_run && ct_go && ct_job != null && ct_index < ct_job.beats
+                   && (ct_limit < 0 || ct_index < ct_limit)) begin
         next_ct_valid = 1'b1;
         next_ct_data  = ct_job.beat(ct_index);
       end else begin
@@ -675,6 +685,9 @@ package pdp_tb_pkg;
       end
       if (sb_allow_blank && blank) begin
         sb_blank++;
+        if (sb_first_blank < 0 || first.line < sb_first_blank) begin
+          sb_first_blank = first.line;
+        end
         note($sformatf("line %0d of die %0d sent blank at strobe %0d", first.line, first.die, sb_strobe));
         return;
       end
@@ -757,7 +770,8 @@ package pdp_tb_pkg;
       do begin
         @(vif.hclk_tick);
         result.held++;
-      end while (hs.hreadyout !== 1'b1);
+      end while (hs.hready !== 1'b1);
+      result.taken = hcycle;
       -> ahb_address_taken;
 
       #1;
@@ -999,6 +1013,7 @@ package pdp_tb_pkg;
       sb_prev_first  = -1;
       sb_skipped     = 0;
       sb_blank       = 0;
+      sb_first_blank = -1;
       sb_lines       = 0;
       sb_lines_freed = 0;
       sb_done        = 1'b0;
@@ -1144,12 +1159,21 @@ package pdp_tb_pkg;
       #1;
       vif.prst_n  = 1'b0;
       vif.hresetn = 1'b0;
-      #(53.7);
-      vif.hresetn = 1'b1;
+      hclk_cycles(2);
+      fabric_release();
       #(31.1);
       vif.prst_n = 1'b1;
       hclk_cycles(4);
       wait_pready(20);
+    endtask
+
+    // hresetn rises 1 ns after an hclk edge, as AHB-Lite requires. Edges are
+    // then counted from that one, so hcycle - hrst_release is 1 at the first.
+    task fabric_release();
+      @(posedge vif.hclk);
+      #1;
+      vif.hresetn  = 1'b1;
+      hrst_release = hcycle;
     endtask
 
     // ==========================================================================
@@ -1453,7 +1477,7 @@ package pdp_tb_pkg;
             end
           end
         endcase
-        note($sformatf("round %0d: access in flight ended with %s", round, result.error ? "ERROR" : "OKAY"));
+        note($sformatf("round %0d: access in flight ended with %s", round, response_name(result.error)));
 
         // While the print domain is in reset
         hclk_cycles(3);
@@ -1522,60 +1546,143 @@ package pdp_tb_pkg;
     // Test reset_fabric
     // ==========================================================================
 
+    function string access_name(bit write);
+      if (write) begin
+        return "write";
+      end
+      return "read";
+    endfunction
+
+    function string response_name(bit error);
+      if (error) begin
+        return "ERROR";
+      end
+      return "OKAY";
+    endfunction
+
+    // Access whose address phase ends on the given edge after hresetn rose
+    task access_after_release(input int edge_number, input bit write, input logic [11:0] addr,
+                              input logic [31:0] wdata, output ahb_result_t result);
+      while (hcycle - hrst_release < edge_number - 1) begin
+        @(vif.hclk_tick);
+      end
+      ahb_transfer(write, addr, 3'd2, wdata, result);
+      if (result.taken - hrst_release != edge_number) begin
+        fail($sformatf("bench: access after fabric reset taken on edge %0d, not %0d",
+                       result.taken - hrst_release, edge_number));
+      end
+      note($sformatf("%s of 0x%03h taken on edge %0d after fabric reset: %0d wait states, %s",
+                     access_name(write), addr, edge_number, result.waits, response_name(result.error)));
+      if (result.held + result.waits > 3) begin
+        fail("access after fabric reset held past the release of the fabric logic");
+      end
+    endtask
+
+    // Every STATUS read taken eight or more edges after hresetn rose must
+    // show PREADY
+    task pready_after_release(input int round);
+      ahb_result_t result;
+      longint      edge_number;
+      longint      last_low;
+      last_low = -1;
+      do begin
+        ahb_transfer(1'b0, REG_STATUS, 3'd2, 32'h0, result);
+        edge_number = result.taken - hrst_release;
+        if (result.error) begin
+          fail("STATUS read after fabric reset ended with ERROR");
+        end
+        if (!result.data[STATUS_PREADY]) begin
+          last_low = edge_number;
+          if (edge_number >= 8) begin
+            fail($sformatf("PREADY still 0 in a read taken %0d hclk cycles after fabric reset", edge_number));
+          end
+        end
+      end while (!result.data[STATUS_PREADY]);
+      if (last_low < 0) begin
+        note($sformatf("round %0d: PREADY read 1 in the first STATUS read, taken on edge %0d after hresetn rose",
+                       round, edge_number));
+      end else begin
+        note($sformatf("round %0d: PREADY read 0 on edge %0d and 1 on edge %0d after hresetn rose",
+                       round, last_low, edge_number));
+      end
+    endtask
+
     task test_reset_fabric();
       job_record   j;
       ahb_result_t result;
       logic [31:0] status;
-      int          held;
+      int          position [4];
+      int          reset_cycles [4];
+      real         assert_ns [4];
+      real         stretch [4];
+
+      position     = '{5600, 8100, 10600, 13100};
+      reset_cycles = '{5, 7, 4, 6};
+      assert_ns    = '{1.3, 4.7, 7.1, 9.2};
+      stretch      = '{0.0, 3.4, 0.0, 6.1};
 
       map_load(40, 60);
-      config_defaults(16);
+      config_defaults(24);
       config_write(1, 32'h0000_3625);
       config_write(2, 32'h0001_1F70);
       config_write(3, 32'h0000_1D2B);
       config_write(5, 32'd3);
       set_staggers(1, 0, 0, 2);
-      j = job_new("reset_fabric", 16);
+      j = job_new("reset_fabric", 24);
       job_arm(j, 1'b1);
       job_start(j);
       pace_start(j, 250, 2);
 
-      for (int round = 0; round < 2; round++) begin
-        while (ct_job == j && ct_index < 5600 + 2500 * round) begin
+      // Round 0 reads ID on the first edge after release, round 1 writes
+      // WEIGHTS on the second, round 2 reads the map on the first, and round 3
+      // writes IRQ_EN on the first, which stays set for the end of the job
+      for (int round = 0; round < 4; round++) begin
+        while (ct_job == j && ct_index < position[round]) begin
           @(posedge vif.pclk);
         end
-        if (round == 1) begin
-          vif.hclk_stretch_ns = 6.1;
+        if (stretch[round] > 0.0) begin
+          vif.hclk_stretch_ns = stretch[round];
           hclk_cycles(2);
         end
 
-        #(1.3 + 7.9 * round);
+        #(assert_ns[round]);
         vif.hresetn = 1'b0;
-        hclk_cycles(5 + round);
-        #(2.2 + 9.4 * round);
-        vif.hresetn = 1'b1;
+        hclk_cycles(reset_cycles[round]);
+        fabric_release();
         config_shadow_reset();
 
-        // Access in the first cycle after release: held, then correct
-        if (round == 0) begin
-          ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, result);
-          if (result.error || result.data !== ID_VALUE) begin
-            fail($sformatf("ID read in the first cycle after fabric reset gave %08h", result.data));
+        case (round)
+          0: begin
+            access_after_release(1, 1'b0, REG_ID, 32'h0, result);
+            if (result.error || result.data !== ID_VALUE) begin
+              fail($sformatf("ID read in the first cycle after fabric reset gave %08h", result.data));
+            end
           end
-        end else begin
-          ahb_transfer(1'b1, REG_IRQ_EN, 3'd2, 32'h0000_000E, result);
-          if (result.error) begin
-            fail("IRQ_EN write in the first cycle after fabric reset ended with ERROR");
+          1: begin
+            access_after_release(2, 1'b1, REG_WEIGHTS, 32'h0000_2B49, result);
+            if (result.error) begin
+              fail("WEIGHTS write in the second cycle after fabric reset ended with ERROR");
+            end
+            cfg_regs[1] = config_readback(1, 32'h0000_2B49);
           end
-          reg_expect(REG_IRQ_EN, 32'h0000_000E, "IRQ_EN written in the first cycle after fabric reset");
-        end
-        held = result.held;
-        note($sformatf("round %0d: first access after fabric reset held %0d cycles", round, held));
-        if (held > 3) begin
-          fail("access after fabric reset held past the release of the fabric logic");
-        end
+          2: begin
+            access_after_release(1, 1'b0, map_address(5), 32'h0, result);
+            if (!result.error) begin
+              fail("map read in the first cycle after fabric reset ended as OKAY");
+            end
+          end
+          default: begin
+            access_after_release(1, 1'b1, REG_IRQ_EN, 32'h0000_000E, result);
+            if (result.error) begin
+              fail("IRQ_EN write in the first cycle after fabric reset ended with ERROR");
+            end
+          end
+        endcase
+        pready_after_release(round);
 
-        if (round == 0) begin
+        if (round == 3) begin
+          reg_expect(REG_IRQ_EN, 32'h0000_000E, "IRQ_EN written in the first cycle after fabric reset");
+        end else begin
           reg_expect(REG_IRQ_EN, 32'h0, "IRQ_EN after fabric reset");
         end
         config_expect_all("register after fabric reset");
@@ -2086,6 +2193,339 @@ package pdp_tb_pkg;
     endtask
 
     // ==========================================================================
+    // Test tone_light
+    // ==========================================================================
+
+    function int light_tone(int stripe);
+      return (stripe < 6) ? stripe + 1 : stripe + 243;
+    endfunction
+
+    // Columns of a stripe, 16 in from each edge
+    function int stripe_low(int stripe, int stripes);
+      return (stripe * COLUMNS + stripes - 1) / stripes + 16;
+    endfunction
+
+    function int stripe_high(int stripe, int stripes);
+      return ((stripe + 1) * COLUMNS + stripes - 1) / stripes - 16;
+    endfunction
+
+    // The lightest and darkest tones build up their error over many pixels
+    // and across batch boundaries. Tone 1 first reaches the threshold after
+    // about 70 lines, so it is judged with a wider margin.
+    task test_tone_light();
+      job_record j;
+      pdp_model  m;
+      int        tone;
+      int        count;
+      int        minority;
+      int        misses;
+      real       fraction;
+      real       expected;
+      real       ratio;
+      real       margin;
+
+      map_load(0, 0);
+      config_defaults(192);
+      m = model_from_registers();
+      m.image = new[192 * COLUMNS];
+      for (int line = 0; line < 192; line++) begin
+        for (int c = 0; c < COLUMNS; c++) begin
+          m.image[line * COLUMNS + c] = 8'(light_tone(c * 12 / COLUMNS));
+        end
+      end
+      j = new("tone_light", m);
+
+      sb_capture = 1'b1;
+      job_arm(j, 1'b1);
+      job_start(j);
+      pace_start(j, 250, 2);
+      wait_job_words(j, 300000);
+      job_close(j, 1'b0, 1'b0);
+      sb_capture = 1'b0;
+
+      // Minority fraction from line 64 on
+      misses = 0;
+      for (int stripe = 0; stripe < 12; stripe++) begin
+        tone     = light_tone(stripe);
+        count    = 0;
+        minority = 0;
+        for (int line = 64; line < 192; line++) begin
+          for (int c = stripe_low(stripe, 12); c < stripe_high(stripe, 12); c++) begin
+            count++;
+            minority += (sb_obs_dots[line * COLUMNS + c] == (tone < 128)) ? 1 : 0;
+          end
+        end
+        fraction = real'(minority) / real'(count);
+        expected = real'((tone < 128) ? tone : 255 - tone) / 255.0;
+        ratio    = fraction / expected;
+        margin   = (tone == 1) ? 0.5 : 0.2;
+        note($sformatf("tone %3d: minority fraction %.5f, expected %.5f, ratio %.3f",
+                       tone, fraction, expected, ratio));
+        if (ratio < 1.0 - margin || ratio > 1.0 + margin) begin
+          misses++;
+        end
+      end
+      if (misses > 0) begin
+        fail($sformatf("%0d of 12 light and dark tones print outside their margin", misses));
+      end
+    endtask
+
+    // ==========================================================================
+    // Test dead_nozzles
+    // ==========================================================================
+
+    function int dead_tone(int stripe);
+      int tones [5];
+      tones = '{6, 24, 64, 128, 200};
+      return tones[stripe];
+    endfunction
+
+    // Dead columns about one in twenty, never side by side nor at either end
+    // of the line, some at map word edges and in every overlap. Weak columns
+    // lie only between the measured parts of the stripes.
+    function void map_sparse(int dead_permille, int weak_permille, int stripes);
+      int code [COLUMNS];
+      int forced [$];
+      int stripe;
+      forced = '{15, 32, 1216, 1250, 1279, 2433, 2470, 2495, 3648, 3681, 3711};
+      foreach (code[c]) begin
+        code[c] = 0;
+      end
+      foreach (forced[i]) begin
+        code[forced[i]] = 2 + i % 2;
+      end
+      for (int c = 1; c < COLUMNS - 1; c++) begin
+        if (code[c - 1] < 2 && code[c] == 0 && code[c + 1] < 2
+            && random_range(rng_test, 0, 999) < dead_permille) begin
+          code[c] = random_range(rng_test, 2, 3);
+        end
+      end
+      for (int c = 0; c < COLUMNS; c++) begin
+        stripe = c * stripes / COLUMNS;
+        if (code[c] == 0 && (c < stripe_low(stripe, stripes) || c >= stripe_high(stripe, stripes))
+            && random_range(rng_test, 0, 999) < weak_permille) begin
+          code[c] = 1;
+        end
+        map_shadow[c / 16][2 * (c % 16) +: 2] = 2'(code[c]);
+      end
+    endfunction
+
+    function int map_code_of(int column);
+      return int'(map_shadow[column / 16][2 * (column % 16) +: 2]);
+    endfunction
+
+    // Compensated value of a column inside a flat stripe of tone v
+    function int flat_compensated(int column, int v);
+      int own;
+      if (map_code_of(column) >= 2) begin
+        return 0;
+      end
+      own = v;
+      if (map_code_of(column) == 1) begin
+        own = v + v * int'(cfg_regs[4][7:0]) / 256;
+      end
+      if (column > 0 && map_code_of(column - 1) >= 2) begin
+        own += v - v / 2;
+      end
+      if (column < COLUMNS - 1 && map_code_of(column + 1) >= 2) begin
+        own += v / 2;
+      end
+      return (own > 255) ? 255 : own;
+    endfunction
+
+    task test_dead_nozzles();
+      job_record j;
+      pdp_model  m;
+      int        dead;
+      int        tone;
+      int        count;
+      int        ones;
+      int        value_sum;
+      int        misses;
+      real       density;
+      real       expected;
+
+      map_sparse(55, 300, 5);
+      for (int w = 0; w < MAP_USED; w++) begin
+        reg_write(map_address(w), map_shadow[w]);
+      end
+      dead = 0;
+      for (int c = 0; c < COLUMNS; c++) begin
+        dead += (map_code_of(c) >= 2) ? 1 : 0;
+      end
+      note($sformatf("%0d dead columns of %0d", dead, COLUMNS));
+
+      // The first job's wide dither often lowers the threshold below the error
+      // that reaches a dead column, where a dot would otherwise follow. The
+      // density check below uses the second job.
+      for (int pass = 0; pass < 2; pass++) begin
+        config_defaults(64);
+        if (pass == 0) begin
+          config_write(2, 32'h0000_FF80);
+        end
+        m = model_from_registers();
+        m.image = new[64 * COLUMNS];
+        for (int line = 0; line < 64; line++) begin
+          for (int c = 0; c < COLUMNS; c++) begin
+            m.image[line * COLUMNS + c] = 8'(dead_tone(c * 5 / COLUMNS));
+          end
+        end
+        j = new((pass == 0) ? "dead_nozzles_dither" : "dead_nozzles", m);
+
+        sb_capture = 1'b1;
+        job_arm(j, 1'b1);
+        job_start(j);
+        pace_start(j, 250, 2);
+        wait_job_words(j, 200000);
+        job_close(j, 1'b0, 1'b0);
+        sb_capture = 1'b0;
+
+        // No dot on a dead column
+        misses = 0;
+        for (int line = 0; line < 64; line++) begin
+          for (int c = 0; c < COLUMNS; c++) begin
+            if (map_code_of(c) >= 2 && sb_obs_dots[line * COLUMNS + c]) begin
+              if (misses < 4) begin
+                fail($sformatf("dot at dead column %0d in line %0d", c, line));
+              end
+              misses++;
+            end
+          end
+        end
+        note($sformatf("%s: %0d dots at dead columns", j.name, misses));
+      end
+
+      // Density with the dead columns counted. The expectation is the mean
+      // compensated value, which is v / 255 except where a neighbor of a
+      // dead column saturates at 255.
+      misses = 0;
+      for (int stripe = 0; stripe < 5; stripe++) begin
+        tone      = dead_tone(stripe);
+        count     = 0;
+        ones      = 0;
+        value_sum = 0;
+        for (int c = stripe_low(stripe, 5); c < stripe_high(stripe, 5); c++) begin
+          value_sum += flat_compensated(c, tone);
+          for (int line = 0; line < 64; line++) begin
+            count++;
+            ones += sb_obs_dots[line * COLUMNS + c];
+          end
+        end
+        density  = real'(ones) / real'(count);
+        expected = 64.0 * real'(value_sum) / 255.0 / real'(count);
+        note($sformatf("tone %3d: density %.4f, expected %.4f, v / 255 is %.4f",
+                       tone, density, expected, real'(tone) / 255.0));
+        if (density - expected > 0.02 || expected - density > 0.02) begin
+          misses++;
+        end
+      end
+      if (misses > 0) begin
+        fail($sformatf("%0d of 5 stripes with dead columns print more than 0.02 off", misses));
+      end
+    endtask
+
+    // ==========================================================================
+    // Test late_underrun
+    // ==========================================================================
+
+    // The hub stops half way through the last batch while the strobes run
+    // on past the end of the job, and sends the rest only afterwards
+    task test_late_underrun();
+      job_record   j;
+      logic [31:0] status;
+
+      map_load(40, 60);
+      config_defaults(64);
+      set_staggers(0, 1, 2, 3);
+      j = job_new("late_underrun", 64);
+
+      ct_limit       = 7 * COLUMNS + 2464;
+      sb_allow_blank = 1'b1;
+      job_arm(j, 1'b1);
+      job_start(j);
+      while (j.batch_last[0] < 0 || pcycle < j.batch_last[0] + PACE_MARGIN) begin
+        @(posedge vif.pclk);
+      end
+      periodic_start(700, j.model.job_strobes() + 8);
+      wait_job_words(j, 200000);
+      while (strobe_left != 0) begin
+        @(posedge vif.pclk);
+      end
+      pclk_cycles(1000);
+
+      // Lines 56 to 63 of every die went out blank, and the job waits
+      if (ct_index != ct_limit) begin
+        fail($sformatf("bench: %0d beats sent, %0d intended", ct_index, ct_limit));
+      end
+      if (sb_blank != 4 * LANES || sb_first_blank != 56) begin
+        fail($sformatf("%0d die lines sent blank from line %0d, expected 32 from line 56",
+                       sb_blank, sb_first_blank));
+      end
+      status_read(status);
+      if (!status[STATUS_UNDERRUN] || !status[STATUS_BUSY] || status[STATUS_DONE]) begin
+        fail($sformatf("STATUS %08h after the last strobe with beats missing", status));
+      end
+      note($sformatf("after the last strobe: STATUS %08h, %0d strobes sent", status, strobe_times.size()));
+
+      // The rest of the beats, then the job ends
+      ct_limit = -1;
+      while (ct_job_open) begin
+        @(posedge vif.pclk);
+      end
+      job_close(j, 1'b1, 1'b0);
+      sb_allow_blank = 1'b0;
+
+      // The next job starts with its own column 0
+      config_write(0, 32'd16);
+      j = job_new("after_late_underrun", 16);
+      job_run(j, 250);
+    endtask
+
+    // ==========================================================================
+    // Test batch_pause
+    // ==========================================================================
+
+    // The hub takes the first beat of batches 1 and 3, then pauses while the
+    // lines of the batch before fall due
+    task pause_job(string name, int skew_extra, int pause);
+      job_record j;
+      int        line;
+      longint    strobe;
+
+      config_defaults(32);
+      write_halftone_skew(skew_extra);
+      j = job_new(name, 32);
+      ct_hold[COLUMNS + 1]     = pause;
+      ct_hold[3 * COLUMNS + 1] = pause;
+      job_arm(j, 1'b1);
+      job_start(j);
+      pace_start(j, 300, 2);
+      wait_job_words(j, 200000);
+      job_close(j, 1'b0, 1'b0);
+      ct_hold.delete();
+
+      // Staggers are 0, so strobe k printed line k
+      for (int b = 1; b < 4; b += 2) begin
+        for (int k = 0; k < LANES; k++) begin
+          line   = LANES * (b - 1) + k;
+          strobe = strobe_times[sb_k0 + line];
+          if (strobe <= j.batch_first[b] || strobe >= j.batch_first[b] + pause) begin
+            fail($sformatf("bench: strobe of line %0d at %0d, outside the pause from %0d",
+                           line, strobe, j.batch_first[b]));
+          end
+        end
+        note($sformatf("batch %0d: first beat %0d cycles after the last of batch %0d, then %0d cycles without one",
+                       b, j.batch_first[b] - j.batch_last[b - 1], b - 1, pause));
+      end
+    endtask
+
+    task test_batch_pause();
+      map_load(40, 60);
+      pause_job("pause", 0, 3000);
+      pause_job("pause_skew_3", 3, 3000);
+    endtask
+
+    // ==========================================================================
     // Run selection
     // ==========================================================================
 
@@ -2102,19 +2542,23 @@ package pdp_tb_pkg;
 
       bench_reset();
       case (test_name)
-        "basic":        test_basic();
-        "tone_ramp":    test_tone_ramp();
-        "gaps":         test_gaps();
-        "reset_print":  test_reset_print();
-        "reset_fabric": test_reset_fabric();
-        "overrun":      test_overrun();
-        "job_rules":    test_job_rules();
-        "workload":     test_workload();
-        "batch_rate":   test_batch_rate();
-        "registers":    test_registers();
-        "backpressure": test_backpressure();
-        "config_edges": test_config_edges();
-        default:        fail($sformatf("no test named %s", test_name));
+        "basic":         test_basic();
+        "tone_ramp":     test_tone_ramp();
+        "gaps":          test_gaps();
+        "reset_print":   test_reset_print();
+        "reset_fabric":  test_reset_fabric();
+        "overrun":       test_overrun();
+        "job_rules":     test_job_rules();
+        "workload":      test_workload();
+        "batch_rate":    test_batch_rate();
+        "registers":     test_registers();
+        "backpressure":  test_backpressure();
+        "config_edges":  test_config_edges();
+        "tone_light":    test_tone_light();
+        "dead_nozzles":  test_dead_nozzles();
+        "late_underrun": test_late_underrun();
+        "batch_pause":   test_batch_pause();
+        default:         fail($sformatf("no test named %s", test_name));
       endcase
       pclk_cycles(20);
     endtask

@@ -39,13 +39,14 @@ module romansh_pdp_tb;
   logic        fire_valid;
   logic        fire_ready = 1'b1;
   logic        line_start = 1'b0;
+  logic        hready;
   logic        hreadyout;
+  logic        data_phase;
   logic        hresp;
   logic [31:0] hrdata;
   logic        irq;
   logic [7:0]  scan_out;
 
-  // Single slave: the bus is ready when the slave is
   romansh_pdp dut (
     .pclk       (pclk),
     .prst_n     (prst_n),
@@ -67,7 +68,7 @@ module romansh_pdp_tb;
     .hwrite     (hwrite),
     .hsize      (hsize),
     .hwdata     (hwdata),
-    .hready     (hreadyout),
+    .hready     (hready),
     .hreadyout  (hreadyout),
     .hresp      (hresp),
     .hrdata     (hrdata),
@@ -77,6 +78,23 @@ module romansh_pdp_tb;
     .scan_in    (scan_in),
     .scan_out   (scan_out)
   );
+
+  // ==========================================================================
+  // AHB-Lite interconnect
+  // ==========================================================================
+
+  // One slave and a default slave. hready follows hreadyout only while this
+  // slave owns the data phase, so an address phase outside one, as the first
+  // after reset, ends on the next edge whatever hreadyout shows.
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      data_phase <= 1'b0;
+    end else if (hready) begin
+      data_phase <= hsel & htrans[1];
+    end
+  end
+
+  assign hready = data_phase ? hreadyout : 1'b1;
 
   assign bus.pclk = pclk;
   assign bus.hclk = hclk;
@@ -170,6 +188,7 @@ module romansh_pdp_tb;
   function automatic hclk_sample_t hclk_sample();
     hclk_sample_t sample;
     sample.hresetn   = hresetn;
+    sample.hready    = hready;
     sample.hreadyout = hreadyout;
     sample.hresp     = hresp;
     sample.hrdata    = hrdata;
