@@ -138,6 +138,6 @@ estimate_parasitics -placement
 
 report_stage 7_cts
 report_macro_clocks 7_cts
-check_scene_constraints $out_dir/reports/7_cts_check_setup.txt
+check_constraints $out_dir/reports/7_cts_check_setup.txt unread_inputs
 
 save_stage 7_cts

@@ -188,4 +188,4 @@ extract_corners $out_dir/9_eco
 violations
 report_stage 9_eco
 report_macro_clocks 9_eco
-check_scene_constraints $out_dir/reports/9_eco_check_setup.txt
+check_constraints $out_dir/reports/9_eco_check_setup.txt unread_inputs

@@ -57,4 +57,4 @@ write_verilog -remove_cells $env(FILL_CELLS) $out_dir/final.v
 extract_corners $out_dir/final
 report_stage 10_finish
 report_macro_clocks 10_finish
-check_scene_constraints $out_dir/reports/10_finish_check_setup.txt
+check_constraints $out_dir/reports/10_finish_check_setup.txt unread_inputs

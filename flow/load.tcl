@@ -60,13 +60,17 @@ proc strip_line {block} {
   return [expr {double([$core yMax]) / $dbu - $strip}]
 }
 
-# Unconstrained endpoints, unclocked registers, missing output delays and loops
-# fail the stage. Scan data pins still unconnected before the stitch, and clock
-# pins tied off on purpose (the SRAMs' deselected port 1), are counted apart.
-proc check_constraints {report} {
+# Unconstrained ends, unclocked registers, missing output delays and loops fail
+# the stage. Clock pins tied off on purpose (the SRAMs' deselected port 1) are
+# counted apart, and so are the cases named in excusals: scan_data for scan data
+# pins still unconnected before the stitch, unread_inputs for inputs that
+# nothing reads, which the timer lists as unconstrained ends once the port
+# budgets name a reference pin.
+proc check_constraints {report excusals} {
   set block [ord::get_db_block]
   set failed {}
   set waiting 0
+  set unread 0
   set tied 0
   foreach option {-unconstrained_endpoints -no_clock -no_output_delay -loops -generated_clocks} {
     check_setup -verbose $option > $report
@@ -78,8 +82,14 @@ proc check_constraints {report} {
       if {$name eq "" || [string match Warning:* $name]} {
         continue
       }
+      set bterm [$block findBTerm $name]
+      if {"unread_inputs" in $excusals && $bterm ne "NULL" && [$bterm getIoType] eq "INPUT"
+          && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+        incr unread
+        continue
+      }
       set iterm [$block findITerm $name]
-      if {$iterm ne "NULL" && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
+      if {"scan_data" in $excusals && $iterm ne "NULL" && [$iterm getNet] eq "NULL" && [[$iterm getMTerm] getName] eq "SCD"} {
         incr waiting
         continue
       }
@@ -90,7 +100,7 @@ proc check_constraints {report} {
       lappend failed "$option $name"
     }
   }
-  puts "constraints: $waiting scan data pins wait for the stitch, $tied clock pins tied off"
+  puts "constraints: $waiting scan data pins wait for the stitch, $unread inputs unread, $tied clock pins tied off"
   if {[llength $failed]} {
     puts [join $failed "\n"]
     error "constraints: [llength $failed] points unconstrained or unclocked"

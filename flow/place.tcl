@@ -75,6 +75,6 @@ report_checks -path_delay max -group_path_count 5 > $report_dir/4_place_setup.tx
 report_checks -path_delay min -group_path_count 5 > $report_dir/4_place_hold.txt
 report_design_area
 
-check_constraints $report_dir/4_place_check_setup.txt
+check_constraints $report_dir/4_place_check_setup.txt scan_data
 
 save_stage 4_place

@@ -77,4 +77,4 @@ save_stage 8_route
 extract_corners $out_dir/8_route
 report_stage 8_route
 report_macro_clocks 8_route
-check_scene_constraints $out_dir/reports/8_route_check_setup.txt
+check_constraints $out_dir/reports/8_route_check_setup.txt unread_inputs

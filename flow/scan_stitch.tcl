@@ -235,6 +235,6 @@ if {$longest > $shortest * (1.0 + $env(SCAN_BALANCE))} {
 
 set report_dir $out_dir/reports
 file mkdir $report_dir
-check_constraints $report_dir/5_scan_stitch_check_setup.txt
+check_constraints $report_dir/5_scan_stitch_check_setup.txt scan_data
 
 save_stage 5_scan_stitch
