@@ -89,6 +89,17 @@ from   = ["prst_n", "hresetn"]
 modes  = ["shift", "capture"]
 reason = "scan_mode bypasses the reset synchronizers and the tester holds both resets steady while it clocks"
 
+# AHB-Lite releases hresetn synchronously to hclk, and the slave's address and
+# response flip-flops take it directly, so that a transfer whose address phase
+# ends on the first edge after release is kept. The constraints bound that
+# path to the period less the AHB input budget.
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+to     = ["u_ahb_regs.data_valid", "u_ahb_regs.data_write", "u_ahb_regs.data_word", "u_ahb_regs.resp_state"]
+modes  = ["func"]
+reason = "hresetn rises synchronously to hclk, as AHB-Lite requires, and the bus interface flip-flops leave reset on the next edge, within the bound of the constraints"
+
 [[crossing]]
 scheme = "reset"
 from   = ["prst_n", "hresetn"]
