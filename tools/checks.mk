@@ -8,7 +8,7 @@ endif
 
 LAYPNR         ?= laypnr
 FLOW_OUT       ?= build/flow/base
-CHECKS_OUT     := build/checks
+CHECKS_OUT     ?= build/checks
 
 # Layout stage that the scan and tie checks read; CHECK_STAGE=final takes the
 # finished layout

@@ -4,6 +4,12 @@
 
 include flow/config.mk
 
+# The north revision reuses the base's stitched netlist on a cut outline.
+FLOW_VARIANT   ?= base
+ifeq ($(FLOW_VARIANT),north)
+include flow/north.mk
+endif
+
 GATESYN        ?= gatesyn
 LAYPNR         ?= laypnr
 OPENROAD       ?= openroad
@@ -20,7 +26,7 @@ export FLOW_OUT SYNTH_RTL
 
 FLOW_LOG       := $(FLOW_OUT)/logs
 FLOW_SDC       := $(wildcard constraints/*.sdc)
-FLOW_SETTINGS  := flow/config.mk flow/load.tcl
+FLOW_SETTINGS  := flow/config.mk flow/load.tcl $(if $(filter north,$(FLOW_VARIANT)),flow/north.mk)
 
 # Messages of a name in the constraints that matches nothing, or of an
 # exception that is dropped for it, from either tool
@@ -78,20 +84,37 @@ flow-place:     $(FLOW_OUT)/4_place.odb
 flow-stitch:    $(FLOW_OUT)/5_scan_stitch.odb
 flow-detail:    $(FLOW_OUT)/6_detail_place.odb
 
+ifeq ($(FLOW_VARIANT),north)
+
+# Outline cut from the base's stitched placement. The netlist is frozen, so
+# the scan swap and the stitch pass their database on unchanged.
+$(FLOW_OUT)/1_floorplan.odb: $(BASE_OUT)/5_scan_stitch.odb flow/north.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+	$(call flow_run,1_floorplan,env STRIP_SHARE=$(NORTH_CUT_SHARE) $(LAYPNR) -exit flow/north.tcl)
+
+$(FLOW_OUT)/3_scan_swap.odb: $(FLOW_OUT)/2_pdn.odb
+	$(call flow_run,3_scan_swap,cp $(FLOW_OUT)/2_pdn.odb $@ && cp $(FLOW_OUT)/2_pdn.def $(FLOW_OUT)/3_scan_swap.def)
+
+$(FLOW_OUT)/5_scan_stitch.odb: $(FLOW_OUT)/4_place.odb
+	$(call flow_run,5_scan_stitch,cp $(FLOW_OUT)/4_place.odb $@ && cp $(FLOW_OUT)/4_place.def $(FLOW_OUT)/5_scan_stitch.def)
+
+else
+
 $(FLOW_OUT)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 	$(call flow_run,1_floorplan,$(LAYPNR) -exit flow/floorplan.tcl)
-
-$(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/1_floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
-	$(call flow_run,2_pdn,$(LAYPNR) -exit flow/pdn.tcl)
 
 $(FLOW_OUT)/3_scan_swap.odb: $(FLOW_OUT)/2_pdn.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
 	$(call flow_run,3_scan_swap,$(LAYPNR) -exit flow/scan_swap.tcl)
 
-$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_scan_swap.odb flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
-	$(call flow_run,4_place,$(LAYPNR) -exit flow/place.tcl)
-
 $(FLOW_OUT)/5_scan_stitch.odb: $(FLOW_OUT)/4_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
 	$(call flow_run,5_scan_stitch,$(LAYPNR) -exit flow/scan_stitch.tcl)
+
+endif
+
+$(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/1_floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
+	$(call flow_run,2_pdn,$(LAYPNR) -exit flow/pdn.tcl)
+
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_scan_swap.odb flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+	$(call flow_run,4_place,$(LAYPNR) -exit flow/place.tcl)
 
 $(FLOW_OUT)/6_detail_place.odb: $(FLOW_OUT)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 	$(call flow_run,6_detail_place,$(LAYPNR) -exit flow/detail_place.tcl)
