@@ -12,7 +12,7 @@ include tools/equiv.mk
 include tools/checks.mk
 
 .PHONY: help ci bench units lane-trial check-lock signoff-ci picture \
-        signoff signoff-timing handoff clean
+        signoff signoff-base signoff-north north pins signoff-timing handoff clean
 
 help:
 	@echo "ci            what CI runs: lock, design, bench, mutants and coverage checks, flow"
@@ -20,7 +20,10 @@ help:
 	@echo "bench         every testbench run in Verilator"
 	@echo "units         unit tests of the lane and the three unit groups"
 	@echo "lane-trial    the lane synthesized and timed alone"
-	@echo "signoff       full rebuild to GDS and the whole sign-off run"
+	@echo "signoff       full rebuild of both revisions to GDS, the pin comparison and the"
+	@echo "              whole sign-off run of each"
+	@echo "north         the north revision from the base's stitched placement to GDS"
+	@echo "pins          north revision pins against the base's"
 	@echo "checks        scan shift, four-state reset and macro tie checks"
 	@echo "handoff       GDS, LEF, Liberty, netlist, SPEF and SDC views"
 
@@ -45,12 +48,34 @@ lane-trial:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
-# Whole sign-off of the routed design, with the project's own checks. The
-# checks run first, and the sign-off command runs whatever they give.
-signoff: flow-final $(POWER_SOURCES)
+# Whole sign-off of both revisions, with the project's own checks. The checks
+# run first, and the sign-off command runs whatever they give.
+signoff:
+	status=0; \
+	$(MAKE) signoff-base || status=1; \
+	$(MAKE) signoff-north || status=1; \
+	exit $$status
+
+signoff-base: flow-final $(POWER_SOURCES)
 	status=0; \
 	$(MAKE) checks CHECK_STAGE=final || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/romansh_pdp || status=1; \
+	exit $$status
+
+# The north revision starts from the base's stitched placement and is judged
+# against the base's finished layout.
+north: flow-stitch
+	$(MAKE) -f tools/flow.mk FLOW_VARIANT=north flow-final
+	$(MAKE) build/flow/north/romansh_pdp_power.toml
+
+pins: build/flow/base/final.def
+	tclsh flow/compare_pins.tcl build/flow/base/final.def build/flow/north/final.def
+
+signoff-north: flow-final north
+	status=0; \
+	$(MAKE) pins || status=1; \
+	$(MAKE) checks FLOW_VARIANT=north CHECK_STAGE=final || status=1; \
+	signoff run signoff/romansh_pdp_north.toml -j $(JOBS) --out $(SIGNOFF_OUT)/romansh_pdp_north || status=1; \
 	exit $$status
 
 handoff: flow-handoff
@@ -60,9 +85,9 @@ handoff: flow-handoff
 # sign-off command's rebuilt check.
 POWER_SOURCES := build/flow/base/romansh_pdp_power.toml
 
-$(POWER_SOURCES): $(FLOW_OUT)/2_pdn.odb
+build/flow/%/romansh_pdp_power.toml: build/flow/%/2_pdn.odb
 	{ printf '%s\n' '# romansh_pdp_power.toml : supply feed points, written by make from the power grid stage' '' '[power]'; \
-	  cat $(FLOW_OUT)/power_sources.toml; } > $@
+	  cat build/flow/$*/power_sources.toml; } > $@
 
 signoff/romansh_pdp_power.toml: $(POWER_SOURCES)
 	cp $< $@

@@ -36,18 +36,11 @@ set die_ux  [um [$die xMax]]
 set die_uy  [um [$die yMax]]
 set strip_y [strip_line $block]
 
-# ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-
 set core_width  [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
-set aspect [expr {$core_width / $core_height}]
-verdict outline [expr {abs($aspect - $env(CORE_ASPECT)) <= 0.02 && $core_width > $core_height}] \
-  [format "die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f, long side south" $die_ux $die_uy $core_width $core_height $aspect]
 
 # ----------------------------------------------------------------------------
-# Utilization
+# Utilization and outline
 # ----------------------------------------------------------------------------
 
 # Standard cells with taps, clock tree and repair cells, without fill and
@@ -68,6 +61,20 @@ foreach inst [$block getInsts] {
   }
 }
 set free_area [expr {$core_width * $core_height - $macro_area}]
+
+# The north revision's outline is the base's less the strip, whose height
+# follows from the share of the base's free area, so the base's aspect is
+# recovered and held to the target.
+set aspect [expr {$core_width / $core_height}]
+set strip  0.0
+if {[info exists env(NORTH_CUT_SHARE)]} {
+  set share [env_number NORTH_CUT_SHARE]
+  set strip [expr {$share * $free_area / ($core_width * (1.0 - $share))}]
+}
+set base_aspect [expr {$core_width / ($core_height + $strip)}]
+verdict outline [expr {abs($base_aspect - $env(CORE_ASPECT)) <= 0.02 && $core_width > $core_height}] \
+  [format "die %.2f x %.2f um, core %.2f x %.2f um, aspect %.3f, %.3f with a strip of %.2f um, long side south" \
+    $die_ux $die_uy $core_width $core_height $aspect $base_aspect $strip]
 set utilization [expr {$cell_area / $free_area}]
 set target [expr {double($env(CORE_UTILIZATION))}]
 puts [format "utilization %.2f%% (cells %.0f um2 over core less macros %.0f um2), target %.0f%% when routed" \

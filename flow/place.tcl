@@ -40,6 +40,15 @@ foreach channel {channel0 channel1} {
 # The street is left to the ring's queues, port registers and read capture.
 lappend keep_outs [create_blockage -region [dict get $gaps street] -max_density $env(STREET_DENSITY)]
 
+# In the north revision the interface flip-flops of the east column packed the
+# narrow rows east of the macros to over 70%, so there they get a ceiling.
+if {[info exists env(EAST_EDGE_DENSITY)]} {
+  lassign [dict get $gaps street] - - street_ux -
+  lassign [dict get $gaps channel0] - lower_y - block_uy
+  set core_ux [expr {double([[$block getCoreArea] xMax]) / [[$block getTech] getDbUnitsPerMicron]}]
+  lappend keep_outs [create_blockage -region [list $street_ux $lower_y $core_ux $block_uy] -max_density $env(EAST_EDGE_DENSITY)]
+}
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------

@@ -98,7 +98,14 @@ otherwise. The attempts and their figures are listed in the following table.
    3   Loop written with ``*`` and ``+``, synthesis margin      1,222     1.784 ns   pass
        1.86 ns
    4   Hand-written loop, synthesis margin 1.86 ns (this run)   1,165     1.861 ns   pass
+   5   As 4, with the dead-column compare term and the          1,286     1.736 ns   pass
+       rounding constant of the third review (run L2)
    === ======================================================== ========= ========== ========
+
+Attempt 5 (run L2, commit 3f89800, ``make lane-trial``) adds the dead flag and
+a 16-bit select of the compare term in stage 1, outside the loop. The loop
+lost 0.125 ns to placement spread, and the longest path of synthesis's own
+estimate now ends in stage 1, at ``loop_compare``.
 
 Attempt 1 also missed on stage 1 (-0.492 ns from ``cfg_threshold[0]``), because
 configuration and pixel inputs were given half a period. They come from

@@ -2,7 +2,7 @@
 # romansh_pdp.toml : sign-off configuration of romansh_pdp
 # ============================================================================
 
-include = ["signoff/romansh_pdp.limits.toml", "signoff/romansh_pdp_power.toml"]
+include = ["signoff/romansh_pdp.limits.toml", "signoff/romansh_pdp_power.toml", "signoff/romansh_pdp_common.toml"]
 design  = "design.json"
 
 # A placed stage can be judged with -D stage=6_detail_place
@@ -15,49 +15,6 @@ def   = "build/flow/base/$stage.def"
 gds   = "build/flow/base/final.gds"
 
 # ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/romansh_pdp_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/romansh_pdp_shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc  = ["constraints/romansh_pdp_capture.sdc"]
-
-# ----------------------------------------------------------------------------
-# SRAM
-# ----------------------------------------------------------------------------
-
-# Run-time copies made by the flow: the LEF with antenna gate area on each
-# input, the typical Liberty without the 0.04 ns pin slew limit.
-[[macro]]
-name  = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef   = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
-gds   = "$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds"
-lib   = { typical = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib" }
-model = ["$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
-
-[[timing.macro_pin]]
-name   = ["*u_macro/addr0*", "*u_macro/wmask0*", "*u_macro/addr1*"]
-reason = "the kit's 0.04 ns slew limit on address and mask pins is beyond any cell; the constraints' design limit holds them"
-
-# ----------------------------------------------------------------------------
-# Scan
-# ----------------------------------------------------------------------------
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "flip-flops become scan flip-flops after the floorplan and are stitched into eight chains after global placement"
-
-# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 
@@ -67,56 +24,3 @@ reason = "flip-flops become scan flip-flops after the floorplan and are stitched
 [[rebuilt]]
 committed = "signoff/romansh_pdp_power.toml"
 built     = "build/flow/base/romansh_pdp_power.toml"
-
-# ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["htrans[0]"]
-reason = "htrans[1] alone tells a NONSEQ or SEQ transfer from IDLE or BUSY, and the slave answers BUSY as IDLE"
-
-# ----------------------------------------------------------------------------
-# Crossings
-# ----------------------------------------------------------------------------
-
-# Test modes bypass the reset synchronizers, so the tester drives both resets
-# straight to the flip-flops.
-[[crossing]]
-scheme = "other"
-from   = ["prst_n", "hresetn"]
-modes  = ["shift", "capture"]
-reason = "scan_mode bypasses the reset synchronizers and the tester holds both resets steady while it clocks"
-
-# AHB-Lite releases hresetn synchronously to hclk, and the slave's address and
-# response flip-flops take it directly, so that a transfer whose address phase
-# ends on the first edge after release is kept. The constraints bound that
-# path to the period less the AHB input budget.
-[[crossing]]
-scheme = "other"
-from   = ["hresetn"]
-to     = ["u_ahb_regs.data_valid", "u_ahb_regs.data_write", "u_ahb_regs.data_word", "u_ahb_regs.resp_state"]
-modes  = ["func"]
-reason = "hresetn rises synchronously to hclk, as AHB-Lite requires, and the bus interface flip-flops leave reset on the next edge, within the bound of the constraints"
-
-[[crossing]]
-scheme = "reset"
-from   = ["prst_n", "hresetn"]
-modes  = ["func"]
-reason = "asynchronous resets, released through a two-flop reset synchronizer in each domain that uses them"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cfg_cdc.start_toggle", "u_cfg_cdc.map_toggle", "u_cfg_cdc.start_ack_toggle", "u_cfg_cdc.map_ack_toggle", "u_cfg_cdc.event_toggle", "u_cfg_cdc.busy_level", "u_cfg_cdc.print_ready"]
-reason = "toggle requests, acknowledges and events, and the busy and ready levels, each through a pdp_sync two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ahb_regs.job_lines", "u_ahb_regs.reg_weights", "u_ahb_regs.reg_threshold", "u_ahb_regs.reg_dither_mask", "u_ahb_regs.reg_dither_seed", "u_ahb_regs.reg_weak_gain", "u_ahb_regs.reg_skew_extra", "u_ahb_regs.reg_rot_step", "u_ahb_regs.die_stagger", "u_ahb_regs.die_offset", "u_ahb_regs.die_start_addr", "u_ahb_regs.ramp_word"]
-reason = "configuration held still from the START write until the print side acknowledges, loaded into the shadow registers under the synchronized START toggle"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_cfg_cdc.map_write_hold", "u_cfg_cdc.map_addr_hold", "u_cfg_cdc.map_wdata_hold", "u_cfg_cdc.map_rdata_hold"]
-reason = "map access data held still across the toggle handshake, taken under the synchronized request or acknowledge"

@@ -1,0 +1,21 @@
+# ============================================================================
+# north.mk : settings of the north revision
+# ============================================================================
+
+export FLOW_OUT         := build/flow/north
+export BASE_OUT          = build/flow/base
+
+# The base's strip share cuts the outline once. After the cut the core top is
+# the strip line, so the later stages take a share of 0.
+export NORTH_CUT_SHARE  := $(STRIP_SHARE)
+export STRIP_SHARE       = 0
+
+# Utilization target of the floorplan check, with the strip ceded
+export CORE_UTILIZATION  = 0.48
+
+# Highest cell density in percent east of the macros during global placement
+export EAST_EDGE_DENSITY = 50
+
+# Own checks on the finished layout, with the base's scan chains
+CHECKS_OUT               = build/checks/north
+SCAN_CHAINS              = $(BASE_OUT)/scan_chains.txt
