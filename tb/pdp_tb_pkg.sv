@@ -2190,6 +2190,19 @@ package pdp_tb_pkg;
       config_write(4, 32'h0000_0055);
       j = job_new("edges_weak", 8);
       job_run(j, 250);
+
+      // Without weights and dither a dot is u >= THRESHOLD, so each compensated
+      // value is checked exactly at the threshold. GAIN 0x55 with v = 3 and
+      // GAIN 0xFF with v = 5 give values just below 4 and 10.
+      config_write(1, 32'h0000_0000);
+      config_write(2, 32'h0000_0004);
+      j = job_new("edges_exact_a", 8);
+      job_run(j, 250);
+
+      config_write(2, 32'h0000_000A);
+      config_write(4, 32'h0000_00FF);
+      j = job_new("edges_exact_b", 8);
+      job_run(j, 250);
     endtask
 
     // ==========================================================================
