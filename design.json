@@ -67,11 +67,7 @@
       "+test=batch_rate",
       "+test=registers",
       "+test=backpressure",
-      "+test=config_edges",
-      "+test=tone_light",
-      "+test=dead_nozzles",
-      "+test=late_underrun",
-      "+test=batch_pause"
+      "+test=config_edges"
     ]
   },
   "spec": "doc/interface.rst",

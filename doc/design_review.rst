@@ -267,7 +267,7 @@ are listed in the following table.
        superseded. Before the fix tones 1 to 6 and 250 to 254 printed at
        none of their minority density, after it tones 2 to 253 print within
        2% of it.
-     - tone_light, tone_ramp
+     - tone_ramp (light and dark tones)
    * - 21
      - A master starts a transfer in the first cycle after ``hresetn`` rises.
        ``hready`` then comes from the default slave, so the address phase ends
@@ -292,14 +292,14 @@ are listed in the following table.
        compare term is replaced by a constant that gives no dot, so its whole
        error passes to live columns without logic in the loop. Before the fix
        a job with an 8-bit dither mask put 804 dots on dead columns.
-     - dead_nozzles
+     - basic (dead columns)
 
 Two cases did not hold. If the hub stops within the last batch of a job while
 the strobes run on, the lines of that batch go out as zeros with UNDERRUN, but
 their places stay taken until their beats have come and their fire words are
 written, so the job ends only after its last beat and the next job starts with
-its own column 0 (late_underrun). The rule is now stated in the interface
+its own column 0 (job_rules). The rule is now stated in the interface
 description, section 7.5. If the hub sends the first beat of a batch and then
 pauses for several line times, the previous batch has already left the lanes,
 because ``ct_ready`` stays low after a batch's last beat until it has, so every
-line of it is printed (batch_pause).
+line of it is printed (gaps).

@@ -160,7 +160,7 @@ would print white and 249 to 254 solid. The division therefore adds a random
 offset of 0 to 7 from a rounding register of its own before it rounds down, so
 the stored error is on average exactly the error, and small errors keep
 building across batches. The word format and both macros are unchanged. The
-tone_ramp and tone_light runs of section 12 check the densities without the
+tone_ramp run of section 12 checks the densities without the
 reference model.
 
 4 Corner turn and ring
@@ -627,8 +627,8 @@ measured by the floorplan check. With the street at 120 um the macro stack is
    ====================== ==================
 
 The north band holds about 0.107 mm2 of logic, most of it corner-turn staging,
-which the north revision's strip takes. That revision must place it elsewhere,
-and has not been run.
+which the north revision's strip takes. That revision places it elsewhere
+(section 10.4).
 
 10.4 North revision
 -------------------
@@ -642,6 +642,18 @@ coordinates and layer, and all targets stand. The base floorplan keeps every
 macro, every pin and every supply pin below the strip line, so that the
 revision moves logic only. The two revisions are the variants ``base`` and
 ``north``, and a scripted pin comparison holds the second to the first.
+
+The revision is a script on the base's database after the scan stitch. It cuts
+the outline at the base's strip line, snapped down to a whole row, removes the
+rows and taps above it and builds the power grid again, which then has exactly
+the base's supply pins and feed points. Every standard cell is placed again by
+the base's placement script. East of the macros a density ceiling of 50% is
+added, because the east column's interface flip-flops otherwise packed those
+narrow rows to 74% at the first try. The chains stay as stitched, so the
+stitch is not run again, and the clock tree, routing, ECO and finish follow as
+in the base. The revision's sign-off configuration holds its logic and its pins
+to the base's finished layout in a frozen table, and ``make pins`` compares the
+shapes, layer and placement of every pin.
 
 11 Power grid
 =============
@@ -678,11 +690,16 @@ description, not from the RTL. Its runs are given in the following table.
    ================ ==========================================================================
    Run              Checks
    ================ ==========================================================================
-   basic            a small job with weak and dead columns, every fire word against the model
+   basic            a small job with weak and dead columns, every fire word against the model,
+                    then 5% dead columns with a wide and a narrow dither, no dot on any of
+                    them, stripe densities within 0.02
    tone_ramp        flat tones 0 to 255 over a 64-line band, dot density within 0.02 of
-                    v/255, judged without the model
+                    v/255, then tones 1 to 6 and 249 to 254 over 192 lines, the minority
+                    density within 20% of its share (50% for tone 1), judged without the model
    gaps             random ``ct_valid`` gaps of 1 to 50 cycles, also across batch ends, and
-                    idle input after a job's last beat, bit-exact and without underrun
+                    idle input after a job's last beat, bit-exact and without underrun, then a
+                    pause of 3,000 cycles after the first beat of a batch, every line of the
+                    batch before printed, no UNDERRUN
    reset_print      ``prst_n`` alone in mid-traffic with a map read and a configuration write
                     in flight, an access in the first cycle after release
    reset_fabric     ``hresetn`` alone in mid-job, print output unchanged, accesses whose
@@ -691,7 +708,9 @@ description, not from the RTL. Its runs are given in the following table.
    overrun          ``fire_ready`` low for three line periods with staggers 0 to 3 and a
                     stagger write in mid-job, OVERRUN, ring empty at the end
    job_rules        first beat after 0 to 3 strobes, staggers (0,1,2,3) and (3,3,3,3), two
-                    identical jobs, no unknown on ``fire_data``, one forced underrun
+                    identical jobs, no unknown on ``fire_data``, one forced underrun, then the
+                    hub stopping within the last batch past the last strobe and sending the
+                    rest, the job ending after it and the next job starting at its column 0
    workload         a 64-line band at full input rate with the largest SKEW, prints
                     ``FIGURE line_cycles N``
    registers        reset values, W1C, ERROR on narrow and unaligned accesses, the whole map
@@ -699,14 +718,7 @@ description, not from the RTL. Its runs are given in the following table.
    backpressure     random ``ct_valid`` and ``fire_ready`` with a non-default configuration
    batch_rate       one beat every cycle inside a batch with ``ct_valid`` held high
    config_edges     weights, dither, gain, rotation, staggers and offsets at their limits,
-                    a dither seed of zero
-   tone_light       tones 1 to 6 and 249 to 254 over 192 lines, the minority density within
-                    20% of its share (50% for tone 1), judged without the model
-   dead_nozzles     5% dead columns, no dot on any of them, stripe densities within 0.02
-   late_underrun    the hub stops within the last batch past the last strobe, then sends the
-                    rest, the job ends after it, the next job starts at its column 0
-   batch_pause      a pause of 3,000 cycles after the first beat of a batch, every line of
-                    the batch before printed, no UNDERRUN
+                    a dither seed of zero, compensated values checked exactly at the threshold
    ================ ==========================================================================
 
 The workload run measures throughput by the bound of the ROMANSH-PDP interface
@@ -747,10 +759,10 @@ passes at every level for both revisions and the pin comparison is clean.
 12.3 RTL freeze
 ---------------
 
-The RTL is frozen at commit b602cdc. The whole sign-off run S1 on the routed
-design passed every function and logic check on it: the testbench's twelve
-runs, 99.6% of lines and 98.3% of branches covered, 28 of 30 and 18 of 20
-mutants caught, gate-level simulation of the synthesized and final netlists,
-equivalence and the RTL match, structure and crossings. A later change to the
-RTL needs a reason from a report, a review finding or a failing test, and is
+The RTL was first frozen at commit b602cdc. The third review (design review,
+section 4) found three faults that only a change of the RTL could mend, so the
+RTL changed once more, at commit 3f89800: the dead flag and the rounded weight
+in the lane, the scaled error store and the reset of the AHB slave's bus
+interface. The RTL is frozen again at that commit. A later change to the RTL
+needs a reason from a report, a review finding or a failing test, and is
 recorded with it in the run records.

@@ -128,12 +128,26 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# A new cell can land against an and2_0 that was locked. That and2_0 is then
+# padded and placed again, at most twice more.
+for {set round 0} {$round < 3} {incr round} {
+  detailed_placement
+  set npc_left [npc_abutments $block]
+  if {[llength $npc_left] == 0} {
+    break
+  }
+  puts "eco: [llength $npc_left] and2_0 cells abut a cell after legalizing, padded and placed again"
+  set_placement_padding -instances $npc_left -left 1 -right 1
+  foreach inst $npc_left {
+    $inst setPlacementStatus PLACED
+  }
+}
 foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 check_placement -verbose
-set npc_left [npc_abutments $block]
 if {[llength $npc_left]} {
   error "eco: [llength $npc_left] and2_0 cells still abut a logic cell"
 }

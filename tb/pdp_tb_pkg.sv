@@ -2206,7 +2206,7 @@ package pdp_tb_pkg;
     endtask
 
     // ==========================================================================
-    // Test tone_light
+    // Light and dark tones, in the tone_ramp run
     // ==========================================================================
 
     function int light_tone(int stripe);
@@ -2284,7 +2284,7 @@ package pdp_tb_pkg;
     endtask
 
     // ==========================================================================
-    // Test dead_nozzles
+    // Dead columns, in the basic run
     // ==========================================================================
 
     function int dead_tone(int stripe);
@@ -2438,7 +2438,7 @@ package pdp_tb_pkg;
     endtask
 
     // ==========================================================================
-    // Test late_underrun
+    // Hub stopping in the last batch, in the job_rules run
     // ==========================================================================
 
     // The hub stops half way through the last batch while the strobes run
@@ -2495,7 +2495,7 @@ package pdp_tb_pkg;
     endtask
 
     // ==========================================================================
-    // Test batch_pause
+    // Pause after a batch's first beat, in the gaps run
     // ==========================================================================
 
     // The hub takes the first beat of batches 1 and 3, then pauses while the
@@ -2532,7 +2532,10 @@ package pdp_tb_pkg;
       end
     endtask
 
+    // Follows the gaps test, whose random gaps are switched off here
     task test_batch_pause();
+      ct_gap_permille = 0;
+      ct_edge_gaps    = 1'b0;
       map_load(40, 60);
       pause_job("pause", 0, 3000);
       pause_job("pause_skew_3", 3, 3000);
@@ -2555,22 +2558,30 @@ package pdp_tb_pkg;
 
       bench_reset();
       case (test_name)
-        "basic":         test_basic();
-        "tone_ramp":     test_tone_ramp();
-        "gaps":          test_gaps();
+        "basic": begin
+          test_basic();
+          test_dead_nozzles();
+        end
+        "tone_ramp": begin
+          test_tone_ramp();
+          test_tone_light();
+        end
+        "gaps": begin
+          test_gaps();
+          test_batch_pause();
+        end
         "reset_print":   test_reset_print();
         "reset_fabric":  test_reset_fabric();
         "overrun":       test_overrun();
-        "job_rules":     test_job_rules();
+        "job_rules": begin
+          test_job_rules();
+          test_late_underrun();
+        end
         "workload":      test_workload();
         "batch_rate":    test_batch_rate();
         "registers":     test_registers();
         "backpressure":  test_backpressure();
         "config_edges":  test_config_edges();
-        "tone_light":    test_tone_light();
-        "dead_nozzles":  test_dead_nozzles();
-        "late_underrun": test_late_underrun();
-        "batch_pause":   test_batch_pause();
         default:         fail($sformatf("no test named %s", test_name));
       endcase
       pclk_cycles(20);
