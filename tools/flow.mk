@@ -26,7 +26,9 @@ export FLOW_OUT SYNTH_RTL
 
 FLOW_LOG       := $(FLOW_OUT)/logs
 FLOW_SDC       := $(wildcard constraints/*.sdc)
-FLOW_SETTINGS  := flow/config.mk flow/load.tcl $(if $(filter north,$(FLOW_VARIANT)),flow/north.mk)
+# The router's own settings and options, sourced by flow/load.tcl
+export FLOW_TOOL_TCL := tools/laypnr.tcl
+FLOW_SETTINGS  := flow/config.mk flow/load.tcl $(FLOW_TOOL_TCL) $(if $(filter north,$(FLOW_VARIANT)),flow/north.mk)
 
 # Messages of a name in the constraints that matches nothing, or of an
 # exception that is dropped for it, from either tool
