@@ -58,6 +58,8 @@ export CORE_ASPECT       = 1.6
 export CELL_GROWTH       = 1.15
 # Placed cell area in um2 in place of the netlist's, to try an outline
 export CELL_AREA_UM2    ?=
+# Core frozen from the routed cell area of 759,314 um2 (plan, section 10.2)
+export CORE_FROZEN      ?= 2643.85 1652.41
 export CORE_MARGIN       = 10.0
 export STRIP_SHARE       = 0.125
 

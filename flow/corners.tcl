@@ -14,6 +14,7 @@ proc open_scenes {name} {
   read_liberty $::env(FAST_LIB)
   read_liberty $::env(SRAM_LIB)
   read_db $::out_dir/$name.odb
+  keep_logic
 
   foreach mode $::modes {
     set_mode $mode

@@ -108,7 +108,7 @@ global_route -start_incremental
 # Repair takes no and2_0, whose abutment would need the padding again.
 set_dont_use sky130_fd_sc_hd__and2_0
 repair_design_rules
-repair_timing -skip_cell_moves -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN)
+repair_timing_in_place -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN)
 
 if {[llength $npc_movers]} {
   set_placement_padding -instances $npc_movers -left 1 -right 1

@@ -69,11 +69,19 @@ if {$env(CELL_AREA_UM2) ne ""} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Utilization is cell area over core area less macro area.
+# Utilization is cell area over core area less macro area. A frozen core
+# size, once the routed cell area is known, takes the place of the estimate.
 set free_area  [expr {$placed_area / [env_number CORE_UTILIZATION]}]
 set core_area  [expr {$free_area + $macro_area}]
-set core_width [snap_up [expr {sqrt($core_area * [env_number CORE_ASPECT])}] $site_width]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
+if {$env(CORE_FROZEN) ne ""} {
+  lassign $env(CORE_FROZEN) core_width core_height
+  puts "floorplan: frozen core $core_width x $core_height um"
+} else {
+  set core_width  [expr {sqrt($core_area * [env_number CORE_ASPECT])}]
+  set core_height [expr {$core_area / $core_width}]
+}
+set core_width  [snap_up $core_width $site_width]
+set core_height [snap_up $core_height $row_height]
 set margin     [env_number CORE_MARGIN]
 set core_lx    [snap_up $margin $site_width]
 set core_ly    [snap_up $margin $row_height]

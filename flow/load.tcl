@@ -16,10 +16,18 @@ proc read_libraries {} {
   read_liberty $::env(SRAM_LIB)
 }
 
+# The router's own settings and options, as procedures: keep_logic (repairs
+# keep the synthesized logic: sizes, buffers and clones only, no pin swaps and
+# no rebuilt cones, since the north revision's frozen table allows no more
+# against the base, and both revisions repair from one placement) and
+# repair_timing_in_place (repair that moves no standing cell).
+source $::env(FLOW_TOOL_TCL)
+
 # The previous stage's database, with libraries, constraints and wire values
 proc open_stage {name} {
   read_libraries
   read_db $::out_dir/$name.odb
+  keep_logic
   read_sdc $::env(SDC_FUNC)
   set_wire_rc -signal -layer met2
   set_wire_rc -clock -layer met4

@@ -75,8 +75,9 @@ make_tracks
 # Cells
 # ----------------------------------------------------------------------------
 
-# Taps in the removed rows go, the others stay fixed. Every other standard
-# cell is placed again from scratch by the placement stage.
+# Every tap goes and is inserted again, since the new top row needs the taps
+# of a boundary row. Every other standard cell is placed again from scratch by
+# the placement stage.
 set removed_taps 0
 set unplaced 0
 foreach inst [$block getInsts] {
@@ -85,10 +86,8 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$master getName] eq $env(TAP_CELL)} {
-    if {[[$inst getBBox] yMax] > $core_uy} {
-      odb::dbInst_destroy $inst
-      incr removed_taps
-    }
+    odb::dbInst_destroy $inst
+    incr removed_taps
     continue
   }
   $inst setPlacementStatus NONE
@@ -105,7 +104,16 @@ foreach blockage [$block getBlockages] {
   }
 }
 
-puts "north: $removed_rows rows and $removed_taps taps removed, $unplaced cells to place again"
+tapcell -distance $env(TAP_DISTANCE) -tapcell_master $env(TAP_CELL) \
+  -halo_width_x [env_number MACRO_HALO] -halo_width_y [expr {[env_number MACRO_SLOT] / 2.0}]
+
+set taps 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $env(TAP_CELL)} {
+    incr taps
+  }
+}
+puts "north: $removed_rows rows and $removed_taps taps removed, $taps taps inserted, $unplaced cells to place again"
 
 # ----------------------------------------------------------------------------
 # Power grid
