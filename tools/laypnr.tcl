@@ -16,3 +16,35 @@ proc keep_logic {} {
 proc repair_timing_in_place {args} {
   repair_timing -skip_cell_moves {*}$args
 }
+
+# global_placement -virtual_cts -random_seed: ports timed against the latency
+# of the tree still to come, and a pinned seed.
+proc placement_options {seed} {
+  return [list -virtual_cts -random_seed $seed]
+}
+
+# clock_tree_synthesis -max_skew: the tree builder spends no more skew than
+# this on timing.
+proc tree_options {max_skew} {
+  return [list -max_skew $max_skew]
+}
+
+# set_extraction_rules_file: wire estimates from the extraction rules.
+proc wire_estimates_from {rules} {
+  set_extraction_rules_file $rules
+}
+
+# finish_route: mends the router's markers and returns those left.
+proc route_markers {} {
+  return [finish_route]
+}
+
+# check_wiring: opens, dead ends and rings by metal alone, as a count.
+proc wiring_faults {} {
+  return [check_wiring]
+}
+
+# write_sdc -mode: the constraints of one mode.
+proc write_mode_sdc {mode file} {
+  write_sdc -mode $mode $file
+}
