@@ -187,3 +187,5 @@ export ECO_SPEF_SLOW    ?=
 export ECO_SPEF_FAST    ?=
 export ECO_SETUP_MARGIN  = 0.02
 export ECO_HOLD_MARGIN   = 0.05
+# Rounds of repair and routing at most, while violations are left
+export ECO_ROUNDS        = 3

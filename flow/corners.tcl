@@ -31,7 +31,7 @@ proc open_scenes {name} {
 
   # Wire estimates follow the slow corner's extraction rules, since plain
   # layer values put the clock latency a third under the extracted one.
-  set_extraction_rules_file $::env(RCX_SLOW)
+  wire_estimates_from $::env(RCX_SLOW)
 }
 
 # Constraints of each mode. Once ::clock_tree_built is set, the port budgets

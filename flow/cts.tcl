@@ -47,7 +47,7 @@ clock_tree_synthesis \
   -buf_list $env(CTS_BUFFERS) \
   -sink_clustering_size $env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $env(CTS_CLUSTER_SPAN) \
-  -max_skew $env(CTS_MAX_SKEW)
+  {*}[tree_options $env(CTS_MAX_SKEW)]
 report_cts -out_file $out_dir/reports/7_cts_tree.txt
 
 # Register leaves: clock buffers that drive a register, not a clock gate,

@@ -96,110 +96,124 @@ if {[violations] == 0 && [llength $npc_movers] == 0} {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Each cell's master and place before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
+# A round repairs, legalizes the new and changed cells and routes their nets
+# again, then extracts and counts again. A long net whose first repair left a
+# weak buffer on it (the north revision's first run kept one slew violation
+# at an SRAM data pin after one round) gets further rounds, up to ECO_ROUNDS.
+for {set eco_round 1} {1} {incr eco_round} {
+  puts "eco: round $eco_round"
 
-remove_fillers
-global_route -start_incremental
+  # Each cell's master and place before the repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
 
-# Repair takes no and2_0, whose abutment would need the padding again.
-set_dont_use sky130_fd_sc_hd__and2_0
-repair_design_rules
-repair_timing_in_place -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN)
+  remove_fillers
+  global_route -start_incremental
 
-if {[llength $npc_movers]} {
-  set_placement_padding -instances $npc_movers -left 1 -right 1
-}
+  # Repair takes no and2_0, whose abutment would need the padding again.
+  set_dont_use sky130_fd_sc_hd__and2_0
+  repair_design_rules
+  repair_timing_in_place -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN)
 
-# Cells that the repair left alone, and that abut no cell as an and2_0 does,
-# are locked, so that legalizing moves only new, resized and padded cells.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[lsearch -exact $npc_movers $inst] >= 0} {
-    continue
+  if {[llength $npc_movers]} {
+    set_placement_padding -instances $npc_movers -left 1 -right 1
   }
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-# A new cell can land against an and2_0 that was locked. That and2_0 is then
-# padded and placed again, at most twice more.
-for {set round 0} {$round < 3} {incr round} {
-  detailed_placement
-  set npc_left [npc_abutments $block]
-  if {[llength $npc_left] == 0} {
-    break
-  }
-  puts "eco: [llength $npc_left] and2_0 cells abut a cell after legalizing, padded and placed again"
-  set_placement_padding -instances $npc_left -left 1 -right 1
-  foreach inst $npc_left {
-    $inst setPlacementStatus PLACED
-  }
-}
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
-if {[llength $npc_left]} {
-  error "eco: [llength $npc_left] and2_0 cells still abut a logic cell"
-}
 
-# Nets of new, resized or moved cells lose their wires and are routed again.
-set touched [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name]
-      && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
-    continue
-  }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
+  # Cells that the repair left alone, and that abut no cell as an and2_0 does,
+  # are locked, so that legalizing moves only new, resized and padded cells.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[lsearch -exact $npc_movers $inst] >= 0} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  # A new cell can land against an and2_0 that was locked. That and2_0 is then
+  # padded and placed again, at most twice more.
+  for {set round 0} {$round < 3} {incr round} {
+    detailed_placement
+    set npc_left [npc_abutments $block]
+    if {[llength $npc_left] == 0} {
+      break
+    }
+    puts "eco: [llength $npc_left] and2_0 cells abut a cell after legalizing, padded and placed again"
+    set_placement_padding -instances $npc_left -left 1 -right 1
+    foreach inst $npc_left {
+      $inst setPlacementStatus PLACED
+    }
   }
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  check_placement -verbose
+  if {[llength $npc_left]} {
+    error "eco: [llength $npc_left] and2_0 cells still abut a logic cell"
+  }
+
+  # Nets of new, resized or moved cells lose their wires and are routed again.
+  set touched [dict create]
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]
+        && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: $changed cells new or changed, [dict size $touched] nets routed again"
+
+  global_route -end_incremental
+
+  # Rerouted long nets can break the antenna rules again.
+  repair_antennas $env(DIODE_CELL) -ratio_margin $env(ANTENNA_MARGIN)
+  detailed_route \
+    -output_drc $out_dir/reports/9_eco_drc.rpt \
+    -or_seed $env(ROUTE_SEED) \
+    -bottom_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 0] \
+    -top_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 1]
+
+  set markers [route_markers]
+  set antennas [check_antennas -report_file $out_dir/reports/9_eco_antenna.txt]
+  set opens [wiring_faults]
+  puts "eco: $markers router violations, $antennas antenna violations, $opens wiring faults"
+
+  save_stage 9_eco
+
+  extract_corners $out_dir/9_eco
+  set left [violations]
+  if {$left == 0 || $eco_round >= $env(ECO_ROUNDS)} {
+    break
+  }
+  set npc_movers [npc_abutments $block]
 }
-puts "eco: $changed cells new or changed, [dict size $touched] nets routed again"
-
-global_route -end_incremental
-
-# Rerouted long nets can break the antenna rules again.
-repair_antennas $env(DIODE_CELL) -ratio_margin $env(ANTENNA_MARGIN)
-detailed_route \
-  -output_drc $out_dir/reports/9_eco_drc.rpt \
-  -or_seed $env(ROUTE_SEED) \
-  -bottom_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 0] \
-  -top_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 1]
-
-set markers [finish_route]
-set antennas [check_antennas -report_file $out_dir/reports/9_eco_antenna.txt]
-set opens [check_wiring]
-puts "eco: $markers router violations, $antennas antenna violations, $opens wiring faults"
-
-save_stage 9_eco
+puts "eco: $eco_round rounds, $left violations left"
 
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
-extract_corners $out_dir/9_eco
-violations
 report_stage 9_eco
 report_macro_clocks 9_eco
 check_constraints $out_dir/reports/9_eco_check_setup.txt unread_inputs

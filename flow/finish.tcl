@@ -35,10 +35,10 @@ check_power_grid -net $env(GROUND_NET)
 # Final checks
 # ----------------------------------------------------------------------------
 
-# The fillers must leave the wiring clean; finish_route mends and counts.
-set markers [finish_route]
+# The fillers must leave the wiring clean; the router mends and counts.
+set markers [route_markers]
 set antennas [check_antennas -report_file $out_dir/reports/10_finish_antenna.txt]
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "finish: $markers router violations, $antennas antenna violations, $opens wiring faults"
 
 # ----------------------------------------------------------------------------

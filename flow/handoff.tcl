@@ -29,7 +29,7 @@ if {$view eq "abstract"} {
 if {$view in $modes} {
   set modes [list $view]
   open_scenes 10_finish
-  write_sdc -mode $view $handoff_dir/${design}_$view.sdc
+  write_mode_sdc $view $handoff_dir/${design}_$view.sdc
   exit
 }
 

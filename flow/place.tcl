@@ -57,9 +57,9 @@ if {[info exists env(EAST_EDGE_DENSITY)]} {
 # latency of the tree still to come. A routing target under 1 swells cells
 # in crowded places earlier, which took most of the overflow left at the
 # south band's west end.
-global_placement -timing_driven -virtual_cts -routability_driven \
+global_placement -timing_driven -routability_driven \
   -routability_target_rc_metric $env(PLACE_ROUTE_TARGET) \
-  -density $env(PLACE_DENSITY) -random_seed $env(PLACE_SEED)
+  -density $env(PLACE_DENSITY) {*}[placement_options $env(PLACE_SEED)]
 
 foreach blockage $keep_outs {
   odb::dbBlockage_destroy $blockage

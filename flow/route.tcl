@@ -61,9 +61,9 @@ detailed_route \
   -bottom_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 0] \
   -top_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 1]
 
-set markers [finish_route]
+set markers [route_markers]
 set antennas [check_antennas -report_file $out_dir/reports/8_route_antenna.txt]
-set opens [check_wiring]
+set opens [wiring_faults]
 puts "route: $markers router violations, $antennas antenna violations, $opens wiring faults"
 
 save_stage 8_route
