@@ -187,5 +187,7 @@ export ECO_SPEF_SLOW    ?=
 export ECO_SPEF_FAST    ?=
 export ECO_SETUP_MARGIN  = 0.02
 export ECO_HOLD_MARGIN   = 0.05
+# Design slew limit during the ECO, 10% under the constraints' 0.75 ns
+export ECO_SLEW_LIMIT    = 0.675
 # Rounds of repair and routing at most, while violations are left
 export ECO_ROUNDS        = 3

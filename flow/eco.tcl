@@ -6,6 +6,18 @@ source [file join [file dirname [info script]] corners.tcl]
 
 set ::clock_tree_built 1
 open_scenes 8_route
+
+# Sign-off's extraction gave up to 7% more slew than the flow's on long
+# buffered nets (0.80 ns against the limit of 0.75 in run S6), so the ECO
+# repairs and counts against a tighter design limit.
+proc tighten_slew {} {
+  foreach mode $::modes {
+    set_mode $mode
+    set_max_transition $::env(ECO_SLEW_LIMIT) [current_design]
+  }
+  set_mode [lindex $::modes 0]
+}
+tighten_slew
 set block [ord::get_db_block]
 file mkdir $out_dir/reports
 
@@ -40,6 +52,7 @@ proc violations {} {
     [sta::max_capacitance_violation_count] \
     [sta::max_fanout_violation_count]
   read_mode_constraints
+  tighten_slew
   puts [format "eco: %d setup ends, %d hold ends, %d slew, %d capacitance, %d fanout violations" {*}$counts]
   return [tcl::mathop::+ {*}$counts]
 }
@@ -86,11 +99,8 @@ proc npc_abutments {block} {
 set npc_movers [npc_abutments $block]
 puts "eco: [llength $npc_movers] and2_0 cells abut a logic cell"
 
-if {[violations] == 0 && [llength $npc_movers] == 0} {
-  puts "eco: nothing to repair"
-  save_stage 9_eco
-  exit
-}
+# A first round runs even with nothing over a limit, for the slew margin.
+violations
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -114,7 +124,10 @@ for {set eco_round 1} {1} {incr eco_round} {
 
   # Repair takes no and2_0, whose abutment would need the padding again.
   set_dont_use sky130_fd_sc_hd__and2_0
-  repair_design_rules
+  lift_scan_holds
+  repair_design
+  read_mode_constraints
+  tighten_slew
   repair_timing_in_place -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN)
 
   if {[llength $npc_movers]} {
@@ -214,6 +227,7 @@ puts "eco: $eco_round rounds, $left violations left"
 # Reports
 # ----------------------------------------------------------------------------
 
+read_mode_constraints
 report_stage 9_eco
 report_macro_clocks 9_eco
 check_constraints $out_dir/reports/9_eco_check_setup.txt unread_inputs
