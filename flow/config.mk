@@ -108,6 +108,10 @@ export SUPPLY_PIN_LENGTH = 4.0
 
 export PLACE_DENSITY     = 0.55
 export PLACE_SEED        = 1
+# Tie cells, one for each tied pin, this far from it in um
+export TIE_HI_PORT       = sky130_fd_sc_hd__conb_1/HI
+export TIE_LO_PORT       = sky130_fd_sc_hd__conb_1/LO
+export TIE_SEPARATION    = 1.0
 # Ratio of routing demand to capacity above which the placer swells cells
 export PLACE_ROUTE_TARGET = 0.85
 # Highest cell density in percent in the channels and the ring street during

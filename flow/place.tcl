@@ -65,6 +65,13 @@ foreach blockage $keep_outs {
   odb::dbBlockage_destroy $blockage
 }
 
+# Every tied pin gets a tie cell of its own beside it. A shared tie placed far
+# from the reset synchronizers fed their D pins through 1,700 um of buffers,
+# whose slew the timer could not see on a constant net, and sign-off read
+# 0.80 ns there (run S7).
+repair_tie_fanout -separation $env(TIE_SEPARATION) [get_lib_pins */$env(TIE_HI_PORT)]
+repair_tie_fanout -separation $env(TIE_SEPARATION) [get_lib_pins */$env(TIE_LO_PORT)]
+
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
