@@ -193,5 +193,9 @@ export ECO_SETUP_MARGIN  = 0.02
 export ECO_HOLD_MARGIN   = 0.05
 # Design slew limit during the ECO, 10% under the constraints' 0.75 ns
 export ECO_SLEW_LIMIT    = 0.675
+# Longest met4 jumper in um on the way from a macro input pin to its driver,
+# and the buffer put beside a pin with a longer one
+export MACRO_JUMPER_LIMIT = 5.0
+export MACRO_PIN_BUFFER  = sky130_fd_sc_hd__buf_2
 # Rounds of repair and routing at most, while violations are left
 export ECO_ROUNDS        = 3

@@ -99,6 +99,204 @@ proc npc_abutments {block} {
 set npc_movers [npc_abutments $block]
 puts "eco: [llength $npc_movers] and2_0 cells abut a logic cell"
 
+# ----------------------------------------------------------------------------
+# Jumpers on macro input nets
+# ----------------------------------------------------------------------------
+
+# The SRAM inputs are on met4 and have no diffusion. Sign-off's antenna check
+# credits a driver's diffusion to such a pin only along wires below met4. A
+# route that leaves the pin on met3 and climbs to a met4 jumper on the way to
+# its driver therefore counts the jumper with no diode (net9453 in run S8,
+# ratio 1,850 against 400), though the router's own check finds it protected.
+# Such pins get a buffer beside them, and their nets are routed again. The
+# test below is stricter than sign-off's, since it takes every jumper above a
+# pin whose lower wiring reaches no cell: it named 16 pins of run R5, where
+# sign-off found the one.
+
+# Wire shapes of a net as {level_low level_high xl yl xh yh}
+proc wire_shapes {wire} {
+  set shapes {}
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  set shape [odb::dbShape]
+  while {[$iterator next $shape]} {
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set low [[$via getBottomLayer] getRoutingLevel]
+      set high [[$via getTopLayer] getRoutingLevel]
+    } else {
+      set low [[$shape getTechLayer] getRoutingLevel]
+      set high $low
+    }
+    lappend shapes [list $low $high [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+  }
+  return $shapes
+}
+
+proc boxes_touch {a b} {
+  lassign $a - - ax0 ay0 ax1 ay1
+  lassign $b - - bx0 by0 bx1 by1
+  return [expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}]
+}
+
+# Two shapes join when they share a layer: wires of one level, or a via and a
+# wire on its top or bottom layer.
+proc shapes_join {a b} {
+  lassign $a alow ahigh
+  lassign $b blow bhigh
+  set a_via [expr {$alow != $ahigh}]
+  set b_via [expr {$blow != $bhigh}]
+  if {$a_via && $b_via} {
+    return 0
+  }
+  if {!$a_via && !$b_via && $alow != $blow} {
+    return 0
+  }
+  if {$a_via && $blow != $alow && $blow != $ahigh} {
+    return 0
+  }
+  if {$b_via && $alow != $blow && $alow != $bhigh} {
+    return 0
+  }
+  return [boxes_touch $a $b]
+}
+
+# Length in um of pin-layer wire reached from a macro pin only through a
+# lower layer, where the pin's lower wiring reaches no cell pin
+proc jumper_length {wire pin_box dbu} {
+  set shapes [wire_shapes $wire]
+  set pin [list 0 0 [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
+  set level 0
+  foreach shape $shapes {
+    if {[boxes_touch $shape $pin] && [lindex $shape 1] > $level} {
+      set level [lindex $shape 1]
+    }
+  }
+  set bottom 1000
+  foreach shape $shapes {
+    set bottom [expr {min($bottom, [lindex $shape 0])}]
+  }
+
+  # The pin's own island on its layer
+  set island {}
+  foreach index [lsearch -all -index 0 $shapes $level] {
+    set shape [lindex $shapes $index]
+    if {[lindex $shape 1] == $level && [boxes_touch $shape $pin]} {
+      lappend island $index
+    }
+  }
+  for {set grown 1} {$grown} {} {
+    set grown 0
+    foreach index [lsearch -all -index 0 $shapes $level] {
+      if {$index in $island || [lindex $shapes $index 1] != $level} {
+        continue
+      }
+      foreach member $island {
+        if {[shapes_join [lindex $shapes $index] [lindex $shapes $member]]} {
+          lappend island $index
+          set grown 1
+          break
+        }
+      }
+    }
+  }
+
+  # Wiring below the pin's layer, from the vias under the island
+  set lower {}
+  set jumpers {}
+  foreach index [lsearch -all -index 1 $shapes $level] {
+    if {[lindex $shapes $index 0] < $level} {
+      foreach member $island {
+        if {[shapes_join [lindex $shapes $index] [lindex $shapes $member]]} {
+          lappend lower $index
+          break
+        }
+      }
+    }
+  }
+  for {set grown 1} {$grown} {} {
+    set grown 0
+    for {set index 0} {$index < [llength $shapes]} {incr index} {
+      if {$index in $lower || $index in $island || $index in $jumpers} {
+        continue
+      }
+      set shape [lindex $shapes $index]
+      foreach member $lower {
+        if {![shapes_join $shape [lindex $shapes $member]]} {
+          continue
+        }
+        if {[lindex $shape 1] < $level} {
+          lappend lower $index
+          set grown 1
+        } elseif {[lindex $shape 0] < $level} {
+          lappend jumpers $index
+        }
+        break
+      }
+    }
+  }
+  foreach index $lower {
+    if {[lindex $shapes $index 0] == $bottom} {
+      return 0.0
+    }
+  }
+
+  # Pin-layer wires above those jumper vias
+  set reached {}
+  for {set grown 1} {$grown} {} {
+    set grown 0
+    foreach index [lsearch -all -index 0 $shapes $level] {
+      set shape [lindex $shapes $index]
+      if {[lindex $shape 1] != $level || $index in $island || $index in $reached} {
+        continue
+      }
+      foreach member [concat $jumpers $reached] {
+        if {[shapes_join $shape [lindex $shapes $member]]} {
+          lappend reached $index
+          set grown 1
+          break
+        }
+      }
+    }
+  }
+  set length 0
+  foreach index $reached {
+    lassign [lindex $shapes $index] - - x0 y0 x1 y1
+    set length [expr {$length + max($x1 - $x0, $y1 - $y0)}]
+  }
+  return [expr {double($length) / $dbu}]
+}
+
+# Macro input pins whose nets carry a jumper over the limit
+proc macro_jumpers {block} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getWire] eq "NULL"} {
+        continue
+      }
+      set length [jumper_length [$net getWire] [$iterm getBBox] $dbu]
+      if {$length > $::env(MACRO_JUMPER_LIMIT)} {
+        set name [$inst getName]/[[$iterm getMTerm] getName]
+        puts [format "eco: %s has a %.1f um jumper on its pin layer" $name $length]
+        lappend pins $iterm
+      }
+    }
+  }
+  return $pins
+}
+
+set jumper_pins [macro_jumpers $block]
+puts "eco: [llength $jumper_pins] macro pins with a jumper"
+
 # A first round runs even with nothing over a limit, for the slew margin.
 violations
 
@@ -122,6 +320,16 @@ for {set eco_round 1} {1} {incr eco_round} {
   remove_fillers
   global_route -start_incremental
 
+  # Buffers beside the macro pins with a jumper, ahead of the repairs
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  foreach iterm $jumper_pins {
+    set box [$iterm getBBox]
+    set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell $env(MACRO_PIN_BUFFER) -load_pins [get_pins $name] \
+      -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
+      -buffer_name macro_pin_buffer -net_name macro_pin_net
+  }
+
   # Repair takes no and2_0, whose abutment would need the padding again.
   set_dont_use sky130_fd_sc_hd__and2_0
   lift_scan_holds
@@ -129,6 +337,7 @@ for {set eco_round 1} {1} {incr eco_round} {
   read_mode_constraints
   tighten_slew
   repair_timing_in_place -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN)
+
 
   if {[llength $npc_movers]} {
     set_placement_padding -instances $npc_movers -left 1 -right 1
@@ -215,7 +424,8 @@ for {set eco_round 1} {1} {incr eco_round} {
   save_stage 9_eco
 
   extract_corners $out_dir/9_eco
-  set left [violations]
+  set jumper_pins [macro_jumpers $block]
+  set left [expr {[violations] + [llength $jumper_pins]}]
   if {$left == 0 || $eco_round >= $env(ECO_ROUNDS)} {
     break
   }
