@@ -37,6 +37,7 @@ bench:
 units:
 	$(MAKE) -f tools/lane_trial.mk test
 	sh tests/unit/run_front.sh lane 1
+	sh tests/unit/run_groups.sh
 
 lane-trial:
 	$(MAKE) -f tools/lane_trial.mk
