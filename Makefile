@@ -94,8 +94,12 @@ signoff/romansh_pdp_power.toml: $(POWER_SOURCES)
 	cp $< $@
 
 # The README's picture, a reduced copy of the finished layout's
-picture: $(FLOW_OUT)/final.png
+picture: $(FLOW_OUT)/final.png build/flow/north/final.png
 	convert $< -resize 700x -colors 64 doc/layout.png
+	convert build/flow/north/final.png -resize 700x -colors 64 doc/layout_north.png
+
+build/flow/north/final.png:
+	$(MAKE) north
 
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only slack,electrical --out $(SIGNOFF_OUT)/timing
