@@ -96,7 +96,8 @@ that covers it.
        gap between the middle and lower rows. The south band grows by 50 um,
        and the logic regions run at about 61% in the north revision. Region
        densities are reported for both revisions.
-     - floorplan check in CI; the north revision's global route is not run yet
+     - floorplan check in CI, and on both routed revisions (run N3: west
+       column 67.24%)
    * - 8
      - The halftone loop meets 12.0 ns with one structure only. A ripple of
        full-adder cells takes about 19 ns, and a second addition after the
@@ -112,8 +113,8 @@ that covers it.
      - medium
      - Every macro keeps at least 15 um from the core edge and from the strip
        line.
-     - macro input tie listing (``check-ties``) and sign-off LVS, run S3, on the
-       base revision only
+     - macro input tie listing (``check-ties``) and sign-off LVS, runs S9 and
+       S10, on both revisions
    * - 10
      - Lane counts other than 8 break the requirements. Ten lanes need a
        23-line ring in eight macros, and six lanes a two-row buffer, because a
@@ -193,8 +194,9 @@ alone, in the same way. The findings are listed in the following table.
        the chip grid makes the total too high.
      - medium
      - The block's drop is measured and reported in the integration notes
-       (0.45% in run S3), with a share of 1% proposed for the block.
-     - sign-off ir check, run S3
+       (0.47% and 0.48% in runs S9 and S10), with a share of 1% proposed for
+       the block.
+     - sign-off ir check, runs S9 and S10
    * - 15
      - Chain 7 holds the fabric domain only, about 450 flip-flops against about
        1,860 in each print chain, so the eight chains cannot be balanced within

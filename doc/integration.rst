@@ -119,15 +119,16 @@ table.
    ========== ===================================== ==========================
    Revision   Outline                               Utilization
    ========== ===================================== ==========================
-   ``base``   core about 2,450 x 1,530 um           42%
-   ``north``  base less a full-width north strip    48%
-              of about 61 um
+   ``base``   die 2,664.32 x 1,675.52 um            42.29% routed
+   ``north``  die 2,664.32 x 1,588.48 um, a         47.67% routed
+              full-width north strip of 87.04 um
+              less
    ========== ===================================== ==========================
 
-The figures are those of the planning estimate. The outline is recomputed from
-the first routed cell area and then frozen. ``north`` reuses the frozen netlist
-of ``base`` with repair cells only, and every south, west and east pin keeps
-its coordinates and layer. A scripted pin comparison checks every pin of
+The outline is frozen at the routed cell area of the base (ROMANSH-PDP plan,
+section 10.2), and the figures are those of runs R3 and N3. ``north`` reuses
+the netlist of ``base`` with repair cells only, and every south, west and east
+pin keeps its coordinates and layer. A scripted pin comparison checks every pin of
 ``north`` against ``base`` and fails on any difference of position, size or
 layer.
 
@@ -145,9 +146,10 @@ IR-drop limit is shared out between the levels, because their drops add. The
 drop of the chip grid up to these pins therefore comes on top of the block's,
 and the chip must hold its own share so that the sum stays within the chip's
 budget. The block's measured drop is reported with its sign-off result, so that
-the remainder can be allotted. In sign-off run S3 the block dropped 0.45% (8.1
-mV) from its pins at the workload's power, so the chip grid may take up to
-2.55% of the 3% before the sum reaches the limit. A share of 1% for the block
+the remainder can be allotted. In sign-off runs S9 and S10 the block dropped
+0.47% (8.5 mV) in ``base`` and 0.48% (8.6 mV) in ``north`` from its pins at
+the workload's power, so the chip grid may take up to 2.52% of the 3% before
+the sum reaches the limit. A share of 1% for the block
 and 2% for the chip is proposed.
 
 7 SRAM estimates
@@ -171,11 +173,11 @@ The points that stay open are listed in the following table.
    ====================================== ==========================================================
    Point                                  State
    ====================================== ==========================================================
-   Sign-off of ``base``                   SIGNOFF PASS in run S3 (commit edfa234)
-   Sign-off of ``north``                  open
-   Pin comparison of ``north``            open
-   Frozen outline                         computed in the plan from run R1, not yet built
-   Share of the IR-drop limit             block 0.45% measured, 1% proposed for the block
+   Sign-off of ``base``                   SIGNOFF PASS in run S9 (commit a312686)
+   Sign-off of ``north``                  SIGNOFF PASS in run S10 (commit a312686)
+   Pin comparison of ``north``            passes, 221 pins, on the layouts of S9 and S10
+   Frozen outline                         built, from the routed cell area of run R2
+   Share of the IR-drop limit             block 0.48% measured, 1% proposed for the block
    SRAM timing at slow and fast corners   estimate for as long as the kit has a typical view only
    North strip                            pending the chip floorplan review, so both revisions ship
    ====================================== ==========================================================

@@ -538,23 +538,24 @@ known.
    Utilization at legal placement       39.4%                0.678 mm2 placed, taps and repair included
    ==================================== ==================== ============================================
 
-The routed design R1 holds 0.735 mm2 of cells with taps, clock tree and repair,
-42.62% by the plan's definition on that outline. The outline that 42% and 1.6:1
-give at this area is given in the following table. It is proposed as the frozen
-outline and is not yet built, because the routed design on the outline of run
-P2 differs from it by 0.6 points of utilization and about 0.6% of core area.
+The routed design R1 held 0.735 mm2 of cells, 42.62% on the outline of run P2.
+After the RTL change of the third review the routed design R2 holds 0.759 mm2,
+43.57% on the outline that the floorplan script then sized, 0.57 points over
+the floorplan check's bar. The outline is therefore frozen at the routed cell
+area of R2, as derived in the following table, and ``CORE_FROZEN`` in the
+flow settings holds it.
 
-.. table:: Outline from the routed cell area (proposed freeze)
+.. table:: Frozen outline from the routed cell area (run R2)
 
    ==================================== ==================== ============================================
    Item                                 Value                Derivation
    ==================================== ==================== ============================================
-   Standard-cell area, routed           0.735 mm2            run R1, taps, clock tree and repair
-   Free area                            1.750 mm2            0.735 / 0.42
-   Core area                            4.311 mm2            free area plus 2.561 mm2 of macros
-   Core                                 2,626 x 1,641 um     4.311 mm2 at 1.6:1
-   Die                                  2,646 x 1,663 um     core plus margins of 10.12 and 10.88 um
-   North strip                          about 83 um          1.750 / 8 mm2 over 2,626 um
+   Standard-cell area, routed           0.759 mm2            run R2, taps, clock tree and repair
+   Free area                            1.808 mm2            0.759 / 0.42
+   Core area                            4.369 mm2            free area plus 2.561 mm2 of macros
+   Core                                 2,643.85 x 1,652.41  um, 4.369 mm2 at 1.6:1, before snapping
+   North strip                          about 85.5 um        1.808 / 8 mm2 over 2,644 um
+   North utilization                    48.0%                0.759 / (1.808 x 7 / 8)
    ==================================== ==================== ============================================
 
 10.3 Placement of macros and logic

@@ -27,6 +27,26 @@ used, and the record gives the details.
    S1     76a83b2   whole sign-off    +0.949   0.00     +0.081  223       7     50,612    707,423   signoff_first.rst
    S2     01932e6   whole sign-off    +0.948   0.00     +0.081  223       3     50,612    708,283   signoff_first.rst
    S3     edfa234   SIGNOFF PASS      +0.948   0.00     +0.081  223       0     50,612    708,283   signoff_first.rst
+   L2     3f89800   lane alone        +1.74    0.00     n/a     n/a       n/a   1,286     n/a       lane_trial.rst
+   S4     bed943d   whole sign-off    n/a      n/a      n/a     n/a       n/a   n/a       n/a       third_review.rst
+   R2     b483b1e   routed, GDS       +0.315   0.00     +0.097  1,036     0     51,666    759,314   third_review.rst
+   N1     b483b1e   north, routed     +0.439   0.00     +0.094  1,808     0     51,666    n/a       third_review.rst
+   S5     b483b1e   whole sign-off    n/a      n/a      n/a     n/a       n/a   n/a       n/a       third_review.rst
+   S5N    b483b1e   north sign-off    n/a      n/a      n/a     1,808     n/a   n/a       n/a       third_review.rst
+   R3     de4d079   routed, GDS       +0.231   0.00     +0.098  2,310     0     51,666    766,150   third_review.rst
+   N2     de4d079   north, routed     +0.43    0.00     +0.10   n/a       0     51,666    n/a       third_review.rst
+   N3     a325e1a   north, routed     +0.427   0.00     +0.102  2,167     0     51,666    754,004   third_review.rst
+   S6     854158f   whole sign-off    +0.291   0.00     +0.082  2,310     0     51,657    737,171   third_review.rst
+   R4     f7dfc66   routed, GDS       +0.228   0.00     +0.098  2,310     0     51,666    766,345   third_review.rst
+   N4     f7dfc66   north, routed     +0.427   0.00     +0.102  2,167     0     51,666    753,803   third_review.rst
+   S7     f7dfc66   whole sign-off    n/a      n/a      n/a     2,310     n/a   n/a       n/a       third_review.rst
+   R5     369122b   routed, GDS       +0.631   0.00     +0.098  2,176     0     51,666    767,925   third_review.rst
+   N5     369122b   north, routed     +0.444   0.00     +0.092  2,437     0     51,666    759,351   third_review.rst
+   S8     369122b   whole sign-off    n/a      n/a      n/a     2,176     n/a   n/a       n/a       third_review.rst
+   R6     a312686   routed, GDS       +0.635   0.00     +0.098  2,176     0     51,666    768,149   third_review.rst
+   N6     a312686   north, routed     +0.448   0.00     +0.092  2,437     0     51,666    759,441   third_review.rst
+   S9     a312686   SIGNOFF PASS      +0.679   0.00     +0.100  2,176     0     51,657    739,170   third_review.rst
+   S10    a312686   north, PASS       +0.499   0.00     +0.082  2,437     0     51,657    734,874   third_review.rst
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell
@@ -37,3 +57,11 @@ capacity that the router holds back, and C1 stopped at global routing. The S
 runs are the sign-off command's own figures: DRC is the kit's deck, cells are
 those of its synthesized-netlist count, and area is its placed cell area
 without taps. Overflow and DRC are given from global routing on.
+
+S4 failed on the committed feed points, which the new outline had changed, and
+on a bench of 16 runs, over the sign-off command's 12. S5 was stopped before
+its end by a restart of the machine, and S5N failed on taps and on the frozen
+logic. S6 failed on slew only, S7 was stopped once it failed on the same slew,
+and S8 was stopped once it failed on one antenna. Each is described in its
+record. The N runs are the north revision, and their area is on its own
+outline.
