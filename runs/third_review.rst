@@ -185,3 +185,10 @@ Global-route overflow over the capacity that the router holds back rose from
 223 tracks (R1) to about 2,200 to 2,400. No edge is over its raw capacity and
 detailed routing is clean, so it is left. The buffers at macro pins rest on a
 test that only approximates sign-off's antenna check from above.
+
+The mutant check of S9 and S10 passed its bars (28 of 30, 18 of 20 control
+mutants) with four survivors, which no test yet catches: a constant bit of
+the AHB slave's ERROR response state, the group compare of the corner turn's
+queue, the write end in the error store's pending data, and the lane step in
+the ingress pop. The crossing check lists the reset inputs ``prst_n`` and
+``hresetn`` with their reasons and does not verify them.
