@@ -62,6 +62,24 @@ proc repair_design_rules {} {
   read_mode_constraints
 }
 
+# Detailed route on the signal layers, met1 to met4, since met5 carries the
+# grid alone
+proc route_signals {drc_report} {
+  detailed_route \
+    -output_drc $drc_report \
+    -or_seed $::env(ROUTE_SEED) \
+    -bottom_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 0] \
+    -top_routing_layer [lindex [split $::env(SIGNAL_LAYERS) -] 1]
+}
+
+# Router markers left after mending, antenna violations and wiring faults
+proc report_wiring {stage} {
+  set markers [route_markers]
+  set antennas [check_antennas -report_file $::out_dir/reports/${stage}_antenna.txt]
+  set opens [wiring_faults]
+  puts "[regsub {^[0-9]+_} $stage {}]: $markers router violations, $antennas antenna violations, $opens wiring faults"
+}
+
 # Parasitics of the routed design, one extraction for each corner
 proc extract_corners {spef_stem} {
   foreach corner $::corners rules [list $::env(RCX_SLOW) $::env(RCX_FAST)] {

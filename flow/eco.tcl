@@ -7,9 +7,10 @@ source [file join [file dirname [info script]] corners.tcl]
 set ::clock_tree_built 1
 open_scenes 8_route
 
-# Sign-off's extraction gave up to 7% more slew than the flow's on long
-# buffered nets (0.80 ns against the limit of 0.75 in run S6), so the ECO
-# repairs and counts against a tighter design limit.
+# The ECO repairs and counts slew against a design limit 10% under the
+# constraints', as a margin for the routed nets that it leaves. Sign-off read
+# 0.80 ns against 0.75 on a net that the flow passed (run S6), though that net
+# turned out to be constant, which the placement stage's own tie cells mend.
 proc tighten_slew {} {
   foreach mode $::modes {
     set_mode $mode
@@ -332,12 +333,9 @@ for {set eco_round 1} {1} {incr eco_round} {
 
   # Repair takes no and2_0, whose abutment would need the padding again.
   set_dont_use sky130_fd_sc_hd__and2_0
-  lift_scan_holds
-  repair_design
-  read_mode_constraints
+  repair_design_rules
   tighten_slew
   repair_timing_in_place -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN)
-
 
   if {[llength $npc_movers]} {
     set_placement_padding -instances $npc_movers -left 1 -right 1
@@ -410,16 +408,8 @@ for {set eco_round 1} {1} {incr eco_round} {
 
   # Rerouted long nets can break the antenna rules again.
   repair_antennas $env(DIODE_CELL) -ratio_margin $env(ANTENNA_MARGIN)
-  detailed_route \
-    -output_drc $out_dir/reports/9_eco_drc.rpt \
-    -or_seed $env(ROUTE_SEED) \
-    -bottom_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 0] \
-    -top_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 1]
-
-  set markers [route_markers]
-  set antennas [check_antennas -report_file $out_dir/reports/9_eco_antenna.txt]
-  set opens [wiring_faults]
-  puts "eco: $markers router violations, $antennas antenna violations, $opens wiring faults"
+  route_signals $out_dir/reports/9_eco_drc.rpt
+  report_wiring 9_eco
 
   save_stage 9_eco
 

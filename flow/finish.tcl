@@ -36,10 +36,7 @@ check_power_grid -net $env(GROUND_NET)
 # ----------------------------------------------------------------------------
 
 # The fillers must leave the wiring clean; the router mends and counts.
-set markers [route_markers]
-set antennas [check_antennas -report_file $out_dir/reports/10_finish_antenna.txt]
-set opens [wiring_faults]
-puts "finish: $markers router violations, $antennas antenna violations, $opens wiring faults"
+report_wiring 10_finish
 
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist

@@ -54,17 +54,8 @@ check_antennas -report_file $out_dir/reports/8_route_antenna_global.txt
 # Detailed route
 # ----------------------------------------------------------------------------
 
-# Signals and clocks stay on met1 to met4, since met5 carries the grid alone.
-detailed_route \
-  -output_drc $out_dir/reports/8_route_drc.rpt \
-  -or_seed $env(ROUTE_SEED) \
-  -bottom_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 0] \
-  -top_routing_layer [lindex [split $env(SIGNAL_LAYERS) -] 1]
-
-set markers [route_markers]
-set antennas [check_antennas -report_file $out_dir/reports/8_route_antenna.txt]
-set opens [wiring_faults]
-puts "route: $markers router violations, $antennas antenna violations, $opens wiring faults"
+route_signals $out_dir/reports/8_route_drc.rpt
+report_wiring 8_route
 
 save_stage 8_route
 

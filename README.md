@@ -11,8 +11,10 @@ strip along the north edge to the printhead drive block.
 ![layout](doc/layout.png)
 
 Both revisions pass the sign-off command: `base` in run S9 and `north` in
-run S10, each SIGNOFF PASS at commit a312686, whose layout and constraint
-files are those of the current commit. The `north` revision keeps the base's
+run S10, each SIGNOFF PASS at commit a312686. The stage scripts were
+restructured afterwards without a change of result: at the current commit the
+flow rebuilds byte-identical final DEF, GDS and netlist files for both
+revisions. The `north` revision keeps the base's
 netlist with repair cells only (the command's frozen-logic check passes) and
 every south, west and east pin (`make pins` passes on both layouts). The
 picture shows the routed `base` layout of S9, made by `make picture`, which
