@@ -75,3 +75,10 @@ load_ff = 20
 [[goal]]
 figure = "bench_line_cycles"
 max = 640
+
+# Outline: the base's frozen die, 42% utilization at about 1.6:1
+# (core 2,644.08 x 1,653.76 um, die 2,664.32 x 1,675.52 um)
+
+[[goal]]
+figure = "die_area_um2"
+max = 4470000
