@@ -23,7 +23,7 @@ SCAN_NETLIST   ?= $(SCAN_WRITTEN)
 endif
 SCAN_CHAINS    ?= $(FLOW_OUT)/scan_chains.txt
 
-.PHONY: checks check-scan check-fourstate check-ties
+.PHONY: checks check-scan check-fourstate check-ties check-floorplan fault-edit
 
 checks: check-ties check-fourstate check-scan
 
@@ -54,6 +54,20 @@ check-fourstate:
 	env FOURSTATE_OUT=$(CHECKS_OUT)/fourstate bash tools/fourstate_reset.sh
 
 # ----------------------------------------------------------------------------
+# Floorplan and scan targets on a database as it stands
+# ----------------------------------------------------------------------------
+
+# The script of flow-check, without its flow stage prerequisite
+check-floorplan:
+	@mkdir -p $(CHECKS_OUT)
+	@env CHECK_DB=$(CHECK_DB) $(LAYPNR) -exit flow/check_floorplan.tcl > $(CHECKS_OUT)/check_floorplan.log 2>&1; \
+	status=$$?; \
+	grep -E '^(check|utilization|region|scan)' $(CHECKS_OUT)/check_floorplan.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^check_floorplan: 0 failed checks' $(CHECKS_OUT)/check_floorplan.log; then \
+	  tail -3 $(CHECKS_OUT)/check_floorplan.log; echo "check-floorplan: FAIL"; exit 1; \
+	fi
+
+# ----------------------------------------------------------------------------
 # SRAM input pins and port-1 ties
 # ----------------------------------------------------------------------------
 
@@ -66,3 +80,16 @@ check-ties:
 	if [ $$status -ne 0 ] || ! grep -q '^macro_ties: PASS' $(CHECKS_OUT)/macro_ties.log; then \
 	  tail -5 $(CHECKS_OUT)/macro_ties.log; echo "check-ties: FAIL"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Faults of the checks
+# ----------------------------------------------------------------------------
+
+# FAULT_SCRIPT damages the database that the checks read and writes it back in
+# place. The sign-off command plants faults in a copy whose build folder is a
+# real one, so the target refuses a build folder that is a link, which the
+# working checkout has.
+fault-edit:
+	@test -n "$(FAULT_SCRIPT)" || { echo "fault-edit: no FAULT_SCRIPT"; exit 1; }
+	@test ! -L build || { echo "fault-edit: build is a link, so this is no copy of the project"; exit 1; }
+	env FAULT_DB=$(CHECK_DB) $(LAYPNR) -exit $(FAULT_SCRIPT)
