@@ -69,8 +69,13 @@ north: flow-stitch
 	$(MAKE) -f tools/flow.mk FLOW_VARIANT=north flow-final
 	$(MAKE) build/flow/north/romansh_pdp_power.toml
 
-pins: build/flow/base/final.def
-	tclsh flow/compare_pins.tcl build/flow/base/final.def build/flow/north/final.def
+# Both finished layouts are read as they stand, so that the comparison never
+# starts a flow stage.
+PINS_BASE_DEF  ?= build/flow/base/final.def
+PINS_NORTH_DEF ?= build/flow/north/final.def
+
+pins:
+	tclsh flow/compare_pins.tcl $(PINS_BASE_DEF) $(PINS_NORTH_DEF)
 
 signoff-north: flow-final north
 	status=0; \
