@@ -100,12 +100,61 @@ Every input is taken as driven by ``sky130_fd_sc_hd__buf_4``, and every output
 as loaded with 20 fF. Every port path begins or ends at a register of the
 block, never at a macro.
 
-``prst_n`` and ``hresetn`` are asynchronous and active low. Assertion acts at
-once, and release is synchronized inside, so the chip may release them at any
-time. Either can be asserted alone, and the ROMANSH-PDP interface description,
-section 8, gives what the ports show meanwhile. ``scan_mode`` and ``scan_en``
-must be 0 in functional operation. With ``scan_mode`` high the reset pins act
-directly, and the eight chains run at 25 MHz.
+``prst_n`` and ``hresetn`` are active low, and their assertion acts at once.
+Either can be asserted alone, and the ROMANSH-PDP interface description,
+section 8, gives what the ports show meanwhile. ``prst_n`` is asynchronous. Its
+release is synchronized inside, so the chip may release it at any time.
+
+``hresetn`` must rise synchronously to ``hclk``, at most 9.0 ns after a rising
+edge of ``hclk`` (the AHB input budget), as AHB-Lite requires (ROMANSH-PDP
+interface description, section 2). The bus interface flip-flops of the AHB
+slave (``data_valid``, ``data_write``, ``data_word`` and ``resp_state``) take
+``hresetn`` directly, without a synchronizer. They leave reset on the first
+rising edge after the release and so keep a transfer whose address phase ends
+on that edge. The register file behind them leaves reset through a two-flop
+synchronizer on the second edge, and ``hreadyout`` is held low until then. The
+constraints bound the delay from the pin to every flip-flop that it resets to
+11.0 ns, the period less the 9.0 ns. The interface description gives no
+earliest release after the edge, and no removal check is timed from the pin,
+because the constraints declare its hold checks false paths.
+
+A later release, or one that reaches the bus interface flip-flops inside their
+recovery or removal window, breaks this. Each of the four flip-flops, and each
+bit of ``data_word`` and ``resp_state``, can then leave reset on the first or
+on the second edge, independently of the others, or go metastable. The
+register file is not affected, because its synchronizer only moves its release
+by one edge and ``hreadyout`` stays low until it runs. A release too close
+after an edge meets the removal window of that edge instead. The flip-flops
+then leave reset one edge early, which is harmless while the master drives
+IDLE, or go metastable. The outcomes for a transfer whose address phase ends
+on the first edge after the release are given in the following table.
+
+.. table:: Outcomes of a late hresetn release
+
+   ===================================== ==================================================
+   Bus interface on the first edge       Outcome
+   ===================================== ==================================================
+   all four flip-flops still in reset    the transfer is lost: its data phase ends with
+                                         OKAY once the register file runs, a write is
+                                         dropped and a read returns zero
+   ``data_valid`` out of reset, some     the access is made on another word, whose index
+   bits of ``data_word`` or              has some of the intended bits cleared, or as a
+   ``data_write`` still in reset         read: a write can change another register (one to
+                                         WEIGHTS, word 5, can reach CTRL, word 1, and start
+                                         a job), and a read returns another register
+   ``resp_state`` still in reset         an access that must end with ERROR (a size other
+                                         than a word, an unaligned address, or a map access
+                                         while PREADY reads 0) ends with OKAY, a write is
+                                         dropped and a read returns zero
+   a flip-flop metastable                it settles to either value with the outcomes
+                                         above. Until then ``hresp`` follows
+                                         ``resp_state`` through gates and can show a false
+                                         ERROR while ``hreadyout`` is low
+   ===================================== ==================================================
+
+``scan_mode`` and ``scan_en`` must be 0 in functional operation. With
+``scan_mode`` high the reset pins act directly, and the eight chains run at
+25 MHz.
 
 5 Revisions
 ===========
@@ -119,26 +168,26 @@ table.
    ========== ===================================== ==========================
    Revision   Outline                               Utilization
    ========== ===================================== ==========================
-   ``base``   die 2,664.32 x 1,675.52 um            42.29% routed
-   ``north``  die 2,664.32 x 1,588.48 um, a         47.67% routed
+   ``base``   die 2,664.32 x 1,675.52 um            42.40% routed
+   ``north``  die 2,664.32 x 1,588.48 um, a         48.01% routed
               full-width north strip of 87.04 um
               less
    ========== ===================================== ==========================
 
 The outline is frozen at the routed cell area of the base (ROMANSH-PDP plan,
-section 10.2), and the figures are those of runs R3 and N3. ``north`` reuses
-the netlist of ``base`` with repair cells only, and every south, west and east
-pin keeps its coordinates and layer. A scripted pin comparison checks every pin of
+section 10.2), and the utilization figures are those of runs R6 and N6.
+``north`` reuses the netlist of ``base`` with repair cells only, and every
+south, west and east pin keeps its coordinates and layer. A scripted pin comparison checks every pin of
 ``north`` against ``base`` and fails on any difference of position, size or
 layer.
 
 6 Power and IR drop
 ===================
 
-The block has one supply pair, ``vccd1`` and ``vssd1``, shared by cells and
-macros. Its supply pins are the met5 straps where they meet the west and east
-edges below the strip line, and the chip connects to them there. met5 carries
-nothing but the grid.
+The block has one supply pair, ``VDD`` and ``VSS``, shared by cells and
+macros (the macros' ``vccd1`` and ``vssd1``). Its supply pins are the met5
+straps where they meet the west and east edges below the strip line, and the
+chip connects to them there. met5 carries nothing but the grid.
 
 The block is signed off at a static drop of at most 3% on each rail, counted
 from its own supply pins, with each SRAM taken as 6 mW. In a hierarchy the
@@ -179,5 +228,6 @@ The points that stay open are listed in the following table.
    Frozen outline                         built, from the routed cell area of run R2
    Share of the IR-drop limit             block 0.48% measured, 1% proposed for the block
    SRAM timing at slow and fast corners   estimate for as long as the kit has a typical view only
+   Earliest release of ``hresetn``        not specified, and removal from the pin is not timed
    North strip                            pending the chip floorplan review, so both revisions ship
    ====================================== ==========================================================
