@@ -12,7 +12,7 @@ include tools/equiv.mk
 include tools/checks.mk
 
 .PHONY: help ci bench units lane-trial check-lock signoff-ci picture \
-        signoff signoff-base signoff-north north pins signoff-timing handoff clean
+        signoff signoff-base signoff-north north pins pin-tables signoff-timing handoff clean
 
 help:
 	@echo "ci            what CI runs: lock, design, bench, mutants and coverage checks, flow"
@@ -24,6 +24,7 @@ help:
 	@echo "              whole sign-off run of each"
 	@echo "north         the north revision from the base's stitched placement to GDS"
 	@echo "pins          north revision pins against the base's"
+	@echo "pin-tables    pin tables of both revisions for the integration notes"
 	@echo "checks        scan shift, four-state reset and macro tie checks"
 	@echo "handoff       GDS, LEF, Liberty, netlist, SPEF and SDC views"
 
@@ -76,6 +77,11 @@ PINS_NORTH_DEF ?= build/flow/north/final.def
 
 pins:
 	tclsh flow/compare_pins.tcl $(PINS_BASE_DEF) $(PINS_NORTH_DEF)
+
+# Pin tables of both finished layouts, for the integration notes
+pin-tables:
+	python3 flow/pin_table.py $(PINS_BASE_DEF) base doc/pins_base.rst
+	python3 flow/pin_table.py $(PINS_NORTH_DEF) north doc/pins_north.rst
 
 signoff-north: flow-final north
 	status=0; \

@@ -14,3 +14,5 @@ ROMANSH-PDP documents
    interface
    design_review
    integration
+   pins_base
+   pins_north

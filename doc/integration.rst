@@ -72,6 +72,10 @@ the edge, at a pitch of about 13.5 um. Every pin is on a signal layer, met1 to
 met4. No pin lies on the north edge or within the strip that the north revision
 cedes.
 
+Every pin, with its edge, layer and position, is listed in the tables of
+"ROMANSH-PDP pins, base revision" and "ROMANSH-PDP pins, north revision", which
+the Makefile writes from each finished layout.
+
 4 Clocks and resets at the boundary
 ===================================
 
