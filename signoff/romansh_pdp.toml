@@ -24,3 +24,41 @@ gds   = "build/flow/base/final.gds"
 [[rebuilt]]
 committed = "signoff/romansh_pdp_power.toml"
 built     = "build/flow/base/romansh_pdp_power.toml"
+
+# ----------------------------------------------------------------------------
+# Faults of the project's own checks
+# ----------------------------------------------------------------------------
+
+# Floorplan check: the middle ring SRAM moved 30 um west into its channel
+[[fault]]
+name    = "moved_macro"
+build   = "make fault-edit CHECK_STAGE=final FAULT_SCRIPT=tests/faults/moved_macro.tcl"
+command = "make check-floorplan CHECK_STAGE=final"
+says    = "check channels: FAIL"
+needs   = ["build/flow/base/10_finish.odb"]
+release = true
+
+# Scan shift: chain 3 cut at its 900th register in the final netlist
+[[fault]]
+name    = "broken_chain"
+build   = "python3 tests/faults/broken_chain.py build/flow/base/final.v build/flow/base/scan_chains.txt"
+command = "make check-scan CHECK_STAGE=final"
+says    = "scan_shift: a chain does not shift the pattern"
+needs   = ["build/flow/base/final.v"]
+release = true
+
+# Macro ties: the map SRAM's port-1 chip select left open
+[[fault]]
+name    = "untied_sram_pin"
+build   = "make fault-edit CHECK_STAGE=final FAULT_SCRIPT=tests/faults/untied_sram_pin.tcl"
+command = "make check-ties CHECK_STAGE=final"
+says    = "u_map.u_macro/csb1 is unconnected"
+needs   = ["build/flow/base/10_finish.odb"]
+release = true
+
+# Four-state reset: fire_valid without its reset value, unknown while fire_ready is low
+[[fault]]
+patch   = "tests/faults/unreset_fire_valid.patch"
+command = "make check-fourstate"
+says    = "fourstate_reset: FAIL"
+release = true
