@@ -195,20 +195,23 @@ $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def flow/images.tcl
 # Each timing view and each mode's constraints come from a session of their own.
 HANDOFF_DIR    := $(FLOW_OUT)/handoff
 HANDOFF_LIBS   := $(foreach corner,slow typ fast,$(HANDOFF_DIR)/$(DESIGN_NAME)_$(corner).lib)
+HANDOFF_SPEFS  := $(HANDOFF_LIBS:.lib=.spef)
 HANDOFF_SDCS   := $(foreach mode,$(FLOW_MODES),$(HANDOFF_DIR)/$(DESIGN_NAME)_$(mode).sdc)
 HANDOFF_LEF    := $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+HANDOFF_NETLIST := $(HANDOFF_DIR)/$(DESIGN_NAME).v
 HANDOFF_GDS    := $(HANDOFF_DIR)/$(DESIGN_NAME).gds
 HANDOFF_INPUTS := $(FLOW_OUT)/10_finish.odb flow/handoff.tcl $(FLOW_CORNERS) $(FLOW_SETTINGS) $(FLOW_SDC)
 
-flow-handoff: $(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_GDS)
+flow-handoff: $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS)
 
-$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib: $(HANDOFF_INPUTS)
+# A corner's timing view and the parasitics that it was written from
+$(HANDOFF_DIR)/$(DESIGN_NAME)_%.lib $(HANDOFF_DIR)/$(DESIGN_NAME)_%.spef: $(HANDOFF_INPUTS)
 	$(call flow_run,handoff_$*,env HANDOFF_VIEW=$* $(LAYPNR) -exit flow/handoff.tcl)
 
 $(HANDOFF_DIR)/$(DESIGN_NAME)_%.sdc: $(HANDOFF_INPUTS)
 	$(call flow_run,handoff_$*,env HANDOFF_VIEW=$* $(LAYPNR) -exit flow/handoff.tcl)
 
-$(HANDOFF_LEF): $(HANDOFF_INPUTS)
+$(HANDOFF_LEF) $(HANDOFF_NETLIST) &: $(HANDOFF_INPUTS)
 	$(call flow_run,handoff_abstract,env HANDOFF_VIEW=abstract $(LAYPNR) -exit flow/handoff.tcl)
 
 $(HANDOFF_GDS): $(FLOW_OUT)/final.gds
@@ -227,4 +230,4 @@ FORCE:
 $(SRAM_LEF) $(SRAM_LIB) $(SYNTH_NETLIST) \
 $(foreach stage,1_floorplan 2_pdn 3_scan_swap 4_place 5_scan_stitch 6_detail_place 7_cts 8_route 9_eco 10_finish,$(FLOW_OUT)/$(stage).odb) \
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png \
-$(HANDOFF_LIBS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_GDS): FORCE
+$(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS): FORCE
