@@ -29,7 +29,20 @@ if {$view eq "abstract"} {
 if {$view in $modes} {
   set modes [list $view]
   open_scenes 10_finish
-  write_mode_sdc $view $handoff_dir/${design}_$view.sdc
+  set sdc_file $handoff_dir/${design}_$view.sdc
+  write_mode_sdc $view $sdc_file
+
+  # The input driver is written with the first library read, the slow one,
+  # which a session at another corner does not load, and the whole file then
+  # fails to read there. The library's name is dropped, so that the driver
+  # is taken from the corner's own library.
+  set file [open $sdc_file]
+  set text [read $file]
+  close $file
+  regsub -all -line {^(set_driving_cell) -library \S+} $text {\1} text
+  set file [open $sdc_file w]
+  puts -nonewline $file $text
+  close $file
   exit
 }
 
