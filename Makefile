@@ -10,6 +10,7 @@ JOBS           ?= 8
 include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
+include flow/handoff.mk
 
 .PHONY: help ci bench units lane-trial check-lock signoff-ci picture \
         signoff signoff-base signoff-north north pins pin-tables signoff-timing handoff clean
@@ -26,7 +27,11 @@ help:
 	@echo "pins          north revision pins against the base's"
 	@echo "pin-tables    pin tables of both revisions for the integration notes"
 	@echo "checks        scan shift, four-state reset and macro tie checks"
-	@echo "handoff       GDS, LEF, Liberty, netlist, SPEF and SDC views"
+	@echo "handoff       GDS, LEF, Liberty, netlist, SPEF and SDC views of both revisions,"
+	@echo "              then handoff-check"
+	@echo "handoff-check LEF pins against each layout and the north pins against the base's,"
+	@echo "              corner of each Liberty view, the views against flat timing,"
+	@echo "              clock insertion delays"
 
 # ----------------------------------------------------------------------------
 # Simulation
@@ -90,7 +95,11 @@ signoff-north: flow-final north
 	signoff run signoff/romansh_pdp_north.toml -j $(JOBS) --out $(SIGNOFF_OUT)/romansh_pdp_north || status=1; \
 	exit $$status
 
+# Views of both revisions, the north revision from the base's stitched
+# placement, then their checks
 handoff: flow-handoff
+	$(MAKE) -f tools/flow.mk FLOW_VARIANT=north flow-handoff
+	$(MAKE) -j 4 handoff-check
 
 # Supply feed points of the sign-off drop analysis, as the power grid stage
 # finds them, with a header. The committed copy is held to this one by the

@@ -1,0 +1,88 @@
+# ============================================================================
+# handoff.mk : checks of both revisions' hand-off views
+# ============================================================================
+
+STA               ?= sta
+PYTHON            ?= python3
+HANDOFF_REVISIONS := base north
+HANDOFF_CORNERS   := slow fast
+
+# The views are no make prerequisites here, so that a check never starts a
+# flow stage. A missing view fails the check.
+handoff_views  = build/flow/$(1)/handoff
+handoff_checks = build/flow/$(1)/handoff/checks
+
+.PHONY: handoff-check handoff-abstract handoff-liberty handoff-timing
+
+handoff-check: handoff-abstract handoff-liberty handoff-timing
+
+# ----------------------------------------------------------------------------
+# LEF pins against the layout, and the north revision against the base
+# ----------------------------------------------------------------------------
+
+# The check must also fail on a scratch copy of the base LEF with the first
+# shape of ct_valid moved 0.46 um along the edge.
+handoff-abstract:
+	@status=0; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) def \
+	    build/flow/$$revision/handoff/$(DESIGN_NAME).lef build/flow/$$revision/final.def || status=1; \
+	done; \
+	$(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) north \
+	  $(call handoff_views,base)/$(DESIGN_NAME).lef $(call handoff_views,north)/$(DESIGN_NAME).lef \
+	  build/flow/base/final.def build/flow/north/final.def || status=1; \
+	mkdir -p $(call handoff_checks,base); \
+	moved=$(call handoff_checks,base)/moved_pin.lef; \
+	awk '/^ *PIN ct_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.46); $$4 = sprintf("%.3f", $$4 + 0.46); pin = 0 } { print }' \
+	  $(call handoff_views,base)/$(DESIGN_NAME).lef > $$moved; \
+	if cmp -s $$moved $(call handoff_views,base)/$(DESIGN_NAME).lef; then \
+	  echo "abstract: the scratch copy moved no pin"; status=1; \
+	else \
+	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) def $$moved build/flow/base/final.def \
+	    > $(call handoff_checks,base)/moved_pin.log; \
+	  code=$$?; \
+	  grep -E "ct_valid|FAIL|PASS" $(call handoff_checks,base)/moved_pin.log | sed 's/^/moved pin: /'; \
+	  if [ $$code -ne 1 ]; then echo "abstract: the check passed a moved pin"; status=1; fi; \
+	fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Corner of each timing view
+# ----------------------------------------------------------------------------
+
+handoff-liberty:
+	@status=0; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	  $(PYTHON) flow/check_liberty.py --design $(DESIGN_NAME) --views $(call handoff_views,$$revision) \
+	    slow=$(SLOW_LIB) typ=$(TYP_LIB) fast=$(FAST_LIB) || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Liberty views against flat timing, and clock insertion delay
+# ----------------------------------------------------------------------------
+
+# One run for each revision and corner: flat, the view in its wrapper with
+# ideal clocks and with shifted budgets, and the insertion delays. The runs
+# are independent, so make -j takes them side by side.
+HANDOFF_RUNS := $(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,$(HANDOFF_CORNERS),$(revision)-$(corner)))
+
+handoff-timing: $(addprefix handoff-timing-,$(HANDOFF_RUNS))
+	@set -o pipefail; \
+	$(PYTHON) flow/handoff_table.py $(foreach revision,$(HANDOFF_REVISIONS),$(revision)=$(call handoff_checks,$(revision))) \
+	  | tee $(call handoff_checks,base)/timing_table.txt
+
+handoff-timing-%:
+	@revision=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
+	checks=build/flow/$$revision/handoff/checks; \
+	mkdir -p $$checks; \
+	rm -f $$checks/*_$$corner.txt $$checks/*_$$corner.log $$checks/reference_$$corner.tcl; \
+	for step in flat abstract shifted; do \
+	  env TIMING_VIEW=$$step TIMING_CORNER=$$corner HANDOFF_DIR=build/flow/$$revision/handoff TIMING_OUT=$$checks \
+	    $(STA) -no_init -no_splash -exit flow/handoff_timing.tcl > $$checks/$${step}_$$corner.log 2>&1 \
+	    || { tail -5 $$checks/$${step}_$$corner.log; echo "handoff timing: $$revision $$step $$corner failed"; exit 1; }; \
+	done; \
+	env TIMING_CORNER=$$corner HANDOFF_DIR=build/flow/$$revision/handoff TIMING_OUT=$$checks \
+	  $(STA) -no_init -no_splash -exit flow/clock_insertion.tcl > $$checks/insertion_$$corner.log 2>&1 \
+	  || { tail -5 $$checks/insertion_$$corner.log; echo "handoff timing: $$revision insertion $$corner failed"; exit 1; }; \
+	echo "handoff timing: $$revision $$corner done"
