@@ -12,9 +12,9 @@ HANDOFF_CORNERS   := slow fast
 handoff_views  = build/flow/$(1)/handoff
 handoff_checks = build/flow/$(1)/handoff/checks
 
-.PHONY: handoff-check handoff-abstract handoff-liberty handoff-timing
+.PHONY: handoff-check handoff-abstract handoff-liberty handoff-sdc handoff-timing
 
-handoff-check: handoff-abstract handoff-liberty handoff-timing
+handoff-check: handoff-abstract handoff-liberty handoff-sdc handoff-timing
 
 # ----------------------------------------------------------------------------
 # LEF pins against the layout, and the north revision against the base
@@ -55,6 +55,24 @@ handoff-liberty:
 	for revision in $(HANDOFF_REVISIONS); do \
 	  $(PYTHON) flow/check_liberty.py --design $(DESIGN_NAME) --views $(call handoff_views,$$revision) \
 	    slow=$(SLOW_LIB) typ=$(TYP_LIB) fast=$(FAST_LIB) || status=1; \
+	done; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Constraints of every mode, read at each corner alone
+# ----------------------------------------------------------------------------
+
+handoff-sdc:
+	@status=0; \
+	for revision in $(HANDOFF_REVISIONS); do \
+	  mkdir -p $(call handoff_checks,$$revision); \
+	  for corner in slow typ fast; do \
+	    env SDC_CORNER=$$corner HANDOFF_DIR=$(call handoff_views,$$revision) \
+	      $(STA) -no_init -no_splash -exit flow/check_sdc.tcl > $(call handoff_checks,$$revision)/sdc_$$corner.log 2>&1 \
+	      || { grep -v "^Warning 198" $(call handoff_checks,$$revision)/sdc_$$corner.log | tail -3; \
+	           echo "sdc: $$revision $$corner FAIL"; status=1; continue; }; \
+	    echo "sdc: $$revision $$corner, $(FLOW_MODES) read"; \
+	  done; \
 	done; \
 	exit $$status
 
