@@ -1477,7 +1477,8 @@ package pdp_tb_pkg;
             end
           end
         endcase
-        note($sformatf("round %0d: access in flight ended with %s", round, response_name(result.error)));
+        note($sformatf("round %0d: access in flight ended with %s after %0d wait states",
+                       round, response_name(result.error), result.waits));
 
         // While the print domain is in reset
         hclk_cycles(3);
@@ -1536,10 +1537,125 @@ package pdp_tb_pkg;
         pclk_cycles(200);
       end
 
+      start_pass_print_reset();
+
       // A full job afterwards, with the settings written during reset
       config_write(0, 32'd8);
       j = job_new("after_reset", 8);
       job_run(j, 250);
+    endtask
+
+    // Edge that takes the address phase of a transfer started beside this
+    // call on an idle bus, found as ahb_transfer finds it. The named event
+    // is not used here, since in Verilator a wait on it can end at once on a
+    // trigger of the transfer before.
+    task address_edge_after_idle();
+      #1;
+      do begin
+        @(vif.hclk_tick);
+      end while (hs.hready !== 1'b1);
+    endtask
+
+    // START pass cut by prst_n. A WEIGHTS write follows the START at once and
+    // is held by the pass. prst_n asserts from inside the START's data phase
+    // to three edges after it ends, so that the START is ignored, taken and
+    // cancelled at once, or cancelled while it holds the write.
+    task start_pass_print_reset();
+      ahb_result_t start_result;
+      ahb_result_t held_result;
+      ahb_result_t result;
+      logic [31:0] status;
+      logic [31:0] weights;
+      int          cut_edge [4];
+      real         cut_ns [4];
+      int          reads;
+      int          cut_held;
+
+      cut_edge = '{0, 1, 3, 4};
+      cut_ns   = '{4.3, 1.7, 8.2, 6.1};
+      cut_held = 0;
+
+      config_defaults(8);
+      for (int round = 0; round < 4; round++) begin
+        status_read(status);
+        if (status[4:0] != 5'b10000) begin
+          fail($sformatf("STATUS %08h before a START pass", status));
+        end
+        weights = 32'h0000_4000 + 32'(round * 16'h1111);
+
+        // The job may start before the cut, so its port may open
+        ct_run      = 1'b0;
+        ct_job_open = 1'b1;
+        fork
+          begin
+            ahb_transfer(1'b1, REG_CTRL, 3'd2, 32'h1, start_result);
+            ahb_transfer(1'b1, REG_WEIGHTS, 3'd2, weights, held_result);
+          end
+          begin
+            address_edge_after_idle();
+            repeat (cut_edge[round]) begin
+              @(vif.hclk_tick);
+            end
+            #(cut_ns[round]);
+            vif.prst_n  = 1'b0;
+            ct_job_open = 1'b0;
+          end
+        join
+
+        if (start_result.error) begin
+          fail("START write of a START pass ended with ERROR");
+        end
+        if (held_result.error || held_result.waits > 12) begin
+          fail($sformatf("write held by a START pass ended with %s after %0d wait states",
+                         response_name(held_result.error), held_result.waits));
+        end
+        cfg_regs[1] = weights;
+        cut_held += (held_result.waits > 0) ? 1 : 0;
+        note($sformatf("START pass cut %0d edges after its address phase: the held write, taken on edge %0d, waited %0d cycles",
+                       cut_edge[round], held_result.taken - start_result.taken, held_result.waits));
+
+        // Once PREADY reads 0, BUSY reads 0 and no flag is set
+        reads = 0;
+        do begin
+          status_read(status);
+          reads++;
+          if (!status[STATUS_PREADY] && status[3:0] != 4'b0000) begin
+            fail($sformatf("STATUS %08h with PREADY 0 after a START pass cut by print reset", status));
+          end
+        end while (status[STATUS_PREADY] && reads < 4);
+        if (status[STATUS_PREADY]) begin
+          fail("PREADY still 1 four reads after prst_n asserted");
+        end
+        reg_expect(REG_WEIGHTS, weights, "write held by a START pass cut by print reset");
+        pclk_cycles(9 + 5 * round);
+
+        // Release, with an access in the first cycle after it
+        #(cut_ns[3 - round]);
+        vif.prst_n = 1'b1;
+        if (round % 2 == 0) begin
+          ahb_transfer(1'b0, REG_STATUS, 3'd2, 32'h0, result);
+          if (result.error || result.data[3:0] != 4'b0000) begin
+            fail($sformatf("STATUS read in the first cycle after print reset: %s, %08h",
+                           response_name(result.error), result.data));
+          end
+        end else begin
+          ahb_transfer(1'b0, map_address(40 + round), 3'd2, 32'h0, result);
+          if (!result.error && result.data !== map_shadow[40 + round]) begin
+            fail("map read in the first cycle after print reset returned wrong data");
+          end
+        end
+
+        // No job runs, and the port stays closed
+        wait_pready(20);
+        pclk_cycles(100);
+        status_read(status);
+        if (status[4:0] != 5'b10000) begin
+          fail($sformatf("STATUS %08h after a START pass cut by print reset: no job may run", status));
+        end
+      end
+      if (cut_held == 0) begin
+        fail("bench: no START pass was cut while it held a write");
+      end
     endtask
 
     // ==========================================================================
@@ -1698,6 +1814,101 @@ package pdp_tb_pkg;
 
       wait_job_words(j, 200000);
       job_close_irq(j);
+
+      start_pass_fabric_reset();
+    endtask
+
+    // START pass cut by hresetn, from inside the START's data phase to five
+    // edges after it ends. The job either starts, and then runs with the
+    // configuration of its START, or does not, and then its port stays
+    // closed. The first access after release is on the first edge.
+    task start_pass_fabric_reset();
+      job_record   j;
+      ahb_result_t start_result;
+      ahb_result_t result;
+      logic [31:0] status;
+      int          cut_edge [4];
+      real         cut_ns [4];
+      int          started;
+      int          not_started;
+
+      cut_edge    = '{0, 1, 3, 5};
+      cut_ns      = '{5.2, 2.9, 7.4, 3.8};
+      started     = 0;
+      not_started = 0;
+
+      for (int round = 0; round < 4; round++) begin
+        config_defaults(8);
+        config_write(1, 32'h0000_2A4B);
+        config_write(2, 32'h0002_3F66);
+        config_write(3, 32'h0000_0F0F + 32'(round));
+        config_write(5, 32'd11);
+        set_staggers(2, 0, 1, 0);
+        j = job_new($sformatf("start_pass_%0d", round), 8);
+        j.model.compute();
+        job_arm(j, 1'b1);
+        j.strobe_base = strobe_times.size();
+        ct_job_open   = 1'b1;
+        sb_active     = 1'b1;
+
+        // The hub offers the first beat only once BUSY shows the job, because
+        // a beat offered is held until it is taken, by this job or the next
+        ct_go = 1'b0;
+
+        fork
+          ahb_transfer(1'b1, REG_CTRL, 3'd2, 32'h1, start_result);
+          begin
+            address_edge_after_idle();
+            repeat (cut_edge[round]) begin
+              @(vif.hclk_tick);
+            end
+            #(cut_ns[round]);
+            vif.hresetn = 1'b0;
+          end
+        join
+        hclk_cycles(3 + round);
+        fabric_release();
+        config_shadow_reset();
+
+        if (round % 2 == 0) begin
+          access_after_release(1, 1'b0, REG_STATUS, 32'h0, result);
+          if (result.error || result.data[3:1] != 3'b000) begin
+            fail($sformatf("STATUS read in the first cycle after fabric reset: %s, %08h",
+                           response_name(result.error), result.data));
+          end
+        end else begin
+          access_after_release(1, 1'b0, map_address(7), 32'h0, result);
+          if (!result.error) begin
+            fail("map read in the first cycle after fabric reset ended as OKAY");
+          end
+        end
+        pready_after_release(round);
+        config_expect_all("register after fabric reset in a START pass");
+
+        status_read(status);
+        if (status[STATUS_BUSY]) begin
+          started++;
+          note($sformatf("START pass cut %0d edges after its address phase: the job started", cut_edge[round]));
+          ct_go = 1'b1;
+          pace_start(j, 250, 2);
+          wait_job_words(j, 200000);
+          job_close(j, 1'b0, 1'b0);
+        end else begin
+          not_started++;
+          note($sformatf("START pass cut %0d edges after its address phase: no job", cut_edge[round]));
+          ct_job_open = 1'b0;
+          pclk_cycles(300);
+          status_read(status);
+          if (status[4:0] != 5'b10000) begin
+            fail($sformatf("STATUS %08h after a START pass that did not start a job", status));
+          end
+          abandon_job();
+          ct_go = 1'b1;
+        end
+      end
+      if (started == 0 || not_started == 0) begin
+        fail($sformatf("bench: START passes cut by fabric reset started %0d jobs of 4, both outcomes wanted", started));
+      end
     endtask
 
     // Job end with IRQ_EN set for DONE, UNDERRUN and OVERRUN
@@ -2104,6 +2315,102 @@ package pdp_tb_pkg;
       reg_expect(REG_JOB_LINES, 32'd24, "JOB_LINES written during the job");
       sb_allow_skip  = 1'b0;
       sb_allow_blank = 1'b0;
+    endtask
+
+    // ==========================================================================
+    // Clearing write and DONE event together, in the registers run
+    // ==========================================================================
+
+    // Writes of 1 to DONE in every hclk cycle, pipelined, from the last
+    // strobe's first word until `tail` cycles after the job's last word.
+    // Every cycle then holds a clearing write, so the DONE event meets one,
+    // and the event must win: DONE is set for exactly the cycle before the
+    // next write, which irq shows as a pulse while its enable is set.
+    task done_clear_train(job_record j, input int tail, output int irq_samples);
+      int after_last;
+      int cycles;
+
+      irq_samples = 0;
+      #1;
+      vif.hsel   = 1'b1;
+      vif.htrans = 2'b10;
+      vif.haddr  = REG_STATUS;
+      vif.hwrite = 1'b1;
+      vif.hsize  = 3'd2;
+      do begin
+        @(vif.hclk_tick);
+      end while (hs.hready !== 1'b1);
+
+      after_last = 0;
+      cycles     = 0;
+      forever begin
+        #1;
+        vif.hwdata = 32'h0000_0002;
+        if (after_last == tail) begin
+          vif.hsel   = 1'b0;
+          vif.htrans = 2'b00;
+          vif.hwrite = 1'b0;
+        end
+        @(vif.hclk_tick);
+        cycles++;
+        if (hs.hreadyout !== 1'b1 || hs.hresp !== 1'b0) begin
+          fail("STATUS write in a back-to-back run not done at once with OKAY");
+        end
+        if (cycles > 2 && hs.irq === 1'b1) begin
+          irq_samples++;
+        end
+        if (cycles > 4000) begin
+          fail("bench: the job did not end during the clearing writes");
+        end
+        if (after_last == tail) begin
+          break;
+        end
+        if (j.done) begin
+          after_last++;
+        end
+      end
+      #1;
+      vif.hwdata = 32'h0;
+      for (int i = 0; i < 3; i++) begin
+        @(vif.hclk_tick);
+        if (hs.irq === 1'b1) begin
+          irq_samples++;
+        end
+      end
+      note($sformatf("%0d STATUS writes back to back, irq high at %0d edges", cycles, irq_samples));
+    endtask
+
+    task test_clear_meets_event();
+      job_record   j;
+      logic [31:0] status;
+      int          irq_samples;
+
+      config_defaults(8);
+      reg_write(REG_IRQ_EN, 32'h0000_0002);
+      j = job_new("clear_meets_done", 8);
+      job_arm(j, 1'b1);
+      job_start(j);
+      pace_start(j, 250, 2);
+      while (!j.done && !(sb_strobe == sb_total - 1 && (sb_slot > 0 || sb_word > 0))) begin
+        @(posedge vif.pclk);
+      end
+      if (j.done) begin
+        fail("bench: the last strobe's words were over before the clearing writes");
+      end
+
+      done_clear_train(j, 40, irq_samples);
+      strobe_mode = STROBE_OFF;
+      status_read(status);
+      if (status[STATUS_BUSY] || status[3:1] != 3'b000) begin
+        fail($sformatf("STATUS %08h after the clearing writes, BUSY and every flag 0 expected", status));
+      end
+      if (irq_samples == 0) begin
+        fail("DONE event lost to a clearing write in the same cycle");
+      end
+      if (irq_samples > 1) begin
+        fail($sformatf("DONE stayed set through clearing writes (irq high at %0d edges)", irq_samples));
+      end
+      reg_write(REG_IRQ_EN, 32'h0);
     endtask
 
     // ==========================================================================
@@ -2579,7 +2886,10 @@ package pdp_tb_pkg;
         end
         "workload":      test_workload();
         "batch_rate":    test_batch_rate();
-        "registers":     test_registers();
+        "registers": begin
+          test_registers();
+          test_clear_meets_event();
+        end
         "backpressure":  test_backpressure();
         "config_edges":  test_config_edges();
         default:         fail($sformatf("no test named %s", test_name));
