@@ -30,8 +30,8 @@ help:
 	@echo "handoff       GDS, LEF, Liberty, netlist, SPEF and SDC views of both revisions,"
 	@echo "              then handoff-check"
 	@echo "handoff-check LEF pins against each layout and the north pins against the base's,"
-	@echo "              corner of each Liberty view, the views against flat timing,"
-	@echo "              clock insertion delays"
+	@echo "              corner of each Liberty view, constraints read at each corner,"
+	@echo "              the views against flat timing, clock insertion delays"
 
 # ----------------------------------------------------------------------------
 # Simulation
