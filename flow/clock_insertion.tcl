@@ -14,15 +14,31 @@ read_liberty $env(SRAM_LIB)
 read_verilog $handoff_dir/$design.v
 link_design $design
 read_spef $handoff_dir/${design}_$corner.spef
-set ::clock_tree_built 1
-read_sdc $env(SDC_FUNC)
+
+# Hand-off constraints of the functional mode, less the input driver of the
+# clock ports, so that the delays count from a clock edge at the port
+set sdc_file $out_dir/clocks_$corner.sdc
+set in [open $handoff_dir/${design}_func.sdc]
+set out [open $sdc_file w]
+while {[gets $in line] >= 0} {
+  if {![regexp {^set_driving_cell .*\[get_ports \{(pclk|hclk)\}\]} $line]} {
+    puts $out $line
+  }
+}
+close $in
+close $out
+read_sdc $sdc_file
 
 # Nominal delays at the corner: the 5% derate of the constraints is taken
 # off, as in the Liberty views.
 unset_timing_derate
 set_propagated_clock [all_clocks]
 
-# Late arrival of the rising edge from the clock port, in ns
+# Arrivals are searched in full before any is read, since a lone query of
+# a clock buffer pin crashed the timer.
+report_checks -path_delay max -group_path_count 1 > /dev/null
+
+# Late arrival of the rising edge at a pin, in ns
 proc arrival {pin} {
   set time [get_property $pin arrival_max_rise]
   if {$time eq "" || abs($time) > 1e9} {
