@@ -123,12 +123,6 @@ close $wrapper
 read_verilog $out_dir/${design}_wrapper.v
 link_design ${design}_wrapper
 
-# Budgets counted from the clock port: with ::clock_tree_built unset, the
-# sign-off helper of the constraints names the clock alone. The view carries
-# the tree's insertion delay as clock tree path arcs, which the timer takes
-# off the view's arcs while the clock is ideal, so that the budgets then
-# count from the clock at the block's registers.
-
 # Shifted run: propagated clocks, and every budget moved by the arrival at the
 # flat run's reference register, late for setup and early for hold, as the
 # flat run counts it. This leaves the view's own error.
@@ -152,6 +146,11 @@ if {$view eq "shifted"} {
   }
 }
 
+# Budgets counted from the clock port: with ::clock_tree_built unset, the
+# sign-off helper of the constraints names the clock alone. The view carries
+# the tree's insertion delay as clock tree path arcs, which the timer takes
+# off the view's arcs while the clock is ideal, so that the budgets then
+# count from the clock at the block's registers.
 read_sdc $env(SDC_FUNC)
 if {$view eq "shifted"} {
   set_propagated_clock [all_clocks]
