@@ -21,7 +21,8 @@ handoff-check: handoff-abstract handoff-liberty handoff-sdc handoff-timing
 # ----------------------------------------------------------------------------
 
 # The check must also fail on a scratch copy of the base LEF with the first
-# shape of ct_valid moved 0.46 um along the edge.
+# shape of ct_valid moved 0.46 um along the edge. The copy is removed again,
+# so that no wrong LEF stays among the views.
 handoff-abstract:
 	@status=0; \
 	for revision in $(HANDOFF_REVISIONS); do \
@@ -44,6 +45,7 @@ handoff-abstract:
 	  grep -E "ct_valid|FAIL|PASS" $(call handoff_checks,base)/moved_pin.log | sed 's/^/moved pin: /'; \
 	  if [ $$code -ne 1 ]; then echo "abstract: the check passed a moved pin"; status=1; fi; \
 	fi; \
+	rm -f $$moved; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
