@@ -10,6 +10,7 @@ JOBS           ?= 8
 include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
+include tools/poppy.mk
 include flow/handoff.mk
 
 .PHONY: help ci bench units lane-trial check-lock signoff-ci picture \
@@ -18,8 +19,8 @@ include flow/handoff.mk
 help:
 	@echo "ci            what CI runs: lock, design, bench, mutants and coverage checks, flow"
 	@echo "              through placement, floorplan check, equivalence, early sign-off"
-	@echo "bench         every testbench run in Verilator"
-	@echo "units         unit tests of the lane and the three unit groups"
+	@echo "bench         every testbench run in Verilator, then in the simulator"
+	@echo "units         unit tests of the lane and the three unit groups, in both"
 	@echo "lane-trial    the lane synthesized and timed alone"
 	@echo "signoff       full rebuild of both revisions to GDS, the pin comparison and the"
 	@echo "              whole sign-off run of each"
@@ -38,12 +39,18 @@ help:
 # ----------------------------------------------------------------------------
 
 bench:
-	bash tb/run_bench.sh
+	status=0; \
+	bash tb/run_bench.sh || status=1; \
+	$(MAKE) sim-bench || status=1; \
+	exit $$status
 
 units:
-	$(MAKE) -f tools/lane_trial.mk test
-	sh tests/unit/run_front.sh lane 1
-	sh tests/unit/run_groups.sh
+	status=0; \
+	$(MAKE) -f tools/lane_trial.mk test-verilator || status=1; \
+	sh tests/unit/run_front.sh lane 1 || status=1; \
+	sh tests/unit/run_groups.sh || status=1; \
+	$(MAKE) sim-units || status=1; \
+	exit $$status
 
 lane-trial:
 	$(MAKE) -f tools/lane_trial.mk
