@@ -1871,9 +1871,9 @@ package pdp_tb_pkg;
         config_shadow_reset();
 
         if (round % 2 == 0) begin
-          access_after_release(1, 1'b0, REG_STATUS, 32'h0, result);
-          if (result.error || result.data[3:1] != 3'b000) begin
-            fail($sformatf("STATUS read in the first cycle after fabric reset: %s, %08h",
+          access_after_release(1, 1'b0, REG_WEIGHTS, 32'h0, result);
+          if (result.error || result.data !== config_reg(1).reset_value) begin
+            fail($sformatf("WEIGHTS read in the first cycle after fabric reset: %s, %08h",
                            response_name(result.error), result.data));
           end
         end else begin
