@@ -110,20 +110,27 @@ set_max_delay $pclk_period -from [get_ports prst_n]
 set_false_path -hold -from [get_ports prst_n]
 
 # Fabric-domain reset
-# hresetn rises synchronously to hclk within the AHB input budget and also
-# clears the bus interface flops directly, which must leave reset on the next
-# edge. Its delay to every reset pin is therefore bounded to what the budget
-# leaves of the period.
-set_max_delay [expr {$hclk_period - $ahb_in}] -from [get_ports hresetn]
-# The synchronizers take the release, the bus interface flops see it a whole
-# budget after the launching edge, and the slave ready follows the pin at once
-# by design, so no hold check applies to the pin.
-set_false_path -hold -from [get_ports hresetn]
+# hresetn rises at most the AHB input budget after an hclk edge, so it is an
+# hclk input, and recovery and removal of the bus interface flip-flops, which
+# take it without a synchronizer, are timed at every corner.
+set_input_delay  {*}$at_hclk -max $ahb_in  [get_ports hresetn]
+set_input_delay  {*}$at_hclk -min 0.0      [get_ports hresetn]
+
+# Reset synchronizers
+# The two stages take the release on either clock, so only the assertion is
+# bounded, to one hclk period from the launching edge, and removal is not
+# checked there.
+set hresetn_synchronizers [get_pins {u_hrst_sync.stage*/RESET_B u_cfg_cdc.u_fabric_reset_print.stage*/RESET_B}]
+set_max_delay $hclk_period -from [get_ports hresetn] -to $hresetn_synchronizers
+set_false_path -hold -from [get_ports hresetn] -to $hresetn_synchronizers
 
 # Reset to slave ready
-# hresetn holds hreadyout through gates while the fabric leaves reset. The bound
-# counts the output delay too, so the path gets what the AHB budget leaves.
-set_max_delay $hclk_period -from [get_ports hresetn] -to [get_ports hreadyout]
+# hresetn holds hreadyout through gates. The first transfer after release has
+# its address phase on the first edge and its data phase on the second, so
+# the fabric samples hreadyout no earlier than the second edge after the
+# launching one.
+set_multicycle_path 2 -setup -from [get_ports hresetn] -to [get_ports hreadyout]
+set_multicycle_path 1 -hold  -from [get_ports hresetn] -to [get_ports hreadyout]
 
 # ----------------------------------------------------------------------------
 # Crossings between pclk and hclk

@@ -68,14 +68,14 @@ reason = "scan_mode bypasses the reset synchronizers and the tester holds both r
 
 # AHB-Lite releases hresetn synchronously to hclk, and the slave's address and
 # response flip-flops take it directly, so that a transfer whose address phase
-# ends on the first edge after release is kept. The constraints bound that
-# path to the period less the AHB input budget.
+# ends on the first edge after release is kept. The constraints make hresetn
+# an hclk input, so recovery and removal at those flip-flops are timed.
 [[crossing]]
 scheme = "other"
 from   = ["hresetn"]
 to     = ["u_ahb_regs.data_valid", "u_ahb_regs.data_write", "u_ahb_regs.data_word", "u_ahb_regs.resp_state"]
 modes  = ["func"]
-reason = "hresetn rises synchronously to hclk, as AHB-Lite requires, and the bus interface flip-flops leave reset on the next edge, within the bound of the constraints"
+reason = "hresetn rises synchronously to hclk, at most 9.0 ns after an edge, as AHB-Lite requires, and the bus interface flip-flops leave reset on the next edge; recovery and removal are timed against hclk"
 
 [[crossing]]
 scheme = "reset"
