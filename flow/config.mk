@@ -118,6 +118,11 @@ export PLACE_ROUTE_TARGET = 0.85
 # global placement
 export CHANNEL_DENSITY   = 15
 export STREET_DENSITY    = 25
+# South band corner at the westmost bottom SRAM: reach in um west and east
+# of the SRAM's west edge, and highest cell density in percent
+export CORNER_WEST       = 150
+export CORNER_EAST       = 300
+export CORNER_DENSITY    = 30
 # Macro columns, from the west, over which the north band takes logic
 export NORTH_OPEN_COLUMNS = 2
 

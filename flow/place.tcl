@@ -40,6 +40,18 @@ foreach channel {channel0 channel1} {
 # The street is left to the ring's queues, port registers and read capture.
 lappend keep_outs [create_blockage -region [dict get $gaps street] -max_density $env(STREET_DENSITY)]
 
+# Every wire between the west column and the south band turns the corner
+# under the westmost bottom SRAM, whose bottom-edge pins drop into the same
+# rows. Lanes packed there overflowed global routing by 1,650 tracks (run R6),
+# so the corner, on both sides of the column's edge, gets a ceiling.
+lassign [dict get $gaps street] street_lx - - -
+lassign [dict get $gaps channel0] - lower_y - -
+set core_ly [expr {double([[$block getCoreArea] yMin]) / [[$block getTech] getDbUnitsPerMicron]}]
+if {$env(CORNER_DENSITY) < 100} {
+  set corner [list [expr {$street_lx - $env(CORNER_WEST)}] $core_ly [expr {$street_lx + $env(CORNER_EAST)}] $lower_y]
+  lappend keep_outs [create_blockage -region $corner -max_density $env(CORNER_DENSITY)]
+}
+
 # In the north revision the interface flip-flops of the east column packed the
 # narrow rows east of the macros to over 70%, so there they get a ceiling.
 if {[info exists env(EAST_EDGE_DENSITY)]} {
