@@ -14,7 +14,8 @@ include tools/poppy.mk
 include flow/handoff.mk
 
 .PHONY: help ci bench units lane-trial check-lock signoff-ci picture \
-        signoff signoff-base signoff-north north pins pin-tables signoff-timing handoff clean
+        signoff signoff-base signoff-north north pins pin-tables signoff-timing handoff clean \
+        congestion
 
 help:
 	@echo "ci            what CI runs: lock, design, bench, mutants and coverage checks, flow"
@@ -127,6 +128,15 @@ picture: $(FLOW_OUT)/final.png build/flow/north/final.png
 
 build/flow/north/final.png:
 	$(MAKE) north
+
+# Global-route overflow by region and its picture, for both revisions
+congestion:
+	for variant in base north; do \
+	  python3 flow/congestion.py build/flow/$$variant/reports/8_route_congestion.rpt build/flow/$$variant/8_route.def \
+	    $(CELL_LEF) $(SRAM_KIT_LEF) build/flow/$$variant/reports/8_route_congestion_regions.txt \
+	    doc/congestion_$$variant.png || exit 1; \
+	  cat build/flow/$$variant/reports/8_route_congestion_regions.txt; \
+	done
 
 signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only slack,electrical --out $(SIGNOFF_OUT)/timing
