@@ -160,7 +160,8 @@ flow-clean:
 PYTHON         ?= python3
 FLOW_CORNERS   := flow/corners.tcl
 
-.PHONY: flow-cts flow-route flow-eco flow-finish flow-gds flow-picture flow-handoff flow-final
+.PHONY: flow-cts flow-route flow-eco flow-finish flow-gds flow-picture flow-handoff flow-final \
+        flow-path-groups
 
 flow-cts:       $(FLOW_OUT)/7_cts.odb
 flow-route:     $(FLOW_OUT)/8_route.odb
@@ -187,6 +188,12 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def flow/gds.py flow/config.mk $(SRAM_L
 
 $(FLOW_OUT)/final.png: $(FLOW_OUT)/final.def flow/images.tcl
 	$(call flow_run,picture,env QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(FLOW_OUT)/final.def $(OPENROAD) -exit flow/images.tcl)
+
+# Worst setup path of each path group at the slow corner
+flow-path-groups: $(FLOW_OUT)/reports/path_groups.txt
+
+$(FLOW_OUT)/reports/path_groups.txt: $(FLOW_OUT)/10_finish.odb flow/path_groups.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+	$(call flow_run,path_groups,$(LAYPNR) -exit flow/path_groups.tcl)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -218,7 +225,7 @@ $(HANDOFF_GDS): $(FLOW_OUT)/final.gds
 	$(call flow_run,handoff_gds,cp $(FLOW_OUT)/final.gds $@)
 
 # From the stitched placement to the layout, its picture and the views
-flow-final: flow-gds flow-picture flow-handoff
+flow-final: flow-gds flow-picture flow-handoff flow-path-groups
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -230,4 +237,5 @@ FORCE:
 $(SRAM_LEF) $(SRAM_LIB) $(SYNTH_NETLIST) \
 $(foreach stage,1_floorplan 2_pdn 3_scan_swap 4_place 5_scan_stitch 6_detail_place 7_cts 8_route 9_eco 10_finish,$(FLOW_OUT)/$(stage).odb) \
 $(FLOW_OUT)/final.def $(FLOW_OUT)/final.v $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png \
+$(FLOW_OUT)/reports/path_groups.txt \
 $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_LEF) $(HANDOFF_NETLIST) $(HANDOFF_GDS): FORCE
