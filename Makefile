@@ -15,7 +15,7 @@ include flow/handoff.mk
 
 .PHONY: help ci bench units lane-trial check-lock signoff-ci picture \
         signoff signoff-base signoff-north north pins pin-tables signoff-timing handoff clean \
-        congestion
+        congestion signoff-base-run signoff-north-run
 
 help:
 	@echo "ci            what CI runs: lock, design, bench, mutants and coverage checks, flow"
@@ -63,18 +63,38 @@ lane-trial:
 signoff-ci:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
-# Whole sign-off of both revisions, with the project's own checks. The checks
-# run first, and the sign-off command runs whatever they give.
+# Whole sign-off of both revisions, with the project's own checks. The base
+# is laid out to its stitched placement first, from which both revisions go
+# on side by side, and the two sign-off runs share the cores. The thread
+# counts are those of the recorded runs, so that the layouts repeat exactly.
+# SIGNOFF_FLAGS may add --release or --record.
+BASE_THREADS   ?= 8
+NORTH_THREADS  ?= 6
+BASE_JOBS      ?= 7
+NORTH_JOBS     ?= 6
+SIGNOFF_FLAGS  ?=
+
 signoff:
+	$(MAKE) flow-stitch FLOW_THREADS=$(BASE_THREADS)
 	status=0; \
-	$(MAKE) signoff-base || status=1; \
-	$(MAKE) signoff-north || status=1; \
+	$(MAKE) flow-final $(POWER_SOURCES) FLOW_THREADS=$(BASE_THREADS) & base=$$!; \
+	$(MAKE) north FLOW_THREADS=$(NORTH_THREADS) & north=$$!; \
+	wait $$base || status=1; \
+	wait $$north || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a layout failed"; exit 1; fi; \
+	$(MAKE) signoff-base-run & base=$$!; \
+	$(MAKE) signoff-north-run & north=$$!; \
+	wait $$base || status=1; \
+	wait $$north || status=1; \
 	exit $$status
 
 signoff-base: flow-final $(POWER_SOURCES)
+	$(MAKE) signoff-base-run
+
+signoff-base-run:
 	status=0; \
-	$(MAKE) checks CHECK_STAGE=final || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --out $(SIGNOFF_OUT)/romansh_pdp || status=1; \
+	$(MAKE) checks check-floorplan CHECK_STAGE=final || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(BASE_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/romansh_pdp || status=1; \
 	exit $$status
 
 # The north revision starts from the base's stitched placement and is judged
@@ -97,10 +117,13 @@ pin-tables:
 	python3 flow/pin_table.py $(PINS_NORTH_DEF) north doc/pins_north.rst
 
 signoff-north: flow-final north
+	$(MAKE) signoff-north-run
+
+signoff-north-run:
 	status=0; \
 	$(MAKE) pins || status=1; \
-	$(MAKE) checks FLOW_VARIANT=north CHECK_STAGE=final || status=1; \
-	signoff run signoff/romansh_pdp_north.toml -j $(JOBS) --out $(SIGNOFF_OUT)/romansh_pdp_north || status=1; \
+	$(MAKE) checks check-floorplan FLOW_VARIANT=north CHECK_STAGE=final || status=1; \
+	signoff run signoff/romansh_pdp_north.toml -j $(NORTH_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/romansh_pdp_north || status=1; \
 	exit $$status
 
 # Views of both revisions, the north revision from the base's stitched
