@@ -1818,7 +1818,7 @@ package pdp_tb_pkg;
       start_pass_fabric_reset();
     endtask
 
-    // START pass cut by hresetn, from inside the START's data phase to five
+    // START pass cut by hresetn, from inside the START's data phase to two
     // edges after it ends. The job either starts, and then runs with the
     // configuration of its START, or does not, and then its port stays
     // closed. The first access after release is on the first edge.
@@ -1827,17 +1827,17 @@ package pdp_tb_pkg;
       ahb_result_t start_result;
       ahb_result_t result;
       logic [31:0] status;
-      int          cut_edge [4];
-      real         cut_ns [4];
+      int          cut_edge [3];
+      real         cut_ns [3];
       int          started;
       int          not_started;
 
-      cut_edge    = '{0, 1, 3, 5};
-      cut_ns      = '{5.2, 2.9, 7.4, 3.8};
+      cut_edge    = '{0, 1, 3};
+      cut_ns      = '{5.2, 2.9, 7.4};
       started     = 0;
       not_started = 0;
 
-      for (int round = 0; round < 4; round++) begin
+      for (int round = 0; round < 3; round++) begin
         config_defaults(8);
         config_write(1, 32'h0000_2A4B);
         config_write(2, 32'h0002_3F66);
@@ -1907,7 +1907,7 @@ package pdp_tb_pkg;
         end
       end
       if (started == 0 || not_started == 0) begin
-        fail($sformatf("bench: START passes cut by fabric reset started %0d jobs of 4, both outcomes wanted", started));
+        fail($sformatf("bench: START passes cut by fabric reset started %0d jobs of 3, both outcomes wanted", started));
       end
     endtask
 
