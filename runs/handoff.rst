@@ -45,8 +45,10 @@ The GDS top cell ``romansh_pdp`` spans 2,664.32 x 1,675.52 um in ``base`` and
 layouts ``make handoff`` took 4 min 38 s: 60 s for the views of each
 revision, and the rest for the checks at ``-j 4`` and the stamp comparison of
 the unchanged stages. From a clean checkout the two
-flows come first, which took 13 min (``base``, 8 threads) and 14 min
-(``north``, 4 threads) in the runs at a5e098c.
+flows come first: ``make handoff`` in a fresh clone at commit 6bb0fcc, at the
+default 4 threads, took 33 min 37 s and ended with every check passed. Its
+base DEF, LEF and fast Liberty were byte-identical to those of the runs at
+a5e098c, and its timing tables equal the ones below.
 
 2 Constraints at the fast corner
 ================================
