@@ -302,8 +302,8 @@ registers' spread, and their mean is within 14 ps of the registers' mean. The
 clock-gated lanes included, and not the skew between registers that share a
 path.
 
-7 Not checked
-=============
+7 Not checked and open
+======================
 
 The layouts are those of the flow runs at a5e098c. The final layouts come from
 a later run, and every figure above changes with them, so ``make handoff``
@@ -313,3 +313,15 @@ conditions and delay order, and the shift and capture constraints beyond their
 reading were not checked. The hand-off GDS is the flow's final GDS and was not
 run through DRC or LVS here. The SPEF of the views is extracted again in the
 view session and was not compared with the flow's own final SPEF.
+
+The constraints of commit f6ab0b5 bound ``hresetn`` to its reset
+synchronizers by pin (``u_hrst_sync.stage*/RESET_B`` and
+``u_cfg_cdc.u_fabric_reset_print.stage*/RESET_B``). The wrapper cannot see
+those pins, so the bound and its hold exception are dropped there (OpenSTA's
+warning 473), and the view times ``hresetn`` into the print-domain
+synchronizer against the 12.0 ns crossing bound instead of one ``hclk``
+period. On a base layout built with those constraints, the shifted run read
+-0.743 ns for ``resets`` at slow against +4.894 ns flat. A chip that times
+the block through its views needs that bound in terms it can see, such as the
+``pclk`` clock, and the tables above do not yet cover those constraints.
+
