@@ -16,6 +16,11 @@ export CORE_UTILIZATION  = 0.48
 # Highest cell density in percent east of the macros during global placement
 export EAST_EDGE_DENSITY = 50
 
+# No ceiling in the south band's corner. With the strip ceded the west column
+# has no spare area: with the base's ceiling it was placed to 69.46%, over the
+# floorplan check's 68% (run N7).
+export CORNER_DENSITY    = 100
+
 # Own checks on the finished layout, with the base's scan chains
 CHECKS_OUT               = build/checks/north
 SCAN_CHAINS              = $(BASE_OUT)/scan_chains.txt
