@@ -19,6 +19,22 @@ name = "capture"
 sdc  = ["constraints/romansh_pdp_capture.sdc"]
 
 # ----------------------------------------------------------------------------
+# Fabric reset
+# ----------------------------------------------------------------------------
+
+# hresetn rises at most 9.0 ns after an hclk edge (interface description,
+# section 2), the AHB input budget, and in the test modes as the other ports
+[[timing.port]]
+name      = ["hresetn"]
+modes     = ["func"]
+input_ns  = [0.0, 9.0]
+
+[[timing.port]]
+name      = ["hresetn"]
+modes     = ["shift", "capture"]
+input_pct = [0.0, 40.0]
+
+# ----------------------------------------------------------------------------
 # SRAM
 # ----------------------------------------------------------------------------
 
