@@ -382,11 +382,75 @@ the print domain reports ready through a synchronized level (PREADY).
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` with a hold
 false path, and never by a clock group. The held data must settle before the
 synchronized toggle is seen, two receiving cycles after it is launched, so the
-bound is one period of the receiving clock. The path from ``hresetn`` to
-``hreadyout``, which holds a transfer in the first two cycles after release,
-has a bound of its own. Every other path from ``hresetn`` is bounded to the
-period less the AHB input budget, 11.0 ns, so that the slave's bus interface
-leaves reset before the first edge after release.
+bound is one period of the receiving clock.
+
+``hresetn`` is an ``hclk`` input with the AHB input budget, 9.0 ns at most and
+0 ns at least after the edge, so recovery and removal of the bus interface
+flip-flops that it clears directly are timed at both corners. Its paths to the
+two synchronizers that take it, ``u_hrst_sync`` and the fabric-reset
+synchronizer of the crossing, are bounded to one ``hclk`` period without a
+removal check, because their two stages take the release. ``hresetn`` holds
+``hreadyout`` through gates, and that path has two cycles. ``prst_n`` can rise
+at any time and reaches only synchronizers in ``func``, so its paths are
+bounded to one ``pclk`` period without a hold check. Section 7.6 lists every
+exception.
+
+7.6 Timing exceptions
+---------------------
+
+Every exception of the constraints is given in the following table, with the
+endpoints that it covers in each mode as the sign-off command counts them for
+the base (run S11). The mode straps are case analysis on ``scan_mode`` and ``scan_en`` and are
+given in section 7.3.
+
+.. table:: Timing exceptions
+
+   === ============================================ ============ ==================== ===========================================
+   No. Exception                                    Modes        Endpoints            Reason
+                                                                 func / shift / capt.
+   === ============================================ ============ ==================== ===========================================
+   1   ``set_max_delay`` 12.0 ns (40.0 ns in test)  all          6 / 1,474 / 1,474    asynchronous ``prst_n`` to its two
+       from ``prst_n``                                                                synchronizers, bounded to one period
+   2   ``set_false_path -hold`` from ``prst_n``     all          6 / 1,474 / 1,474    the synchronizers take the release
+   3   ``set_max_delay`` one ``hclk`` period from   all          4 / 4 / 4            assertion of ``hresetn`` at its two
+       ``hresetn`` to its synchronizers                                               synchronizers (proof 1)
+   4   ``set_false_path -hold`` from ``hresetn`` to all          4 / 4 / 4            the synchronizers take the release
+       its synchronizers                                                              (proof 1)
+   5   ``set_multicycle_path 2 -setup`` and ``1     all          1 / 1 / 1            first data phase after release ends on
+       -hold`` from ``hresetn`` to ``hreadyout``                                      the second edge (proof 2)
+   6   ``set_max_delay -ignore_clock_latency``      all          39 / 39 / 39         held data under a synchronized toggle
+       12.0 ns, ``pclk`` to ``hclk``                                                  (section 7.5)
+   7   ``set_false_path -hold``, ``pclk`` to        all          39 / 39 / 39         a synchronizer takes every crossing
+       ``hclk``
+   8   ``set_max_delay -ignore_clock_latency``      all          379 / 392 / 392      held data under a synchronized toggle
+       12.0 ns, ``hclk`` to ``pclk``                                                  (section 7.5)
+   9   ``set_false_path -hold``, ``hclk`` to        all          379 / 392 / 392      a synchronizer takes every crossing
+       ``pclk``
+   === ============================================ ============ ==================== ===========================================
+
+Exceptions 3 to 5 lie inside ``hclk``, and the following proofs cover them.
+
+1. The two stages of ``u_hrst_sync`` (and of the fabric-reset synchronizer on
+   ``pclk``) are cleared by ``hresetn`` and load a constant 1 into the first
+   stage. A release inside the recovery or removal window can leave the first
+   stage unresolved for one cycle, and the second stage samples it one cycle
+   later, so the synchronized reset leaves on the second or third edge and never
+   glitches. Only assertion needs a bound, and it acts at once.
+2. AHB-Lite samples a slave's ``hreadyout`` only at the end of that slave's data
+   phase. A transfer whose address phase is taken on the first ``hclk`` edge
+   after ``hresetn`` rises has its data phase end on the second edge at the
+   earliest, and no data phase of the slave can end on the first edge, because
+   its bus interface flip-flops are held in reset until then. The value on
+   ``hreadyout`` is therefore first used two edges after the edge that launches
+   the release. The testbench's default slave follows this rule (run
+   reset_fabric).
+
+In ``func``, the hold false path from ``prst_n`` covers the reset pins of the
+two stages of ``u_prst_sync`` and of the print-reset synchronizer of the
+crossing, and the ``prst_n`` input of the scan bypass mux of each, which case
+analysis holds unselected. No flip-flop takes ``prst_n`` without a
+synchronizer. In the test modes the bypass passes ``prst_n`` and ``hresetn`` to
+every reset pin, and the tester holds both steady while it clocks.
 
 8 Ports
 =======
