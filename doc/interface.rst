@@ -223,6 +223,11 @@ lines of a batch are completed however long the hub pauses after the first beat
 of the next batch. Within a batch the hub can pause at any time by holding
 ``ct_valid`` low. A pause changes no printed dot.
 
+The hub offers the first beat of a job only once the job has started, that
+is once BUSY reads 1. A beat offered earlier is held under the valid/ready
+rule, and if the START does not start a job (section 8.2, ``hresetn`` during a
+START pass), the next job that starts takes it as its column 0.
+
 5.2 Throughput
 --------------
 
