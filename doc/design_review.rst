@@ -305,3 +305,90 @@ description, section 7.5. If the hub sends the first beat of a batch and then
 pauses for several line times, the previous batch has already left the lanes,
 because ``ct_ready`` stays low after a batch's last beat until it has, so every
 line of it is printed (gaps).
+
+5 Closure of the signed-off layouts
+===================================
+
+After both revisions were signed off (runs S9 and S10), a further review
+looked for what a block owner would not hand over: routing margin,
+constraints kinder than the interface description, and listed items without a
+test. Its findings are given in the following table. Rows 23 and 24 changed
+the layout scripts and the constraints, row 28 the interface description, and
+rows 25 to 27 nothing.
+
+.. list-table:: Findings of the closure review
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 23
+     - Global routing of R6 overflowed the capacity that the router holds back
+       by 2,176 tracks (N6: 2,437), ten times R1's. Detailed routing was clean,
+       but a metal-only ECO after release would find no room. 1,650 of the
+       tracks lay in the south band's corner under ``u_map``, where the wires
+       between the west column and the band turn round the SRAM array.
+     - medium
+     - During global placement the corner, from 150 um inside the west column
+       to 300 um under ``u_map``, is held to 30% cell density. The base fell
+       to 291 tracks. The north revision has no spare area near the corner:
+       with the ceiling its west column went over the floorplan check's 68%,
+       so it keeps none and overflows by 3,180 (N9). Zero overflow was not
+       reached in three attempts on each revision, and it stays open.
+     - runs R8 and N9, ``make congestion``
+   * - 24
+     - The constraints bounded every path from ``hresetn`` by an unclocked
+       11.0 ns and removed its hold checks. The bus interface flip-flops take
+       ``hresetn`` without a synchronizer and must leave reset on the first
+       ``hclk`` edge after it rises, so their recovery and removal against
+       ``hclk`` are real checks, and neither was timed. A release that reached
+       them early, close to the next edge, passed the constraints.
+     - medium
+     - ``hresetn`` is an ``hclk`` input with the AHB input budget (9.0 ns at
+       most, 0 ns at least). Its paths to the two synchronizers keep a
+       one-period bound without a removal check, and its path to
+       ``hreadyout`` has two cycles, with the proofs in the plan, section 7.6.
+     - sign-off slack, recovery and removal (S11, S12)
+   * - 25
+     - A map access in its data phase when ``prst_n`` asserts must end with
+       ERROR, but the interface description gives no bound on when. A slave
+       that spends one more wait state in the launch state first (7 wait
+       states against 6 in the reset_print run) meets the description, so no
+       test can tell them apart and the mutant of the ERROR state survives.
+     - low
+     - None in the design, which starts the ERROR on the first ``hclk`` edge
+       after PREADY falls. The bound is open in the interface description.
+     - reset_print, run V2
+   * - 26
+     - The interface description gives no cycle at which a line turns
+       complete. With the corner turn's group compare stuck at 1 every group
+       completes one or two cycles early. The words sent stay the same,
+       because a die line is read at least five cycles after its strobe is
+       acted on, and only a strobe inside that window sends the line whole
+       instead of blank with UNDERRUN, which the description allows.
+     - low
+     - None. The fire sequencer's lead of at least five cycles over the last
+       queued ring writes must be kept by any change to its pipeline.
+     - job_rules, run V2
+   * - 27
+     - The corner turn's refill hold, which the ingress registers, can never
+       rise: a buffer is needed again at least 257 columns after it fills, and
+       a group is drained within 176 cycles (103 at most over the twelve
+       runs). The pop without its step is therefore equivalent at the ports,
+       and the hold logic is unreachable.
+     - low
+     - None. The hold stays as a guard. The argument is reasoning checked
+       against the runs, not a proof by a tool.
+     - run V2
+   * - 28
+     - ``hresetn`` during a START pass leaves the job started or not. A hub
+       that offers the first beat right after its START holds that beat, as
+       the valid/ready rule requires, when no job started, and the next job
+       takes it as its column 0, which shifts the first columns of its lines.
+     - medium
+     - The interface description (section 5.1) now says that the hub offers
+       the first beat of a job only once BUSY reads 1. The RTL is unchanged.
+     - reset_fabric
