@@ -117,7 +117,7 @@ def write_picture(path, die, macros, cells, edges):
     with open(ppm, "wb") as out:
         out.write(b"P6 %d %d 255\n" % (columns, rows))
         out.write(image[::-1].tobytes())
-    subprocess.run(["convert", ppm, "-scale", "200%", "-colors", "64", path], check=True)
+    subprocess.run(["convert", ppm, "-scale", "200%", "-colors", "64", "-strip", path], check=True)
     subprocess.run(["rm", "-f", ppm], check=True)
 
 
