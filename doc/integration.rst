@@ -86,6 +86,34 @@ synchronous input on ``pclk``. The port budgets count from the mean clock
 arrival at the block's registers, so the chip's clock to the block must be
 balanced against the insertion delay that the Liberty views carry.
 
+The insertion delays from each clock port, without derate, are given in the
+following table for the released layouts (run H2). Skew is the spread over
+every sink of the group, clock-gated lanes included. No SRAM is clocked by
+``hclk``, and the SRAM figures are estimates, because the SRAMs have a
+typical view only.
+
+.. table:: Clock insertion delay (ns)
+
+   ======== ======== ====== ========== ======= ======= ======= =======
+   Revision Corner   Clock  Sinks      Min     Mean    Max     Skew
+   ======== ======== ====== ========== ======= ======= ======= =======
+   base     slow     pclk   registers  3.972   4.210   4.478   0.505
+   base     slow     pclk   SRAMs      3.958   4.097   4.259   0.302
+   base     slow     hclk   registers  2.549   2.561   2.575   0.025
+   base     fast     pclk   registers  1.449   1.548   1.628   0.179
+   base     fast     pclk   SRAMs      1.462   1.512   1.559   0.098
+   base     fast     hclk   registers  0.934   0.942   0.947   0.013
+   north    slow     pclk   registers  4.918   5.099   5.637   0.719
+   north    slow     pclk   SRAMs      4.981   5.069   5.135   0.153
+   north    slow     hclk   registers  2.547   2.563   2.572   0.025
+   north    fast     pclk   registers  1.794   1.864   2.052   0.258
+   north    fast     pclk   SRAMs      1.813   1.851   1.868   0.055
+   north    fast     hclk   registers  0.930   0.942   0.946   0.017
+   ======== ======== ====== ========== ======= ======= ======= =======
+
+The two revisions differ by up to 0.9 ns on ``pclk`` at slow, because each has
+its own tree. A chip that switches between them must balance its clock again.
+
 The budgets are listed in the following table. Each is the time that the block
 takes of the period, outside it.
 
@@ -117,10 +145,16 @@ slave (``data_valid``, ``data_write``, ``data_word`` and ``resp_state``) take
 rising edge after the release and so keep a transfer whose address phase ends
 on that edge. The register file behind them leaves reset through a two-flop
 synchronizer on the second edge, and ``hreadyout`` is held low until then. The
-constraints bound the delay from the pin to every flip-flop that it resets to
-11.0 ns, the period less the 9.0 ns. The interface description gives no
-earliest release after the edge, and no removal check is timed from the pin,
-because the constraints declare its hold checks false paths.
+constraints take ``hresetn`` as an ``hclk`` input that rises between 0 and
+9.0 ns after the edge, so the recovery and removal of these flip-flops are
+timed against ``hclk`` at both corners. Its paths to the two reset
+synchronizers are bounded to one ``hclk`` period without a removal check, and
+its path to ``hreadyout`` has two cycles (ROMANSH-PDP plan, section 7.6).
+The bound to the synchronizers names their pins, which the Liberty views do
+not have. A chip that times the block through its views must therefore bound
+``hresetn`` to the block's ``pclk`` registers itself, to one ``hclk`` period
+without a hold check, or the view's ``hresetn`` arc reads as a false
+violation against the 12.0 ns crossing bound (run H2).
 
 A later release, or one that reaches the bus interface flip-flops inside their
 recovery or removal window, breaks this. Each of the four flip-flops, and each
@@ -172,14 +206,15 @@ table.
    ========== ===================================== ==========================
    Revision   Outline                               Utilization
    ========== ===================================== ==========================
-   ``base``   die 2,664.32 x 1,675.52 um            42.40% routed
-   ``north``  die 2,664.32 x 1,588.48 um, a         48.01% routed
+   ``base``   die 2,664.32 x 1,675.52 um            41.98% routed
+   ``north``  die 2,664.32 x 1,588.48 um, a         47.80% routed
               full-width north strip of 87.04 um
               less
    ========== ===================================== ==========================
 
 The outline is frozen at the routed cell area of the base (ROMANSH-PDP plan,
-section 10.2), and the utilization figures are those of runs R6 and N6.
+section 10.2), and the utilization figures are those of the released layouts,
+runs R8 and N9, as the floorplan check measures them.
 ``north`` reuses the netlist of ``base`` with repair cells only, and every
 south, west and east pin keeps its coordinates and layer. A scripted pin comparison checks every pin of
 ``north`` against ``base`` and fails on any difference of position, size or
@@ -216,6 +251,21 @@ The boundary arcs of the hand-off Liberty do not pass through a macro, because
 every port path ends at a register. Each macro's power is taken as 6 mW, as
 the requirements state.
 
+The worst setup slack of the paths through the macros at ss_100C_1v60 is
+given in the following table for the released layouts (runs R8 and N9), as
+estimates on that view.
+
+.. table:: SRAM path slack, estimates (ns)
+
+   ============================== ======== ========
+   Paths                          base     north
+   ============================== ======== ========
+   Into the ring macros           +8.290   +8.471
+   Ring macro reads               +3.746   +3.597
+   Error store macro reads        +3.716   +4.053
+   Map macro reads                +2.975   +1.995
+   ============================== ======== ========
+
 8 Open points
 =============
 
@@ -232,6 +282,7 @@ The points that stay open are listed in the following table.
    Frozen outline                         built, from the routed cell area of run R2
    Share of the IR-drop limit             block 0.48% measured, 1% proposed for the block
    SRAM timing at slow and fast corners   estimate for as long as the kit has a typical view only
-   Earliest release of ``hresetn``        not specified, and removal from the pin is not timed
+   Earliest release of ``hresetn``        taken as the edge itself (0 ns), since the interface
+                                          description gives only the latest, 9.0 ns
    North strip                            pending the chip floorplan review, so both revisions ship
    ====================================== ==========================================================

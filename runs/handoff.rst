@@ -3,15 +3,17 @@
    handoff.rst : hand-off views of both revisions and their checks
    ============================================================================
 
-==========================================
-Hand-off views of both revisions (H1)
-==========================================
+================================================
+Hand-off views of both revisions (H1 and H2)
+================================================
 
 Run H1 is ``make handoff`` on the layouts of the flow runs of both revisions
-at commit a5e098c, with the view scripts and checks of commit 08a3bbd. The
-stage scripts, settings and constraints did not change between the two
-commits. make was given ``-o`` for each revision's finished database, GDS,
-DEF and netlist, so that no flow stage could start. Timing figures are
+at commit a5e098c, with the view scripts and checks of commit 08a3bbd. make
+was given ``-o`` for each revision's finished database, GDS, DEF and netlist,
+so that no flow stage could start. Run H2 is ``make handoff`` at commit
+d461416 on the released layouts, R8 (``base``) and N9 (``north``), whose
+stages were all unchanged. The tables give H2's figures, and the worked
+examples in the text are H1's. Timing figures are
 OpenSTA's (``sta`` 3.1.0) with the hand-off SPEF at ss_100C_1v60 and
 ff_n40C_1v95. The SRAM clock pin figures rest on the typical-only SRAM view
 and are estimates.
@@ -80,7 +82,7 @@ origin of both DEFs, so the shift that the outline implies is zero in x and
 y, and every south, west and east pin is compared in place. The results are
 given in the following table.
 
-.. table:: LEF checks, layouts of the flow runs at a5e098c
+.. table:: LEF checks, layouts of runs R8 and N9
 
    ======================================== ======= ============================== ========
    Check                                    Pins    Shapes or pins by edge         Result
@@ -108,7 +110,7 @@ every clock-to-output arc and both insertion delays to fall from slow over
 typical to fast. Both revisions pass, with the figures in the following
 table.
 
-.. table:: Liberty views, layouts of the flow runs at a5e098c
+.. table:: Liberty views, layouts of runs R8 and N9
 
    ======== ===================== ================================ ===========================
    Corner   Library               Conditions                       Cells of
@@ -119,7 +121,7 @@ table.
    ======== ===================== ================================ ===========================
 
 The fast clock-to-output is at most 0.36 of the slow one on all 86 outputs
-(``scan_out[5]``, 3.057 against 8.597 ns in ``base``), so the fast view does
+(``hrdata[31]``, 1.603 against 4.487 ns in ``base``), so the fast view does
 not carry the slow corner's delays. A copy of the fast view with the slow
 view's tables under the fast header fails on every output. Section 5 shows
 the fast view's outputs within 1 ps of fast flat timing once both count the
@@ -162,56 +164,56 @@ slack of each group is given in the following two tables, in ns. A
 difference is the wrapper's slack less the flat slack, and ``resets`` has no
 hold check, since the constraints exempt both reset pins.
 
-.. table:: ``base``, layout of the flow run at a5e098c
+.. table:: ``base``, layout of run R8
 
    ====== ============ ======= ======= ======= ======== ======= ======= ======= ========
    Corner Group        Setup   View    Diff    Shifted  Hold    View    Diff    Shifted
                        flat                    diff     flat                    diff
    ====== ============ ======= ======= ======= ======== ======= ======= ======= ========
-   slow   contone_in   1.529   1.887   +0.358  -0.002   0.711   1.381   +0.671  -0.002
-   slow   fire_ready   1.132   1.492   +0.360  -0.000   0.748   1.420   +0.671  -0.001
-   slow   line_start   2.021   2.383   +0.363  +0.003   1.953   2.625   +0.672  -0.001
-   slow   resets       2.261   2.258   -0.003  +2.889   none    none
-   slow   ahb_in       6.850   6.936   +0.085  +0.001   0.507   0.735   +0.228  -0.002
-   slow   ct_ready     4.170   4.353   +0.183  -0.005   1.773   1.648   -0.126  -0.005
-   slow   fire_out     4.248   4.428   +0.180  -0.008   1.316   1.189   -0.126  -0.005
-   slow   ahb_out      2.261   2.258   -0.003  +1.283   1.578   1.387   -0.191  +0.000
-   slow   scan_out     2.055   2.239   +0.184  -0.004   2.396   2.272   -0.125  -0.004
-   fast   contone_in   5.070   5.216   +0.146  -0.000   0.199   0.416   +0.216  -0.000
-   fast   fire_ready   5.024   5.171   +0.147  +0.000   0.186   0.403   +0.216  -0.000
-   fast   line_start   4.446   4.593   +0.146  -0.000   0.617   0.834   +0.217  -0.000
-   fast   resets       6.894   6.893   -0.001  +1.051   none    none
-   fast   ahb_in       9.326   9.367   +0.041  +0.000   0.099   0.176   +0.078  -0.001
-   fast   ct_ready     5.556   5.597   +0.040  -0.001   0.554   0.525   -0.029  -0.000
-   fast   fire_out     5.569   5.609   +0.040  -0.001   0.390   0.361   -0.029  +0.000
-   fast   ahb_out      6.894   6.893   -0.001  +0.643   0.476   0.418   -0.059  +0.000
-   fast   scan_out     5.175   5.215   +0.040  -0.001   0.753   0.724   -0.029  -0.000
+   slow   contone_in   1.226   1.671   +0.445  -0.001   0.603   1.139   +0.535  -0.004
+   slow   fire_ready   0.901   1.349   +0.448  +0.002   0.826   1.362   +0.536  -0.003
+   slow   line_start   2.303   2.750   +0.447  +0.001   1.899   2.436   +0.537  -0.002
+   slow   resets       4.894   2.126   -2.768  -5.637   4.064   4.324   +0.259  -0.001
+   slow   ahb_in       6.587   6.659   +0.071  +0.002   0.506   0.762   +0.257  -0.004
+   slow   ct_ready     3.577   3.662   +0.085  -0.005   2.210   2.208   -0.002  -0.006
+   slow   fire_out     3.976   4.061   +0.084  -0.005   1.320   1.323   +0.004  -0.000
+   slow   ahb_out      2.944   2.911   -0.033  -0.009   1.687   1.479   -0.208  +0.003
+   slow   scan_out     2.326   2.413   +0.087  -0.003   1.289   1.290   +0.001  -0.003
+   fast   contone_in   4.932   5.114   +0.183  +0.000   0.135   0.301   +0.166  -0.002
+   fast   fire_ready   4.962   5.145   +0.183  +0.001   0.219   0.385   +0.166  -0.001
+   fast   line_start   4.473   4.656   +0.182  +0.000   0.622   0.788   +0.166  -0.001
+   fast   resets       8.398   2.722   -5.676  -6.732   1.454   1.536   +0.083  -0.001
+   fast   ahb_in       9.217   9.258   +0.041  +0.001   0.100   0.183   +0.082  -0.001
+   fast   ct_ready     5.373   5.375   +0.002  -0.002   0.671   0.691   +0.020  +0.001
+   fast   fire_out     5.504   5.506   +0.002  -0.001   0.372   0.392   +0.020  +0.000
+   fast   ahb_out      7.370   7.349   -0.021  -0.001   0.514   0.452   -0.061  +0.000
+   fast   scan_out     5.317   5.319   +0.003  -0.001   0.396   0.416   +0.020  +0.001
    ====== ============ ======= ======= ======= ======== ======= ======= ======= ========
 
-.. table:: ``north``, layout of the flow run at a5e098c
+.. table:: ``north``, layout of run N9
 
    ====== ============ ======= ======= ======= ======== ======= ======= ======= ========
    Corner Group        Setup   View    Diff    Shifted  Hold    View    Diff    Shifted
                        flat                    diff     flat                    diff
    ====== ============ ======= ======= ======= ======== ======= ======= ======= ========
-   slow   contone_in   1.488   1.801   +0.313  -0.000   0.746   1.434   +0.688  -0.003
-   slow   fire_ready   0.700   1.014   +0.315  +0.002   1.056   1.745   +0.689  -0.002
-   slow   line_start   2.034   2.348   +0.315  +0.002   1.925   2.613   +0.688  -0.003
-   slow   resets       1.577   1.574   -0.003  +2.684   none    none
-   slow   ahb_in       6.627   6.708   +0.081  +0.001   0.498   0.708   +0.211  -0.002
-   slow   ct_ready     3.436   3.630   +0.194  -0.006   2.394   2.220   -0.174  -0.003
-   slow   fire_out     4.211   4.405   +0.194  -0.006   1.280   1.106   -0.174  -0.003
-   slow   ahb_out      1.577   1.574   -0.003  +2.077   1.712   1.537   -0.174  +0.001
-   slow   scan_out     1.890   2.084   +0.194  -0.006   1.726   1.551   -0.175  -0.004
-   fast   contone_in   5.106   5.264   +0.158  -0.000   0.180   0.375   +0.195  -0.001
-   fast   fire_ready   4.925   5.083   +0.159  +0.000   0.276   0.471   +0.196  -0.000
-   fast   line_start   4.443   4.602   +0.159  +0.000   0.593   0.788   +0.195  -0.001
-   fast   resets       6.630   6.628   -0.001  +0.992   none    none
-   fast   ahb_in       9.255   9.296   +0.041  -0.003   0.092   0.163   +0.071  -0.001
-   fast   ct_ready     5.337   5.352   +0.016  -0.001   0.709   0.690   -0.020  +0.000
-   fast   fire_out     5.595   5.611   +0.016  -0.001   0.367   0.346   -0.020  +0.000
-   fast   ahb_out      6.630   6.628   -0.001  +0.915   0.527   0.478   -0.050  -0.000
-   fast   scan_out     5.155   5.171   +0.016  -0.001   0.517   0.497   -0.020  -0.000
+   slow   contone_in   0.660   0.979   +0.319  -0.001   0.697   1.646   +0.949  -0.006
+   slow   fire_ready   0.622   0.944   +0.322  +0.002   0.739   1.691   +0.952  -0.003
+   slow   line_start   1.309   1.631   +0.322  +0.002   2.615   3.568   +0.952  -0.002
+   slow   resets       5.692   3.662   -2.030  -4.817   3.213   3.431   +0.218  -0.002
+   slow   ahb_in       7.022   7.122   +0.100  +0.003   0.515   0.731   +0.216  -0.004
+   slow   ct_ready     4.433   4.846   +0.413  -0.006   1.581   1.372   -0.210  -0.003
+   slow   fire_out     4.025   4.438   +0.413  -0.006   1.273   1.061   -0.213  -0.006
+   slow   ahb_out      3.451   3.387   -0.065  -0.007   1.690   1.516   -0.175  +0.002
+   slow   scan_out     2.029   2.443   +0.414  -0.005   1.469   1.257   -0.211  -0.005
+   fast   contone_in   4.776   4.908   +0.132  -0.000   0.195   0.521   +0.326  -0.001
+   fast   fire_ready   4.859   4.991   +0.132  +0.000   0.193   0.519   +0.327  -0.000
+   fast   line_start   4.109   4.242   +0.133  +0.001   0.844   1.171   +0.327  -0.000
+   fast   resets       8.740   3.252   -5.488  -6.518   1.151   1.224   +0.072  -0.001
+   fast   ahb_in       9.363   9.414   +0.050  +0.001   0.097   0.169   +0.072  -0.001
+   fast   ct_ready     5.642   5.775   +0.133  -0.001   0.476   0.415   -0.061  -0.000
+   fast   fire_out     5.513   5.646   +0.133  -0.001   0.363   0.302   -0.061  +0.000
+   fast   ahb_out      7.490   7.461   -0.029  -0.001   0.515   0.465   -0.050  +0.001
+   fast   scan_out     5.261   5.393   +0.133  -0.001   0.478   0.417   -0.061  -0.000
    ====== ============ ======= ======= ======= ======== ======= ======= ======= ========
 
 Every group is timed in all three runs. On every path that starts or ends at a
@@ -219,7 +221,7 @@ register the shifted run is within 8 ps of flat timing, so the views carry the
 block's arcs, its clock-to-output at each corner and its insertion delay
 correctly. The differences of the view run over 20 ps come from the point
 that the budgets count from, as the following lines of ``base`` at slow show
-for ``ct_valid`` (flat run above, view run below):
+for ``ct_valid`` in H1 (flat run above, view run below):
 
 .. code-block:: text
 
@@ -249,19 +251,29 @@ corner and smaller on ``hclk``, whose tree is half as long. At outputs the
 same shift makes setup better by up to 0.19 ns and hold worse by up to
 0.19 ns.
 
-The ``resets`` row and the setup of ``ahb_out`` are the path from ``hresetn``
-to ``hreadyout`` under its own maximum delay. That path starts at a port
-without an input delay, so the flat run counts no clock arrival on it. The
-view run agrees within 3 ps, and the shifted run is off by the output budget's
-shift (+0.6 to +2.9 ns), which does not apply to this path.
+In H2 the view run reads the ``pclk`` inputs 0.32 to 0.95 ns better than
+flat timing at slow and 0.13 to 0.33 ns better at fast, for the same reason,
+and the shifted run agrees within 9 ps on every group but ``resets``.
+
+The ``resets`` row differs by 2.0 to 5.7 ns. Since commit f6ab0b5 the
+constraints time ``hresetn`` as an ``hclk`` input and bound its paths to the
+two reset synchronizers by their pins (``u_hrst_sync.stage*/RESET_B`` and
+``u_cfg_cdc.u_fabric_reset_print.stage*/RESET_B``). The wrapper cannot see
+those pins, so the bound and its hold exception are dropped there (OpenSTA's
+warning 473), and the view times ``hresetn`` into the print-domain
+synchronizer against the 12.0 ns ``hclk`` to ``pclk`` crossing bound instead
+of one ``hclk`` period. With ideal clocks the view still reads +2.126 to
++3.662 ns, but the shifted run reads -0.743 ns in ``base`` at slow. A chip that times the block through its
+views must bound ``hresetn`` to the block's ``pclk`` registers itself, as the
+integration notes say, or read that path as a false violation.
 
 A chip that times the block through these views with ideal clocks therefore
-reads the port hold of ``pclk`` inputs up to 0.22 ns better at the fast corner
-(0.69 ns at slow) than flat timing does, and their setup up to 0.16 ns better.
+reads the port hold of ``pclk`` inputs up to 0.33 ns better at the fast corner
+(0.95 ns at slow) than flat timing does, and their setup up to 0.45 ns better.
 Flat timing with the block's netlist and SPEF stays the check of record for
 paths that cross the boundary. With propagated clocks and the budgets
 counted from the block's reference register, the views agree with it within
-8 ps.
+9 ps, except on ``resets``.
 
 6 Clock insertion delay
 =======================
@@ -273,55 +285,43 @@ register clock pin and every SRAM clock pin from a clock edge at the port.
 The figures are given in the following table, in ns. Skew is the spread from
 the earliest to the latest sink of the group.
 
-.. table:: Insertion delay, layouts of the flow runs at a5e098c
+.. table:: Insertion delay, layouts of runs R8 and N9
 
    ======== ====== ====== ========== ======= ======= ======= ======= =======
    Revision Corner Clock  Sinks      Count   Min     Mean    Max     Skew
    ======== ====== ====== ========== ======= ======= ======= ======= =======
-   base     slow   pclk   registers  13,122  4.551   4.747   5.089   0.538
-   base     slow   pclk   SRAMs      9       4.596   4.733   4.799   0.203
-   base     slow   hclk   registers  453     2.577   2.587   2.599   0.022
-   base     fast   pclk   registers  13,122  1.648   1.742   1.832   0.184
-   base     fast   pclk   SRAMs      9       1.688   1.736   1.775   0.086
-   base     fast   hclk   registers  453     0.939   0.945   0.952   0.013
-   north    slow   pclk   registers  13,122  4.517   4.662   5.012   0.495
-   north    slow   pclk   SRAMs      9       4.541   4.664   4.736   0.195
-   north    slow   hclk   registers  453     2.392   2.405   2.413   0.021
-   north    fast   pclk   registers  13,122  1.630   1.711   1.799   0.168
-   north    fast   pclk   SRAMs      9       1.670   1.700   1.720   0.051
-   north    fast   hclk   registers  453     0.881   0.894   0.897   0.016
+   base     slow   pclk   registers  13,122  3.972   4.210   4.478   0.505
+   base     slow   pclk   SRAMs      9       3.958   4.097   4.259   0.302
+   base     slow   hclk   registers  453     2.549   2.561   2.575   0.025
+   base     fast   pclk   registers  13,122  1.449   1.548   1.628   0.179
+   base     fast   pclk   SRAMs      9       1.462   1.512   1.559   0.098
+   base     fast   hclk   registers  453     0.934   0.942   0.947   0.013
+   north    slow   pclk   registers  13,122  4.918   5.099   5.637   0.719
+   north    slow   pclk   SRAMs      9       4.981   5.069   5.135   0.153
+   north    slow   hclk   registers  453     2.547   2.563   2.572   0.025
+   north    fast   pclk   registers  13,122  1.794   1.864   2.052   0.258
+   north    fast   pclk   SRAMs      9       1.813   1.851   1.868   0.055
+   north    fast   hclk   registers  453     0.930   0.942   0.946   0.017
    ======== ====== ====== ========== ======= ======= ======= ======= =======
 
 No SRAM is clocked by ``hclk``. The second port of each SRAM is deselected,
 and its clock pin (``clk1``) is tied off and has no clock. The minimum and
 maximum register figures equal the clock tree path delays of the Liberty
-views at zero input slew (4.551 and 5.089 ns on ``pclk`` in ``base`` at
-slow), which is how the views carry them. The SRAM clock pins lie within the
-registers' spread, and their mean is within 14 ps of the registers' mean. The
-``pclk`` skew of 0.50 to 0.54 ns at slow is the spread over every register,
+views at zero input slew, which is how the views carry them. The SRAM clock
+pins lie within the registers' spread. The ``pclk`` skew of 0.51 ns
+(``base``) and 0.72 ns (``north``) at slow is the spread over every register,
 clock-gated lanes included, and not the skew between registers that share a
 path.
 
 7 Not checked and open
 ======================
 
-The layouts are those of the flow runs at a5e098c. The final layouts come from
-a later run, and every figure above changes with them, so ``make handoff``
-must be run again on them. The LEF's obstructions and antenna figures, the
-GDS beyond its top cell and extent, the typical SPEF and Liberty beyond their
-conditions and delay order, and the shift and capture constraints beyond their
-reading were not checked. The hand-off GDS is the flow's final GDS and was not
-run through DRC or LVS here. The SPEF of the views is extracted again in the
-view session and was not compared with the flow's own final SPEF.
-
-The constraints of commit f6ab0b5 bound ``hresetn`` to its reset
-synchronizers by pin (``u_hrst_sync.stage*/RESET_B`` and
-``u_cfg_cdc.u_fabric_reset_print.stage*/RESET_B``). The wrapper cannot see
-those pins, so the bound and its hold exception are dropped there (OpenSTA's
-warning 473), and the view times ``hresetn`` into the print-domain
-synchronizer against the 12.0 ns crossing bound instead of one ``hclk``
-period. On a base layout built with those constraints, the shifted run read
--0.743 ns for ``resets`` at slow against +4.894 ns flat. A chip that times
-the block through its views needs that bound in terms it can see, such as the
-``pclk`` clock, and the tables above do not yet cover those constraints.
-
+The LEF's obstructions and antenna figures, the GDS beyond its top cell and
+extent, the typical SPEF and Liberty beyond their conditions and delay order,
+and the shift and capture constraints beyond their reading were not checked.
+The hand-off GDS is the flow's final GDS, which the sign-off command's DRC
+and LVS judge, and was not run through them again here. The SPEF of the views
+is extracted again in the view session and was not compared with the flow's
+own final SPEF. The ``resets`` row of section 5 stays open: the views carry
+``hresetn`` into the ``pclk`` synchronizer under the crossing bound, because
+the constraints name internal pins.
