@@ -47,6 +47,13 @@ used, and the record gives the details.
    N6     a312686   north, routed     +0.448   0.00     +0.092  2,437     0     51,666    759,441   third_review.rst
    S9     a312686   SIGNOFF PASS      +0.679   0.00     +0.100  2,176     0     51,657    739,170   third_review.rst
    S10    a312686   north, PASS       +0.499   0.00     +0.082  2,437     0     51,657    734,874   third_review.rst
+   R7     f6ab0b5   routed, GDS       +0.672   0.00     +0.096  519       0     51,666    760,055   closure.rst
+   R8     3f0b7b8   routed, GDS       +0.664   0.00     +0.100  291       0     51,666    760,541   closure.rst
+   N7     3f0b7b8   north, routed     +0.489   0.00     +0.100  3,054     0     51,666    760,676   closure.rst
+   N8     3f0b7b8   north, routed     n/a      n/a      n/a     4,499     n/a   51,666    n/a       closure.rst
+   N9     ca93137   north, routed     +0.238   0.00     +0.097  3,180     0     51,666    755,995   closure.rst
+   S11    5dabc3c   whole sign-off    +0.727   0.00     +0.090  291       0     51,657    731,562   closure.rst
+   S12    d461416   north, PASS       +0.346   0.00     +0.090  3,180     0     51,657    731,428   closure.rst
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell
@@ -62,6 +69,10 @@ S4 failed on the committed feed points, which the new outline had changed, and
 on a bench of 16 runs, over the sign-off command's 12. S5 was stopped before
 its end by a restart of the machine, and S5N failed on taps and on the frozen
 logic. S6 failed on slew only, S7 was stopped once it failed on the same slew,
-and S8 was stopped once it failed on one antenna. Each is described in its
-record. The N runs are the north revision, and their area is on its own
-outline.
+and S8 was stopped once it failed on one antenna. S11 failed on the sdc check
+alone, because the settings gained ``hresetn``'s port budget only after it
+had started, and run S11R renewed that check and the simulation checks on the
+final testbench. R7 placed the corner ceiling under ``u_map`` only, a setting
+that was not committed, N8 was built through routing only, and N7 failed the
+floorplan check. Each is described in its record. The N runs are the north
+revision, and their area is on its own outline.
