@@ -16,3 +16,4 @@ ROMANSH-PDP documents
    integration
    pins_base
    pins_north
+   release_notes
