@@ -234,11 +234,11 @@ IR-drop limit is shared out between the levels, because their drops add. The
 drop of the chip grid up to these pins therefore comes on top of the block's,
 and the chip must hold its own share so that the sum stays within the chip's
 budget. The block's measured drop is reported with its sign-off result, so that
-the remainder can be allotted. In sign-off runs S9 and S10 the block dropped
-0.47% (8.5 mV) in ``base`` and 0.48% (8.6 mV) in ``north`` from its pins at
-the workload's power, so the chip grid may take up to 2.52% of the 3% before
-the sum reaches the limit. A share of 1% for the block
-and 2% for the chip is proposed.
+the remainder can be allotted. In sign-off runs S11 and S12 the block dropped
+0.45% (8.0 mV) in ``base`` and 0.49% (8.9 mV) in ``north`` from its pins at
+the workload's power, so the chip grid may take up to 2.51% of the 3% before
+the sum reaches the limit. A share of 1% for the block and 2% for the chip is
+proposed, which leaves the block half of its share in hand.
 
 7 SRAM estimates
 ================
@@ -276,11 +276,11 @@ The points that stay open are listed in the following table.
    ====================================== ==========================================================
    Point                                  State
    ====================================== ==========================================================
-   Sign-off of ``base``                   SIGNOFF PASS in run S9 (commit a312686)
-   Sign-off of ``north``                  SIGNOFF PASS in run S10 (commit a312686)
-   Pin comparison of ``north``            passes, 221 pins, on the layouts of S9 and S10
+   Sign-off of ``base``                   every check passes in runs S11 and S11R (release 1.0)
+   Sign-off of ``north``                  SIGNOFF PASS in run S12 (release 1.0)
+   Pin comparison of ``north``            passes, 221 pins, on the layouts of R8 and N9
    Frozen outline                         built, from the routed cell area of run R2
-   Share of the IR-drop limit             block 0.48% measured, 1% proposed for the block
+   Share of the IR-drop limit             block 0.49% measured, 1% proposed for the block
    SRAM timing at slow and fast corners   estimate for as long as the kit has a typical view only
    Earliest release of ``hresetn``        taken as the edge itself (0 ns), since the interface
                                           description gives only the latest, 9.0 ns
