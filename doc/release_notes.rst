@@ -20,17 +20,17 @@ each revision.
 
 .. table:: Delivered views
 
-   ================== =================================== ==============================
-   View               Built by                            Where
-   ================== =================================== ==============================
-   GDS                ``make signoff`` or ``make handoff`` ``build/flow/REV/handoff``
-   LEF abstract       ``make handoff``                    ``build/flow/REV/handoff``
-   Liberty, 3 corners ``make handoff``                    ``build/flow/REV/handoff``
-   Routed netlist     ``make handoff``                    ``build/flow/REV/handoff``
-   SPEF, 3 corners    ``make handoff``                    ``build/flow/REV/handoff``
-   SDC, 3 modes       ``make handoff``                    ``build/flow/REV/handoff``
-   Sign-off result    ``make signoff``                    ``build/signoff``
-   ================== =================================== ==============================
+   ================== ========================================= ==============================
+   View               Built by                                  Where
+   ================== ========================================= ==============================
+   GDS                ``make signoff`` or ``make handoff``      ``build/flow/REV/handoff``
+   LEF abstract       ``make handoff``                          ``build/flow/REV/handoff``
+   Liberty, 3 corners ``make handoff``                          ``build/flow/REV/handoff``
+   Routed netlist     ``make handoff``                          ``build/flow/REV/handoff``
+   SPEF, 3 corners    ``make handoff``                          ``build/flow/REV/handoff``
+   SDC, 3 modes       ``make handoff``                          ``build/flow/REV/handoff``
+   Sign-off result    ``make signoff``                          ``build/signoff``
+   ================== ========================================= ==============================
 
 The integration notes give the pins, port budgets, clocks and resets, the
 insertion delays, the power and IR-drop share and the SRAM estimates. The pin

@@ -65,8 +65,7 @@ there. Of the nets on its overflowing edges, 75% were local (under 150 um),
 and the rest were the wires that run between the west column and the rest of
 the band. Those must turn this corner, because the SRAMs block met1, met2 and
 nearly all of met3, and ``u_map`` drops its 65 bottom-edge pins into the same
-rows. The ring street
-and the channels were clear in the base. The north revision added overflow in
+rows. The ring street and the channels were clear in the base. The north revision added overflow in
 the street, which takes the corner-turn staging once the strip is ceded, and
 at the SRAM pin faces.
 

@@ -3,9 +3,9 @@
    first_placement.rst : first synthesis and placement of the full design
    ============================================================================
 
-===================================
+======================================
 First synthesis and placement (P1, P2)
-===================================
+======================================
 
 Runs: ``make flow-detail`` (synthesis, floorplan, power grid, scan swap,
 global placement, scan stitch, legal placement). P1 used commit d78b005 with

@@ -72,7 +72,7 @@ table.
 
 .. table:: Routed design R1
 
-   ================================== ==========================================
+   ================================== ==================================================
    Figure                             Value
    ================================== ==================================================
    Global-route overflow              223 tracks on 199 edges, over the held-back
@@ -84,7 +84,7 @@ table.
    Setup, shift and capture           +17.28 ns, +18.39 ns
    Cell area, taps and repair         734,927 um2
    Utilization, plan's definition     42.62% routed, 39.47% placed
-   ================================== ==========================================
+   ================================== ==================================================
 
 The SRAM paths rest on the typical-only view with a 10% derate and are
 estimates.

@@ -47,6 +47,11 @@ used, and the record gives the details.
    N6     a312686   north, routed     +0.448   0.00     +0.092  2,437     0     51,666    759,441   third_review.rst
    S9     a312686   SIGNOFF PASS      +0.679   0.00     +0.100  2,176     0     51,657    739,170   third_review.rst
    S10    a312686   north, PASS       +0.499   0.00     +0.082  2,437     0     51,657    734,874   third_review.rst
+   P3     a5e098c   placement trial   n/a      n/a      n/a     1,815     n/a   51,666    n/a       closure.rst
+   P4     a5e098c   clock tree trial  n/a      n/a      n/a     932       n/a   51,666    n/a       closure.rst
+   P5     a5e098c   placement trial   n/a      n/a      n/a     753       n/a   51,666    n/a       closure.rst
+   P6     a5e098c   clock tree trial  n/a      n/a      n/a     1,596     n/a   51,666    n/a       closure.rst
+   P7     a5e098c   clock tree trial  n/a      n/a      n/a     500       n/a   51,666    n/a       closure.rst
    R7     f6ab0b5   routed, GDS       +0.672   0.00     +0.096  519       0     51,666    760,055   closure.rst
    R8     3f0b7b8   routed, GDS       +0.664   0.00     +0.100  291       0     51,666    760,541   closure.rst
    N7     3f0b7b8   north, routed     +0.489   0.00     +0.100  3,054     0     51,666    760,676   closure.rst
@@ -74,5 +79,8 @@ alone, because the settings gained ``hresetn``'s port budget only after it
 had started, and run S11R renewed that check and the simulation checks on the
 final testbench. R7 placed the corner ceiling under ``u_map`` only, a setting
 that was not committed, N8 was built through routing only, and N7 failed the
-floorplan check. Each is described in its record. The N runs are the north
+floorplan check. The P runs from P3 on are trials of placement settings on R6's
+stitched netlist, judged by a global route with the clock nets left out or
+after the clock tree, and their overflow is the best of the variants that the
+record lists. Each is described in its record. The N runs are the north
 revision, and their area is on its own outline.
