@@ -34,21 +34,21 @@ split in the following table (unit runs, not the flat netlist).
 
 .. table:: Cells by unit, from synthesis of each unit alone
 
-   ==================== ======== ==========
-   Unit                 Cells    Registers
-   ==================== ======== ==========
-   pdp_corner_turn      16,316   6,252
-   pdp_ht_lane x 8      9,320    1,160
-   pdp_skew_fifo        4,660    2,038
-   pdp_fire_seq         3,374    838
-   pdp_nozzle_comp      3,160    626
-   pdp_stitch           2,791    448
-   pdp_ring             1,427    310
-   pdp_ahb_regs         about 1,275 358
-   pdp_ingress          606      184
-   pdp_err_store        606      177
-   pdp_cfg_cdc          about 555  523
-   ==================== ======== ==========
+   ==================== ============ ==========
+   Unit                 Cells        Registers
+   ==================== ============ ==========
+   pdp_corner_turn      16,316       6,252
+   pdp_ht_lane x 8      9,320        1,160
+   pdp_skew_fifo        4,660        2,038
+   pdp_fire_seq         3,374        838
+   pdp_nozzle_comp      3,160        626
+   pdp_stitch           2,791        448
+   pdp_ring             1,427        310
+   pdp_ahb_regs         about 1,275  358
+   pdp_ingress          606          184
+   pdp_err_store        606          177
+   pdp_cfg_cdc          about 555    523
+   ==================== ============ ==========
 
 The corner turn holds the plan's 5,120 staging flip-flops (eight lanes, two
 groups of 320 dots), each with a hold multiplexer, and the skew FIFOs hold
