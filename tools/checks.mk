@@ -93,3 +93,9 @@ fault-edit:
 	@test -n "$(FAULT_SCRIPT)" || { echo "fault-edit: no FAULT_SCRIPT"; exit 1; }
 	@test ! -L build || { echo "fault-edit: build is a link, so this is no copy of the project"; exit 1; }
 	env FAULT_DB=$(CHECK_DB) $(LAYPNR) -exit $(FAULT_SCRIPT)
+
+# ----------------------------------------------------------------------------
+# Testbench runs and unit tests in poppy
+# ----------------------------------------------------------------------------
+
+include tools/poppy.mk
