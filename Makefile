@@ -10,7 +10,6 @@ JOBS           ?= 8
 include tools/flow.mk
 include tools/equiv.mk
 include tools/checks.mk
-include tools/poppy.mk
 include flow/handoff.mk
 
 .PHONY: help ci bench units lane-trial check-lock signoff-ci picture \
