@@ -301,3 +301,33 @@ the base keeps its setup slack (+0.679 to +0.727 ns) and the north revision
 loses 0.15 ns of it (+0.499 to +0.346 ns); hold changes by less than 10 ps. The excepted endpoints fell from 10,319
 to 8,498, because the recovery and removal of the ``hresetn`` paths are now
 timed, and the sum of the maximum delays from 107 to 72 ns.
+
+6 Release 1.0
+=============
+
+Commit e19fcd2 is release 1.0, tagged ``v1.0``. A clean clone of it, with an
+empty ``build/``, ran ``make signoff SIGNOFF_FLAGS=--release``: both layouts
+side by side, the pin comparison, the project's own checks and a release run
+of the sign-off command for each revision (S13 for ``base``, S14 for
+``north``). The results are given in the following table.
+
+.. table:: Clean-clone release runs S13 and S14, commit e19fcd2
+
+   ======================================= ============================== ==============================
+   Item                                    Base (S13)                     North (S14)
+   ======================================= ============================== ==============================
+   Sign-off, release run                   SIGNOFF PASS, 32 checks        SIGNOFF PASS, 33 checks
+   Faults of the own checks                4 of 4 caught                  4 of 4 caught
+   Recorded figures                        17 of 17 equal to S11 and S11R 17 of 17 equal to S12
+   Final DEF, GDS and netlist              byte-identical to R8           byte-identical to N9
+   Pin comparison                          PASS, 221 pins
+   Own checks                              scan shift, four-state, ties,  the same, all pass
+                                           floorplan: all pass
+   Wall time of ``make signoff``           4,134 s (68 min 54 s), exit 0
+   ======================================= ============================== ==============================
+
+Every figure of the README equals the figures of S13 and S14, which equal
+those of S11 and S12. The faults planted were a moved ring SRAM (floorplan
+check), an open chip select on ``u_map`` (macro ties), a cut scan chain
+(scan shift), a flip-flop without reset (four-state reset, base only) and a
+moved south pin (pin comparison, north only).

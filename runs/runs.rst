@@ -59,6 +59,8 @@ used, and the record gives the details.
    N9     ca93137   north, routed     +0.238   0.00     +0.097  3,180     0     51,666    755,995   closure.rst
    S11    5dabc3c   whole sign-off    +0.727   0.00     +0.090  291       0     51,657    731,562   closure.rst
    S12    d461416   north, PASS       +0.346   0.00     +0.090  3,180     0     51,657    731,428   closure.rst
+   S13    e19fcd2   release, PASS     +0.727   0.00     +0.090  291       0     51,657    731,562   closure.rst
+   S14    e19fcd2   north, release    +0.346   0.00     +0.090  3,180     0     51,657    731,428   closure.rst
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell

@@ -10,21 +10,24 @@ strip along the north edge to the printhead drive block.
 
 ![layout](doc/layout.png)
 
-Release 1.0 is the commit tagged `v1.0`. Both revisions pass the sign-off
-command on its layouts: `north` in run S12 (SIGNOFF PASS), and `base` in run
-S11, whose one failed check, sdc, passed with the rest of the simulation
-checks in run S11R once the settings gave `hresetn` its port budget
-(`runs/closure.rst`). The `north` revision keeps the base's netlist with
-repair cells only (the command's frozen-logic check passes) and every south,
-west and east pin (`make pins` passes). The picture shows the routed `base`
-layout of run R8, made by `make picture`, which also draws
+Release 1.0 is commit e19fcd2, tagged `v1.0`. A clean clone of it rebuilt
+both revisions with `make signoff SIGNOFF_FLAGS=--release` in 68 min 54 s,
+and both release runs of the sign-off command gave SIGNOFF PASS: S13 for
+`base` and S14 for `north`. Their layouts are byte-identical to those of runs
+R8 and N9, and their figures equal those of runs S11 and S12
+(`runs/closure.rst`, section 6). Later commits change documents and the
+naming of one tool include only. The `north` revision keeps the base's netlist
+with repair cells only (the command's frozen-logic check passes) and every
+south, west and east pin (`make pins` passes). The picture shows the routed
+`base` layout of run R8, made by `make picture`, which also draws
 `doc/layout_north.png`.
 
 ## Targets and results
 
 Each target of the requirements is listed below with its measured result for
-both revisions. Sign-off figures come from runs S11 (`base`) and S12
-(`north`), flow figures from runs R8 and N9 (`runs/runs.rst`). SRAM timing
+both revisions. Sign-off figures come from the release runs S13 (`base`) and
+S14 (`north`), and flow figures from runs R8 and N9 (`runs/runs.rst`). SRAM
+timing
 rests on a typical-only view with a 10% derate, so every timing figure through
 a macro is an estimate.
 
@@ -51,8 +54,9 @@ a macro is an estimate.
 ## Closed and open
 
 Closed for both revisions: the whole sign-off command in the modes `func`,
-`shift` and `capture` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (runs S11
-and S12), the north revision's frozen netlist and pins, the project's own
+`shift` and `capture` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, as a
+release run with the faults of the project's own checks (runs S13 and S14),
+the north revision's frozen netlist and pins, the project's own
 checks on the finished layouts (scan shift through all eight chains,
 four-state reset, macro input ties, floorplan and utilization, pin
 comparison), and the hand-off views with their checks (`make handoff`, run
@@ -100,7 +104,7 @@ eight minutes.
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the ECO
 stage included, side by side, and runs the pin comparison, the project's own
 checks (scan shift, four-state reset, macro ties, floorplan) and the whole
-sign-off command for each.
+sign-off command for each, in 69 minutes (runs S13 and S14).
 `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs, which also
 plant the faults of the project's own checks. `make handoff` builds the
 hand-off views of both revisions and checks them, `make congestion` splits the
