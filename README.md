@@ -27,9 +27,8 @@ south, west and east pin (`make pins` passes). The picture shows the routed
 Each target of the requirements is listed below with its measured result for
 both revisions. Sign-off figures come from the release runs S13 (`base`) and
 S14 (`north`), and flow figures from runs R8 and N9 (`runs/runs.rst`). SRAM
-timing
-rests on a typical-only view with a 10% derate, so every timing figure through
-a macro is an estimate.
+timing rests on a typical-only view with a 10% derate, so every timing figure
+through a macro is an estimate.
 
 | Target | Required | base | north |
 |---|---|---|---|
