@@ -22,17 +22,9 @@ fi
 # Sources
 # ============================================================================
 
-json() {
-  python3 -c "import json,sys; d=json.load(open('design.json')); print($1)"
-}
-
-rtl=$(json "' '.join(d['files'])")
-bench_files=$(json "' '.join(d['bench']['files'])")
-bench_top=$(json "d['bench']['top']")
-period=$(json "d['clocks'][0]['period_ns']")
-
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+# The design files of design.json, whatever BENCH_RTL says
+unset BENCH_RTL
+source tb/bench_sources.sh
 
 mkdir -p "$out"
 {
@@ -46,12 +38,7 @@ mkdir -p "$out"
   done
 } > "$out/files.f"
 
-for file in $rtl $bench_files "$sram" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
-  if [ ! -f "$file" ]; then
-    echo "bench_fourstate: missing $file"
-    exit 1
-  fi
-done
+check_bench_sources bench_fourstate || exit 1
 
 # ============================================================================
 # Run

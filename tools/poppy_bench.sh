@@ -20,26 +20,10 @@ seconds=${POPPY_SECONDS:-900}
 # Sources
 # ============================================================================
 
-json() {
-  python3 -c "import json,sys; d=json.load(open('design.json')); print($1)"
-}
-
-rtl=${BENCH_RTL:-$(json "' '.join(d['files'])")}
-bench_files=$(json "' '.join(d['bench']['files'])")
-bench_top=$(json "d['bench']['top']")
-period=$(json "d['clocks'][0]['period_ns']")
-mapfile -t runs < <(json "'\n'.join(d['bench']['plusargs'])")
-
-sram=$PDK_ROOT/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v
-cells=$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+source tb/bench_sources.sh
 
 command -v poppy > /dev/null 2>&1 || { echo "poppy_bench: no poppy on PATH"; exit 1; }
-for file in $rtl $bench_files "$sram" "$cells/primitives.v" "$cells/sky130_fd_sc_hd.v"; do
-  if [ ! -f "$file" ]; then
-    echo "poppy_bench: missing $file"
-    exit 1
-  fi
-done
+check_bench_sources poppy_bench || exit 1
 
 mkdir -p "$out/logs"
 {
