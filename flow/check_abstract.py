@@ -201,6 +201,23 @@ def microns(shape, units):
     return f"{layer} ({' '.join(f'{value / units:.3f}' for value in box)})"
 
 
+# Shapes, direction and use of one pin against the pin it should equal, the
+# expected shapes moved by dx, dy
+def pin_differences(name, expected_pin, found_pin, dx, dy, units, expected_in, found_in):
+    differences = []
+    expected = shifted(expected_pin["shapes"], dx, dy)
+    found = found_pin["shapes"]
+    if expected != found:
+        missing = [microns(shape, units) for shape in expected if shape not in found]
+        extra = [microns(shape, units) for shape in found if shape not in expected]
+        differences.append(f"{name}: shapes of {expected_in} not in {found_in} {missing[:3]}, "
+                           f"shapes of {found_in} not in {expected_in} {extra[:3]}")
+    for field in ("direction", "use"):
+        if expected_pin[field] != found_pin[field]:
+            differences.append(f"{name}: {field} {found_pin[field]} in {found_in}, {expected_pin[field]} in {expected_in}")
+    return differences
+
+
 # Placed at 0 0, the LEF's shapes count from the die's lower left corner.
 def lef_against_def(lef_path, def_path, macro):
     units, die, def_pins = read_def(def_path)
@@ -218,15 +235,7 @@ def lef_against_def(lef_path, def_path, macro):
         if name not in def_pins:
             differences.append(f"{name}: in the LEF, not in the DEF")
             continue
-        expected = shifted(def_pins[name]["shapes"], dx, dy)
-        found = lef_pins[name]["shapes"]
-        if expected != found:
-            missing = [microns(shape, units) for shape in expected if shape not in found]
-            extra = [microns(shape, units) for shape in found if shape not in expected]
-            differences.append(f"{name}: DEF shapes not in the LEF {missing[:3]}, LEF shapes not in the DEF {extra[:3]}")
-        for field in ("direction", "use"):
-            if def_pins[name][field] != lef_pins[name][field]:
-                differences.append(f"{name}: {field} {lef_pins[name][field]} in the LEF, {def_pins[name][field]} in the DEF")
+        differences += pin_differences(name, def_pins[name], lef_pins[name], dx, dy, units, "the DEF", "the LEF")
 
     edges = {}
     for content in lef_pins.values():
@@ -272,15 +281,7 @@ def north_against_base(base_lef, north_lef, base_def, north_def, macro):
         if name not in north_pins:
             differences.append(f"{name}: missing in the north revision")
             continue
-        expected = shifted(content["shapes"], dx, dy)
-        found = north_pins[name]["shapes"]
-        if expected != found:
-            missing = [microns(shape, units) for shape in expected if shape not in found]
-            extra = [microns(shape, units) for shape in found if shape not in expected]
-            differences.append(f"{name}: base shapes not in the north revision {missing[:3]}, north shapes not in the base {extra[:3]}")
-        for field in ("direction", "use"):
-            if content[field] != north_pins[name][field]:
-                differences.append(f"{name}: {field} {north_pins[name][field]} in the north revision, {content[field]} in the base")
+        differences += pin_differences(name, content, north_pins[name], dx, dy, units, "the base", "the north revision")
     for name, content in sorted(north_pins.items()):
         if name not in base_pins:
             differences.append(f"{name}: in the north revision, not in the base")
