@@ -10,6 +10,7 @@ module pdp_cfg_cdc (
   input  logic         prst_n_pin,
   input  logic         hresetn_pin,
   input  logic         scan_mode,
+  input  logic         scan_en,
 
   // Fabric side
   input  logic         host_start,
@@ -274,7 +275,17 @@ module pdp_cfg_cdc (
   end
 
   // Shadow configuration
-  always_ff @(posedge pclk or negedge prst_n) begin
+  // The shadow registers load once a job, so they take a gated clock.
+  logic shadow_clk;
+
+  pdp_clock_gate u_shadow_clock_gate (
+    .clk         (pclk),
+    .enable      (start_accept),
+    .test_enable (scan_en),
+    .gclk        (shadow_clk)
+  );
+
+  always_ff @(posedge shadow_clk or negedge prst_n) begin
     if (!prst_n) begin
       cfg_lines[15:3] <= '0;
       cfg_weights     <= '0;
@@ -288,7 +299,7 @@ module pdp_cfg_cdc (
       cfg_start_addr  <= '0;
       cfg_rot_step    <= '0;
       cfg_ramp        <= '0;
-    end else if (start_accept) begin
+    end else begin
       cfg_lines[15:3] <= reg_lines[15:3];
       cfg_weights     <= reg_weights;
       cfg_threshold   <= reg_threshold;

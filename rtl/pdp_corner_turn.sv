@@ -7,6 +7,7 @@ module pdp_corner_turn #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 job_start,
 
   input  logic [2*LANES-1:0]   group_valid,
@@ -74,16 +75,33 @@ module pdp_corner_turn #(
   logic [GROUPS-1:0]   drain_end;
   logic [4:0]          lane_place   [LANES];
 
-  always_ff @(posedge clk) begin
-    for (int group = 0; group < GROUPS; group++) begin
-      for (int row = 0; row < 8; row++) begin
-        logic fill;
-        fill = group_valid[group] && (group_row[3*group +: 3] == 3'(row));
-        if (fill || drain_shift[group]) begin
-          staging[group][row] <= {staging[group][row][38:0], fill & group_dot[group]};
-        end
+  // A row shifts only while it fills or drains, about one cycle in eight
+  // over a line, so each row has a clock gate instead of a hold path.
+  for (genvar group = 0; group < GROUPS; group++) begin : g_staging
+    for (genvar row = 0; row < 8; row++) begin : g_row
+      logic        fill;
+      logic        row_clk;
+      logic [39:0] shift_row;
+
+      assign fill = group_valid[group] && (group_row[3*group +: 3] == 3'(row));
+
+      pdp_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (fill | drain_shift[group]),
+        .test_enable (scan_en),
+        .gclk        (row_clk)
+      );
+
+      always_ff @(posedge row_clk) begin
+        shift_row <= {shift_row[38:0], fill & group_dot[group]};
       end
 
+      assign staging[group][row] = shift_row;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int group = 0; group < GROUPS; group++) begin
       if (group_valid[group] && group_first[group]) begin
         group_place[group]  <= lane_place[group / 2];
         group_die_q[group]  <= group_die[2*group +: 2];
@@ -400,15 +418,36 @@ module pdp_corner_turn #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int macro = 0; macro < MACROS; macro++) begin
-      if (queue_push[macro]) begin
-        queue_entry_row[macro][queue_write_pointer[macro]]  <= channel_row[queue_source[macro]];
-        queue_entry_byte[macro][queue_write_pointer[macro]] <= channel_byte[queue_source[macro]];
-        queue_entry_data[macro][queue_write_pointer[macro]] <= channel_data[queue_source[macro]];
-        queue_entry_last[macro][queue_write_pointer[macro]] <= (channel_address[queue_source[macro]] >= 6'd34);
-        queue_entry_slot[macro][queue_write_pointer[macro]] <= channel_group[queue_source[macro]];
+  // Queue entries, each behind its own clock gate
+  for (genvar macro = 0; macro < MACROS; macro++) begin : g_queue
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic       entry_clk;
+      logic [8:0] entry_row;
+      logic [1:0] entry_byte;
+      logic [7:0] entry_data;
+      logic       entry_last;
+      logic [3:0] entry_slot;
+
+      pdp_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (queue_push[macro] && (queue_write_pointer[macro] == 2'(entry))),
+        .test_enable (scan_en),
+        .gclk        (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_row  <= channel_row[queue_source[macro]];
+        entry_byte <= channel_byte[queue_source[macro]];
+        entry_data <= channel_data[queue_source[macro]];
+        entry_last <= (channel_address[queue_source[macro]] >= 6'd34);
+        entry_slot <= channel_group[queue_source[macro]];
       end
+
+      assign queue_entry_row[macro][entry]  = entry_row;
+      assign queue_entry_byte[macro][entry] = entry_byte;
+      assign queue_entry_data[macro][entry] = entry_data;
+      assign queue_entry_last[macro][entry] = entry_last;
+      assign queue_entry_slot[macro][entry] = entry_slot;
     end
   end
 

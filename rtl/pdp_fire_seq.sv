@@ -5,6 +5,7 @@
 module pdp_fire_seq (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          scan_en,
 
   input  logic          job_start,
   input  logic [15:0]   cfg_lines,
@@ -476,11 +477,25 @@ module pdp_fire_seq (
       stage_address[stage] <= stage_address[stage - 1];
       stage_sol[stage]     <= stage_sol[stage - 1];
     end
+  end
 
-    if (stage_valid[3]) begin
-      fifo_entry[fifo_write_pointer] <= {stage_sol[3], stage_die[3], stage_address[3],
-                                         stage_blank[3] ? 32'd0 : read_data};
+  // FIFO entries, each behind its own clock gate
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_fifo
+    logic        entry_clk;
+    logic [40:0] entry_word;
+
+    pdp_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (stage_valid[3] && (fifo_write_pointer == 3'(entry))),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_word <= {stage_sol[3], stage_die[3], stage_address[3], stage_blank[3] ? 32'd0 : read_data};
     end
+
+    assign fifo_entry[entry] = entry_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -7,6 +7,7 @@ module pdp_skew_fifo #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // Job configuration
   input  logic         job_start,
@@ -67,12 +68,19 @@ module pdp_skew_fifo #(
   // Dead flags, one per column, shared by all rows
   // ==========================================================================
 
+  // The delay lines move only on steps, so they shift on a gated clock.
   logic [CHAIN:1] dead_chain;
+  logic           dead_clk;
 
-  always_ff @(posedge clk) begin
-    if (step) begin
-      dead_chain <= {dead_chain[CHAIN-1:1], pixel_dead};
-    end
+  pdp_clock_gate u_dead_clock_gate (
+    .clk         (clk),
+    .enable      (step),
+    .test_enable (scan_en),
+    .gclk        (dead_clk)
+  );
+
+  always_ff @(posedge dead_clk) begin
+    dead_chain <= {dead_chain[CHAIN-1:1], pixel_dead};
   end
 
   assign lane_in_dead[0] = pixel_dead;
@@ -81,15 +89,23 @@ module pdp_skew_fifo #(
   // Pixel delay lines, row k delayed by k (4 + SKEW_EXTRA) steps
   // ==========================================================================
 
+  // Row k's clock also shifts the error link into lane k.
+  logic [LANES-1:1] row_clk;
+
   for (genvar k = 1; k < LANES; k++) begin : g_row
     logic [7:0] chain [1:SKEW_MAX*k];
 
-    always_ff @(posedge clk) begin
-      if (step) begin
-        chain[1] <= pixel_data[8*k +: 8];
-        for (int j = 2; j <= SKEW_MAX*k; j++) begin
-          chain[j] <= chain[j-1];
-        end
+    pdp_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (step),
+      .test_enable (scan_en),
+      .gclk        (row_clk[k])
+    );
+
+    always_ff @(posedge row_clk[k]) begin
+      chain[1] <= pixel_data[8*k +: 8];
+      for (int j = 2; j <= SKEW_MAX*k; j++) begin
+        chain[j] <= chain[j-1];
       end
     end
 
@@ -165,12 +181,10 @@ module pdp_skew_fifo #(
     assign source = lane_out_error[9*(k-1) +: 9];
     assign tap    = 3 - LANE_LATENCY + int'(cfg_skew_extra);
 
-    always_ff @(posedge clk) begin
-      if (step) begin
-        delay[1] <= source;
-        for (int j = 2; j <= ERROR_DEPTH; j++) begin
-          delay[j] <= delay[j-1];
-        end
+    always_ff @(posedge row_clk[k]) begin
+      delay[1] <= source;
+      for (int j = 2; j <= ERROR_DEPTH; j++) begin
+        delay[j] <= delay[j-1];
       end
     end
 

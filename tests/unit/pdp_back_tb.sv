@@ -99,6 +99,7 @@ module pdp_back_tb;
   pdp_corner_turn u_corner_turn (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (1'b0),
     .job_start        (job_start),
     .group_valid      (group_valid),
     .group_dot        (group_dot),
@@ -150,6 +151,7 @@ module pdp_back_tb;
   pdp_fire_seq u_fire_seq (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .job_start       (job_start),
     .cfg_lines       (cfg_lines),
     .cfg_stagger     (cfg_stagger),
@@ -179,13 +181,14 @@ module pdp_back_tb;
 
   for (genvar macro = 0; macro < 6; macro++) begin : g_ring
     pdp_sram_512x32 u_sram (
-      .clk    (clk),
-      .req    (ring_sram_req[macro]),
-      .we     (ring_sram_we[macro]),
-      .wmask  (ring_sram_wmask[4*macro +: 4]),
-      .addr   (ring_sram_addr[9*macro +: 9]),
-      .wdata  (ring_sram_wdata[32*macro +: 32]),
-      .rdata  (ring_sram_rdata[32*macro +: 32])
+      .clk     (clk),
+      .scan_en (1'b0),
+      .req     (ring_sram_req[macro]),
+      .we      (ring_sram_we[macro]),
+      .wmask   (ring_sram_wmask[4*macro +: 4]),
+      .addr    (ring_sram_addr[9*macro +: 9]),
+      .wdata   (ring_sram_wdata[32*macro +: 32]),
+      .rdata   (ring_sram_rdata[32*macro +: 32])
     );
   end
 

@@ -167,6 +167,7 @@ module pdp_ctrl_tb;
     .prst_n_pin          (prst_n_pin),
     .hresetn_pin         (hresetn_pin),
     .scan_mode           (scan_mode),
+    .scan_en             (1'b0),
     .host_start          (host_start),
     .host_start_pending  (host_start_pending),
     .host_busy           (host_busy),

@@ -150,6 +150,7 @@ module pdp_front_tb;
   pdp_skew_fifo u_skew_fifo (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (1'b0),
     .job_start          (job_start),
     .cfg_skew_extra     (cfg_skew_extra),
     .step               (step),
@@ -221,33 +222,36 @@ module pdp_front_tb;
   );
 
   pdp_sram_512x32 u_map (
-    .clk   (clk),
-    .req   (map_sram_req),
-    .we    (map_sram_we),
-    .wmask (map_sram_wmask),
-    .addr  (map_sram_addr),
-    .wdata (map_sram_wdata),
-    .rdata (map_sram_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .req     (map_sram_req),
+    .we      (map_sram_we),
+    .wmask   (map_sram_wmask),
+    .addr    (map_sram_addr),
+    .wdata   (map_sram_wdata),
+    .rdata   (map_sram_rdata)
   );
 
   pdp_sram_512x32 u_err0 (
-    .clk   (clk),
-    .req   (err0_sram_req),
-    .we    (err0_sram_we),
-    .wmask (err0_sram_wmask),
-    .addr  (err0_sram_addr),
-    .wdata (err0_sram_wdata),
-    .rdata (err0_sram_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .req     (err0_sram_req),
+    .we      (err0_sram_we),
+    .wmask   (err0_sram_wmask),
+    .addr    (err0_sram_addr),
+    .wdata   (err0_sram_wdata),
+    .rdata   (err0_sram_rdata)
   );
 
   pdp_sram_512x32 u_err1 (
-    .clk   (clk),
-    .req   (err1_sram_req),
-    .we    (err1_sram_we),
-    .wmask (err1_sram_wmask),
-    .addr  (err1_sram_addr),
-    .wdata (err1_sram_wdata),
-    .rdata (err1_sram_rdata)
+    .clk     (clk),
+    .scan_en (1'b0),
+    .req     (err1_sram_req),
+    .we      (err1_sram_we),
+    .wmask   (err1_sram_wmask),
+    .addr    (err1_sram_addr),
+    .wdata   (err1_sram_wdata),
+    .rdata   (err1_sram_rdata)
   );
 
   // ==========================================================================
