@@ -4,6 +4,7 @@
 
 module pdp_sram_512x32 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        req,
   input  logic        we,
   input  logic [3:0]  wmask,
@@ -14,10 +15,20 @@ module pdp_sram_512x32 (
 
   logic [31:0] dout;
   logic        read_pending;
+  logic        macro_clk;
+
+  // The macro draws the same energy on every clock edge, selected or not,
+  // so its clock runs only in cycles with an access.
+  pdp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (req),
+    .test_enable (scan_en),
+    .gclk        (macro_clk)
+  );
 
   // Port 1 faces away from the logic and is held deselected
   sky130_sram_2kbyte_1rw1r_32x512_8 u_macro (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (~req),
     .web0   (~we),
     .wmask0 (wmask),

@@ -134,93 +134,102 @@ module romansh_pdp (
   logic [32*MACROS-1:0] ring_sram_rdata;
 
   pdp_sram_512x32 u_map (
-    .clk   (pclk),
-    .req   (map_sram_req),
-    .we    (map_sram_we),
-    .wmask (map_sram_wmask),
-    .addr  (map_sram_addr),
-    .wdata (map_sram_wdata),
-    .rdata (map_sram_rdata)
+    .clk     (pclk),
+    .scan_en (scan_en),
+    .req     (map_sram_req),
+    .we      (map_sram_we),
+    .wmask   (map_sram_wmask),
+    .addr    (map_sram_addr),
+    .wdata   (map_sram_wdata),
+    .rdata   (map_sram_rdata)
   );
 
   pdp_sram_512x32 u_err0 (
-    .clk   (pclk),
-    .req   (err0_sram_req),
-    .we    (err0_sram_we),
-    .wmask (err0_sram_wmask),
-    .addr  (err0_sram_addr),
-    .wdata (err0_sram_wdata),
-    .rdata (err0_sram_rdata)
+    .clk     (pclk),
+    .scan_en (scan_en),
+    .req     (err0_sram_req),
+    .we      (err0_sram_we),
+    .wmask   (err0_sram_wmask),
+    .addr    (err0_sram_addr),
+    .wdata   (err0_sram_wdata),
+    .rdata   (err0_sram_rdata)
   );
 
   pdp_sram_512x32 u_err1 (
-    .clk   (pclk),
-    .req   (err1_sram_req),
-    .we    (err1_sram_we),
-    .wmask (err1_sram_wmask),
-    .addr  (err1_sram_addr),
-    .wdata (err1_sram_wdata),
-    .rdata (err1_sram_rdata)
+    .clk     (pclk),
+    .scan_en (scan_en),
+    .req     (err1_sram_req),
+    .we      (err1_sram_we),
+    .wmask   (err1_sram_wmask),
+    .addr    (err1_sram_addr),
+    .wdata   (err1_sram_wdata),
+    .rdata   (err1_sram_rdata)
   );
 
   pdp_sram_512x32 u_ring0 (
-    .clk   (pclk),
-    .req   (ring_sram_req[0]),
-    .we    (ring_sram_we[0]),
-    .wmask (ring_sram_wmask[3:0]),
-    .addr  (ring_sram_addr[8:0]),
-    .wdata (ring_sram_wdata[31:0]),
-    .rdata (ring_sram_rdata[31:0])
+    .clk     (pclk),
+    .scan_en (scan_en),
+    .req     (ring_sram_req[0]),
+    .we      (ring_sram_we[0]),
+    .wmask   (ring_sram_wmask[3:0]),
+    .addr    (ring_sram_addr[8:0]),
+    .wdata   (ring_sram_wdata[31:0]),
+    .rdata   (ring_sram_rdata[31:0])
   );
 
   pdp_sram_512x32 u_ring1 (
-    .clk   (pclk),
-    .req   (ring_sram_req[1]),
-    .we    (ring_sram_we[1]),
-    .wmask (ring_sram_wmask[7:4]),
-    .addr  (ring_sram_addr[17:9]),
-    .wdata (ring_sram_wdata[63:32]),
-    .rdata (ring_sram_rdata[63:32])
+    .clk     (pclk),
+    .scan_en (scan_en),
+    .req     (ring_sram_req[1]),
+    .we      (ring_sram_we[1]),
+    .wmask   (ring_sram_wmask[7:4]),
+    .addr    (ring_sram_addr[17:9]),
+    .wdata   (ring_sram_wdata[63:32]),
+    .rdata   (ring_sram_rdata[63:32])
   );
 
   pdp_sram_512x32 u_ring2 (
-    .clk   (pclk),
-    .req   (ring_sram_req[2]),
-    .we    (ring_sram_we[2]),
-    .wmask (ring_sram_wmask[11:8]),
-    .addr  (ring_sram_addr[26:18]),
-    .wdata (ring_sram_wdata[95:64]),
-    .rdata (ring_sram_rdata[95:64])
+    .clk     (pclk),
+    .scan_en (scan_en),
+    .req     (ring_sram_req[2]),
+    .we      (ring_sram_we[2]),
+    .wmask   (ring_sram_wmask[11:8]),
+    .addr    (ring_sram_addr[26:18]),
+    .wdata   (ring_sram_wdata[95:64]),
+    .rdata   (ring_sram_rdata[95:64])
   );
 
   pdp_sram_512x32 u_ring3 (
-    .clk   (pclk),
-    .req   (ring_sram_req[3]),
-    .we    (ring_sram_we[3]),
-    .wmask (ring_sram_wmask[15:12]),
-    .addr  (ring_sram_addr[35:27]),
-    .wdata (ring_sram_wdata[127:96]),
-    .rdata (ring_sram_rdata[127:96])
+    .clk     (pclk),
+    .scan_en (scan_en),
+    .req     (ring_sram_req[3]),
+    .we      (ring_sram_we[3]),
+    .wmask   (ring_sram_wmask[15:12]),
+    .addr    (ring_sram_addr[35:27]),
+    .wdata   (ring_sram_wdata[127:96]),
+    .rdata   (ring_sram_rdata[127:96])
   );
 
   pdp_sram_512x32 u_ring4 (
-    .clk   (pclk),
-    .req   (ring_sram_req[4]),
-    .we    (ring_sram_we[4]),
-    .wmask (ring_sram_wmask[19:16]),
-    .addr  (ring_sram_addr[44:36]),
-    .wdata (ring_sram_wdata[159:128]),
-    .rdata (ring_sram_rdata[159:128])
+    .clk     (pclk),
+    .scan_en (scan_en),
+    .req     (ring_sram_req[4]),
+    .we      (ring_sram_we[4]),
+    .wmask   (ring_sram_wmask[19:16]),
+    .addr    (ring_sram_addr[44:36]),
+    .wdata   (ring_sram_wdata[159:128]),
+    .rdata   (ring_sram_rdata[159:128])
   );
 
   pdp_sram_512x32 u_ring5 (
-    .clk   (pclk),
-    .req   (ring_sram_req[5]),
-    .we    (ring_sram_we[5]),
-    .wmask (ring_sram_wmask[23:20]),
-    .addr  (ring_sram_addr[53:45]),
-    .wdata (ring_sram_wdata[191:160]),
-    .rdata (ring_sram_rdata[191:160])
+    .clk     (pclk),
+    .scan_en (scan_en),
+    .req     (ring_sram_req[5]),
+    .we      (ring_sram_we[5]),
+    .wmask   (ring_sram_wmask[23:20]),
+    .addr    (ring_sram_addr[53:45]),
+    .wdata   (ring_sram_wdata[191:160]),
+    .rdata   (ring_sram_rdata[191:160])
   );
 
   // ==========================================================================
@@ -304,6 +313,7 @@ module romansh_pdp (
     .prst_n_pin          (prst_n),
     .hresetn_pin         (hresetn),
     .scan_mode           (scan_mode),
+    .scan_en             (scan_en),
     .host_start          (host_start),
     .host_start_pending  (host_start_pending),
     .host_busy           (host_busy),
@@ -450,6 +460,7 @@ module romansh_pdp (
   ) u_skew_fifo (
     .clk                (pclk),
     .rst_n              (prst_sync_n),
+    .scan_en            (scan_en),
     .job_start          (job_start),
     .cfg_skew_extra     (cfg_skew_extra),
     .step               (step),
@@ -574,6 +585,7 @@ module romansh_pdp (
   ) u_corner_turn (
     .clk              (pclk),
     .rst_n            (prst_sync_n),
+    .scan_en          (scan_en),
     .job_start        (job_start),
     .group_valid      (group_valid),
     .group_dot        (group_dot),
@@ -625,6 +637,7 @@ module romansh_pdp (
   pdp_fire_seq u_fire_seq (
     .clk            (pclk),
     .rst_n          (prst_sync_n),
+    .scan_en        (scan_en),
     .job_start      (job_start),
     .cfg_lines      (cfg_lines),
     .cfg_stagger    (cfg_stagger),
