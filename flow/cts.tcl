@@ -26,18 +26,24 @@ detailed_placement
 # ----------------------------------------------------------------------------
 
 # The tree builder gives the SRAM clock pins clusters of their own, whose
-# long wires came out 0.6 ns late once routed. The pins leave the clock for
-# the build, and each then gets a leaf buffer of its own beside it, driven
-# from the net above the nearest register leaf, so that it stands at the
-# registers' depth of the tree.
-set sram_clocks {}
+# long wires came out 0.6 ns late once routed. Each SRAM clock comes through
+# its own clock gate, which leaves the clock for the build. The gate is then
+# moved beside the macro's clock pin and driven from the net above the
+# nearest register leaf, so that the macro stands at the registers' depth
+# of the tree.
+set sram_gates {}
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm clk0]
   if {![[$inst getMaster] isBlock] || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     continue
   }
-  lappend sram_clocks $iterm [clock_port [$iterm getNet]]
-  $iterm disconnect
+  set driver [driver_of [$iterm getNet]]
+  if {$driver eq "" || [string match *dbBTerm* $driver] || ![string match *sdlclkp* [[[$driver getInst] getMaster] getName]]} {
+    error "cts: [$inst getName]/clk0 is not driven by a clock gate"
+  }
+  set gate_clock [[$driver getInst] findITerm CLK]
+  lappend sram_gates $iterm $gate_clock [clock_port [$gate_clock getNet]]
+  $gate_clock disconnect
 }
 
 # The lane clock gates sit in the pclk tree, whose leaves are balanced
@@ -86,7 +92,7 @@ foreach inst [$block getInsts] {
 }
 
 set dbu [[$block getTech] getDbUnitsPerMicron]
-foreach {iterm port} $sram_clocks {
+foreach {iterm gate_clock port} $sram_gates {
   lassign [$iterm getAvgXY] found pin_x pin_y
   set best ""
   foreach leaf $leaves {
@@ -104,12 +110,11 @@ foreach {iterm port} $sram_clocks {
   if {$best eq ""} {
     error "cts: no register leaf of $port for [[$iterm getInst] getName]"
   }
-  set sram [[$iterm getInst] getName]
-  $iterm connect [[$best findITerm A] getNet]
-  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $sram/clk0] \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name clkbuf_sram -net_name clknet_sram
-  puts [format "cts: %s/clk0 beside %s, %.0f um apart" $sram [$best getName] [expr {double($best_distance) / $dbu}]]
+  set gate [$gate_clock getInst]
+  $gate_clock connect [[$best findITerm A] getNet]
+  $gate setLocation $pin_x $pin_y
+  puts [format "cts: %s beside %s/clk0, driven from above %s, %.0f um apart" [$gate getName] \
+    [[$iterm getInst] getName] [$best getName] [expr {double($best_distance) / $dbu}]]
 }
 detailed_placement
 
