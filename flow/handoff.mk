@@ -17,22 +17,29 @@ handoff_checks = build/flow/$(1)/handoff/checks
 handoff-check: handoff-abstract handoff-liberty handoff-sdc handoff-timing
 
 # ----------------------------------------------------------------------------
-# LEF pins against the layout, and the north revision against the base
+# LEF against the layout and release 1.0, north pins against the base
 # ----------------------------------------------------------------------------
 
-# The check must also fail on a scratch copy of the base LEF with the first
-# shape of ct_valid moved 0.46 um along the edge. The copy is removed again,
-# so that no wrong LEF stays among the views.
+# Pins of release 1.0, which the chip integrator holds
+abstract_reference = tests/cases/abstract_pins_$(1)_1.0.txt
+
+# The checks must also fail on two scratch copies of the base LEF: one with
+# the first shape of ct_valid moved 0.46 um along the edge, against the layout
+# and against release 1.0, and one without the gate area of ct_valid. The
+# copies are removed again, so that no wrong LEF stays among the views.
 handoff-abstract:
 	@status=0; \
 	for revision in $(HANDOFF_REVISIONS); do \
 	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) def \
 	    build/flow/$$revision/handoff/$(DESIGN_NAME).lef build/flow/$$revision/final.def || status=1; \
+	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) compare \
+	    build/flow/$$revision/handoff/$(DESIGN_NAME).lef $(call abstract_reference,$${revision}) || status=1; \
 	done; \
 	$(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) north \
 	  $(call handoff_views,base)/$(DESIGN_NAME).lef $(call handoff_views,north)/$(DESIGN_NAME).lef \
 	  build/flow/base/final.def build/flow/north/final.def || status=1; \
 	mkdir -p $(call handoff_checks,base); \
+	\
 	moved=$(call handoff_checks,base)/moved_pin.lef; \
 	awk '/^ *PIN ct_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.46); $$4 = sprintf("%.3f", $$4 + 0.46); pin = 0 } { print }' \
 	  $(call handoff_views,base)/$(DESIGN_NAME).lef > $$moved; \
@@ -44,8 +51,27 @@ handoff-abstract:
 	  code=$$?; \
 	  grep -E "ct_valid|FAIL|PASS" $(call handoff_checks,base)/moved_pin.log | sed 's/^/moved pin: /'; \
 	  if [ $$code -ne 1 ]; then echo "abstract: the check passed a moved pin"; status=1; fi; \
+	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) compare $$moved $(call abstract_reference,base) \
+	    > $(call handoff_checks,base)/moved_pin_release.log; \
+	  code=$$?; \
+	  grep -E "ct_valid|FAIL|PASS" $(call handoff_checks,base)/moved_pin_release.log | sed 's/^/moved pin, release 1.0: /'; \
+	  if [ $$code -ne 1 ]; then echo "abstract: the release comparison passed a moved pin"; status=1; fi; \
 	fi; \
 	rm -f $$moved; \
+	\
+	ungated=$(call handoff_checks,base)/no_gate_area.lef; \
+	awk '/^ *PIN ct_valid$$/ { pin = 1 } pin && $$1 == "ANTENNAGATEAREA" { pin = 0; next } { print }' \
+	  $(call handoff_views,base)/$(DESIGN_NAME).lef > $$ungated; \
+	if cmp -s $$ungated $(call handoff_views,base)/$(DESIGN_NAME).lef; then \
+	  echo "abstract: the scratch copy removed no gate area"; status=1; \
+	else \
+	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) def $$ungated build/flow/base/final.def \
+	    > $(call handoff_checks,base)/no_gate_area.log; \
+	  code=$$?; \
+	  grep -E "ct_valid|FAIL|PASS" $(call handoff_checks,base)/no_gate_area.log | sed 's/^/no gate area: /'; \
+	  if [ $$code -ne 1 ]; then echo "abstract: the check passed an input without gate area"; status=1; fi; \
+	fi; \
+	rm -f $$ungated; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
