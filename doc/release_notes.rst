@@ -79,3 +79,18 @@ The limits and open items of release 1.0 are given in the following table.
    IR-drop share                          1% proposed for the block, to be agreed with the chip
    North strip                            both revisions ship until the chip floorplan is decided
    ====================================== ==========================================================
+
+5 Releases
+==========
+
+A release is named by the commit that it is built from. A tag on that commit
+is only an addition to this name, because a tag can be moved or deleted while
+the commit stays. The releases are given in the following table.
+
+.. table:: Releases
+
+   ======= =========== ========== ================================================================
+   Release Commit      Date       Contents
+   ======= =========== ========== ================================================================
+   1.0     ``e19fcd2`` 2026-12-20 ``base`` and ``north`` signed off and handed off on one netlist
+   ======= =========== ========== ================================================================
