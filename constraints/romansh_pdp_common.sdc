@@ -111,18 +111,19 @@ set_false_path -hold -from [get_ports prst_n]
 
 # Fabric-domain reset
 # hresetn rises at most the AHB input budget after an hclk edge, so it is an
-# hclk input, and recovery and removal of the bus interface flip-flops, which
-# take it without a synchronizer, are timed at every corner.
+# hclk input. Recovery and removal of every hclk flip-flop that it clears, the
+# bus interface and both stages of u_hrst_sync, are timed at every corner.
 set_input_delay  {*}$at_hclk -max $ahb_in  [get_ports hresetn]
 set_input_delay  {*}$at_hclk -min 0.0      [get_ports hresetn]
 
-# Reset synchronizers
-# The two stages take the release on either clock, so only the assertion is
-# bounded, to one hclk period from the launching edge, and removal is not
-# checked there.
-set hresetn_synchronizers [get_pins {u_hrst_sync.stage*/RESET_B u_cfg_cdc.u_fabric_reset_print.stage*/RESET_B}]
-set_max_delay $hclk_period -from [get_ports hresetn] -to $hresetn_synchronizers
-set_false_path -hold -from [get_ports hresetn] -to $hresetn_synchronizers
+# Fabric reset into the print domain
+# hresetn also clears the print-domain synchronizer of the crossing, so its
+# release there is an hclk to pclk crossing. The input budget leaves too
+# little of the crossing bound for the hclk tree and the route from the east
+# edge, so this path is bounded to one hclk period from the launching edge
+# instead. The synchronizer takes the release, so removal stays unchecked
+# under the crossing's hold false path.
+set_max_delay $hclk_period -from [get_ports hresetn] -to [get_clocks pclk]
 
 # Reset to slave ready
 # hresetn holds hreadyout through gates. The first transfer after release has
