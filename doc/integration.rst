@@ -146,15 +146,14 @@ rising edge after the release and so keep a transfer whose address phase ends
 on that edge. The register file behind them leaves reset through a two-flop
 synchronizer on the second edge, and ``hreadyout`` is held low until then. The
 constraints take ``hresetn`` as an ``hclk`` input that rises between 0 and
-9.0 ns after the edge, so the recovery and removal of these flip-flops are
-timed against ``hclk`` at both corners. Its paths to the two reset
-synchronizers are bounded to one ``hclk`` period without a removal check, and
-its path to ``hreadyout`` has two cycles (ROMANSH-PDP plan, section 7.6).
-The bound to the synchronizers names their pins, which the Liberty views do
-not have. A chip that times the block through its views must therefore bound
-``hresetn`` to the block's ``pclk`` registers itself, to one ``hclk`` period
-without a hold check, or the view's ``hresetn`` arc reads as a false
-violation against the 12.0 ns crossing bound (run H2).
+9.0 ns after the edge, so the recovery and removal of these flip-flops, and of
+both stages of ``u_hrst_sync``, are timed against ``hclk`` at both corners.
+Its path to the fabric-reset synchronizer on ``pclk`` is bounded to one
+``hclk`` period without a removal check, and its path to ``hreadyout`` has two
+cycles (ROMANSH-PDP plan, section 7.6). These exceptions name only the
+block's ports and clocks, so the hand-off SDC applies them unchanged where
+the chip times the block through its Liberty views, and the chip adds no
+bound of its own on ``hresetn``.
 
 A later release, or one that reaches the bus interface flip-flops inside their
 recovery or removal window, breaks this. Each of the four flip-flops, and each

@@ -385,23 +385,32 @@ synchronized toggle is seen, two receiving cycles after it is launched, so the
 bound is one period of the receiving clock.
 
 ``hresetn`` is an ``hclk`` input with the AHB input budget, 9.0 ns at most and
-0 ns at least after the edge, so recovery and removal of the bus interface
-flip-flops that it clears directly are timed at both corners. Its paths to the
-two synchronizers that take it, ``u_hrst_sync`` and the fabric-reset
-synchronizer of the crossing, are bounded to one ``hclk`` period without a
-removal check, because their two stages take the release. ``hresetn`` holds
-``hreadyout`` through gates, and that path has two cycles. ``prst_n`` can rise
-at any time and reaches only synchronizers in ``func``, so its paths are
-bounded to one ``pclk`` period without a hold check. Section 7.6 lists every
-exception.
+0 ns at least after the edge. Recovery and removal of every ``hclk`` flip-flop
+that it clears are timed at both corners without an exception. These are the
+bus interface flip-flops, which take it directly, and both stages of
+``u_hrst_sync``. ``hresetn`` also clears the fabric-reset synchronizer of the
+crossing, on ``pclk``, and that path is an ``hclk`` to ``pclk`` crossing. The
+9.0 ns input budget leaves only 3.0 ns of the 12.0 ns crossing bound for the
+``hclk`` tree and the route from the east edge, which is too little, so the
+path is bounded to one ``hclk`` period from the port to ``pclk`` instead. Its removal is not checked, under the crossing's hold false
+path, because the synchronizer takes the release. Its two stages are cleared
+together and load a constant 1 into the first stage. A release inside the
+recovery or removal window can leave the first stage unresolved for one cycle,
+and the second stage samples it one cycle later, so the synchronized reset
+leaves on the second or third edge and never glitches. ``hresetn`` holds
+``hreadyout`` through gates, and that path has two cycles. Every exception on
+``hresetn`` names only ports and clocks, so the block's constraints apply
+unchanged around its Liberty views. ``prst_n`` can rise at any time and
+reaches only synchronizers in ``func``, so its paths are bounded to one
+``pclk`` period without a hold check. Section 7.6 lists every exception.
 
 7.6 Timing exceptions
 ---------------------
 
 Every exception of the constraints is given in the following table, with the
 endpoints that it covers in each mode as the sign-off command counts them for
-the base (run S11). The mode straps are case analysis on ``scan_mode`` and ``scan_en`` and are
-given in section 7.3.
+the base layout of release 1.0. The mode straps are case analysis on
+``scan_mode`` and ``scan_en`` and are given in section 7.3.
 
 .. table:: Timing exceptions
 
@@ -412,38 +421,32 @@ given in section 7.3.
    1   ``set_max_delay`` 12.0 ns (40.0 ns in test)  all          6 / 1,474 / 1,474    asynchronous ``prst_n`` to its two
        from ``prst_n``                                                                synchronizers, bounded to one period
    2   ``set_false_path -hold`` from ``prst_n``     all          6 / 1,474 / 1,474    the synchronizers take the release
-   3   ``set_max_delay`` one ``hclk`` period from   all          4 / 4 / 4            assertion of ``hresetn`` at its two
-       ``hresetn`` to its synchronizers                                               synchronizers (proof 1)
-   4   ``set_false_path -hold`` from ``hresetn`` to all          4 / 4 / 4            the synchronizers take the release
-       its synchronizers                                                              (proof 1)
-   5   ``set_multicycle_path 2 -setup`` and ``1     all          1 / 1 / 1            first data phase after release ends on
-       -hold`` from ``hresetn`` to ``hreadyout``                                      the second edge (proof 2)
-   6   ``set_max_delay -ignore_clock_latency``      all          39 / 39 / 39         held data under a synchronized toggle
+   3   ``set_max_delay`` one ``hclk`` period from   all          2 / 15 / 15          release of ``hresetn`` at the
+       ``hresetn`` to ``pclk``                                                        ``pclk`` flip-flops that it clears,
+                                                                                      past the 12.0 ns crossing bound
+                                                                                      (section 7.5)
+   4   ``set_multicycle_path 2 -setup`` and ``1     all          1 / 1 / 1            first data phase after release ends on
+       -hold`` from ``hresetn`` to ``hreadyout``                                      the second edge (proof below)
+   5   ``set_max_delay -ignore_clock_latency``      all          39 / 39 / 39         held data under a synchronized toggle
        12.0 ns, ``pclk`` to ``hclk``                                                  (section 7.5)
-   7   ``set_false_path -hold``, ``pclk`` to        all          39 / 39 / 39         a synchronizer takes every crossing
+   6   ``set_false_path -hold``, ``pclk`` to        all          39 / 39 / 39         a synchronizer takes every crossing
        ``hclk``
-   8   ``set_max_delay -ignore_clock_latency``      all          379 / 392 / 392      held data under a synchronized toggle
+   7   ``set_max_delay -ignore_clock_latency``      all          379 / 392 / 392      held data under a synchronized toggle
        12.0 ns, ``hclk`` to ``pclk``                                                  (section 7.5)
-   9   ``set_false_path -hold``, ``hclk`` to        all          379 / 392 / 392      a synchronizer takes every crossing
+   8   ``set_false_path -hold``, ``hclk`` to        all          379 / 392 / 392      a synchronizer takes every crossing
        ``pclk``
    === ============================================ ============ ==================== ===========================================
 
-Exceptions 3 to 5 lie inside ``hclk``, and the following proofs cover them.
-
-1. The two stages of ``u_hrst_sync`` (and of the fabric-reset synchronizer on
-   ``pclk``) are cleared by ``hresetn`` and load a constant 1 into the first
-   stage. A release inside the recovery or removal window can leave the first
-   stage unresolved for one cycle, and the second stage samples it one cycle
-   later, so the synchronized reset leaves on the second or third edge and never
-   glitches. Only assertion needs a bound, and it acts at once.
-2. AHB-Lite samples a slave's ``hreadyout`` only at the end of that slave's data
-   phase. A transfer whose address phase is taken on the first ``hclk`` edge
-   after ``hresetn`` rises has its data phase end on the second edge at the
-   earliest, and no data phase of the slave can end on the first edge, because
-   its bus interface flip-flops are held in reset until then. The value on
-   ``hreadyout`` is therefore first used two edges after the edge that launches
-   the release. The testbench's default slave follows this rule (run
-   reset_fabric).
+Exception 3 bounds a crossing, for the reason given in section 7.5.
+Exception 4 lies inside ``hclk``, and the following proof covers it.
+AHB-Lite samples a slave's ``hreadyout`` only at the end of that slave's data
+phase. A transfer whose address phase is taken on the first ``hclk`` edge
+after ``hresetn`` rises has its data phase end on the second edge at the
+earliest, and no data phase of the slave can end on the first edge, because
+its bus interface flip-flops are held in reset until then. The value on
+``hreadyout`` is therefore first used two edges after the edge that launches
+the release. The testbench's default slave follows this rule (run
+reset_fabric).
 
 In ``func``, the hold false path from ``prst_n`` covers the reset pins of the
 two stages of ``u_prst_sync`` and of the print-reset synchronizer of the
