@@ -62,6 +62,77 @@ if {[info exists env(EAST_EDGE_DENSITY)]} {
 }
 
 # ----------------------------------------------------------------------------
+# Starting places
+# ----------------------------------------------------------------------------
+
+# The units' registers and gates start spread over the places that the
+# floorplan plans for them, lanes in order along the band, and global
+# placement goes on from there. From a free start, without the hold
+# multiplexers of the gated registers, the placer put six lanes into the west
+# column and the fire sequencer into the band, and the wires between them
+# overflowed the band under u_map by 2,072 tracks (run R9). Started from
+# single points, the lanes spread over 1.2 mm of the band each (run R10).
+lassign [dict get $gaps channel0] - lower_y - -
+lassign [dict get $gaps street] street_lx street_ly - street_uy
+set dbu        [[$block getTech] getDbUnitsPerMicron]
+set core       [$block getCoreArea]
+set core_lx    [expr {double([$core xMin]) / $dbu}]
+set core_ly    [expr {double([$core yMin]) / $dbu}]
+set core_ux    [expr {double([$core xMax]) / $dbu}]
+set lane_pitch [expr {($core_ux - $street_lx) / 8.0}]
+
+proc lane_box {lane} {
+  set x [expr {$::street_lx + $lane * $::lane_pitch}]
+  return [list $x $::core_ly [expr {$x + $::lane_pitch}] $::lower_y]
+}
+
+# Box in which a register or gate starts, by its unit, or "" for cells left
+# to the placer
+proc unit_box {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^g_lane\[(\d)\]} $name -> lane] || [regexp {^u_skew_fifo\.g_(row|link)\[(\d)\]} $name -> - lane]} {
+    return [lane_box $lane]
+  }
+  set column_low  [list $::core_lx $::lower_y $::street_lx [expr {$::lower_y + 400}]]
+  set column_high [list $::core_lx [expr {$::street_ly - 200}] $::street_lx $::street_uy]
+  switch -glob -- $name {
+    u_ingress.* -
+    u_nozzle_comp.* -
+    u_skew_fifo.* { return [list $::core_lx $::core_ly [lindex [lane_box 0] 2] $::lower_y] }
+    u_err_store.* { return [lane_box 7] }
+    u_ahb_regs.* -
+    u_cfg_cdc.* -
+    u_hrst_sync.* -
+    u_fire_seq.* { return $column_low }
+    u_stitch.* -
+    u_corner_turn.* { return $column_high }
+  }
+  return ""
+}
+
+# Cells of one box fill it evenly, in a fixed order of golden-ratio steps.
+set started 0
+set placed_in [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    continue
+  }
+  set box [unit_box [$inst getName]]
+  if {$box eq ""} {
+    continue
+  }
+  dict incr placed_in $box
+  set index [dict get $placed_in $box]
+  lassign $box x1 y1 x2 y2
+  set x [expr {$x1 + ($x2 - $x1) * fmod($index * 0.6180339887, 1.0)}]
+  set y [expr {$y1 + ($y2 - $y1) * fmod($index * 0.7548776662, 1.0)}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  incr started
+}
+puts "place: $started registers and gates start in their units' places"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
@@ -71,7 +142,7 @@ if {[info exists env(EAST_EDGE_DENSITY)]} {
 # south band's west end.
 global_placement -timing_driven -routability_driven \
   -routability_target_rc_metric $env(PLACE_ROUTE_TARGET) \
-  -density $env(PLACE_DENSITY) {*}[placement_options $env(PLACE_SEED)]
+  -density $env(PLACE_DENSITY) -incremental {*}[placement_options $env(PLACE_SEED)]
 
 foreach blockage $keep_outs {
   odb::dbBlockage_destroy $blockage
