@@ -162,6 +162,10 @@ export CTS_MAX_SKEW      = 0.15
 export CTS_CLUSTER_SIZE  = 24
 export CTS_CLUSTER_SPAN  = 60
 export PORT_BUFFER       = sky130_fd_sc_hd__buf_4
+export RESET_TREE_BUFFER = sky130_fd_sc_hd__buf_8
+export RESET_TREE_FANOUT = 20
+export RESET_TREE_SPAN   = 300
+export RESET_TREE_TRUNK  = 400
 export SETUP_MARGIN      = 0.05
 export HOLD_MARGIN       = 0.10
 

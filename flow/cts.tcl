@@ -17,6 +17,9 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 buffer_ports
 
+# Print reset tree, before repair would buffer the reset net as a chain
+source [file join [file dirname [info script]] reset_tree.tcl]
+
 # This also builds the scan enable tree to every scan flop and clock gate.
 repair_design_rules
 detailed_placement
@@ -144,5 +147,16 @@ estimate_parasitics -placement
 report_stage 7_cts
 report_macro_clocks 7_cts
 check_constraints $out_dir/reports/7_cts_check_setup.txt unread_inputs
+
+# The reset tree is held only through this stage's timing repair, which
+# otherwise rebuilt it into long chains. Routed, some of its upper nets broke
+# the slew limit (run R11), so later repairs may buffer them.
+foreach inst [$block getInsts] {
+  if {[string match reset_tree_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm A] getNet] setDoNotTouch 0
+    [[$inst findITerm X] getNet] setDoNotTouch 0
+  }
+}
 
 save_stage 7_cts

@@ -372,11 +372,13 @@ proc along_path {distance x y} {
 # resistance. Only a level that would merge nothing may span more.
 #
 # A region other than the synchronizer's is entered through a buffer at its
-# point nearest the synchronizer. A trunk of repeaters at twice the leaf span
-# leads there from a first repeater beside the synchronizer.
+# point nearest the synchronizer. A trunk of repeaters leads there from a
+# first repeater beside the synchronizer. Repeaters 600 um apart broke the
+# slew limit on the routed trunks (run R10), so they stand RESET_TREE_TRUNK
+# apart.
 lassign [dict get $regions $home] lx ly ux uy
 set home_tall [expr {$uy - $ly > $ux - $lx}]
-set trunk_step [expr {2 * $leaf_span}]
+set trunk_step $env(RESET_TREE_TRUNK)
 set tops {}
 set depths [dict create]
 dict for {region points} $members {
