@@ -170,7 +170,7 @@ flow-finish:    $(FLOW_OUT)/10_finish.odb
 flow-gds:       $(FLOW_OUT)/final.gds
 flow-picture:   $(FLOW_OUT)/final.png
 
-$(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/6_detail_place.odb flow/cts.tcl $(FLOW_CORNERS) $(FLOW_SETTINGS) $(FLOW_SDC)
+$(FLOW_OUT)/7_cts.odb: $(FLOW_OUT)/6_detail_place.odb flow/cts.tcl flow/reset_tree.tcl $(FLOW_CORNERS) $(FLOW_SETTINGS) $(FLOW_SDC)
 	$(call flow_run,7_cts,$(LAYPNR) -exit flow/cts.tcl)
 
 $(FLOW_OUT)/8_route.odb: $(FLOW_OUT)/7_cts.odb flow/route.tcl $(FLOW_CORNERS) $(FLOW_SETTINGS) $(FLOW_SDC)
