@@ -14,7 +14,7 @@ include flow/handoff.mk
 
 .PHONY: help ci bench units lane-trial check-lock signoff-ci picture \
         signoff signoff-base signoff-north north pins pin-tables signoff-timing handoff clean \
-        congestion signoff-base-run signoff-north-run
+        congestion signoff-base-run signoff-north-run power-split
 
 help:
 	@echo "ci            what CI runs: lock, design, bench, mutants and coverage checks, flow"
@@ -28,6 +28,7 @@ help:
 	@echo "pins          north revision pins against the base's"
 	@echo "pin-tables    pin tables of both revisions for the integration notes"
 	@echo "checks        scan shift, four-state reset and macro tie checks"
+	@echo "power-split   sign-off power of both revisions by cell kind and by unit"
 	@echo "handoff       GDS, LEF, Liberty, netlist, SPEF and SDC views of both revisions,"
 	@echo "              then handoff-check"
 	@echo "handoff-check LEF pins against each layout and the north pins against the base's,"
@@ -152,6 +153,14 @@ build/flow/north/final.png:
 	$(MAKE) north
 
 # Global-route overflow by region and its picture, for both revisions
+# Power tables of the last sign-off runs of both revisions, by kind and unit
+POWER_RUNS := build/signoff/romansh_pdp build/signoff/romansh_pdp_north
+
+power-split:
+	python3 flow/power_split.py $(addsuffix /power/instances.tsv,$(POWER_RUNS)) --label base --label north \
+	  $(addprefix --activity ,$(addsuffix /activity/activity.tcl,$(POWER_RUNS))) \
+	  --liberty $(TYP_LIB)
+
 congestion:
 	for variant in base north; do \
 	  python3 flow/congestion.py build/flow/$$variant/reports/8_route_congestion.rpt build/flow/$$variant/8_route.def \
