@@ -362,9 +362,31 @@ after the floorplan, and the chains are stitched by location after the first
 global placement, balanced within 10%. No chain ends on the first stage of a
 synchronizer. The RTL leaves ``scan_in`` open and ties ``scan_out`` to 0.
 
-Every lane has its own clock gate (``pdp_clock_gate``), enabled by the lane's
-step and with ``scan_en`` on its test enable, so that every gate is open during
-shift. In ``scan_mode`` the reset synchronizers are bypassed, so that the tester
+Registers that hold their value in most cycles are clocked through clock gates
+(``pdp_clock_gate``), as listed in the following table. Every gate has
+``scan_en`` on its test enable, so that every gate is open during shift, and in
+``capture`` each gate follows its functional enable. The placer puts each gate
+among the registers that it drives, except the SRAM gates, which the clock
+tree stage moves beside the macro clock pin and drives at the registers' depth
+of the tree. The sign-off command times the enable of every gate (setup and
+hold of the gating check) in every mode at both corners.
+
+.. table:: Clock gates
+
+   ============================ ======= ================ ====================================
+   Group                        Gates   Registers a gate Enable
+   ============================ ======= ================ ====================================
+   Halftone lane                8       about 100        lane step or job start
+   Corner-turn staging row      128     40               row fill or group drain
+   Ring write queue entry       24      24               push into that entry
+   Skew delay row k (1 to 7)    7       56 k + 27        step
+   Dead flags of the skew       1       49               step
+   Fire FIFO entry              8       41               write into that entry
+   Shadow configuration         1       333              job start accepted
+   SRAM clock                   9       one macro        access request
+   ============================ ======= ================ ====================================
+
+In ``scan_mode`` the reset synchronizers are bypassed, so that the tester
 controls both resets directly.
 
 7.5 Crossings
@@ -525,10 +547,13 @@ each macro (``clk1`` and two ``addr1`` bits on the north face, ``csb1`` and five
 on the east face, two on the south face), so every face that carries one must be
 reachable by a tie wire (section 10.3).
 
-Read data leave the macro after the falling edge of the clock, and the macro's
-model drives them unknown one nanosecond after the next rising edge. The
-wrapper therefore captures each read word at that rising edge, which gives the
-read half a cycle. Each ``dout0`` pin allows 27.6 fF, so read data are buffered
+The macro's Liberty charges the same energy on each clock edge, whether the
+macro is selected or not, so the wrapper clocks the macro only in cycles with
+an access, through a clock gate enabled by the request. Read data leave the
+macro after the falling edge of the clock, and the macro's model drives them
+unknown one nanosecond after the next rising edge of its clock. The wrapper
+therefore captures each read word at the next rising edge of ``pclk``, which
+gives the read half a cycle. Each ``dout0`` pin allows 27.6 fF, so read data are buffered
 beside the macro.
 
 The kit gives these macros a typical-corner Liberty only (tt_025C_1v80). Their
