@@ -13,8 +13,11 @@ export STRIP_SHARE       = 0
 # Utilization target of the floorplan check, with the strip ceded
 export CORE_UTILIZATION  = 0.48
 
-# Highest cell density in percent east of the macros during global placement
-export EAST_EDGE_DENSITY = 50
+# Highest cell density in percent east of the macros during global placement.
+# At 50, lane 7 spread up the narrow strip beside u_err1 and u_ring5, whose
+# long vertical nets overflowed there and left a slew of 1.15 ns on a
+# detoured net that no ECO round mended (run N11).
+export EAST_EDGE_DENSITY = 10
 
 # No ceiling in the south band's corner. With the strip ceded the west column
 # has no spare area: with the base's ceiling it was placed to 69.46%, over the
