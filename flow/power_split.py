@@ -16,6 +16,7 @@ KINDS = (
     "flip-flops",
     "SRAM",
     "repair buffers",
+    "reset tree",
     "other logic",
     "port buffers",
     "antenna diodes",
@@ -186,7 +187,8 @@ DIODE_CELL = re.compile(r"__diode_\d+$")
 PHYSICAL_CELL = re.compile(r"__(fill|decap|tapvpwrvgnd)_\d+$")
 CLOCK_TREE = re.compile(r"^(clkbuf_|clknet)")
 REPAIR = re.compile(r"^(rebuffer|hold|load_slew|max_cap|max_length|max_fanout|split|gate_clone"
-                    r"|antbuf|antload|macro_pin_buffer)\d+$")
+                    r"|antbuf|antload|macro_pin_buffer|wire)\d+$")
+RESET_TREE = re.compile(r"^reset_tree_")
 PORT = re.compile(r"^(input|output)\d+$")
 LOGIC = re.compile(r"^_\d+_(_\d+)?$")
 
@@ -206,6 +208,8 @@ def kind_of(instance, cell, ports):
         return "clock tree"
     if REPAIR.search(instance):
         return "repair buffers"
+    if RESET_TREE.search(instance):
+        return "reset tree"
     if PORT.search(instance) or instance in ports:
         return "port buffers"
     if LOGIC.search(instance) or "." in instance:
