@@ -75,6 +75,15 @@ proc clock_source {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
+
+    # The SRAM wrapper's clock gate passes the clock from its CLK pin.
+    if {[regexp {__sdlclkp_[0-9]+$} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+      if {$net eq "NULL"} {
+        return "open clock of [$inst getName]"
+      }
+      continue
+    }
     if {![regexp {__(clk)?(buf|inv)_[0-9]+$} $master -> clk kind]} {
       return [describe $driver]
     }
@@ -148,7 +157,8 @@ foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getN
     set tied [expr {[is_iterm $driver] && [is_tie_cell [$driver getInst]]}]
 
     # Port 0 takes logic, a tie only on a write mask that is always full,
-    # and its clock from pclk through buffers and even inverters only
+    # and its clock from pclk through buffers, even inverters and the
+    # wrapper's clock gate only
     set level [port1_level $pin]
     if {$level eq ""} {
       if {$tied && ![string match {wmask0\[*\]} $pin]} {
