@@ -27,3 +27,7 @@ export CORNER_DENSITY    = 100
 # Own checks on the finished layout, with the base's scan chains
 CHECKS_OUT               = build/checks/north
 SCAN_CHAINS              = $(BASE_OUT)/scan_chains.txt
+
+# The corner turn also starts 200 um into the ring street, because started in
+# the shorter west column alone it packed the column to 68.11% (run N13)
+export STAGING_REACH     = 200

@@ -86,6 +86,13 @@ proc lane_box {lane} {
   return [list $x $::core_ly [expr {$x + $::lane_pitch}] $::lower_y]
 }
 
+# The corner turn starts in the column at the mouth of the ring street, and
+# where STAGING_REACH is set, that far into the street as well.
+set staging_reach 0
+if {[info exists env(STAGING_REACH)]} {
+  set staging_reach $env(STAGING_REACH)
+}
+
 # Box in which a register or gate starts, by its unit, or "" for cells left
 # to the placer
 proc unit_box {name} {
@@ -94,7 +101,7 @@ proc unit_box {name} {
     return [lane_box $lane]
   }
   set column_low  [list $::core_lx $::lower_y $::street_lx [expr {$::lower_y + 400}]]
-  set column_high [list $::core_lx [expr {$::street_ly - 200}] $::street_lx $::street_uy]
+  set column_high [list $::core_lx [expr {$::street_ly - 200}] [expr {$::street_lx + $::staging_reach}] $::street_uy]
   switch -glob -- $name {
     u_ingress.* -
     u_nozzle_comp.* -
