@@ -376,7 +376,7 @@ hold of the gating check) in every mode at both corners.
    ============================ ======= ================ ====================================
    Group                        Gates   Registers a gate Enable
    ============================ ======= ================ ====================================
-   Halftone lane                8       about 100        lane step or job start
+   Halftone lane                8       156              lane step or job start
    Corner-turn staging row      128     40               row fill or group drain
    Ring write queue entry       24      24               push into that entry
    Skew delay row k (1 to 7)    7       56 k + 27        step
@@ -635,7 +635,10 @@ After the RTL change of the third review the routed design R2 holds 0.759 mm2,
 43.57% on the outline that the floorplan script then sized, 0.57 points over
 the floorplan check's bar. The outline is therefore frozen at the routed cell
 area of R2, as derived in the following table, and ``CORE_FROZEN`` in the
-flow settings holds it.
+flow settings holds it. Release 1.1 keeps this outline and every pin, while
+its clock gates removed the hold multiplexers of the gated registers, so its
+routed designs hold 0.723 mm2 (R14) and 0.717 mm2 (N14) of cells, 39.93% and
+45.33% by the definition of section 10.1.
 
 .. table:: Frozen outline from the routed cell area (run R2)
 
@@ -679,7 +682,13 @@ The south band holds the ingress, compensation, skew FIFOs and lanes, with lane
 0 at the west and lane 7 at the east, under the error store. The west column
 holds the AHB slave, the crossing, the corner-turn staging at the mouth of the
 ring street and the fire sequencer. The fire output folds back down past the
-SRAMs to the fire pins. The east pins need about 6 um each and fit beside the
+SRAMs to the fire pins. Before global placement the registers and clock gates
+of each unit are spread over its planned place (each lane over one eighth of
+the band east of the column, the skew delay row k with lane k), and placement
+goes on from there, because from a free start the gated netlist of release
+1.1 put most lanes into the west column (run R9). In the north revision the
+corner turn also starts 200 um into the street's mouth, so that the shorter
+column stays under the 68% of the floorplan check. The east pins need about 6 um each and fit beside the
 south band, which meets the east edge below the lower macro row.
 
 The regions that hold logic, and their density at the cell estimate, are given
