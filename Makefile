@@ -152,7 +152,6 @@ picture: $(FLOW_OUT)/final.png build/flow/north/final.png
 build/flow/north/final.png:
 	$(MAKE) north
 
-# Global-route overflow by region and its picture, for both revisions
 # Power tables of the last sign-off runs of both revisions, by kind and unit
 POWER_RUNS := build/signoff/romansh_pdp build/signoff/romansh_pdp_north
 
@@ -161,6 +160,7 @@ power-split:
 	  $(addprefix --activity ,$(addsuffix /activity/activity.tcl,$(POWER_RUNS))) \
 	  --liberty $(TYP_LIB)
 
+# Global-route overflow by region and its picture, for both revisions
 congestion:
 	for variant in base north; do \
 	  python3 flow/congestion.py build/flow/$$variant/reports/8_route_congestion.rpt build/flow/$$variant/8_route.def \
