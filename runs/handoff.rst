@@ -325,3 +325,41 @@ is extracted again in the view session and was not compared with the flow's
 own final SPEF. The ``resets`` row of section 5 stays open: the views carry
 ``hresetn`` into the ``pclk`` synchronizer under the crossing bound, because
 the constraints name internal pins.
+
+8 Release 1.1 (H3 and H4)
+=========================
+
+Run H3 timed release 1.0's base layout flat with the constraints of release
+1.1, whose ``hresetn`` exceptions name only ports and clocks, and rebuilt its
+views. The ``resets`` group of the shifted run then equals flat timing at
+both corners (+0.000 ns, against -5.637 and -6.732 ns in H2), and every
+other group equals H2 (``runs/release_1_1.rst``, section 4).
+
+Run H4 is ``make handoff`` in the clean clone of release 1.1 (commit
+631bc39) after its release runs, on the layouts of R14 and N14, in 1 min 42 s.
+Every check passed, and an earlier run on the same layouts from a clone of
+4c1c118 gave the same tables. The LEF
+check now also reads the antenna figures of each signal pin (132 inputs with
+gate area, 86 outputs with diffusion area, and ``htrans[0]``, which reaches no
+cell, without figures) and the obstructions, which cover met1 to met4 over the
+whole block and met5 over every strap and via of the grid. Each revision's
+LEF equals release 1.0's pins in name, layer, shape and count, from the
+references in ``tests/cases``, and the check failed as intended on a pin
+moved by 0.46 um and on an input without its gate area. The views against
+flat timing are summarized in the following table, as the largest difference
+of the shifted run over every port group of each revision and corner.
+
+.. table:: Shifted views against flat timing, largest difference (ns)
+
+   ======== ======== ============ ============ =================
+   Revision Corner   Setup        Hold         ``resets`` group
+   ======== ======== ============ ============ =================
+   base     slow     0.006        0.006        0.002
+   base     fast     0.001        0.001        0.000
+   north    slow     0.012        0.005        0.001
+   north    fast     0.004        0.001        0.000
+   ======== ======== ============ ============ =================
+
+The ``resets`` row of section 5 is closed: the views carry every exception
+on ``hresetn``, and the chip adds no bound of its own. What section 7 lists
+as not checked stays so, except the LEF's obstructions and antenna figures.

@@ -257,4 +257,59 @@ synthesis flattened cannot be given to a unit from the table, so the rest
 7 Release 1.1
 =============
 
-The figures of release 1.1 follow from the release 1.1 runs.
+Release 1.1 gates the clock of the registers that hold in most cycles and of
+every SRAM (ROMANSH-PDP plan, sections 7.4 and 9). The command reported
+120.26 mW for the base and 120.22 mW for the north revision, 26.3% and 25.7%
+below release 1.0, against the target of 20%. The splits below compare the
+release runs of both releases. The layouts of release 1.1's runs are those
+of R14 and N14, and the split was made with ``make power-split`` (the script
+of commit 0b4d692, which gives the reset tree's buffers a kind of their own).
+
+.. table:: Power by kind, release 1.0 against 1.1 (mW)
+
+   ====================  =======  =======  ==========  =======  =======  ==========
+   Kind                  S13      S17      Difference  S14      S18      Difference
+   ====================  =======  =======  ==========  =======  =======  ==========
+   Clock tree             28.344   23.283      -5.061   26.925   23.029      -3.896
+   Clock gates             0.061    0.588      +0.527    0.062    0.590      +0.528
+   Flip-flops             49.160   28.137     -21.023   49.149   28.156     -20.993
+   SRAMs, nine            20.886    3.321     -17.565   20.884    3.322     -17.562
+   Repair buffers          3.804    4.692      +0.888    3.820    4.903      +1.083
+   Other logic             6.933    6.168      -0.765    6.930    6.141      -0.789
+   Port buffers            0.084    0.075      -0.009    0.090    0.078      -0.012
+   Reset tree              0.000    0.000      +0.000    0.000    0.000      +0.000
+   Total of the table    109.270   66.264     -43.006  107.860   66.219     -41.641
+   Power figure          163.270  120.264     -43.006  161.860  120.219     -41.641
+   ====================  =======  =======  ==========  =======  =======  ==========
+
+The flip-flops' clock pins fell from an estimated 44.487 to 23.828 mW in
+both revisions, and their data and output part from 4.67 to 4.31 mW. By
+unit, the base changed as given in the following table, for the units that
+moved by more than 0.1 mW.
+
+.. table:: Power by unit, base (mW)
+
+   ================  =======  =======  ==========
+   Unit              S13      S17      Difference
+   ================  =======  =======  ==========
+   u_corner_turn      21.336    4.694     -16.642
+   u_skew_fifo         8.779    7.364      -1.415
+   u_cfg_cdc           1.910    0.603      -1.307
+   u_fire_seq          2.915    1.884      -1.031
+   Clock tree         28.344   23.284      -5.060
+   SRAMs              20.886    3.321     -17.565
+   Rest               10.820   10.934      +0.114
+   ================  =======  =======  ==========
+
+The SRAMs now draw their clock energy only in cycles with an access, 6% of
+the cycles for ``u_map`` and 17 to 18% for the others. The skew delay lines
+move on 79% of the workload's cycles, so their gates recover 1.4 mW only.
+The clock tree fell by 5.1 mW only, because the tree builder made 3,495
+buffers for ``pclk`` instead of 2,028: each of the 186 gates is a sink of its
+own, and the branches under the gates are balanced against the rest of the
+tree, which took its depth from 10 to 14 levels to 11 to 14 and its latency
+from 4.06 to 4.17 ns to 4.63 to 4.82 ns (clock tree stage of R8 and R14). The tree's
+structure was left as it is, with the targets met. Repair buffers rose by
+0.9 mW in the base, on the longer wires of the placement that keeps the
+floorplan's order (``runs/release_1_1.rst``, section 2).
+

@@ -61,6 +61,26 @@ used, and the record gives the details.
    S12    d461416   north, PASS       +0.346   0.00     +0.090  3,180     0     51,657    731,428   closure.rst
    S13    e19fcd2   release, PASS     +0.727   0.00     +0.090  291       0     51,657    731,562   closure.rst
    S14    e19fcd2   north, release    +0.346   0.00     +0.090  3,180     0     51,657    731,428   closure.rst
+   R9     09ff054   routed, GDS       +0.858   0.00     +0.099  2,748     0     42,656    n/a       release_1_1.rst
+   N10    09ff054   north, routed     +0.388   0.00     +0.115  11,144    0     42,656    n/a       release_1_1.rst
+   W1     09ff054   power check       n/a      n/a      n/a     2,748     n/a   42,647    n/a       release_1_1.rst
+   W2     09ff054   north power       n/a      n/a      n/a     11,144    n/a   42,647    n/a       release_1_1.rst
+   R10    acc2eee   routed, GDS       +0.018   0.00     +0.095  2,201     0     42,656    n/a       release_1_1.rst
+   R11    acc2eee   routed, GDS       +0.351   0.00     +0.099  3,103     0     42,656    n/a       release_1_1.rst
+   R12    acc2eee   placement         -4.42    n/a      n/a     n/a       n/a   42,656    n/a       release_1_1.rst
+   R13    7f884fc   global route      +0.296   0.00     +0.100  failed    n/a   42,656    n/a       release_1_1.rst
+   R14    51b4b7e   routed, GDS       +0.312   0.00     +0.102  3,333     0     42,656    723,414   release_1_1.rst
+   N11    51b4b7e   north, routed     +0.140   0.00     +0.099  8,547     0     42,656    n/a       release_1_1.rst
+   S15    51b4b7e   SIGNOFF PASS      +0.264   0.00     +0.091  3,333     0     42,647    694,435   release_1_1.rst
+   S16    51b4b7e   north sign-off    n/a      n/a      n/a     8,547     n/a   42,647    n/a       release_1_1.rst
+   N12    51b4b7e   north, routed     +0.140   0.00     +0.099  8,547     0     42,656    n/a       release_1_1.rst
+   N13    bf6cfc5   north, routed     +0.525   0.00     +0.095  7,556     0     42,656    724,198   release_1_1.rst
+   N14    4c1c118   north, routed     +0.538   0.00     +0.098  6,935     0     42,656    716,933   release_1_1.rst
+   N15    631bc39   north, routed     +0.123   0.00     +0.095  6,672     0     42,656    739,489   release_1_1.rst
+   S15R   4c1c118   record, base      +0.264   0.00     +0.091  3,333     0     42,647    694,435   release_1_1.rst
+   S16R   4c1c118   record, north     +0.599   0.00     +0.093  6,935     n/a   42,647    692,365   release_1_1.rst
+   S17    631bc39   release, PASS     +0.264   0.00     +0.091  3,333     0     42,647    694,435   release_1_1.rst
+   S18    631bc39   north, release    +0.599   0.00     +0.093  6,935     0     42,647    692,365   release_1_1.rst
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell
@@ -71,6 +91,21 @@ capacity that the router holds back, and C1 stopped at global routing. The S
 runs are the sign-off command's own figures: DRC is the kit's deck, cells are
 those of its synthesized-netlist count, and area is its placed cell area
 without taps. Overflow and DRC are given from global routing on.
+
+R10 to R13 and N12 used settings that were not committed at the time: R10
+started the units at single points, R11 spread them over their boxes (the
+committed form, with the reset tree held to the end), R12 started the lanes
+east of the corner and was stopped after placement, R13 started the error
+store under channel 1 and stopped in global routing, and N12 ran five ECO
+rounds. W1 and W2 are the sign-off command's power check alone on R9 and N10.
+S16 was stopped once its electrical check had failed on one slew. S15R and
+S16R ran the checks that give the recorded figures, with ``--record``, on the
+layouts of R14 and N14, and S16R failed the electrical check. S18 failed on
+the same check alone, so the north revision of release 1.1 is not signed off.
+N15 limited the clock tree's wires to 300 um, a setting that was not
+committed, and failed the floorplan check (west column at 70.27%). S15's own
+checks stopped at the macro tie check, which did not yet follow the SRAM
+clock gates, and were run again after its fix.
 
 S4 failed on the committed feed points, which the new outline had changed, and
 on a bench of 16 runs, over the sign-off command's 12. S5 was stopped before
