@@ -392,3 +392,92 @@ rows 25 to 27 nothing.
      - The interface description (section 5.1) now says that the hub offers
        the first beat of a job only once BUSY reads 1. The RTL is unchanged.
      - reset_fabric
+
+6 Release 1.1
+=============
+
+Release 1.1 recovers workload power and answers the findings on release
+1.0's hand-off. The findings that it answers, and those that its own changes
+raised, are given in the following table with their failing cases.
+
+.. list-table:: Findings of release 1.1
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 29
+     - The block draws 163.3 mW on the workload (run S13), so the four copies
+       of the chip draw about 650 mW. Of the 109.3 mW that the design can
+       change, the corner-turn staging took 17.3 mW clocking 5,120 flip-flops
+       that hold in seven cycles of eight, and the nine SRAMs 20.9 mW, because
+       the macro's Liberty charges every clock edge, selected or not.
+     - medium
+     - Clock gates on the registers that hold in most cycles (plan, section
+       7.4) and on each SRAM clock, enabled by the request (plan, section 9).
+     - power check of runs W1, W2, S17 and S18; bench and gatesim; gating
+       checks of the slack check
+   * - 30
+     - Without the hold multiplexers that the gates replace, global placement
+       from a free start put six lanes into the west column and the fire
+       sequencer into the south band (run R9), against the floorplan.
+     - medium
+     - Each unit's registers and gates start in the place that the floorplan
+       plans for it, and global placement goes on from there.
+     - runs R10 to R13, S17 and S18 (``runs/release_1_1.rst``)
+   * - 31
+     - The sign-off's worst recovery path of the base ran through 20 repair
+       buffers from ``u_prst_sync`` to a ring flip-flop, 9.2 ns of the 12.0 ns
+       period (run S13), because repair buffered the reset net as a chain.
+     - medium
+     - A reset tree by region with the synchronizer placed among its loads,
+       built before repair (``flow/reset_tree.tcl``).
+     - slack check of runs S17 and S18
+   * - 32
+     - The constraints bounded ``hresetn`` to its two synchronizers by
+       internal pins, which a timing view cannot carry, so the views' resets
+       group differed from flat timing by 2.0 to 5.7 ns (run H2) and the chip
+       had to bound the path itself.
+     - medium
+     - ``hresetn`` to the print-domain synchronizer is bounded from the port to
+       ``pclk``, and the ``hclk`` synchronizer is timed without an exception
+       (plan, section 7.6).
+     - runs H3 and H4, sdc, constrained and exceptions checks of S17 and S18
+   * - 33
+     - The hand-off check read no antenna figure or obstruction of the LEF, so
+       an abstract without them would have passed.
+     - low
+     - The check judges every signal pin's antenna figures, the obstructions
+       on met1 to met4 and over the met5 grid, and every pin against release
+       1.0's LEF, and is seen to fail on a LEF without one pin's gate area.
+     - ``make handoff-check``, run H4
+   * - 34
+     - The README named release 1.0 by a tag that the delivered repository
+       does not carry.
+     - low
+     - The release notes name every release by its commit, and a tag is only
+       an addition.
+     - release notes, section 6
+   * - 35
+     - The outline is held by release 1.0's pins, and the gated registers no
+       longer need hold multiplexers, so the placed cell area falls by about
+       11% and utilization falls below the 42% and 48% that sized the
+       outline.
+     - low
+     - None. The outline and pins stay those of release 1.0, which the chip
+       integrator holds. The figures are reported.
+     - floorplan check of runs S17 and S18
+   * - 36
+     - In the north revision the registers of skew delay row 5 spread from
+       the south band up channel 1 to the ring street, and the net from one
+       buffer of their gated clock tree runs about 950 um. Sign-off reads
+       0.846 ns of slew at five pins on it against 0.75 ns, while the flow's
+       own extraction sees none, so no ECO round acts on it.
+     - medium
+     - None in release 1.1. A tree with wires of at most 300 um removed the
+       miss and pushed the west column over the floorplan check's 68% (run
+       N15). The miss stands in the pending list.
+     - electrical check of run S18, which fails

@@ -50,7 +50,8 @@ paths that cross the boundary.
 
 The sides of the block's pins are given in the following table. The pins of
 both revisions have the same coordinates and layers, and the LEF gives each
-one.
+one. They are also those of release 1.0, whose abstracts the chip may already
+hold, and the hand-off check compares every pin of both revisions with them.
 
 .. table:: Pin sides
 
@@ -87,32 +88,37 @@ arrival at the block's registers, so the chip's clock to the block must be
 balanced against the insertion delay that the Liberty views carry.
 
 The insertion delays from each clock port, without derate, are given in the
-following table for the released layouts (run H2). Skew is the spread over
-every sink of the group, clock-gated lanes included. No SRAM is clocked by
-``hclk``, and the SRAM figures are estimates, because the SRAMs have a
-typical view only.
+following table for the layouts of release 1.1 (run H4). Skew is the spread
+over every sink of the group, clock-gated registers included. Each SRAM is
+clocked through its own clock gate, enabled only in cycles with an access,
+and the SRAM rows give the arrival at the macro's clock pin. No SRAM is
+clocked by ``hclk``, and the SRAM figures are estimates, because the SRAMs
+have a typical view only.
 
 .. table:: Clock insertion delay (ns)
 
    ======== ======== ====== ========== ======= ======= ======= =======
    Revision Corner   Clock  Sinks      Min     Mean    Max     Skew
    ======== ======== ====== ========== ======= ======= ======= =======
-   base     slow     pclk   registers  3.972   4.210   4.478   0.505
-   base     slow     pclk   SRAMs      3.958   4.097   4.259   0.302
-   base     slow     hclk   registers  2.549   2.561   2.575   0.025
-   base     fast     pclk   registers  1.449   1.548   1.628   0.179
-   base     fast     pclk   SRAMs      1.462   1.512   1.559   0.098
-   base     fast     hclk   registers  0.934   0.942   0.947   0.013
-   north    slow     pclk   registers  4.918   5.099   5.637   0.719
-   north    slow     pclk   SRAMs      4.981   5.069   5.135   0.153
-   north    slow     hclk   registers  2.547   2.563   2.572   0.025
-   north    fast     pclk   registers  1.794   1.864   2.052   0.258
-   north    fast     pclk   SRAMs      1.813   1.851   1.868   0.055
-   north    fast     hclk   registers  0.930   0.942   0.946   0.017
+   base     slow     pclk   registers  4.714   4.864   5.313   0.599
+   base     slow     pclk   SRAMs      4.815   4.910   5.035   0.220
+   base     slow     hclk   registers  2.740   2.750   2.759   0.020
+   base     fast     pclk   registers  1.709   1.769   1.912   0.203
+   base     fast     pclk   SRAMs      1.742   1.774   1.802   0.060
+   base     fast     hclk   registers  0.997   1.002   1.008   0.011
+   north    slow     pclk   registers  4.532   4.728   5.677   1.145
+   north    slow     pclk   SRAMs      4.675   4.874   4.999   0.325
+   north    slow     hclk   registers  2.793   2.818   2.888   0.095
+   north    fast     pclk   registers  1.643   1.714   2.054   0.411
+   north    fast     pclk   SRAMs      1.692   1.748   1.796   0.103
+   north    fast     hclk   registers  1.016   1.027   1.038   0.022
    ======== ======== ====== ========== ======= ======= ======= =======
 
-The two revisions differ by up to 0.9 ns on ``pclk`` at slow, because each has
-its own tree. A chip that switches between them must balance its clock again.
+The two revisions differ by up to 0.4 ns on ``pclk`` at slow, because each has
+its own tree. Against release 1.0 (run H2) the mean ``pclk`` insertion at slow
+rose by 0.65 ns in ``base`` and fell by 0.37 ns in ``north``, with the clock
+gates of release 1.1 in the trees (ROMANSH-PDP plan, section 7.4). A chip that
+switches between revisions or releases must balance its clock again.
 
 The budgets are listed in the following table. Each is the time that the block
 takes of the period, outside it.
@@ -205,15 +211,18 @@ table.
    ========== ===================================== ==========================
    Revision   Outline                               Utilization
    ========== ===================================== ==========================
-   ``base``   die 2,664.32 x 1,675.52 um            41.98% routed
-   ``north``  die 2,664.32 x 1,588.48 um, a         47.80% routed
+   ``base``   die 2,664.32 x 1,675.52 um            39.93% routed
+   ``north``  die 2,664.32 x 1,588.48 um, a         45.33% routed
               full-width north strip of 87.04 um
               less
    ========== ===================================== ==========================
 
 The outline is frozen at the routed cell area of the base (ROMANSH-PDP plan,
-section 10.2), and the utilization figures are those of the released layouts,
-runs R8 and N9, as the floorplan check measures them.
+section 10.2), and the utilization figures are those of the layouts of
+release 1.1, runs R14 and N14, as the floorplan check measures them. They lie
+below the 42% and 48% of release 1.0, because the clock gates of release 1.1
+removed the hold multiplexers of the gated registers while the outline and
+every pin stay those of release 1.0.
 ``north`` reuses the netlist of ``base`` with repair cells only, and every
 south, west and east pin keeps its coordinates and layer. A scripted pin comparison checks every pin of
 ``north`` against ``base`` and fails on any difference of position, size or
@@ -233,10 +242,11 @@ IR-drop limit is shared out between the levels, because their drops add. The
 drop of the chip grid up to these pins therefore comes on top of the block's,
 and the chip must hold its own share so that the sum stays within the chip's
 budget. The block's measured drop is reported with its sign-off result, so that
-the remainder can be allotted. In sign-off runs S11 and S12 the block dropped
-0.45% (8.0 mV) in ``base`` and 0.49% (8.9 mV) in ``north`` from its pins at
-the workload's power, so the chip grid may take up to 2.51% of the 3% before
-the sum reaches the limit. A share of 1% for the block and 2% for the chip is
+the remainder can be allotted. In the release runs S17 and S18 the block
+dropped 0.41% (7.3 mV) in ``base`` and 0.41% (7.4 mV) in ``north`` from its pins at the
+workload's power of 120.3 mW and 120.2 mW, so the chip grid may take up to
+2.59% of the 3% before the sum reaches the limit. The chip carries four
+copies of the block, one per ink plane. A share of 1% for the block and 2% for the chip is
 proposed, which leaves the block half of its share in hand.
 
 7 SRAM estimates
@@ -251,19 +261,23 @@ every port path ends at a register. Each macro's power is taken as 6 mW, as
 the requirements state.
 
 The worst setup slack of the paths through the macros at ss_100C_1v60 is
-given in the following table for the released layouts (runs R8 and N9), as
-estimates on that view.
+given in the following table for the layouts of release 1.1 (runs R14 and
+N14), as estimates on that view.
 
 .. table:: SRAM path slack, estimates (ns)
 
    ============================== ======== ========
    Paths                          base     north
    ============================== ======== ========
-   Into the ring macros           +8.290   +8.471
-   Ring macro reads               +3.746   +3.597
-   Error store macro reads        +3.716   +4.053
-   Map macro reads                +2.975   +1.995
+   Into the ring macros           +7.792   +8.225
+   Ring macro reads               +3.427   +3.442
+   Error store macro reads        +2.506   +1.523
+   Map macro reads                +1.250   +2.475
    ============================== ======== ========
+
+Each macro clock comes through a clock gate beside its clock pin, so a macro
+is clocked only in cycles with an access. The read capture registers stay on
+``pclk``.
 
 8 Open points
 =============
@@ -275,11 +289,14 @@ The points that stay open are listed in the following table.
    ====================================== ==========================================================
    Point                                  State
    ====================================== ==========================================================
-   Sign-off of ``base``                   every check passes in runs S11 and S11R (release 1.0)
-   Sign-off of ``north``                  SIGNOFF PASS in run S12 (release 1.0)
-   Pin comparison of ``north``            passes, 221 pins, on the layouts of R8 and N9
-   Frozen outline                         built, from the routed cell area of run R2
-   Share of the IR-drop limit             block 0.49% measured, 1% proposed for the block
+   Sign-off of ``base``                   SIGNOFF PASS in release run S17 (release 1.1)
+   Sign-off of ``north``                  not signed off in release 1.1: run S18 fails the slew at
+                                          five clock pins (0.846 ns, at most 0.75 ns); release 1.0's
+                                          ``north`` passes (S14)
+   Pin comparison of ``north``            passes, 221 pins, on the layouts of R14 and N14
+   Pins against release 1.0               every pin of both revisions equals release 1.0's LEF
+   Frozen outline                         built, from the routed cell area of run R2, kept in 1.1
+   Share of the IR-drop limit             block 0.41% measured, 1% proposed for the block
    SRAM timing at slow and fast corners   estimate for as long as the kit has a typical view only
    Earliest release of ``hresetn``        taken as the edge itself (0 ns), since the interface
                                           description gives only the latest, 9.0 ns
