@@ -72,13 +72,10 @@ if {[info exists env(EAST_EDGE_DENSITY)]} {
 # column and the fire sequencer into the band, and the wires between them
 # overflowed the band under u_map by 2,072 tracks (run R9). Started from
 # single points, the lanes spread over 1.2 mm of the band each (run R10).
-lassign [dict get $gaps channel0] - lower_y - -
-lassign [dict get $gaps street] street_lx street_ly - street_uy
+lassign [dict get $gaps street] - street_ly - street_uy
 set dbu        [[$block getTech] getDbUnitsPerMicron]
-set core       [$block getCoreArea]
-set core_lx    [expr {double([$core xMin]) / $dbu}]
-set core_ly    [expr {double([$core yMin]) / $dbu}]
-set core_ux    [expr {double([$core xMax]) / $dbu}]
+set core_lx    [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set core_ux    [expr {double([[$block getCoreArea] xMax]) / $dbu}]
 set lane_pitch [expr {($core_ux - $street_lx) / 8.0}]
 
 proc lane_box {lane} {
@@ -92,6 +89,9 @@ set staging_reach 0
 if {[info exists env(STAGING_REACH)]} {
   set staging_reach $env(STAGING_REACH)
 }
+set front_box   [list $core_lx $core_ly [lindex [lane_box 0] 2] $lower_y]
+set column_low  [list $core_lx $lower_y $street_lx [expr {$lower_y + 400}]]
+set column_high [list $core_lx [expr {$street_ly - 200}] [expr {$street_lx + $staging_reach}] $street_uy]
 
 # Box in which a register or gate starts, by its unit, or "" for cells left
 # to the placer
@@ -100,19 +100,17 @@ proc unit_box {name} {
   if {[regexp {^g_lane\[(\d)\]} $name -> lane] || [regexp {^u_skew_fifo\.g_(row|link)\[(\d)\]} $name -> - lane]} {
     return [lane_box $lane]
   }
-  set column_low  [list $::core_lx $::lower_y $::street_lx [expr {$::lower_y + 400}]]
-  set column_high [list $::core_lx [expr {$::street_ly - 200}] [expr {$::street_lx + $::staging_reach}] $::street_uy]
   switch -glob -- $name {
     u_ingress.* -
     u_nozzle_comp.* -
-    u_skew_fifo.* { return [list $::core_lx $::core_ly [lindex [lane_box 0] 2] $::lower_y] }
+    u_skew_fifo.* { return $::front_box }
     u_err_store.* { return [lane_box 7] }
     u_ahb_regs.* -
     u_cfg_cdc.* -
     u_hrst_sync.* -
-    u_fire_seq.* { return $column_low }
+    u_fire_seq.* { return $::column_low }
     u_stitch.* -
-    u_corner_turn.* { return $column_high }
+    u_corner_turn.* { return $::column_high }
   }
   return ""
 }
