@@ -18,9 +18,9 @@ rebuilt both revisions with `make signoff SIGNOFF_FLAGS=--release` in 76 min 29 
 Release run S17 gave SIGNOFF PASS for `base`. Release run S18 failed `north`
 on one check, the slew at five clock pins (0.846 ns against 0.75 ns), so
 **the north revision of release 1.1 is not signed off**; every other check of
-S18 passed. Later commits hold documents and the list of open items only.
-Releases are named by commit in
-the release notes, section 6; release 1.0, both revisions signed off, is
+S18 passed. Later commits hold documents, the list of open items, and a
+tidier form of the placement script whose placements are byte-identical.
+Releases are named by commit in the release notes, section 6; release 1.0, both revisions signed off, is
 commit e19fcd2. The picture shows the routed `base` layout of run S17, made by
 `make picture`, which also draws `doc/layout_north.png`.
 
