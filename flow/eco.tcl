@@ -298,6 +298,147 @@ proc macro_jumpers {block} {
 set jumper_pins [macro_jumpers $block]
 puts "eco: [llength $jumper_pins] macro pins with a jumper"
 
+# ----------------------------------------------------------------------------
+# Clock nets over the slew limit
+# ----------------------------------------------------------------------------
+
+# The design-rule repair passes clock nets by. A tree net that routing
+# stretched therefore keeps its slew: the north revision's
+# clknet_5_4__f__000752_ ran 2,970 um of wire from a buffer between two ring
+# SRAMs to four loads, two south of the error store and two in the ring
+# street, at 0.745 ns in the flow's extraction (over the ECO's design limit,
+# so that its last round ended with 5 violations) and 0.846 ns in sign-off's
+# against 0.75 (run S18). The loads of such a net are parted in two groups by
+# place, and the group farther from the driver gets a clock buffer of the
+# driver's master. It stands halfway from the driver to the group's centre
+# along a path that leaves the driver upright, since the tree's buffers
+# stand in the channels between the SRAM columns, or across where that
+# half-way point lies in a macro. A net whose loads stand together gets the
+# buffer before them all.
+
+# Clock nets with a load pin over the limit
+proc clock_slew_nets {block limit} {
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        error "eco: no timing pin for $name"
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $limit} {
+        lappend over [$net getName]
+        puts [format "eco: clock pin %s at %.3f ns slew" $name $slew]
+      }
+    }
+  }
+  return [lsort -unique $over]
+}
+
+# True where a point in database units lies inside a macro's box
+proc in_macro {block x y} {
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Loads of a net parted in two groups by place: a few rounds of 2-means from
+# the loads nearest to and farthest from the driver. Returns the far group.
+proc far_loads {dx dy loads} {
+  set points {}
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] - x y
+    lappend points [list $iterm $x $y [expr {abs($x - $dx) + abs($y - $dy)}]]
+  }
+  set points [lsort -real -index 3 $points]
+  set near [lrange [lindex $points 0] 1 2]
+  set far [lrange [lindex $points end] 1 2]
+  set group {}
+  for {set round 0} {$round < 10} {incr round} {
+    set near_sum {0 0 0}
+    set far_sum {0 0 0}
+    set group {}
+    foreach point $points {
+      lassign $point iterm x y
+      set to_near [expr {abs($x - [lindex $near 0]) + abs($y - [lindex $near 1])}]
+      set to_far [expr {abs($x - [lindex $far 0]) + abs($y - [lindex $far 1])}]
+      if {$to_far < $to_near} {
+        lappend group $iterm
+        set far_sum [list [expr {[lindex $far_sum 0] + $x}] [expr {[lindex $far_sum 1] + $y}] [expr {[lindex $far_sum 2] + 1}]]
+      } else {
+        set near_sum [list [expr {[lindex $near_sum 0] + $x}] [expr {[lindex $near_sum 1] + $y}] [expr {[lindex $near_sum 2] + 1}]]
+      }
+    }
+    if {[lindex $far_sum 2] == 0 || [lindex $near_sum 2] == 0} {
+      return $loads
+    }
+    set near [list [expr {double([lindex $near_sum 0]) / [lindex $near_sum 2]}] [expr {double([lindex $near_sum 1]) / [lindex $near_sum 2]}]]
+    set far [list [expr {double([lindex $far_sum 0]) / [lindex $far_sum 2]}] [expr {double([lindex $far_sum 1]) / [lindex $far_sum 2]}]]
+  }
+  return $group
+}
+
+# One clock buffer for each net over the limit
+proc split_clock_nets {block nets} {
+  set dbu [[$block getTech] getDbUnitsPerMicron]
+  set index 0
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "eco: clock net $net_name has no driver"
+    }
+    lassign [$driver getAvgXY] - dx dy
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend loads $iterm
+      }
+    }
+    set group [far_loads $dx $dy $loads]
+    set cx 0
+    set cy 0
+    set names {}
+    foreach iterm $group {
+      lassign [$iterm getAvgXY] - x y
+      set cx [expr {$cx + double($x) / [llength $group]}]
+      set cy [expr {$cy + double($y) / [llength $group]}]
+      lappend names [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+    # Half of the Manhattan way, upright first, else across first
+    set half [expr {(abs($cx - $dx) + abs($cy - $dy)) / 2}]
+    set vertical [expr {min($half, abs($cy - $dy))}]
+    set x [expr {$dx + ($cx > $dx ? 1 : -1) * ($half - $vertical)}]
+    set y [expr {$dy + ($cy > $dy ? 1 : -1) * $vertical}]
+    if {[in_macro $block $x $y]} {
+      set across [expr {min($half, abs($cx - $dx))}]
+      set x [expr {$dx + ($cx > $dx ? 1 : -1) * $across}]
+      set y [expr {$dy + ($cy > $dy ? 1 : -1) * ($half - $across)}]
+    }
+    set master [[$driver getInst] getMaster]
+    insert_buffer -buffer_cell [$master getName] -load_pins [get_pins $names] \
+      -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
+      -buffer_name eco_clock_buffer_${::eco_round}_$index -net_name eco_clock_net_${::eco_round}_$index
+    puts [format "eco: clock net %s split, %d of %d loads to a %s at (%.1f, %.1f)" \
+      $net_name [llength $group] [llength $loads] [$master getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+    incr index
+  }
+}
+
 # A first round runs even with nothing over a limit, for the slew margin.
 violations
 
@@ -330,6 +471,9 @@ for {set eco_round 1} {1} {incr eco_round} {
       -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
       -buffer_name macro_pin_buffer -net_name macro_pin_net
   }
+
+  # Clock nets over the limit, which the repair below passes by
+  split_clock_nets $block [clock_slew_nets $block $env(ECO_SLEW_LIMIT)]
 
   # Repair takes no and2_0, whose abutment would need the padding again.
   set_dont_use sky130_fd_sc_hd__and2_0
