@@ -185,7 +185,7 @@ GATE_CELL = re.compile(r"__s?dlclkp_\d+$")
 SRAM_CELL = re.compile(r"^sky130_sram_")
 DIODE_CELL = re.compile(r"__diode_\d+$")
 PHYSICAL_CELL = re.compile(r"__(fill|decap|tapvpwrvgnd)_\d+$")
-CLOCK_TREE = re.compile(r"^(clkbuf_|clknet)")
+CLOCK_TREE = re.compile(r"^(clkbuf_|clknet|eco_clock_buffer_)")
 REPAIR = re.compile(r"^(rebuffer|hold|load_slew|max_cap|max_length|max_fanout|split|gate_clone"
                     r"|antbuf|antload|macro_pin_buffer|wire)\d+$")
 RESET_TREE = re.compile(r"^reset_tree_")
