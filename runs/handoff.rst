@@ -326,8 +326,8 @@ own final SPEF. The ``resets`` row of section 5 stays open: the views carry
 ``hresetn`` into the ``pclk`` synchronizer under the crossing bound, because
 the constraints name internal pins.
 
-8 Release 1.1 (H3 and H4)
-=========================
+8 Release 1.1 (H3 to H5)
+========================
 
 Run H3 timed release 1.0's base layout flat with the constraints of release
 1.1, whose ``hresetn`` exceptions name only ports and clocks, and rebuilt its
@@ -335,8 +335,9 @@ views. The ``resets`` group of the shifted run then equals flat timing at
 both corners (+0.000 ns, against -5.637 and -6.732 ns in H2), and every
 other group equals H2 (``runs/release_1_1.rst``, section 4).
 
-Run H4 is ``make handoff`` in the clean clone of release 1.1 (commit
-631bc39) after its release runs, on the layouts of R14 and N14, in 1 min 42 s.
+Run H4 is ``make handoff`` in the clean clone of release 1.1's first release
+commit, 631bc39, after its release runs, on the layouts of R14 and N14, in
+1 min 42 s.
 Every check passed, and an earlier run on the same layouts from a clone of
 4c1c118 gave the same tables. The LEF
 check now also reads the antenna figures of each signal pin (132 inputs with
@@ -359,6 +360,14 @@ of the shifted run over every port group of each revision and corner.
    north    slow     0.012        0.005        0.001
    north    fast     0.004        0.001        0.000
    ======== ======== ============ ============ =================
+
+Run H5 is ``make handoff`` in the clean clone of release 1.1's release
+commit, 46c548b, after its release runs S19 and S20, on the layouts of R14
+and N16, in 2 min 5 s. Every check passed, the LEF checks gave the same
+counts as H4, and the largest differences of the shifted views equal the
+table above at every revision and corner. The north revision's ``pclk``
+insertion delay at the slow corner now spreads over 0.996 ns (H4: 1.145 ns),
+because the ECO's clock-net split took 152 ps off its latest registers.
 
 The ``resets`` row of section 5 is closed: the views carry every exception
 on ``hresetn``, and the chip adds no bound of its own. What section 7 lists

@@ -282,6 +282,13 @@ of commit 0b4d692, which gives the reset tree's buffers a kind of their own).
    Power figure          163.270  120.264     -43.006  161.860  120.219     -41.641
    ====================  =======  =======  ==========  =======  =======  ==========
 
+The release commit of release 1.1, 46c548b, adds the ECO's clock-net split
+to the north revision, whose release run S20 reads 120.197 mW (S18:
+120.219). ``make power-split`` on S20 gives a table total of 66.197 mW:
+clock tree 23.003 mW (S18: 23.029, the new ``clkbuf_16`` counted with the
+tree), repair buffers 4.908 (4.903), other logic 6.140 (6.141), flip-flops
+28.156 (28.156). The base's layout and figures of S19 equal those of S17.
+
 The flip-flops' clock pins fell from an estimated 44.487 to 23.828 mW in
 both revisions, and their data and output part from 4.67 to 4.31 mW. By
 unit, the base changed as given in the following table, for the units that

@@ -1,10 +1,10 @@
 ..
    ============================================================================
-   release_1_1.rst : power recovery and hand-off findings, R9 to S18
+   release_1_1.rst : power recovery and hand-off findings, R9 to S20
    ============================================================================
 
 ==============================================================
-Power recovery and hand-off findings (R9 to S18)
+Power recovery and hand-off findings (R9 to S20)
 ==============================================================
 
 Runs: ``make flow-final FLOW_THREADS=8`` for the base, the north revision's
@@ -241,67 +241,109 @@ recorded figures from a clean clone of 4c1c118, with the checks that give
 them, because the command refuses ``--record`` in a release run. S16R found
 the north revision's remaining miss (section 5.3).
 
-The release runs S17 and S18 are ``make signoff SIGNOFF_FLAGS=--release``
-in a clean clone of 631bc39 with ``build/`` empty, in 76 min 29 s. The layouts
-are byte-identical to R14 and N14. Their verdicts are given in the following
-table.
+The first release runs, S17 and S18, are ``make signoff
+SIGNOFF_FLAGS=--release`` in a clean clone of 631bc39 with ``build/`` empty,
+in 76 min 29 s. Their layouts are byte-identical to R14 and N14. S18 failed
+the north revision on one slew, which the ECO now mends (section 5.3). Run
+N16 built the north layout with that ECO, and the record run S20R renewed the
+north revision's recorded figures from it. The release runs S19 and S20 are
+the same command in a clean clone of 46c548b, the release commit of release
+1.1, with ``build/`` empty, in 75 min 20 s. Their layouts are byte-identical to
+R14 and N16 (the final DEFs' checksums were compared). The verdicts of both
+pairs are given in the following table.
 
 .. table:: Release runs of release 1.1
 
-   ======= ========== ==================== =====================================
-   Run     Revision   Verdict              Checks
-   ======= ========== ==================== =====================================
-   S17     ``base``   SIGNOFF PASS         32 passed, 4 of 4 faults caught
-   S18     ``north``  SIGNOFF FAIL         32 passed, electrical failed
-   ======= ========== ==================== =====================================
+   ======= ========= ========== ==================== =====================================
+   Run     Commit    Revision   Verdict              Checks
+   ======= ========= ========== ==================== =====================================
+   S17     631bc39   ``base``   SIGNOFF PASS         32 passed, 4 of 4 faults caught
+   S18     631bc39   ``north``  SIGNOFF FAIL         32 passed, electrical failed
+   S19     46c548b   ``base``   SIGNOFF PASS         32 passed, 4 of 4 faults caught
+   S20     46c548b   ``north``  SIGNOFF PASS         33 passed, 4 of 4 faults caught
+   ======= ========= ========== ==================== =====================================
 
-The project's own checks passed on both layouts in the same run: pin
+The project's own checks passed on both layouts in each pair of runs: pin
 comparison (221 pins), scan shift through all eight chains, four-state reset,
 macro ties and the floorplan check (base 39.93%, north 45.33%, west column
-67.36%). Each run caught 4 of 4 planted faults of the project's own checks.
+67.36% in S18 and 67.37% in S20). Each run caught 4 of 4 planted faults of
+the project's own checks.
 
 5.2 Figures
 -----------
 
-The main figures are given in the following table, against release 1.0.
+The main figures are given in the following table, against release 1.0. The
+base's figures of S19 equal those of S17, and the north revision's figures of
+S18 are given for the layout before the ECO's clock-net split.
 
 .. table:: Sign-off figures, release 1.0 against 1.1
 
-   ================================ ============ ============ ============ ============
-   Figure                           S13          S17          S14          S18
-   ================================ ============ ============ ============ ============
-   Power, workload                  163.3 mW     120.3 mW     161.9 mW     120.2 mW
-   Setup slack, slow                +0.727 ns    +0.264 ns    +0.346 ns    +0.599 ns
-   Hold slack, fast                 +0.090 ns    +0.091 ns    +0.090 ns    +0.093 ns
-   Recovery slack, slow             +1.719 ns    +3.436 ns    +1.515 ns    +2.948 ns
-   Removal slack, fast              +0.118 ns    +0.182 ns    +0.202 ns    +0.118 ns
-   Static IR drop                   0.45%        0.41%        0.49%        0.41%
-   Port skew                        0.297 ns     0.249 ns     0.101 ns     0.370 ns
-   Cell area, sign-off              731,562 um2  694,435 um2  731,428 um2  692,365 um2
-   Synthesized cells                51,657       42,647       51,657       42,647
-   Line and branch coverage         99.47, 97.97 99.46, 97.92 same         same
-   Mutants caught                   28/30, 18/20 26/30, 18/20 same         same
-   ================================ ============ ============ ============ ============
+   ================================ ============ ============ ============ ============ ============
+   Figure                           S13          S19          S14          S18          S20
+   ================================ ============ ============ ============ ============ ============
+   Power, workload                  163.3 mW     120.3 mW     161.9 mW     120.2 mW     120.2 mW
+   Setup slack, slow                +0.727 ns    +0.264 ns    +0.346 ns    +0.599 ns    +0.607 ns
+   Hold slack, fast                 +0.090 ns    +0.091 ns    +0.090 ns    +0.093 ns    +0.093 ns
+   Recovery slack, slow             +1.719 ns    +3.436 ns    +1.515 ns    +2.948 ns    +2.943 ns
+   Removal slack, fast              +0.118 ns    +0.182 ns    +0.202 ns    +0.118 ns    +0.118 ns
+   Static IR drop                   0.45%        0.41%        0.49%        0.41%        0.41%
+   Port skew                        0.297 ns     0.249 ns     0.101 ns     0.370 ns     0.370 ns
+   Worst slew, slow                 n/a          0.665 ns     n/a          0.846 ns     0.722 ns
+   Cell area, sign-off              731,562 um2  694,435 um2  731,428 um2  692,365 um2  692,473 um2
+   Synthesized cells                51,657       42,647       51,657       42,647       42,647
+   Line and branch coverage         99.47, 97.97 99.46, 97.92 same         same         same
+   Mutants caught                   28/30, 18/20 26/30, 18/20 same         same         same
+   ================================ ============ ============ ============ ============ ============
 
 The fixes cost the base 0.463 ns of setup margin in the halftone loop, while
-the north revision gained 0.253 ns. Hold at the fast corner is unchanged.
+the north revision gained 0.261 ns. Hold at the fast corner is unchanged.
 
 5.3 North revision
 ------------------
 
-S16R and S18 fail the north revision on the slew at five pins of one net of
-the ``pclk`` tree, 0.846 ns at the slow corner against 0.75 ns. The net runs
-from a ``clkbuf_16`` of the tree under the clock gate of skew delay row 5,
-placed in channel 1, to three leaf buffers and an antenna load, from the ring
-street down to the south band, about 950 um. Global placement spread 68 of the
-row's 308 registers into the ring street, although they started in lane 5's
-part of the band. The flow's own extraction at the finish stage reported no
-slew miss there, and the ECO repairs no clock net, so no round acted on it.
-Run N15 limited every wire of the tree to 300 um: the miss went, but the tree
-grew to 3,912 buffers and a latency of 8.4 ns, and the west column reached
-70.27% against the floorplan check's 68%. The north revision of release 1.1 is
-therefore not signed off. The miss stands in the pending list, and release
-1.0 remains the signed-off north revision.
+S16R and S18 failed the north revision on the slew at five pins of one net of
+the ``pclk`` tree, 0.846 ns at the slow corner against 0.75 ns. The net
+``clknet_5_4__f__000752_`` runs from a ``clkbuf_16`` of the tree under the
+clock gate of skew delay row 5, placed in channel 1 beside ``u_ring4``, to
+two leaf buffers in the ring street and a leaf buffer and an antenna load in
+the south band, 2,972 um of routed wire for about 1,100 um between its pins.
+Global placement spread 68 of the row's 308 registers into the ring street,
+although they started in lane 5's part of the band. The flow's own
+extraction read 0.745 ns at the south pins, over the ECO's design limit of
+0.675 ns, so the ECO's last round ended with these five violations; but its
+design-rule repair passes clock nets by, and no round acted on them. Run N15
+limited every wire of the tree to 300 um: the miss went, but the tree grew to
+3,912 buffers and a latency of 8.4 ns, and the west column reached 70.27%
+against the floorplan check's 68%.
+
+Each ECO round now finds the clock nets with a load over its design limit,
+parts their loads in two groups by place, and drives the group farther from
+the driver from a new clock buffer of the driver's master, halfway along a
+path that leaves the driver upright through the channel. In N16 it found only
+this net (all four loads over the limit) and put a ``clkbuf_16`` for the two
+south loads at (1901.6, 372.6) um in channel 1; the base's ECO found none, and
+its database is byte-identical to R14's. The two nets are given in the
+following table, with the slews at the slow corner in the flow's extraction
+and in sign-off's (S20R's parasitics, read in a separate timing session).
+
+.. table:: The split tree net, slow corner
+
+   ================================== ========== ============ ============
+   Net and pins                       Wire um    Flow ns      Sign-off ns
+   ================================== ========== ============ ============
+   before (N14): south loads          2,972      0.745        0.846
+   before (N14): street loads         same net   0.711        0.773
+   after (N16): street loads          913        0.310        0.335
+   after (N16): south loads, new net  403        0.187        0.194
+   ================================== ========== ============ ============
+
+The ECO's rounds ended with no violation left (N14: five). S20R and S20 pass
+the electrical check. Its worst slew is now 0.722 ns at ``clkbuf_1_1_0_pclk/A``,
+on a root net of the ``pclk`` tree, where the flow's extraction reads 0.583
+ns: sign-off's extraction reads that net 24% slower, more than the ECO's 10%
+margin, so the margin of 28 ps against the limit rests on sign-off's own
+figure. The split left the flow's setup slack at +0.580 ns (N14: +0.538) and
+hold at +0.098 ns, and the floorplan check's figures unchanged.
 
 5.4 Verification
 ----------------
@@ -329,7 +371,13 @@ and 101 are 90 and 102, and 16 and 30 are new draws.
    ===== ======= ==================================================================
 
 16 shortens the time to a complete line, which the interface description
-does not bound, as 20 does. 30 was not analysed. No test was added, because
+does not bound, as 20 does. 30 is not equivalent: when a strobe arrives while
+one is active and another is held, it overwrites the held strobe with the new
+one instead of skipping the new one, so the older strobe is the one lost,
+against the interface description, section 7.4. The overrun run's
+scoreboard accepts any skipped strobe that arrived while another was held,
+so it cannot tell which one was dropped. This was found by reading the RTL
+and the testbench; no run with the mutant was made beyond the command's. No test was added, because
 the testbench is locked for this release. Line coverage is 99.46% and branch
 coverage 97.92% (1.0: 99.47% and 97.97%): the same eleven points stay
 uncovered, out of fewer lines and branches, since the gated registers lost
@@ -338,8 +386,8 @@ their enables.
 5.5 Not checked
 ---------------
 
-The north revision's electrical miss was not mended by an ECO on the routed
-database. The placement of skew row 5's registers in the ring street was
-found, not explained. Mutant 30 was not analysed. The clock tree's growth
-under the gates (section 1 of ``runs/power.rst``, section 7) was left as it
-is.
+The placement of skew row 5's registers in the ring street was found, not
+explained. The gap of 24% between the flow's extraction and sign-off's on
+the ``pclk`` root net into ``clkbuf_1_1_0_pclk`` was found, not explained, and
+the ECO's design limit does not cover it; other clock nets were not compared. The clock tree's growth under the gates
+(``runs/power.rst``, section 7) was left as it is.

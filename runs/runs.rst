@@ -81,6 +81,10 @@ used, and the record gives the details.
    S16R   4c1c118   record, north     +0.599   0.00     +0.093  6,935     n/a   42,647    692,365   release_1_1.rst
    S17    631bc39   release, PASS     +0.264   0.00     +0.091  3,333     0     42,647    694,435   release_1_1.rst
    S18    631bc39   north, release    +0.599   0.00     +0.093  6,935     0     42,647    692,365   release_1_1.rst
+   N16    b6ee83c   north, routed     +0.580   0.00     +0.098  6,935     0     42,656    717,040   release_1_1.rst
+   S20R   b6ee83c   record, north     +0.607   0.00     +0.093  6,935     0     42,647    692,473   release_1_1.rst
+   S19    46c548b   release, PASS     +0.264   0.00     +0.091  3,333     0     42,647    694,435   release_1_1.rst
+   S20    46c548b   north, release    +0.607   0.00     +0.093  6,935     0     42,647    692,473   release_1_1.rst
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell
@@ -106,6 +110,14 @@ N15 limited the clock tree's wires to 300 um, a setting that was not
 committed, and failed the floorplan check (west column at 70.27%). S15's own
 checks stopped at the macro tie check, which did not yet follow the SRAM
 clock gates, and were run again after its fix.
+
+N16 is N14 with the ECO's clock-net split, which took the north revision's
+stretched tree net apart (its other stages were unchanged), and S20R renewed
+the north revision's recorded figures from it with ``--record``. Both ran in a
+working tree of 631bc39 whose ECO script equalled that of b6ee83c, and the
+release runs S19 and S20 repeat their layouts byte for byte. S19 and S20 are
+the release runs of release 1.1, S17 and S18 those of its first release
+commit, 631bc39.
 
 S4 failed on the committed feed points, which the new outline had changed, and
 on a bench of 16 runs, over the sign-off command's 12. S5 was stopped before
