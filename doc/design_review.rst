@@ -474,10 +474,24 @@ raised, are given in the following table with their failing cases.
      - In the north revision the registers of skew delay row 5 spread from
        the south band up channel 1 to the ring street, and the net from one
        buffer of their gated clock tree runs about 950 um. Sign-off reads
-       0.846 ns of slew at five pins on it against 0.75 ns, while the flow's
-       own extraction sees none, so no ECO round acts on it.
+       0.846 ns of slew at five pins on it against 0.75 ns. The flow's own
+       extraction read 0.745 ns, over the ECO's design limit of 0.675 ns,
+       but the ECO's design-rule repair passes clock nets by, so its last
+       round ended with these five violations.
      - medium
-     - None in release 1.1. A tree with wires of at most 300 um removed the
-       miss and pushed the west column over the floorplan check's 68% (run
-       N15). The miss stands in the pending list.
-     - electrical check of run S18, which fails
+     - A tree with wires of at most 300 um removed the miss and pushed the
+       west column over the floorplan check's 68% (run N15). The ECO now
+       splits such a clock net (row 37).
+     - electrical check of run S18, which fails, and of runs S20R and S20,
+       which pass
+   * - 37
+     - The ECO's design-rule repair leaves clock nets alone, so a tree net
+       that routing stretches keeps a slew over the limit to sign-off.
+     - medium
+     - Each round of the ECO finds the clock nets with a load over its design
+       limit, parts the loads in two groups by place, and drives the far
+       group from a new clock buffer of the driver's master halfway along a
+       path through the channels; its nets are then routed again with the
+       round's other changes.
+     - ECO logs of runs N16, S19 and S20 (one net split in ``north``, none in
+       ``base``), electrical check of S20R and S20

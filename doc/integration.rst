@@ -88,7 +88,7 @@ arrival at the block's registers, so the chip's clock to the block must be
 balanced against the insertion delay that the Liberty views carry.
 
 The insertion delays from each clock port, without derate, are given in the
-following table for the layouts of release 1.1 (run H4). Skew is the spread
+following table for the layouts of release 1.1 (run H5). Skew is the spread
 over every sink of the group, clock-gated registers included. Each SRAM is
 clocked through its own clock gate, enabled only in cycles with an access,
 and the SRAM rows give the arrival at the macro's clock pin. No SRAM is
@@ -106,12 +106,12 @@ have a typical view only.
    base     fast     pclk   registers  1.709   1.769   1.912   0.203
    base     fast     pclk   SRAMs      1.742   1.774   1.802   0.060
    base     fast     hclk   registers  0.997   1.002   1.008   0.011
-   north    slow     pclk   registers  4.532   4.728   5.677   1.145
-   north    slow     pclk   SRAMs      4.675   4.874   4.999   0.325
-   north    slow     hclk   registers  2.793   2.818   2.888   0.095
-   north    fast     pclk   registers  1.643   1.714   2.054   0.411
-   north    fast     pclk   SRAMs      1.692   1.748   1.796   0.103
-   north    fast     hclk   registers  1.016   1.027   1.038   0.022
+   north    slow     pclk   registers  4.528   4.724   5.525   0.996
+   north    slow     pclk   SRAMs      4.671   4.869   4.995   0.323
+   north    slow     hclk   registers  2.794   2.819   2.892   0.098
+   north    fast     pclk   registers  1.641   1.713   2.010   0.368
+   north    fast     pclk   SRAMs      1.691   1.746   1.794   0.103
+   north    fast     hclk   registers  1.016   1.028   1.039   0.023
    ======== ======== ====== ========== ======= ======= ======= =======
 
 The two revisions differ by up to 0.4 ns on ``pclk`` at slow, because each has
@@ -219,7 +219,7 @@ table.
 
 The outline is frozen at the routed cell area of the base (ROMANSH-PDP plan,
 section 10.2), and the utilization figures are those of the layouts of
-release 1.1, runs R14 and N14, as the floorplan check measures them. They lie
+release 1.1, runs R14 and N16, as the floorplan check measures them. They lie
 below the 42% and 48% of release 1.0, because the clock gates of release 1.1
 removed the hold multiplexers of the gated registers while the outline and
 every pin stay those of release 1.0.
@@ -242,7 +242,7 @@ IR-drop limit is shared out between the levels, because their drops add. The
 drop of the chip grid up to these pins therefore comes on top of the block's,
 and the chip must hold its own share so that the sum stays within the chip's
 budget. The block's measured drop is reported with its sign-off result, so that
-the remainder can be allotted. In the release runs S17 and S18 the block
+the remainder can be allotted. In the release runs S19 and S20 the block
 dropped 0.41% (7.3 mV) in ``base`` and 0.41% (7.4 mV) in ``north`` from its pins at the
 workload's power of 120.3 mW and 120.2 mW, so the chip grid may take up to
 2.59% of the 3% before the sum reaches the limit. The chip carries four
@@ -262,17 +262,17 @@ the requirements state.
 
 The worst setup slack of the paths through the macros at ss_100C_1v60 is
 given in the following table for the layouts of release 1.1 (runs R14 and
-N14), as estimates on that view.
+N16), as estimates on that view.
 
 .. table:: SRAM path slack, estimates (ns)
 
    ============================== ======== ========
    Paths                          base     north
    ============================== ======== ========
-   Into the ring macros           +7.792   +8.225
-   Ring macro reads               +3.427   +3.442
-   Error store macro reads        +2.506   +1.523
-   Map macro reads                +1.250   +2.475
+   Into the ring macros           +7.792   +8.224
+   Ring macro reads               +3.427   +3.435
+   Error store macro reads        +2.506   +1.614
+   Map macro reads                +1.250   +2.460
    ============================== ======== ========
 
 Each macro clock comes through a clock gate beside its clock pin, so a macro
@@ -289,11 +289,9 @@ The points that stay open are listed in the following table.
    ====================================== ==========================================================
    Point                                  State
    ====================================== ==========================================================
-   Sign-off of ``base``                   SIGNOFF PASS in release run S17 (release 1.1)
-   Sign-off of ``north``                  not signed off in release 1.1: run S18 fails the slew at
-                                          five clock pins (0.846 ns, at most 0.75 ns); release 1.0's
-                                          ``north`` passes (S14)
-   Pin comparison of ``north``            passes, 221 pins, on the layouts of R14 and N14
+   Sign-off of ``base``                   SIGNOFF PASS in release run S19 (release 1.1)
+   Sign-off of ``north``                  SIGNOFF PASS in release run S20 (release 1.1)
+   Pin comparison of ``north``            passes, 221 pins, on the layouts of R14 and N16
    Pins against release 1.0               every pin of both revisions equals release 1.0's LEF
    Frozen outline                         built, from the routed cell area of run R2, kept in 1.1
    Share of the IR-drop limit             block 0.41% measured, 1% proposed for the block

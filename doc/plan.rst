@@ -637,7 +637,7 @@ the floorplan check's bar. The outline is therefore frozen at the routed cell
 area of R2, as derived in the following table, and ``CORE_FROZEN`` in the
 flow settings holds it. Release 1.1 keeps this outline and every pin, while
 its clock gates removed the hold multiplexers of the gated registers, so its
-routed designs hold 0.723 mm2 (R14) and 0.717 mm2 (N14) of cells, 39.93% and
+routed designs hold 0.723 mm2 (R14) and 0.717 mm2 (N16) of cells, 39.93% and
 45.33% by the definition of section 10.1.
 
 .. table:: Frozen outline from the routed cell area (run R2)

@@ -50,14 +50,15 @@ and result repeats exactly at the thread counts that the Makefile gives.
 3 Results
 =========
 
-In release 1.1 the ``base`` revision passes the sign-off command at the
-limits of the specification as a release run (S17). The ``north`` revision
-fails one check, the slew at five clock pins (S18), and is not signed off;
-release 1.0 remains its signed-off form. Both revisions of release 1.0 pass
-(S13 and S14). The figures are those that the README gives. The release runs,
-the clean-clone rebuild and its wall time are recorded in
-``runs/release_1_1.rst`` for release 1.1 and in ``runs/closure.rst`` for
-release 1.0.
+In release 1.1 both revisions pass the sign-off command at the limits of the
+specification as release runs (S19 and S20). Release 1.1's first release
+commit, 631bc39, passed the ``base`` revision (S17) and failed the ``north``
+revision on the slew at five clock pins (S18); the release commit adds the
+ECO's clock-net split that mends it, and leaves the netlist and the base's
+layout as they were. Both revisions of release 1.0 pass (S13 and S14). The
+figures are those that the README gives. The release runs, the clean-clone
+rebuild and its wall time are recorded in ``runs/release_1_1.rst`` for
+release 1.1 and in ``runs/closure.rst`` for release 1.0.
 
 4 Release 1.1
 =============
@@ -89,6 +90,9 @@ the block. Its changes and their reasons are given in the following table.
    obstructions and release 1.0's pins    1.0's abstracts
    Releases named by commit               the tag that named release 1.0 is not in the delivered
                                           repository
+   Clock nets over the limit split by the a tree net that routing stretched kept 0.846 ns of slew
+   ECO                                    in the north revision (S18), because the ECO's repair
+                                          passed clock nets by
    ====================================== ==========================================================
 
 The function at the ports is that of release 1.0. The testbench, the model
@@ -99,20 +103,20 @@ and the interface description are unchanged, and the twelve runs pass with
 -----------
 
 The main figures of both releases are given in the following table, from the
-release runs S13 and S14 (1.0) and S17 and S18 (1.1).
+release runs S13 and S14 (1.0) and S19 and S20 (1.1).
 
 .. table:: Release figures
 
    ============================== ============== ============== ============== ==============
    Figure                         base 1.0       base 1.1       north 1.0      north 1.1
    ============================== ============== ============== ============== ==============
-   Workload power                 163.3 mW       120.3 mW           161.9 mW       120.2 mW
-   Setup slack, slow              +0.727 ns      +0.264 ns           +0.346 ns      +0.599 ns
-   Hold slack, fast               +0.090 ns      +0.091 ns          +0.090 ns      +0.093 ns
-   Recovery slack, slow           +1.719 ns      +3.436 ns         +1.515 ns      +2.948 ns
-   Global-route overflow          291            3,333           3,180          6,935
-   Utilization (plan's)           41.98%         39.93%           47.80%         45.33%
-   Static IR drop                 0.45%          0.41% (7.3 mV)          0.49%          0.41% (7.4 mV)
+   Workload power                 163.3 mW       120.3 mW       161.9 mW       120.2 mW
+   Setup slack, slow              +0.727 ns      +0.264 ns      +0.346 ns      +0.607 ns
+   Hold slack, fast               +0.090 ns      +0.091 ns      +0.090 ns      +0.093 ns
+   Recovery slack, slow           +1.719 ns      +3.436 ns      +1.515 ns      +2.943 ns
+   Global-route overflow          291            3,333          3,180          6,935
+   Utilization (plan's)           41.98%         39.93%         47.80%         45.33%
+   Static IR drop                 0.45%          0.41% (7.3 mV) 0.49%          0.41% (7.4 mV)
    Cells (synthesized)            51,657         42,647         51,657         42,647
    DRC, LVS                       0, clean       0, clean       0, clean       0, clean
    ============================== ============== ============== ============== ==============
@@ -127,8 +131,8 @@ The limits and open items of release 1.1 are given in the following table.
    ====================================== ==========================================================
    Item                                   State
    ====================================== ==========================================================
-   North sign-off                         five pins of one ``pclk`` tree net read 0.846 ns of slew
-                                          against 0.75 ns (S18), so ``north`` is not signed off
+   Clock slew margin                      the worst slew is 0.722 ns against 0.75 ns, on a ``pclk``
+                                          root net that the flow's extraction reads 24% lower
    Routing margin                         global route overflows the capacity that the router holds
                                           back by 3,333 tracks (``base``) and 6,935 (``north``),
                                           more than in release 1.0; detailed routing is clean
@@ -187,8 +191,12 @@ the commit stays. The releases are given in the following table.
    Release Commit      Date       Contents
    ======= =========== ========== ================================================================
    1.0     ``e19fcd2`` 2026-12-20 ``base`` and ``north`` signed off and handed off on one netlist
-   1.1     ``631bc39`` 2026-12-20 workload power recovered by clock gating, reset tree, ``hresetn``
+   1.1     ``46c548b`` 2026-12-20 workload power recovered by clock gating, reset tree, ``hresetn``
                                   bounds that the views carry, hand-off checks of antenna figures,
-                                  obstructions and release 1.0's pins; ``base`` signed off,
-                                  ``north`` not (one slew miss)
+                                  obstructions and release 1.0's pins, clock nets split by the
+                                  ECO; ``base`` and ``north`` signed off
    ======= =========== ========== ================================================================
+
+Commit 631bc39 was release 1.1's first release commit. Its ``base`` revision
+passed (S17) with the layout that 46c548b repeats, and its ``north`` revision
+failed on one slew (S18), so it is no release of its own.
