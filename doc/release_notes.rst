@@ -131,8 +131,9 @@ The limits and open items of release 1.1 are given in the following table.
    ====================================== ==========================================================
    Item                                   State
    ====================================== ==========================================================
-   Clock slew margin                      the worst slew is 0.722 ns against 0.75 ns, on a ``pclk``
-                                          root net that the flow's extraction reads 24% lower
+   Clock slew margin                      the worst slew is 0.722 ns against 0.75 ns, on the ``pclk``
+                                          root net, to which sign-off's extraction gives 24% more
+                                          capacitance than the flow's
    Routing margin                         global route overflows the capacity that the router holds
                                           back by 3,333 tracks (``base``) and 6,935 (``north``),
                                           more than in release 1.0; detailed routing is clean

@@ -339,10 +339,15 @@ and in sign-off's (S20R's parasitics, read in a separate timing session).
 
 The ECO's rounds ended with no violation left (N14: five). S20R and S20 pass
 the electrical check. Its worst slew is now 0.722 ns at ``clkbuf_1_1_0_pclk/A``,
-on a root net of the ``pclk`` tree, where the flow's extraction reads 0.583
-ns: sign-off's extraction reads that net 24% slower, more than the ECO's 10%
-margin, so the margin of 28 ps against the limit rests on sign-off's own
-figure. The split left the flow's setup slack at +0.580 ns (N14: +0.538) and
+on the root net of the ``pclk`` tree, where the flow's extraction reads 0.583
+ns, so the margin of 28 ps against the limit rests on sign-off's own figure.
+The gap is in capacitance: sign-off's parasitics give that net 0.424 pF
+against the flow's 0.342 pF (+24%), and 661 against 627 ohm. Compared net by
+net over the final SPEF files of S19 and S20 and the flow's, the clock nets
+of over 0.1 pF (136 in ``base``, 140 in ``north``) read a median of 8% and
+up to 24% more capacitance in sign-off, while the signal nets of over 0.1 pF
+read 1% less and all nets together 4% less. The ECO's margin of 10% on slew
+therefore does not cover the longest clock nets. The split left the flow's setup slack at +0.580 ns (N14: +0.538) and
 hold at +0.098 ns, and the floorplan check's figures unchanged.
 
 5.4 Verification
@@ -387,7 +392,7 @@ their enables.
 ---------------
 
 The placement of skew row 5's registers in the ring street was found, not
-explained. The gap of 24% between the flow's extraction and sign-off's on
-the ``pclk`` root net into ``clkbuf_1_1_0_pclk`` was found, not explained, and
-the ECO's design limit does not cover it; other clock nets were not compared. The clock tree's growth under the gates
+explained. The higher capacitance that sign-off's extraction gives the long
+clock nets (section 5.3) was measured, not explained, and the ECO's design
+limit does not cover it. The clock tree's growth under the gates
 (``runs/power.rst``, section 7) was left as it is.

@@ -75,9 +75,10 @@ with twelve runs, and runs in Verilator and in the team's simulator.
 Open, and left as they are:
 
 - Clock slew margin: the worst slew of the north revision is 0.722 ns
-  against 0.75 ns, on a root net of the `pclk` tree that the flow's own
-  extraction reads at 0.583 ns. The ECO keeps a 10% margin, which does not
-  cover that gap of 24%, and its cause was not found.
+  against 0.75 ns, on the root net of the `pclk` tree, which the flow's own
+  extraction reads at 0.583 ns. Sign-off's extraction gives the clock nets of
+  over 0.1 pF a median of 8% and up to 24% more capacitance than the flow's,
+  more than the ECO's 10% margin on slew; why was not found.
 - Global-route overflow over the capacity that the router holds back:
   3,333 tracks in `base` (1.0: 291) and 6,935 in `north` (1.0: 3,180), with
   clean detailed routing. The band under the lower macro row carries more
