@@ -25,6 +25,12 @@ file mkdir $out_dir/reports
 # Tie cells keep a site free on each side, since some neighbours break npc.2.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
+# Name of an instance pin for the timer's commands, with the brackets of bus
+# and generate names escaped
+proc timing_pin_name {iterm} {
+  return [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
@@ -304,7 +310,7 @@ puts "eco: [llength $jumper_pins] macro pins with a jumper"
 
 # The design-rule repair passes clock nets by. A tree net that routing
 # stretched therefore keeps its slew: the north revision's
-# clknet_5_4__f__000752_ ran 2,970 um of wire from a buffer between two ring
+# clknet_5_4__f__000752_ ran 2,972 um of wire from a buffer between two ring
 # SRAMs to four loads, two south of the error store and two in the ring
 # street, at 0.745 ns in the flow's extraction (over the ECO's design limit,
 # so that its last round ended with 5 violations) and 0.846 ns in sign-off's
@@ -327,7 +333,7 @@ proc clock_slew_nets {block limit} {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      set name [timing_pin_name $iterm]
       set pin [get_pins -quiet $name]
       if {$pin eq ""} {
         error "eco: no timing pin for $name"
@@ -417,7 +423,7 @@ proc split_clock_nets {block nets} {
       lassign [$iterm getAvgXY] - x y
       set cx [expr {$cx + double($x) / [llength $group]}]
       set cy [expr {$cy + double($y) / [llength $group]}]
-      lappend names [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lappend names [timing_pin_name $iterm]
     }
     # Half of the Manhattan way, upright first, else across first
     set half [expr {(abs($cx - $dx) + abs($cy - $dy)) / 2}]
@@ -466,7 +472,7 @@ for {set eco_round 1} {1} {incr eco_round} {
   set dbu [[$block getTech] getDbUnitsPerMicron]
   foreach iterm $jumper_pins {
     set box [$iterm getBBox]
-    set name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set name [timing_pin_name $iterm]
     insert_buffer -buffer_cell $env(MACRO_PIN_BUFFER) -load_pins [get_pins $name] \
       -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]] \
       -buffer_name macro_pin_buffer -net_name macro_pin_net
