@@ -19,7 +19,8 @@ release commit rebuilt both with `make signoff SIGNOFF_FLAGS=--release` in
 Release 1.1's first release commit, 631bc39, failed the north revision on
 the slew of one clock net (S18); the ECO stage now splits such nets. Later
 commits hold documents, pictures, the report excerpts with their generator,
-and a kind for the ECO's clock buffers in the power split script. Releases
+a kind for the ECO's clock buffers in the power split script, and a tidier
+ECO script whose databases are byte-identical to S19's and S20's. Releases
 are named by commit in the release notes, section 6; release 1.0 is commit
 e19fcd2. The picture shows the routed `base` layout of run S19, made by
 `make picture`, which also draws `doc/layout_north.png` (S20).
