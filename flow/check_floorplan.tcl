@@ -79,8 +79,23 @@ set utilization [expr {$cell_area / $free_area}]
 set target [expr {double($env(CORE_UTILIZATION))}]
 puts [format "utilization %.2f%% (cells %.0f um2 over core less macros %.0f um2), target %.0f%% when routed" \
   [expr {100 * $utilization}] $cell_area $free_area [expr {100 * $target}]]
-verdict utilization [expr {$utilization <= $target + 0.01}] \
-  [format "%.2f%% placed, at most %.0f%%" [expr {100 * $utilization}] [expr {100 * ($target + 0.01)}]]
+
+# The band of one point either side holds on the finished layout. Legal
+# placement reads some points lower, before the clock tree and repair, so an
+# earlier stage, named by its database, is held to the upper bound only.
+set stage [file rootname [file tail $env(CHECK_DB)]]
+set floor   [expr {$target - 0.01}]
+set ceiling [expr {$target + 0.01}]
+if {$stage eq "10_finish"} {
+  verdict utilization [expr {$utilization >= $floor && $utilization <= $ceiling}] \
+    [format "%.2f%% finished, within %.0f%% to %.0f%%" [expr {100 * $utilization}] [expr {100 * $floor}] [expr {100 * $ceiling}]]
+} elseif {[regexp {^[1-9]_[a-z_]+$} $stage]} {
+  verdict utilization [expr {$utilization <= $ceiling}] \
+    [format "%.2f%% at %s, at most %.0f%% (%.0f%% to %.0f%% once finished)" \
+      [expr {100 * $utilization}] $stage [expr {100 * $ceiling}] [expr {100 * $floor}] [expr {100 * $ceiling}]]
+} else {
+  verdict utilization 0 "no flow stage in the database name $env(CHECK_DB)"
+}
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -435,12 +450,19 @@ proc scan_data_loads {net} {
   return $loads
 }
 
+# Spare flip-flops have every input tied low and stay off the chains.
 set scan_flops 0
+set spare_flops {}
 foreach inst $cells {
-  if {[$inst findITerm SCD] ne "NULL"} {
-    dict set domain $inst [clock_port [[$inst findITerm CLK] getNet]]
-    incr scan_flops
+  if {[$inst findITerm SCD] eq "NULL"} {
+    continue
   }
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops $inst
+    continue
+  }
+  dict set domain $inst [clock_port [[$inst findITerm CLK] getNet]]
+  incr scan_flops
 }
 
 set stitched 0
@@ -451,12 +473,13 @@ foreach inst [dict keys $domain] {
 }
 
 if {$stitched == 0} {
-  puts "scan: $scan_flops scan flip-flops, chains not stitched yet"
+  puts "scan: $scan_flops scan flip-flops and [llength $spare_flops] spare flip-flops, chains not stitched yet"
   verdict scan_swap [expr {$scan_flops > 0}] "$scan_flops scan flip-flops"
 } else {
   set lengths {}
   set problems {}
   set visited 0
+  set spares_on 0
   for {set index 0} {$index < 8} {incr index} {
     set want [expr {$index < $env(SCAN_CHAINS_PCLK) ? "pclk" : "hclk"}]
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
@@ -473,7 +496,10 @@ if {$stitched == 0} {
       if {$next eq ""} {
         break
       }
-      if {[dict get $domain $next] ne $want} {
+      if {[lsearch -exact $spare_flops $next] >= 0} {
+        lappend problems "chain $index holds the spare [$next getName]"
+        incr spares_on
+      } elseif {[dict get $domain $next] ne $want} {
         lappend problems "chain $index holds [$next getName] of [dict get $domain $next]"
       }
       incr length
@@ -503,6 +529,7 @@ if {$stitched == 0} {
   set print_lengths [lrange $lengths 0 [expr {$env(SCAN_CHAINS_PCLK) - 1}]]
   set spread [expr {double([tcl::mathfunc::max {*}$print_lengths]) / max(1, [tcl::mathfunc::min {*}$print_lengths]) - 1.0}]
   puts "scan: chain lengths $lengths, $visited of $scan_flops scan flip-flops on a chain"
+  puts "scan: [expr {[llength $spare_flops] - $spares_on}] spare flip-flops off the chains"
   verdict scan_chains [expr {[llength $problems] == 0 && $visited == $scan_flops}] \
     "8 chains, $visited of $scan_flops flip-flops [lrange $problems 0 2]"
   verdict scan_balance [expr {$spread <= $env(SCAN_BALANCE)}] \
