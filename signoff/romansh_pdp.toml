@@ -38,6 +38,16 @@ says    = "check channels: FAIL"
 needs   = ["build/flow/base/10_finish.odb"]
 release = true
 
+# Floorplan check: fill outside the macro block turned into taps until the
+# finished layout reads two points over its utilization target
+[[fault]]
+name    = "added_cell_area"
+build   = "make fault-edit CHECK_STAGE=final FAULT_SCRIPT=tests/faults/added_cell_area.tcl"
+command = "make check-floorplan CHECK_STAGE=final"
+says    = "check utilization: FAIL"
+needs   = ["build/flow/base/10_finish.odb"]
+release = true
+
 # Scan shift: chain 3 cut at its 900th register in the final netlist
 [[fault]]
 name    = "broken_chain"

@@ -20,7 +20,8 @@ gds   = "build/flow/north/final.gds"
 
 # The north revision reuses the base's netlist with repair cells only, and
 # every pin keeps its shape, layer and place. Placement, routing and the
-# outline change.
+# outline change. The spare-cell groups belong to the base's netlist, so the
+# frozen logic holds this revision to them: it adds none and may move them.
 [frozen]
 start = "build/flow/base/final.def"
 keep  = ["logic", "pins", "pin_order"]
