@@ -12,52 +12,59 @@ HANDOFF_CORNERS   := slow fast
 handoff_views  = build/flow/$(1)/handoff
 handoff_checks = build/flow/$(1)/handoff/checks
 
-.PHONY: handoff-check handoff-abstract handoff-liberty handoff-sdc handoff-timing
+.PHONY: handoff-check handoff-abstract handoff-liberty handoff-sdc handoff-timing pin-moves
 
 handoff-check: handoff-abstract handoff-liberty handoff-sdc handoff-timing
 
 # ----------------------------------------------------------------------------
-# LEF against the layout and release 1.0, north pins against the base
+# LEF against the layout, pin moves from release 1.1, north pins against the base
 # ----------------------------------------------------------------------------
 
-# Pins of release 1.0, which the chip integrator holds
-abstract_reference = tests/cases/abstract_pins_$(1)_1.0.txt
+# Pins of release 1.1, which the chip integrator holds. The re-fitted outline
+# moves every pin, so the LEF is held to what must stay: the set of pins, edge
+# and layer, the south order and the streams' share of the south edge.
+pin_reference    = tests/cases/abstract_pins_$(1)_1.1.txt
+PIN_MOVE_RELEASE ?= 1.2
 
-# The checks must also fail on two scratch copies of the base LEF: one with
-# the first shape of ct_valid moved 0.46 um along the edge, against the layout
-# and against release 1.0, and one without the gate area of ct_valid. The
+# The checks must also fail on two scratch copies of the base LEF: one with the
+# shapes of ct_valid and ct_ready swapped along the south edge, against the
+# layout and in the pin moves, and one without the gate area of ct_valid. The
 # copies are removed again, so that no wrong LEF stays among the views.
 handoff-abstract:
 	@status=0; \
 	for revision in $(HANDOFF_REVISIONS); do \
 	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) def \
 	    build/flow/$$revision/handoff/$(DESIGN_NAME).lef build/flow/$$revision/final.def || status=1; \
-	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) compare \
-	    build/flow/$$revision/handoff/$(DESIGN_NAME).lef $(call abstract_reference,$${revision}) || status=1; \
+	  mkdir -p $(call handoff_checks,$$revision); \
+	  $(PYTHON) flow/pin_moves.py --macro $(DESIGN_NAME) --release $(PIN_MOVE_RELEASE) \
+	    --out $(call handoff_checks,$$revision)/pin_moves.rst \
+	    --revision $$revision $(call pin_reference,$${revision}) build/flow/$$revision/handoff/$(DESIGN_NAME).lef \
+	    || status=1; \
 	done; \
 	$(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) north \
 	  $(call handoff_views,base)/$(DESIGN_NAME).lef $(call handoff_views,north)/$(DESIGN_NAME).lef \
 	  build/flow/base/final.def build/flow/north/final.def || status=1; \
 	mkdir -p $(call handoff_checks,base); \
 	\
-	moved=$(call handoff_checks,base)/moved_pin.lef; \
-	awk '/^ *PIN ct_valid$$/ { pin = 1 } pin && $$1 == "RECT" { $$2 = sprintf("%.3f", $$2 + 0.46); $$4 = sprintf("%.3f", $$4 + 0.46); pin = 0 } { print }' \
-	  $(call handoff_views,base)/$(DESIGN_NAME).lef > $$moved; \
-	if cmp -s $$moved $(call handoff_views,base)/$(DESIGN_NAME).lef; then \
-	  echo "abstract: the scratch copy moved no pin"; status=1; \
+	swapped=$(call handoff_checks,base)/swapped_pins.lef; \
+	awk 'NR == FNR { if ($$1 == "PIN") pin = $$2; else if ($$1 == "RECT" && !(pin in box)) box[pin] = $$2 " " $$4; next } $$1 == "PIN" { pin = $$2; other = (pin == "ct_valid") ? "ct_ready" : (pin == "ct_ready") ? "ct_valid" : "" } other != "" && $$1 == "RECT" { split(box[other], x, " "); $$2 = x[1]; $$4 = x[2]; other = "" } { print }' \
+	  $(call handoff_views,base)/$(DESIGN_NAME).lef $(call handoff_views,base)/$(DESIGN_NAME).lef > $$swapped; \
+	if cmp -s $$swapped $(call handoff_views,base)/$(DESIGN_NAME).lef; then \
+	  echo "abstract: the scratch copy swapped no pins"; status=1; \
 	else \
-	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) def $$moved build/flow/base/final.def \
-	    > $(call handoff_checks,base)/moved_pin.log; \
+	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) def $$swapped build/flow/base/final.def \
+	    > $(call handoff_checks,base)/swapped_pins.log; \
 	  code=$$?; \
-	  grep -E "ct_valid|FAIL|PASS" $(call handoff_checks,base)/moved_pin.log | sed 's/^/moved pin: /'; \
-	  if [ $$code -ne 1 ]; then echo "abstract: the check passed a moved pin"; status=1; fi; \
-	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) compare $$moved $(call abstract_reference,base) \
-	    > $(call handoff_checks,base)/moved_pin_release.log; \
+	  grep -E "ct_valid|ct_ready|FAIL|PASS" $(call handoff_checks,base)/swapped_pins.log | sed 's/^/swapped pins: /'; \
+	  if [ $$code -ne 1 ]; then echo "abstract: the check passed swapped pins"; status=1; fi; \
+	  $(PYTHON) flow/pin_moves.py --macro $(DESIGN_NAME) --release $(PIN_MOVE_RELEASE) \
+	    --out $(call handoff_checks,base)/swapped_pins.rst \
+	    --revision base $(call pin_reference,base) $$swapped > $(call handoff_checks,base)/swapped_pins_moves.log; \
 	  code=$$?; \
-	  grep -E "ct_valid|FAIL|PASS" $(call handoff_checks,base)/moved_pin_release.log | sed 's/^/moved pin, release 1.0: /'; \
-	  if [ $$code -ne 1 ]; then echo "abstract: the release comparison passed a moved pin"; status=1; fi; \
+	  grep -E "ct_valid|ct_ready|FAIL|PASS" $(call handoff_checks,base)/swapped_pins_moves.log | sed 's/^/swapped pins, pin moves: /'; \
+	  if [ $$code -ne 1 ]; then echo "abstract: the pin moves passed swapped pins"; status=1; fi; \
 	fi; \
-	rm -f $$moved; \
+	rm -f $$swapped; \
 	\
 	ungated=$(call handoff_checks,base)/no_gate_area.lef; \
 	awk '/^ *PIN ct_valid$$/ { pin = 1 } pin && $$1 == "ANTENNAGATEAREA" { pin = 0; next } { print }' \
@@ -73,6 +80,16 @@ handoff-abstract:
 	fi; \
 	rm -f $$ungated; \
 	exit $$status
+
+# Pin moves of both revisions for the integration notes, from the hand-off
+# LEFs unless PIN_MOVES_BASE and PIN_MOVES_NORTH name another LEF or a DEF
+PIN_MOVES_BASE  ?= $(call handoff_views,base)/$(DESIGN_NAME).lef
+PIN_MOVES_NORTH ?= $(call handoff_views,north)/$(DESIGN_NAME).lef
+
+pin-moves:
+	$(PYTHON) flow/pin_moves.py --macro $(DESIGN_NAME) --release $(PIN_MOVE_RELEASE) --out doc/pin_moves.rst \
+	  --revision base $(call pin_reference,base) $(PIN_MOVES_BASE) \
+	  --revision north $(call pin_reference,north) $(PIN_MOVES_NORTH)
 
 # ----------------------------------------------------------------------------
 # Corner of each timing view
