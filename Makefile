@@ -14,7 +14,7 @@ include flow/handoff.mk
 
 .PHONY: help ci bench units lane-trial check-lock signoff-ci picture \
         signoff signoff-base signoff-north north pins pin-tables signoff-timing handoff clean \
-        congestion signoff-base-run signoff-north-run power-split
+        congestion signoff-base-run signoff-north-run power-split spares
 
 help:
 	@echo "ci            what CI runs: lock, design, bench, mutants and coverage checks, flow"
@@ -27,6 +27,7 @@ help:
 	@echo "north         the north revision from the base's stitched placement to GDS"
 	@echo "pins          north revision pins against the base's"
 	@echo "pin-tables    pin tables of both revisions for the integration notes"
+	@echo "spares        spare-cell tables of both revisions and their maps"
 	@echo "pin-moves     pin moves of both revisions' hand-off LEFs from release 1.1"
 	@echo "checks        scan shift, four-state reset and macro tie checks"
 	@echo "power-split   sign-off power of both revisions by cell kind and by unit"
@@ -117,6 +118,14 @@ pins:
 pin-tables:
 	python3 flow/pin_table.py $(PINS_BASE_DEF) base doc/pins_base.rst
 	python3 flow/pin_table.py $(PINS_NORTH_DEF) north doc/pins_north.rst
+
+# Spare cells of both finished layouts, for the integration notes, with a map
+# of each in its build folder
+spares:
+	for variant in base north; do \
+	  python3 flow/spare_table.py build/flow/$$variant/final.def $$variant $(CELL_LEF) $(SRAM_KIT_LEF) \
+	    doc/spares_$$variant.rst build/flow/$$variant/spares.png || exit 1; \
+	done
 
 signoff-north: flow-final north
 	$(MAKE) signoff-north-run
