@@ -58,16 +58,21 @@ export CORE_ASPECT       = 1.6
 export CELL_GROWTH       = 1.15
 # Placed cell area in um2 in place of the netlist's, to try an outline
 export CELL_AREA_UM2    ?=
-# Core frozen from the routed cell area of 759,314 um2 (plan, section 10.2)
-export CORE_FROZEN      ?= 2643.85 1652.41
+# Core frozen from the routed cell area of 723,414 um2 (R14) and the spare
+# groups' 8,809 um2, at 42% and 1.6:1 (plan, section 10.2)
+export CORE_FROZEN      ?= 2624.27 1640.17
 export CORE_MARGIN       = 10.0
 export STRIP_SHARE       = 0.125
 
 export MACRO_CLEARANCE   = 15.0
 export MACRO_HALO        = 2.0
-export RING_STREET       = 120.0
+# The street holds 100 um: at 120 um the re-fitted outline left the south band
+# 160 um, whose global route overflowed by 13,475 tracks (run F5)
+export RING_STREET       = 100.0
 export MACRO_SLOT        = 10.0
 export MACRO_CHANNEL     = 60.0
+# Channel 1 carries u_err1's west face and the error store beside it
+export MACRO_CHANNEL_EAST = 75.0
 # SRAM top edges stand this far above a multiple of the grid step
 export MACRO_TOP_STEP    = 6.9
 export MACRO_TOP_OFFSET  = 0.8
@@ -125,6 +130,16 @@ export CORNER_EAST       = 300
 export CORNER_DENSITY    = 30
 # Macro columns, from the west, over which the north band takes logic
 export NORTH_OPEN_COLUMNS = 2
+# Spare groups for metal-only changes: grid pitch in um, the cells of one
+# group with their counts, and spare inputs on one tie cell at most
+export SPARE_PITCH       = 400
+export SPARE_MIX         = sky130_fd_sc_hd__inv_2 2 sky130_fd_sc_hd__buf_4 1 \
+                           sky130_fd_sc_hd__nand2_2 2 sky130_fd_sc_hd__nor2_2 2 \
+                           sky130_fd_sc_hd__a21oi_2 1 sky130_fd_sc_hd__o21ai_2 1 \
+                           sky130_fd_sc_hd__mux2_2 1 sky130_fd_sc_hd__sdfxtp_1 2 \
+                           sky130_fd_sc_hd__sdfrtp_1 1 sky130_fd_sc_hd__sdfstp_1 1 \
+                           sky130_fd_sc_hd__sdlclkp_1 1
+export SPARE_TIE_PINS    = 12
 
 # ----------------------------------------------------------------------------
 # Scan

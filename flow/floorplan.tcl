@@ -120,16 +120,18 @@ set halo      [env_number MACRO_HALO]
 set street    [env_number RING_STREET]
 set slot      [env_number MACRO_SLOT]
 set channel   [env_number MACRO_CHANNEL]
+set channel_east [env_number MACRO_CHANNEL_EAST]
 set top_step  [env_number MACRO_TOP_STEP]
 set top_offset [env_number MACRO_TOP_OFFSET]
 
 # The halo adds to the east clearance, so that the rows beside the east
 # column stay wide enough for their taps.
-set east_x [snap_down [expr {$core_ux - $clearance - $halo - $sram_width}] $site_width]
-set column_x {}
-for {set column 2} {$column >= 0} {incr column -1} {
-  set column_x [linsert $column_x 0 [expr {$east_x - (2 - $column) * [snap_up [expr {$sram_width + $channel}] $site_width]}]]
-}
+# Channel 1 may be wider than channel 0, since the error store's west face
+# and its control pins share it.
+set east_x   [snap_down [expr {$core_ux - $clearance - $halo - $sram_width}] $site_width]
+set middle_x [expr {$east_x - [snap_up [expr {$sram_width + $channel_east}] $site_width]}]
+set west_x   [expr {$middle_x - [snap_up [expr {$sram_width + $channel}] $site_width]}]
+set column_x [list $west_x $middle_x $east_x]
 
 proc find_sram {name} {
   set found {}

@@ -52,6 +52,15 @@ if {$env(CORNER_DENSITY) < 100} {
   lappend keep_outs [create_blockage -region $corner -max_density $env(CORNER_DENSITY)]
 }
 
+# Where PIN_FACE_DENSITY is set, the rows under the lower macro row's south
+# faces get a ceiling too, so that the wires dropping to those pins find
+# free tracks.
+if {[info exists env(PIN_FACE_DENSITY)]} {
+  lassign [dict get $gaps street] face_lx - face_ux -
+  set face [list $face_lx [expr {$lower_y - $env(PIN_FACE_DEPTH)}] $face_ux $lower_y]
+  lappend keep_outs [create_blockage -region $face -max_density $env(PIN_FACE_DENSITY)]
+}
+
 # In the north revision the interface flip-flops of the east column packed the
 # narrow rows east of the macros to over 70%, so there they get a ceiling.
 if {[info exists env(EAST_EDGE_DENSITY)]} {
@@ -159,6 +168,116 @@ foreach blockage $keep_outs {
 # 0.80 ns there (run S7).
 repair_tie_fanout -separation $env(TIE_SEPARATION) [get_lib_pins */$env(TIE_HI_PORT)]
 repair_tie_fanout -separation $env(TIE_SEPARATION) [get_lib_pins */$env(TIE_LO_PORT)]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# Groups of spare gates, flip-flops and a clock gate for metal-only changes,
+# SPARE_PITCH apart in every region that holds logic. Every input is tied low
+# through tie cells of the group and every output is left open, so the spare
+# flip-flops stay off the scan chains and the clock tree. They are created
+# once, in the base; the north revision finds them in the frozen netlist and
+# moves each group to its place on the cut outline. The ties are kept from
+# the tie repair above, which would give every spare pin a tie cell.
+lassign [dict get $gaps street]   block_lx - block_ux -
+lassign [dict get $gaps channel0] - - - block_uy
+set spare_regions [list \
+  south    [list $core_lx $core_ly $core_ux $lower_y] \
+  west     [list $core_lx $lower_y $block_lx $block_uy] \
+  street   [dict get $gaps street] \
+  channel0 [dict get $gaps channel0] \
+  channel1 [dict get $gaps channel1] \
+  east     [list $block_ux $lower_y $core_ux $block_uy] \
+  north    [dict get $gaps north]]
+
+set spare_groups [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_([a-z0-9]+)_([0-9]+)_} [$inst getName] -> region group]} {
+    dict lappend spare_groups "$region $group" $inst
+  }
+}
+
+set spare_pitch [env_number SPARE_PITCH]
+set spare_created 0
+set group_count 0
+foreach {region box} $spare_regions {
+  lassign $box x1 y1 x2 y2
+  set columns [expr {max(1, int(ceil(($x2 - $x1) / $spare_pitch - 1e-6)))}]
+  set rows    [expr {max(1, int(ceil(($y2 - $y1) / $spare_pitch - 1e-6)))}]
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set group [expr {$row * $columns + $column}]
+      set prefix spare_${region}_${group}
+      set center_x [expr {$x1 + ($column + 0.5) * ($x2 - $x1) / $columns}]
+      set center_y [expr {$y1 + ($row + 0.5) * ($y2 - $y1) / $rows}]
+
+      # Cells of a new group, then one tie for each SPARE_TIE_PINS inputs
+      if {[dict exists $spare_groups "$region $group"]} {
+        set members [dict get $spare_groups "$region $group"]
+      } else {
+        if {[dict size $spare_groups] > 0} {
+          error "place: spare group $prefix is missing from the frozen netlist"
+        }
+        set members {}
+        set inputs {}
+        foreach {master_name count} $env(SPARE_MIX) {
+          set master [[ord::get_db] findMaster $master_name]
+          if {$master eq "NULL"} {
+            error "place: no spare master $master_name"
+          }
+          regsub {^sky130_fd_sc_hd__} $master_name {} function
+          regsub {_[0-9]+$} $function {} function
+          for {set copy 0} {$copy < $count} {incr copy} {
+            set inst [odb::dbInst_create $block $master ${prefix}_${function}${copy}]
+            lappend members $inst
+            foreach iterm [$inst getITerms] {
+              if {[$iterm isInputSignal]} {
+                lappend inputs $iterm
+              }
+            }
+          }
+        }
+        set tie_master [[ord::get_db] findMaster [lindex [split $env(TIE_LO_PORT) /] 0]]
+        set tie_pin    [lindex [split $env(TIE_LO_PORT) /] 1]
+        set per_tie    [expr {int($env(SPARE_TIE_PINS))}]
+        for {set first 0} {$first < [llength $inputs]} {incr first $per_tie} {
+          set tie [odb::dbInst_create $block $tie_master ${prefix}_tie[expr {$first / $per_tie}]]
+          set net [odb::dbNet_create $block ${prefix}_low[expr {$first / $per_tie}]]
+          [$tie findITerm $tie_pin] connect $net
+          foreach iterm [lrange $inputs $first [expr {$first + $per_tie - 1}]] {
+            $iterm connect $net
+          }
+          $net setDoNotTouch 1
+          lappend members $tie
+        }
+        incr spare_created [llength $members]
+      }
+
+      # A block of at most three columns around the centre, which the
+      # legalizer then snaps to free sites
+      set width [expr {min(3, max(1, int(($x2 - $x1) / 13.0)))}]
+      set index 0
+      foreach inst $members {
+        set x [expr {$center_x + (($index % $width) - ($width - 1) / 2.0) * 13.0}]
+        set y [expr {$center_y + (($index / $width) - [llength $members] / $width / 2.0) * 2.72}]
+        set cell_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
+        set x [expr {max($x1, min($x, $x2 - $cell_width))}]
+        set y [expr {max($y1, min($y, $y2 - 2.72))}]
+        $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $inst setPlacementStatus PLACED
+        $inst setDoNotTouch 1
+        incr index
+      }
+      incr group_count
+    }
+  }
+}
+if {[dict size $spare_groups] > 0 && [dict size $spare_groups] != $group_count} {
+  error "place: [dict size $spare_groups] spare groups in the netlist, $group_count places"
+}
+global_connect
+puts "place: $group_count spare groups, $spare_created spare and tie cells created"
 
 estimate_parasitics -placement
 

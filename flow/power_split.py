@@ -19,6 +19,7 @@ KINDS = (
     "reset tree",
     "other logic",
     "port buffers",
+    "spare cells",
     "antenna diodes",
     "fill and tap",
 )
@@ -189,11 +190,14 @@ CLOCK_TREE = re.compile(r"^(clkbuf_|clknet|eco_clock_buffer_)")
 REPAIR = re.compile(r"^(rebuffer|hold|load_slew|max_cap|max_length|max_fanout|split|gate_clone"
                     r"|antbuf|antload|macro_pin_buffer|wire)\d+$")
 RESET_TREE = re.compile(r"^reset_tree_")
+SPARE = re.compile(r"^spare_")
 PORT = re.compile(r"^(input|output)\d+$")
 LOGIC = re.compile(r"^_\d+_(_\d+)?$")
 
 
 def kind_of(instance, cell, ports):
+    if SPARE.search(instance):
+        return "spare cells"
     if SRAM_CELL.search(cell):
         return "SRAM"
     if GATE_CELL.search(cell):

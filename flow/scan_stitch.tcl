@@ -15,8 +15,13 @@ set dbu   [[$block getTech] getDbUnitsPerMicron]
 
 set flops {}
 set domain [dict create]
+set spares 0
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
     continue
   }
   set port [clock_port [[$inst findITerm CLK] getNet]]
@@ -58,7 +63,7 @@ foreach inst $flops {
     incr first_stages
   }
 }
-puts "scan stitch: [llength $flops] scan flip-flops, $first_stages synchronizer first stages"
+puts "scan stitch: [llength $flops] scan flip-flops, $first_stages synchronizer first stages, $spares spare flip-flops left off the chains"
 
 # Units of one flop, or a first stage with its second
 set taken [dict create]
