@@ -52,15 +52,6 @@ if {$env(CORNER_DENSITY) < 100} {
   lappend keep_outs [create_blockage -region $corner -max_density $env(CORNER_DENSITY)]
 }
 
-# Where PIN_FACE_DENSITY is set, the rows under the lower macro row's south
-# faces get a ceiling too, so that the wires dropping to those pins find
-# free tracks.
-if {[info exists env(PIN_FACE_DENSITY)]} {
-  lassign [dict get $gaps street] face_lx - face_ux -
-  set face [list $face_lx [expr {$lower_y - $env(PIN_FACE_DEPTH)}] $face_ux $lower_y]
-  lappend keep_outs [create_blockage -region $face -max_density $env(PIN_FACE_DENSITY)]
-}
-
 # In the north revision the interface flip-flops of the east column packed the
 # narrow rows east of the macros to over 70%, so there they get a ceiling.
 if {[info exists env(EAST_EDGE_DENSITY)]} {
