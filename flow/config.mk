@@ -162,6 +162,14 @@ export RCX_DIR           = $(PDK_ROOT)/sky130A/libs.tech/openlane
 export RCX_SLOW          = $(RCX_DIR)/rules.openrcx.sky130A.max.calibre
 export RCX_FAST          = $(RCX_DIR)/rules.openrcx.sky130A.min.calibre
 export RCX_TYP           = $(RCX_DIR)/rules.openrcx.sky130A.nom.calibre
+# Resistance of one cut in ohms, which the technology LEF does not give, so
+# that extraction no longer guesses it from the cut's size
+export RCX_VIA_OHMS      = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+# Factors on each routing layer's capacitance in the rules above, fitted on
+# the long nets of release 1.1's base against sign-off run S19. The router's
+# extraction reads met3 and met4 light and met1 and met2 heavy against
+# sign-off's on the same layout and rules, which left the clock trunks 8% light.
+export RCX_LAYER_SCALE   = met1 0.92 met2 0.94 met3 1.08 met4 1.11
 
 # Repairs may size scan flops, but take no probe or other-supply cells
 export REPAIR_DONT_USE   = sky130_fd_sc_hd__probe_p_* sky130_fd_sc_hd__probec_p_* \
@@ -215,8 +223,9 @@ export ECO_SPEF_SLOW    ?=
 export ECO_SPEF_FAST    ?=
 export ECO_SETUP_MARGIN  = 0.02
 export ECO_HOLD_MARGIN   = 0.05
-# Design slew limit during the ECO, 10% under the constraints' 0.75 ns
-export ECO_SLEW_LIMIT    = 0.675
+# Design slew limit during the ECO, 13% under the constraints' 0.75 ns, for
+# clock nets that sign-off reads up to 15% heavier than the flow (S19, S20)
+export ECO_SLEW_LIMIT    = 0.655
 # Longest met4 jumper in um on the way from a macro input pin to its driver,
 # and the buffer put beside a pin with a longer one
 export MACRO_JUMPER_LIMIT = 5.0

@@ -14,6 +14,7 @@ proc open_scenes {name} {
   read_liberty $::env(FAST_LIB)
   read_liberty $::env(SRAM_LIB)
   read_db $::out_dir/$name.odb
+  set_cut_resistance
   keep_logic
 
   foreach mode $::modes {
@@ -31,7 +32,46 @@ proc open_scenes {name} {
 
   # Wire estimates follow the slow corner's extraction rules, since plain
   # layer values put the clock latency a third under the extracted one.
-  wire_estimates_from $::env(RCX_SLOW)
+  wire_estimates_from [calibrated_rules $::env(RCX_SLOW)]
+}
+
+# Cut resistance of the kit, in ohms for one cut
+proc set_cut_resistance {} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $::env(RCX_VIA_OHMS) {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+}
+
+# The kit's extraction rules with each routing layer's capacitance scaled by
+# RCX_LAYER_SCALE, written to the stage's folder. The rules number the
+# routing layers from li1 up, as the technology's routing levels do, and
+# their RESOVER tables hold resistance alone.
+proc calibrated_rules {rules} {
+  set tech [ord::get_db_tech]
+  set factors {}
+  foreach {layer factor} $::env(RCX_LAYER_SCALE) {
+    dict set factors [[$tech findLayer $layer] getRoutingLevel] $factor
+  }
+  file mkdir $::out_dir/rcx
+  set path $::out_dir/rcx/[file tail $rules]
+  set in [open $rules]
+  set out [open $path w]
+  set level 0
+  set table ""
+  set number {[-+0-9.eE]+}
+  while {[gets $in line] >= 0} {
+    if {![regexp {^Metal ([0-9]+) (\S+)} $line -> level table]
+        && $table ne "RESOVER" && [dict exists $factors $level]
+        && [regexp "^\\s*($number)\\s+($number)\\s+($number)\\s+($number)\\s*$" $line -> distance coupling fringe ohms]} {
+      set factor [dict get $factors $level]
+      set line "$distance [expr {$coupling * $factor}] [expr {$fringe * $factor}] $ohms"
+    }
+    puts $out $line
+  }
+  close $in
+  close $out
+  return $path
 }
 
 # Constraints of each mode. Once ::clock_tree_built is set, the port budgets
@@ -83,7 +123,7 @@ proc report_wiring {stage} {
 # Parasitics of the routed design, one extraction for each corner
 proc extract_corners {spef_stem} {
   foreach corner $::corners rules [list $::env(RCX_SLOW) $::env(RCX_FAST)] {
-    extract_parasitics -ext_model_file $rules
+    extract_parasitics -ext_model_file [calibrated_rules $rules]
     write_spef ${spef_stem}_$corner.spef
   }
   foreach corner $::corners {

@@ -58,6 +58,7 @@ set rules   [dict get [list slow $env(RCX_SLOW) typ $env(RCX_TYP) fast $env(RCX_
 read_liberty $library
 read_liberty $env(SRAM_LIB)
 read_db $out_dir/10_finish.odb
+set_cut_resistance
 
 # Functional constraints without the input driving cells, which would
 # otherwise be counted into every arc of the model
@@ -76,7 +77,7 @@ foreach source [glob [file dirname $env(SDC_FUNC)]/*.sdc] {
 }
 read_sdc $sdc_dir/[file tail $env(SDC_FUNC)]
 
-extract_parasitics -ext_model_file $rules
+extract_parasitics -ext_model_file [calibrated_rules $rules]
 write_spef $handoff_dir/${design}_$view.spef
 read_spef $handoff_dir/${design}_$view.spef
 
