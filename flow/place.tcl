@@ -93,10 +93,26 @@ set front_box   [list $core_lx $core_ly [lindex [lane_box 0] 2] $lower_y]
 set column_low  [list $core_lx $lower_y $street_lx [expr {$lower_y + 400}]]
 set column_high [list $core_lx [expr {$street_ly - 200}] [expr {$street_lx + $staging_reach}] $street_uy]
 
+# The fire sequencer's output registers start in the band over the fire pins.
+# From the west column their paths from fire_ready ran 1,727 um and set the
+# base's worst setup slack (+0.264 ns, run S19).
+set fire_x {}
+foreach bterm [$block getBTerms] {
+  if {[string match fire_* [$bterm getName]]} {
+    foreach bpin [$bterm getBPins] {
+      lappend fire_x [expr {double([[$bpin getBBox] xMin]) / $dbu}]
+    }
+  }
+}
+set fire_box [list [tcl::mathfunc::min {*}$fire_x] $core_ly [tcl::mathfunc::max {*}$fire_x] $lower_y]
+
 # Box in which a register or gate starts, by its unit, or "" for cells left
 # to the placer
 proc unit_box {name} {
   set name [string map {\\ {}} $name]
+  if {[regexp {^u_fire_seq\.fire_(data|die|addr|sol|valid)(\[[0-9]+\])?\$} $name]} {
+    return $::fire_box
+  }
   if {[regexp {^g_lane\[(\d)\]} $name -> lane] || [regexp {^u_skew_fifo\.g_(row|link)\[(\d)\]} $name -> - lane]} {
     return [lane_box $lane]
   }
@@ -152,6 +168,33 @@ global_placement -timing_driven -routability_driven \
 foreach blockage $keep_outs {
   odb::dbBlockage_destroy $blockage
 }
+
+# A skew delay row is a shift chain, bound only to its neighbours, so global
+# placement pushes its middle wherever the density is lowest: in the north
+# revision 144 registers of rows 4, 5 and 7 went up the channels into the ring
+# street (run F2). Every register or gate of a row that lies north of the band
+# and east of the west column goes back into its lane's box, where
+# legalization finds it a site.
+set returned 0
+set row_index [dict create]
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_skew_fifo\.g_row\[(\d)\]} $name -> lane]} {
+    continue
+  }
+  set location [$inst getLocation]
+  if {[lindex $location 1] < round($lower_y * $dbu) || [lindex $location 0] < round($street_lx * $dbu)} {
+    continue
+  }
+  dict incr row_index $lane
+  lassign [lane_box $lane] x1 y1 x2 y2
+  set index [dict get $row_index $lane]
+  set x [expr {$x1 + ($x2 - $x1) * fmod($index * 0.6180339887, 1.0)}]
+  set y [expr {$y1 + ($y2 - $y1) * fmod($index * 0.7548776662, 1.0)}]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  incr returned
+}
+puts "place: $returned registers and gates of the skew delay rows returned to the band"
 
 # Every tied pin gets a tie cell of its own beside it. A shared tie placed far
 # from the reset synchronizers fed their D pins through 1,700 um of buffers,
