@@ -316,7 +316,8 @@ puts "eco: [llength $jumper_pins] macro pins with a jumper"
 # so that its last round ended with 5 violations) and 0.846 ns in sign-off's
 # against 0.75 (run S18). The loads of such a net are parted in two groups by
 # place, and the group farther from the driver gets a clock buffer of the
-# driver's master. It stands halfway from the driver to the group's centre
+# driver's master, or the tree's largest buffer where a clock gate drives the
+# net (north revision of run F2). It stands halfway from the driver to the group's centre
 # along a path that leaves the driver upright, since the tree's buffers
 # stand in the channels between the SRAM columns, or across where that
 # half-way point lies in a macro. A net whose loads stand together gets the
@@ -435,7 +436,21 @@ proc split_clock_nets {block nets} {
       set x [expr {$dx + ($cx > $dx ? 1 : -1) * $across}]
       set y [expr {$dy + ($cy > $dy ? 1 : -1) * ($half - $across)}]
     }
+    # A clock gate is first given its largest size, because a buffer after
+    # it lands where the rows have room: in the base's west column the
+    # buffers that split a staging gate's net were legalized up to 125 um
+    # from their places, and the gate's slew rose to 1.02 ns in three rounds
+    # (run R16). A gate already at its largest gets the tree's largest buffer.
     set master [[$driver getInst] getMaster]
+    if {![string match *buf_* [$master getName]]} {
+      regsub {_[0-9]+$} [$master getName] {_4} largest
+      if {$largest ne [$master getName] && [[ord::get_db] findMaster $largest] ne "NULL"} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster $largest]
+        puts "eco: clock net $net_name kept whole, its gate [[$driver getInst] getName] sized to $largest"
+        continue
+      }
+      set master [[ord::get_db] findMaster [lindex $::env(CTS_BUFFERS) end]]
+    }
     insert_buffer -buffer_cell [$master getName] -load_pins [get_pins $names] \
       -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]] \
       -buffer_name eco_clock_buffer_${::eco_round}_$index -net_name eco_clock_net_${::eco_round}_$index
