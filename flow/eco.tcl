@@ -460,6 +460,97 @@ proc split_clock_nets {block nets} {
   }
 }
 
+# Signal nets over the slew limit whose routed wire runs more than four
+# times the span of their pins. The repair sizes and buffers a net by the
+# span, so it passes such a detour by: in the north revision a net between
+# two repair buffers 128 um apart in channel 1 was routed 2,537 um round
+# u_err1 and kept 0.76 ns of slew through five rounds (run N19).
+proc detoured_nets {block limit} {
+  set over {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set length [[$net getWire] getLength]
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      lappend xs $x
+      lappend ys $y
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$length < 4 * max($span, 50000)} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set slew [get_property [get_pins [timing_pin_name $iterm]] slew_max]
+      if {$slew > $limit} {
+        lappend over [$net getName]
+        puts [format "eco: %s routed %.0f um for a span of %.0f um, %.3f ns slew at %s" \
+          [$net getName] [expr {$length / 1000.0}] [expr {$span / 1000.0}] $slew [timing_pin_name $iterm]]
+        break
+      }
+    }
+  }
+  return $over
+}
+
+# Each detoured net gets a buffer of its driver's master at the corner of
+# its route farthest from its pins, so that each half carries about half of
+# the wire. The corner's rows may be full, and legalization then moves it.
+proc split_detours {block nets} {
+  set index 0
+  foreach net_name $nets {
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    set names {}
+    set cx 0.0
+    set cy 0.0
+    set count 0
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] - x y
+      set cx [expr {$cx + $x}]
+      set cy [expr {$cy + $y}]
+      incr count
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend names [timing_pin_name $iterm]
+      }
+    }
+    set cx [expr {$cx / $count}]
+    set cy [expr {$cy / $count}]
+    set box [[$net getWire] getBBox]
+    set best -1
+    foreach x [list [$box xMin] [$box xMax]] {
+      foreach y [list [$box yMin] [$box yMax]] {
+        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$distance > $best && ![in_macro $block $x $y]} {
+          set best $distance
+          lassign [list $x $y] bx by
+        }
+      }
+    }
+    if {$driver eq "NULL" || $best < 0} {
+      puts "eco: $net_name left as it is, no driver or no corner outside a macro"
+      continue
+    }
+    set dbu [[$block getTech] getDbUnitsPerMicron]
+    set master [[$driver getInst] getMaster]
+    insert_buffer -buffer_cell [$master getName] -load_pins [get_pins $names] \
+      -location [list [expr {$bx / $dbu}] [expr {$by / $dbu}]] \
+      -buffer_name eco_detour_buffer_${::eco_round}_$index -net_name eco_detour_net_${::eco_round}_$index
+    puts [format "eco: %s split by a %s at (%.1f, %.1f)" $net_name [$master getName] [expr {$bx / $dbu}] [expr {$by / $dbu}]]
+    incr index
+  }
+}
+
 # A first round runs even with nothing over a limit, for the slew margin.
 violations
 
@@ -471,6 +562,7 @@ violations
 # again, then extracts and counts again. A long net whose first repair left a
 # weak buffer on it (the north revision's first run kept one slew violation
 # at an SRAM data pin after one round) gets further rounds, up to ECO_ROUNDS.
+set stalled 0
 for {set eco_round 1} {1} {incr eco_round} {
   puts "eco: round $eco_round"
 
@@ -495,6 +587,11 @@ for {set eco_round 1} {1} {incr eco_round} {
 
   # Clock nets over the limit, which the repair below passes by
   split_clock_nets $block [clock_slew_nets $block $env(ECO_SLEW_LIMIT)]
+
+  # Detours, once a round has changed nothing
+  if {$stalled} {
+    split_detours $block [detoured_nets $block $env(ECO_SLEW_LIMIT)]
+  }
 
   # Repair takes no and2_0, whose abutment would need the padding again.
   set_dont_use sky130_fd_sc_hd__and2_0
@@ -568,6 +665,7 @@ for {set eco_round 1} {1} {incr eco_round} {
     }
   }
   puts "eco: $changed cells new or changed, [dict size $touched] nets routed again"
+  set stalled [expr {$changed == 0}]
 
   global_route -end_incremental
 

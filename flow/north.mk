@@ -31,3 +31,8 @@ SCAN_CHAINS              = $(BASE_OUT)/scan_chains.txt
 # The corner turn also starts 200 um into the ring street, because started in
 # the shorter west column alone it packed the column to 68.11% (run N13)
 export STAGING_REACH     = 200
+
+# More ECO rounds, because on the cut outline the repairs of the first three
+# left two slew violations and one setup end, and five rounds left one slew
+# violation of 0.76 ns on a net detoured out of channel 1 (run N19)
+export ECO_ROUNDS        = 8
