@@ -1,19 +1,19 @@
 name,figure,value
 romansh_pdp,bench_line_cycles,629
-romansh_pdp,cell_area_um2,694435
-romansh_pdp,core_area_um2,4.37267e+06
-romansh_pdp,die_area_um2,4.46412e+06
-romansh_pdp,excepted_endpoints,8506
+romansh_pdp,cell_area_um2,712366
+romansh_pdp,core_area_um2,4.31141e+06
+romansh_pdp,die_area_um2,4.40221e+06
+romansh_pdp,excepted_endpoints,8510
 romansh_pdp,exceptions,15
-romansh_pdp,hold_slack_ns,0.091357
+romansh_pdp,hold_slack_ns,0.087441
 romansh_pdp,max_delays_ns,72
 romansh_pdp,multicycles,3
 romansh_pdp,period_ns,12
-romansh_pdp,power_mw,120.264
-romansh_pdp,setup_slack_ns,0.264357
+romansh_pdp,power_mw,118.901
+romansh_pdp,setup_slack_ns,0.399837
 romansh_pdp,synth_cells,42647
-romansh_pdp,timed_endpoints,89177
-romansh_pdp,wire_length_um,3.83098e+06
+romansh_pdp,timed_endpoints,89179
+romansh_pdp,wire_length_um,3.89132e+06
 romansh_pdp_north,bench_line_cycles,629
 romansh_pdp_north,cell_area_um2,692473
 romansh_pdp_north,core_area_um2,4.14253e+06
