@@ -495,3 +495,87 @@ raised, are given in the following table with their failing cases.
        round's other changes.
      - ECO logs of runs N16, S19 and S20 (one net split in ``north``, none in
        ``base``), electrical check of S20R and S20
+   * - 38
+     - On release 1.0's outline the routed designs of release 1.1 hold 39.93%
+       and 45.33% by the plan's definition, below the 42% and about 48% that
+       the outline is sized for, and the floorplan check bounded utilization
+       from above only, so it passed them.
+     - medium
+     - The outline is re-fitted to the routed cell area of R14 and the spare
+       cells at 42% and 1.6:1 (plan, section 10.2), every pin is placed again
+       by the same rules, and the floorplan check bounds a finished layout
+       within one point of 42% and 48% from both sides. It is seen to fail
+       on a finished layout taken two points over its target.
+     - floorplan check of runs S21 and S22, fault ``added_cell_area``
+   * - 39
+     - The layout holds no spare cells, so no change after tapeout can be
+       made in metal alone.
+     - medium
+     - 40 spare groups of 15 cells on a 400 um grid in every logic region,
+       inputs tied low, outputs open, off the scan chains and the clock
+       tree, kept by the north revision (plan, section 10.5).
+     - ``make spares``, scan chain and frozen checks, equivalence of runs S21
+       and S22
+   * - 40
+     - Global-route overflow rose from 291 to 3,333 tracks in the base and
+       from 3,180 to 6,935 in the north revision (R14, N16), and the
+       re-fitted outline takes 3.8% of the free area away.
+     - medium
+     - Five floorplans of the new outline were judged at the global route.
+       The ring street gives 20 um to the south band and channel 1 grows to
+       75 um (F2). The target is missed, with the causes recorded.
+     - runs F1 to F6, R17 and N19 (run record "Spare cells, re-fitted outline
+       and margins", section 2)
+   * - 41
+     - Global placement pushes the middle of a skew delay row, a shift chain
+       bound only to its neighbours, up the channels into the ring street
+       (68 registers of row 5 in N16, 144 of rows 4, 5 and 7 in F2's north
+       revision).
+     - low
+     - Registers of a delay row left north of the band and east of the west
+       column go back into their lane's box before legalization.
+     - placement logs and final DEFs of R17 and N19
+   * - 42
+     - The flow's extraction read clock nets of over 0.1 pF a median 8% and up
+       to 24% lighter than sign-off's, more than the ECO's 10% slew margin, so
+       the north revision's worst slew came within 28 ps of the limit (S20).
+     - medium
+     - The kit's cut resistance and per-layer capacitance factors fitted on
+       release 1.1's long nets, and the ECO's design slew limit set from the
+       largest ratio left (0.655 ns).
+     - ``flow/parasitics_compare.py`` on runs S19, S20, S21R and S22R,
+       electrical check of S21 and S22
+   * - 43
+     - The ECO split a clock net driven by a clock gate with a copy of the
+       gate, which the resizer refuses, and with a buffer in its place the
+       buffers were legalized far from their places in the crowded west
+       column, so the gate's slew rose to 1.02 ns over three rounds.
+     - medium
+     - The ECO sizes such a gate to its largest drive before it splits the
+       net.
+     - ECO logs of runs R16, R17 and N19
+   * - 44
+     - The base's setup margin fell from +0.727 to +0.264 ns (S13, S19). The
+       limiter was the ``fire_ready`` input to the fire sequencer, whose
+       registers started 1,727 um from the pin, not the halftone loop, which
+       lost 0.124 ns.
+     - low
+     - The fire sequencer's output registers start in the band over the fire
+       pins.
+     - setup check of runs S21 and S22 (run record "Spare cells, re-fitted
+       outline and margins", section 4)
+   * - 45
+     - With the re-fitted outline no pin can keep release 1.0's coordinates,
+       so the hand-off check against release 1.0's pins would fail every pin.
+     - low
+     - The hand-off check writes each pin's move against release 1.1's LEF
+       and fails on a changed set of pins, edge, layer, south order, a south
+       pin beyond 60% of the edge or a pin on the north edge. It is seen to
+       fail on a LEF with two south pins swapped.
+     - ``make handoff-check``, run H6
+   * - 46
+     - The plan gave the north revision's density ceiling east of the macros
+       as 50%, while the flow sets 10% since run N13.
+     - low
+     - The plan gives 10% and its reason.
+     - plan, section 10.4

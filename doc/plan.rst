@@ -653,25 +653,53 @@ routed designs hold 0.723 mm2 (R14) and 0.717 mm2 (N16) of cells, 39.93% and
    North utilization                    48.0%                0.759 / (1.808 x 7 / 8)
    ==================================== ==================== ============================================
 
+Release 1.2 re-fits the outline to the netlist of release 1.1 with the spare
+cells of section 10.5, because at 39.93% the routed base lay below the
+floorplan check's band. The outline is derived from the routed cell area of
+R14 and the spares, as given in the following table, and ``CORE_FROZEN``
+holds it. The die shrinks from 2,664.32 x 1,675.52 um to 2,644.54 x 1,664.64
+um, 4.40 mm2 against the die-area goal of 4.47 mm2.
+
+.. table:: Re-fitted outline of release 1.2
+
+   ==================================== ==================== ============================================
+   Item                                 Value                Derivation
+   ==================================== ==================== ============================================
+   Standard-cell area, routed           0.7234 mm2           run R14, taps, clock tree and repair
+   Spare cells                          0.0088 mm2           40 groups of 220.2 um2, section 10.5
+   Free area                            1.7434 mm2           0.7322 / 0.42
+   Core area                            4.3042 mm2           free area plus 2.5608 mm2 of macros
+   Core                                 2,624.27 x 1,640.17  um, 4.3042 mm2 at 1.6:1, before snapping
+   Core, snapped                        2,624.30 x 1,642.88  um, to the site and the row
+   Die                                  2,644.54 x 1,664.64  um, core plus the margins
+   North strip                          83.38 um             1.7434 / 8 mm2 over 2,624.30 um, from y 1,570.38
+   North utilization                    48.0%                0.7322 / (1.7434 x 7 / 8)
+   ==================================== ==================== ============================================
+
 10.3 Placement of macros and logic
 ----------------------------------
 
 The floorplan follows the data flow. The nine macros form three rows of three
 in the north part of the core, on the east side. The upper row (``u_ring0`` to
 ``u_ring2``, R0) and the middle row (``u_ring3`` to ``u_ring5``, MX) face each
-other across a ring street of 120 um, which holds the ring ports, the write
+other across a ring street of 100 um, which holds the ring ports, the write
 queues and the fire read path. The first plan gave the street 60 um, and run C1
 then failed global routing there (run record ``ring_street.rst``): some 300
 nets run along the street at each cut, against about 185 horizontal tracks at
-60 um. During global placement the street is held to 25% cell density and each
+60 um. Releases 1.0 and 1.1 gave it 120 um. Release 1.2 takes 20 um of it for
+the south band, whose horizontal tracks bind the global route of the
+re-fitted outline (run record "Spare cells, re-fitted outline and margins",
+section 2). During global placement the street is held to 25% cell density and each
 channel to 15%, and a soft blockage covers the north band east of the middle
 column, so that the corner-turn staging goes to the west column and the north
 band over the west and middle columns. These keep-outs are removed before
 repair and legalization. The lower row (``u_map``, ``u_err0``, ``u_err1``, R0)
 faces the south band. The port-1 faces of the middle and lower rows meet across
 a routing slot of 10 um under a hard placement blockage. The vertical channels
-between columns are 60 um wide, and alternate columns are mirrored so that the
-port-0 address and control pins face a channel.
+between columns are 60 um (channel 0) and 75 um (channel 1) wide, and
+alternate columns are mirrored so that the port-0 address and control pins
+face a channel. Channel 1 is the wider, because it also carries the west face
+of ``u_err1`` and the error store beside it.
 
 Every macro keeps at least 15 um from the core edge and from the strip line, so
 that each face with a port-1 input can be reached for its tie. Tap insertion
@@ -749,13 +777,79 @@ The revision is a script on the base's database after the scan stitch. It cuts
 the outline at the base's strip line, snapped down to a whole row, removes the
 rows and taps above it and builds the power grid again, which then has exactly
 the base's supply pins and feed points. Every standard cell is placed again by
-the base's placement script. East of the macros a density ceiling of 50% is
-added, because the east column's interface flip-flops otherwise packed those
-narrow rows to 74% at the first try. The chains stay as stitched, so the
+the base's placement script. East of the macros a density ceiling of 10% is
+added, because the east column's interface flip-flops packed those narrow
+rows to 74% at the first try, and at a ceiling of 50% lane 7 spread up the
+strip and overflowed it (run N11). The chains stay as stitched, so the
 stitch is not run again, and the clock tree, routing, ECO and finish follow as
 in the base. The revision's sign-off configuration holds its logic and its pins
 to the base's finished layout in a frozen table, and ``make pins`` compares the
 shapes, layer and placement of every pin.
+
+10.5 Spare cells
+----------------
+
+The block carries spare cells, so that a change of a few tens of gates after
+tapeout can be made in the metal layers alone. The cells are grouped, and
+each group holds the cells given in the following table. The mix covers what
+such a change needs: inverters, NAND and NOR gates for a qualifier or a
+polarity, AOI and OAI gates for a compact term, a multiplexer for a select,
+a buffer for a long net, a flip-flop of each of the design's three scan
+types (no reset, reset, set) for a new state bit or a pipeline stage, and a
+clock gate for a new group of gated registers.
+
+.. table:: Cells of one spare group
+
+   ================================ ======= ==========
+   Cell                             Count   Area um2
+   ================================ ======= ==========
+   ``sky130_fd_sc_hd__inv_2``       2       7.51
+   ``sky130_fd_sc_hd__buf_4``       1       7.51
+   ``sky130_fd_sc_hd__nand2_2``     2       12.51
+   ``sky130_fd_sc_hd__nor2_2``      2       12.51
+   ``sky130_fd_sc_hd__a21oi_2``     1       8.76
+   ``sky130_fd_sc_hd__o21ai_2``     1       8.76
+   ``sky130_fd_sc_hd__mux2_2``      1       11.26
+   ``sky130_fd_sc_hd__sdfxtp_1``    2       52.55
+   ``sky130_fd_sc_hd__sdfrtp_1``    1       31.28
+   ``sky130_fd_sc_hd__sdfstp_1``    1       33.78
+   ``sky130_fd_sc_hd__sdlclkp_1``   1       18.77
+   ``sky130_fd_sc_hd__conb_1``      4       15.01
+   Group                            19      220.21
+   ================================ ======= ==========
+
+The measure of the count is the distance from a register to its nearest
+group, since a change is made beside the registers that it touches. The
+groups stand on a grid of 400 um in every region that holds logic (south
+band, west column, ring street, both channels, the strip east of the macros
+and the north band), one group in each grid cell of a region. This gives 40
+groups, 600 spare cells and 160 tie cells, 8,808 um2, which is 1.2% of the
+routed cell area. A change of 30 gates near one place then draws on the two
+or three nearest groups. The distance from each register to the nearest group
+centre is measured on the finished layout by ``make spares``, as given in the
+integration notes, section 8.
+
+Every input of a spare is tied low by a tie cell of its own group, one tie
+cell for 12 inputs at most, so that the tie nets stay short and under the
+slew limit. Every output is left open. The groups are created after global
+placement and marked so that no repair resizes or removes them, and the tie
+repair, which gives every tied pin a tie cell of its own, passes their ties
+by.
+
+A spare flip-flop has its clock, data, scan and reset or set pins tied low.
+It is on no scan chain and not on the clock tree, because a clocked spare
+would draw clock power and load the tree for a cell that does nothing until
+it is used, and a tied clock keeps it static. A change that uses one joins
+its clock pin to the nearest leaf net of its domain's tree and its scan pins
+into a chain beside a neighbouring register, or lists the register as
+unscanned. The floorplan check counts the spare flip-flops apart from the
+chains and fails if one is found on a chain.
+
+The spares belong to the base netlist. The north revision re-places every
+cell, and its placement script moves each of the base's groups to the same
+place of the grid in the cut outline's regions, the north band's groups into
+the rows that stay above the upper macro row. It adds none, and the frozen
+check holds its logic to the base's.
 
 11 Power grid
 =============
