@@ -85,6 +85,26 @@ used, and the record gives the details.
    S20R   b6ee83c   record, north     +0.607   0.00     +0.093  6,935     0     42,647    692,473   release_1_1.rst
    S19    46c548b   release, PASS     +0.264   0.00     +0.091  3,333     0     42,647    694,435   release_1_1.rst
    S20    46c548b   north, release    +0.607   0.00     +0.093  6,935     0     42,647    692,473   release_1_1.rst
+   F1     8916164   global route      -5.058   -78.57   n/a     14,582    n/a   42,656    n/a       release_1_2.rst
+   F2     8916164   routed            +0.700   0.00     +0.066  4,648     0     42,656    n/a       release_1_2.rst
+   F3     8916164   global route      n/a      n/a      n/a     5,687     n/a   42,656    n/a       release_1_2.rst
+   F4     8916164   global route      -0.617   -1.30    n/a     4,667     n/a   42,656    n/a       release_1_2.rst
+   F5     8916164   global route      -0.979   -21.07   n/a     13,475    n/a   42,656    n/a       release_1_2.rst
+   R15    64683f1   routed            n/a      n/a      n/a     5,675     0     42,656    n/a       release_1_2.rst
+   N17    64683f1   north, routed     n/a      n/a      n/a     8,186     0     42,656    n/a       release_1_2.rst
+   R16    7e90e3a   ECO, 12 left      n/a      n/a      n/a     5,544     0     42,656    n/a       release_1_2.rst
+   N18    7e90e3a   north, GDS        n/a      n/a      n/a     10,189    0     42,656    n/a       release_1_2.rst
+   F6     a4bd469   routed            +0.449   0.00     +0.087  4,301     0     42,656    n/a       release_1_2.rst
+   R17    43058da   routed, GDS       +0.344   0.00     +0.089  4,301     0     42,656    740,583   release_1_2.rst
+   N19    43058da   north, ECO        -0.189   -0.19    +0.099  9,075     0     42,656    n/a       release_1_2.rst
+   N20    97fa6d3   north, routed     +0.059   0.00     +0.100  9,075     0     42,656    739,885   release_1_2.rst
+   S21R   97fa6d3   record, PASS      +0.400   0.00     +0.087  4,301     0     42,647    712,366   release_1_2.rst
+   S22R   97fa6d3   north, stopped    +0.142   0.00     +0.095  9,075     n/a   42,647    n/a       release_1_2.rst
+   N21    d9befb5   north, routed     +0.148   0.00     -0.176  20,468    0     42,656    n/a       release_1_2.rst
+   N22    d9befb5   north, ECO        -0.239   -0.24    +0.059  6,774     n/a   42,656    n/a       release_1_2.rst
+   S21    d9befb5   release, PASS     +0.400   0.00     +0.087  4,301     0     42,647    712,366   release_1_2.rst
+   S22    d9befb5   north, release    +0.142   0.00     +0.095  9,075     0     42,647    715,942   release_1_2.rst
+   S23R   d9befb5   north, record     +0.142   0.00     +0.095  9,075     n/a   42,647    715,942   release_1_2.rst
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell
@@ -133,3 +153,25 @@ stitched netlist, judged by a global route with the clock nets left out or
 after the clock tree, and their overflow is the best of the variants that the
 record lists. Each is described in its record. The N runs are the north
 revision, and their area is on its own outline.
+
+The F runs are floorplan trials of release 1.2's re-fitted outline, each in
+a build folder of its own with the street and channel widths of its record
+given on the command line, and were stopped after the global route or after
+routing. R15 and N17 held the skew delay rows in the band for the
+first time and were stopped in the ECO, whose clock-net split then failed on
+a net that a clock gate drives. R16 and N18 added the calibrated extraction;
+R16's ECO left 12 slew violations, which the clock gate sizing removed in R17.
+N19 ended its ECO with one slew violation after five rounds, N20 is N19 with
+the split of detoured nets, and S22R, its record run, was stopped once the
+floorplan check had failed on N20's west column and channel 1. N21 and N22
+started the shadow configuration in the band, N21 between lanes 3 and 4 and
+N22 under the west column, with settings that were not committed; N21 was
+stopped after routing, and N22's ECO left 16 violations. The overflow of every release 1.2 run is the
+router's total after the routing stage's repairs, except F1, F3 to F5 and
+R15, whose first route is given.
+
+S21 and S22 are the release runs of release 1.2, in a clean clone of
+d9befb5; S21 passed and S22 failed on the floorplan check's planted fault.
+S23R renewed the north revision's recorded figures with ``--record --only``
+on the checks that give them, in the same clone while S22 ran, so S22's
+record check read its rows.
