@@ -579,3 +579,15 @@ raised, are given in the following table with their failing cases.
      - low
      - The plan gives 10% and its reason.
      - plan, section 10.4
+   * - 47
+     - On the re-fitted outline the north revision's west column and channel
+       1 stand at 69.85% and 16.08% after the ECO's repairs (N20), over the
+       floorplan check's 68% and 15%, so the check fails and with it the
+       planted fault of the floorplan check, which needs a passing clean copy.
+     - high
+     - None in release 1.2. Starting the shadow configuration in the band
+       with the channels held to 10% raised the global route's overflow to
+       20,468 tracks (N21, between lanes 3 and 4) or left slews of up to
+       1.85 ns after the ECO (N22, under the west column). The column needs
+       room from the base's floorplan, which the base's release layout fixes.
+     - floorplan check of run S22 (fails), runs N20 to N22

@@ -50,8 +50,12 @@ paths that cross the boundary.
 
 The sides of the block's pins are given in the following table. The pins of
 both revisions have the same coordinates and layers, and the LEF gives each
-one. They are also those of release 1.0, whose abstracts the chip may already
-hold, and the hand-off check compares every pin of both revisions with them.
+one. Release 1.2 re-fits the outline, so every pin has moved against the
+abstracts of releases 1.0 and 1.1 that the chip may hold, by at most 24.4 um
+(``scan_out[7]``). Each pin keeps its edge, layer and place in the order. The
+hand-off check writes each pin's move against release 1.1's LEF, as given in
+"ROMANSH-PDP pin moves from release 1.1 to 1.2", and fails if a pin changes
+its edge, layer or place in the south order.
 
 .. table:: Pin sides
 
@@ -69,7 +73,7 @@ The south order is set by the print-pipeline hub. From the west corner it is
 ``ct_data[0]`` to ``ct_data[63]``, ``ct_valid``, ``ct_ready``, ``fire_data[0]``
 to ``fire_data[31]``, ``fire_die[1:0]``, ``fire_addr[5:0]``, ``fire_sol``,
 ``fire_valid`` and ``fire_ready``. All of them lie within the western 60% of
-the edge, at a pitch of about 13.5 um. Every pin is on a signal layer, met1 to
+the edge, from 20.0 to 1,566.6 um at a pitch of about 14.3 um. Every pin is on a signal layer, met1 to
 met4. No pin lies on the north edge or within the strip that the north revision
 cedes.
 
@@ -88,7 +92,7 @@ arrival at the block's registers, so the chip's clock to the block must be
 balanced against the insertion delay that the Liberty views carry.
 
 The insertion delays from each clock port, without derate, are given in the
-following table for the layouts of release 1.1 (run H5). Skew is the spread
+following table for the layouts of release 1.2 (run H6). Skew is the spread
 over every sink of the group, clock-gated registers included. Each SRAM is
 clocked through its own clock gate, enabled only in cycles with an access,
 and the SRAM rows give the arrival at the macro's clock pin. No SRAM is
@@ -100,24 +104,24 @@ have a typical view only.
    ======== ======== ====== ========== ======= ======= ======= =======
    Revision Corner   Clock  Sinks      Min     Mean    Max     Skew
    ======== ======== ====== ========== ======= ======= ======= =======
-   base     slow     pclk   registers  4.714   4.864   5.313   0.599
-   base     slow     pclk   SRAMs      4.815   4.910   5.035   0.220
-   base     slow     hclk   registers  2.740   2.750   2.759   0.020
-   base     fast     pclk   registers  1.709   1.769   1.912   0.203
-   base     fast     pclk   SRAMs      1.742   1.774   1.802   0.060
-   base     fast     hclk   registers  0.997   1.002   1.008   0.011
-   north    slow     pclk   registers  4.528   4.724   5.525   0.996
-   north    slow     pclk   SRAMs      4.671   4.869   4.995   0.323
-   north    slow     hclk   registers  2.794   2.819   2.892   0.098
-   north    fast     pclk   registers  1.641   1.713   2.010   0.368
-   north    fast     pclk   SRAMs      1.691   1.746   1.794   0.103
-   north    fast     hclk   registers  1.016   1.028   1.039   0.023
+   base     slow     pclk   registers  4.649   4.883   5.424   0.775
+   base     slow     pclk   SRAMs      4.803   4.920   5.064   0.262
+   base     slow     hclk   registers  2.800   2.815   2.827   0.027
+   base     fast     pclk   registers  1.675   1.761   1.932   0.258
+   base     fast     pclk   SRAMs      1.715   1.754   1.808   0.094
+   base     fast     hclk   registers  1.024   1.031   1.038   0.014
+   north    slow     pclk   registers  5.584   5.845   6.203   0.619
+   north    slow     pclk   SRAMs      5.689   5.916   6.225   0.537
+   north    slow     hclk   registers  2.898   2.909   2.935   0.037
+   north    fast     pclk   registers  2.013   2.120   2.230   0.217
+   north    fast     pclk   SRAMs      2.050   2.128   2.222   0.172
+   north    fast     hclk   registers  1.052   1.061   1.069   0.016
    ======== ======== ====== ========== ======= ======= ======= =======
 
-The two revisions differ by up to 0.4 ns on ``pclk`` at slow, because each has
-its own tree. Against release 1.0 (run H2) the mean ``pclk`` insertion at slow
-rose by 0.65 ns in ``base`` and fell by 0.37 ns in ``north``, with the clock
-gates of release 1.1 in the trees (ROMANSH-PDP plan, section 7.4). A chip that
+The two revisions differ by about 1.0 ns on ``pclk`` at slow, because each
+has its own tree. Against release 1.1 (run H5) the mean ``pclk`` insertion at
+slow rose by 0.02 ns in ``base`` and by 1.12 ns in ``north``; the cause of
+the north revision's rise was not traced. A chip that
 switches between revisions or releases must balance its clock again.
 
 The budgets are listed in the following table. Each is the time that the block
@@ -211,18 +215,16 @@ table.
    ========== ===================================== ==========================
    Revision   Outline                               Utilization
    ========== ===================================== ==========================
-   ``base``   die 2,664.32 x 1,675.52 um            39.93% routed
-   ``north``  die 2,664.32 x 1,588.48 um, a         45.33% routed
-              full-width north strip of 87.04 um
+   ``base``   die 2,644.54 x 1,664.64 um            42.31% routed
+   ``north``  die 2,644.54 x 1,580.32 um, a         48.38% routed
+              full-width north strip of 84.32 um
               less
    ========== ===================================== ==========================
 
-The outline is frozen at the routed cell area of the base (ROMANSH-PDP plan,
-section 10.2), and the utilization figures are those of the layouts of
-release 1.1, runs R14 and N16, as the floorplan check measures them. They lie
-below the 42% and 48% of release 1.0, because the clock gates of release 1.1
-removed the hold multiplexers of the gated registers while the outline and
-every pin stay those of release 1.0.
+The outline is re-fitted in release 1.2 to the routed cell area of release
+1.1's base and the spare cells (ROMANSH-PDP plan, section 10.2), and the
+utilization figures are those of the layouts of release 1.2, runs R17 and N20,
+as the floorplan check measures them.
 ``north`` reuses the netlist of ``base`` with repair cells only, and every
 south, west and east pin keeps its coordinates and layer. A scripted pin comparison checks every pin of
 ``north`` against ``base`` and fails on any difference of position, size or
@@ -242,12 +244,12 @@ IR-drop limit is shared out between the levels, because their drops add. The
 drop of the chip grid up to these pins therefore comes on top of the block's,
 and the chip must hold its own share so that the sum stays within the chip's
 budget. The block's measured drop is reported with its sign-off result, so that
-the remainder can be allotted. In the release runs S19 and S20 the block
-dropped 0.41% (7.3 mV) in ``base`` and 0.41% (7.4 mV) in ``north`` from its pins at the
-workload's power of 120.3 mW and 120.2 mW, so the chip grid may take up to
-2.59% of the 3% before the sum reaches the limit. The chip carries four
-copies of the block, one per ink plane. A share of 1% for the block and 2% for the chip is
-proposed, which leaves the block half of its share in hand.
+the remainder can be allotted. In the release runs S21 and S22 the block
+dropped 0.42% (7.6 mV) in ``base`` and 0.44% (8.0 mV) in ``north`` from its
+pins at the workload's power of 118.9 mW and 120.2 mW, so the chip grid may
+take up to 2.56% of the 3% before the sum reaches the limit. The chip carries
+four copies of the block, one per ink plane. A share of 1% for the block and
+2% for the chip is proposed, which leaves the block half of its share in hand.
 
 7 SRAM estimates
 ================
@@ -261,25 +263,55 @@ every port path ends at a register. Each macro's power is taken as 6 mW, as
 the requirements state.
 
 The worst setup slack of the paths through the macros at ss_100C_1v60 is
-given in the following table for the layouts of release 1.1 (runs R14 and
-N16), as estimates on that view.
+given in the following table for the layouts of release 1.2 (runs R17 and
+N20, rebuilt byte for byte by S21 and S22), from the flow's final timing, as
+estimates on that view.
 
 .. table:: SRAM path slack, estimates (ns)
 
    ============================== ======== ========
    Paths                          base     north
    ============================== ======== ========
-   Into the ring macros           +7.792   +8.224
-   Ring macro reads               +3.427   +3.435
-   Error store macro reads        +2.506   +1.614
-   Map macro reads                +1.250   +2.460
+   Into the ring macros           +8.165   +7.053
+   Ring macro reads               +3.085   +3.073
+   Error store macro reads        +3.571   +0.914
+   Map macro reads                +2.921   +2.512
    ============================== ======== ========
 
 Each macro clock comes through a clock gate beside its clock pin, so a macro
 is clocked only in cycles with an access. The read capture registers stay on
 ``pclk``.
 
-8 Open points
+8 Spare cells and metal-only changes
+====================================
+
+Both revisions carry 40 groups of spare cells for a change in the metal
+layers alone (ROMANSH-PDP plan, section 10.5). Each group holds two
+inverters, a buffer, two NAND2, two NOR2, an AOI21, an OAI21, a MUX2, three
+kinds of scan flip-flop (two ``sdfxtp_1``, one ``sdfrtp_1``, one
+``sdfstp_1``) and a clock gate (``sdlclkp_1``), with their inputs tied low by
+four tie cells of the group and their outputs open. The groups stand on a
+grid of 400 um in the south band, the west column, the ring street, both
+channels, the strip east of the macros and the north band. Every spare, with
+its master, place and tie, is listed in "ROMANSH-PDP spare cells, base
+revision" and "ROMANSH-PDP spare cells, north revision", which ``make
+spares`` writes from each finished layout with a map of the groups. In the
+base of release 1.2 every register lies within 276 um of a group centre
+(Manhattan distance, 95% within 230 um, run R17).
+
+A metal-only change is made on the finished database of the revision
+concerned, as a scripted ECO stage of its own. The script disconnects the
+chosen spares' inputs from their tie nets, connects them and the changed
+nets as the change needs, and routes the touched nets again with an
+incremental global route and a detailed route, leaving every cell in place.
+A spare flip-flop or clock gate that is used has its clock pin joined to the
+nearest leaf net of its domain's tree, and its scan pins joined into a chain
+beside a neighbouring register, or it is listed as unscanned. The sign-off
+configuration of such a change has a frozen table that keeps the base layers
+and placement of the released layout, so that only metal and via masks
+change.
+
+9 Open points
 =============
 
 The points that stay open are listed in the following table.
@@ -289,12 +321,17 @@ The points that stay open are listed in the following table.
    ====================================== ==========================================================
    Point                                  State
    ====================================== ==========================================================
-   Sign-off of ``base``                   SIGNOFF PASS in release run S19 (release 1.1)
-   Sign-off of ``north``                  SIGNOFF PASS in release run S20 (release 1.1)
-   Pin comparison of ``north``            passes, 221 pins, on the layouts of R14 and N16
-   Pins against release 1.0               every pin of both revisions equals release 1.0's LEF
-   Frozen outline                         built, from the routed cell area of run R2, kept in 1.1
-   Share of the IR-drop limit             block 0.41% measured, 1% proposed for the block
+   Sign-off of ``base``                   SIGNOFF PASS in release run S21 (release 1.2)
+   Sign-off of ``north``                  SIGNOFF FAIL in release run S22 on the floorplan check's
+                                          planted fault, as the clean layout fails that check
+   North region densities                 west column 69.85% and channel 1 16.08% after the ECO,
+                                          over the floorplan check's 68% and 15%
+   Pin comparison of ``north``            passes, 221 pins, on the layouts of R17 and N20
+   Pins against release 1.1               every pin moved with the re-fitted outline, by at most
+                                          24.4 um; edges, layers and south order kept
+   Frozen outline                         re-fitted in release 1.2 from the routed cell area of R14
+                                          and the spare cells
+   Share of the IR-drop limit             block 0.44% measured, 1% proposed for the block
    SRAM timing at slow and fast corners   estimate for as long as the kit has a typical view only
    Earliest release of ``hresetn``        taken as the edge itself (0 ns), since the interface
                                           description gives only the latest, 9.0 ns

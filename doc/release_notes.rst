@@ -10,12 +10,13 @@ ROMANSH-PDP release notes
 1 Contents
 ==========
 
-A release is named by its commit (section 6). Release 1.1 holds
+A release is named by its commit (section 7). Release 1.2 holds
 ``romansh_pdp``, the print-data path of one ink plane, in two revisions on one
-frozen netlist: ``base`` (die 2,664.32 x 1,675.52 um) and ``north`` (die
-2,664.32 x 1,588.48 um, a north strip of 87.04 um ceded). Both keep the
-outline and every pin of release 1.0. The sources, constraints, layout
-scripts and sign-off configurations are committed. The views that go to the
+frozen netlist with spare cells: ``base`` (die 2,644.54 x 1,664.64 um) and
+``north`` (die 2,644.54 x 1,580.32 um, a north strip of 84.32 um ceded). The
+outline is re-fitted to 42% utilization, so every pin has moved against
+releases 1.0 and 1.1, and the hand-off check tabulates the moves. The sources,
+constraints, layout scripts and sign-off configurations are committed. The views that go to the
 chip integrator are built from them and are given in the following table, for
 each revision.
 
@@ -34,8 +35,10 @@ each revision.
    ================== ========================================= ==============================
 
 The integration notes give the pins, port budgets, clocks and resets, the
-insertion delays, the power and IR-drop share and the SRAM estimates. The pin
-tables of both revisions are generated from the released layouts.
+insertion delays, the power and IR-drop share, the SRAM estimates and the
+spare cells with the way to make a metal-only change. The pin tables, the
+pin-move table and the spare tables of both revisions are generated from the
+released layouts.
 
 2 Building
 ==========
@@ -50,20 +53,113 @@ and result repeats exactly at the thread counts that the Makefile gives.
 3 Results
 =========
 
-In release 1.1 both revisions pass the sign-off command at the limits of the
-specification as release runs (S19 and S20). Release 1.1's first release
-commit, 631bc39, passed the ``base`` revision (S17) and failed the ``north``
-revision on the slew at five clock pins (S18); the release commit adds the
-ECO's clock-net split that mends it, and leaves the netlist and the base's
-layout as they were. Both revisions of release 1.0 pass (S13 and S14). The
-figures are those that the README gives. The release runs, the clean-clone
-rebuild and its wall time are recorded in ``runs/release_1_1.rst`` for
-release 1.1 and in ``runs/closure.rst`` for release 1.0.
+In release 1.2 the ``base`` revision passes the sign-off command at the
+limits of the specification as a release run (S21), and the ``north``
+revision fails it on one check (S22): the planted fault of the floorplan
+check, whose clean run already fails on the north revision's region
+densities. Both revisions of release 1.1 pass (S19 and S20), as do both of
+release 1.0 (S13 and S14). The figures are those that the README gives. The
+release runs, the clean-clone rebuild and its wall time are recorded in the
+run records of each release.
 
-4 Release 1.1
+4 Release 1.2
 =============
 
 4.1 Changes
+-----------
+
+Release 1.2 is a new base layer of both revisions, built for tapeout, on an
+outline re-fitted to the netlist of release 1.1. The RTL, the function at the
+ports, the testbench and the interface description are those of release 1.1.
+Its changes and their reasons are given in the following table.
+
+.. table:: Changes of release 1.2
+
+   ====================================== ==========================================================
+   Change                                 Reason
+   ====================================== ==========================================================
+   Outline re-fitted to 42% of the routed on release 1.0's outline the routed designs lay at 39.93%
+   cell area and the spares, at 1.6:1     and 45.33%, below the 42% and about 48% of the plan
+   Floorplan check bounds utilization     it bounded it from above only
+   within one point of 42% and 48%
+   40 spare groups, 600 spare cells       no change after tapeout could be made in metal alone
+   Ring street 100 um, channel 1 75 um    the re-fitted south band of 160 um overflowed the global
+                                          route by 13,475 tracks (F5)
+   Skew delay rows held in the band       global placement pushed their chains up the channels into
+                                          the ring street
+   Fire sequencer output registers start  their paths from ``fire_ready`` set release 1.1's worst
+   over the fire pins                     setup slack, +0.264 ns
+   Cut resistance and layer factors in    the flow read long clock nets up to 24% lighter than
+   the flow's extraction, ECO slew limit  sign-off, more than the ECO's slew margin
+   0.655 ns
+   ECO sizes a clock gate before it       a split buffer legalized far away raised a gate's slew to
+   splits its net, and splits detoured    1.02 ns, and a detoured net kept 0.76 ns through five
+   nets; eight rounds in the north        rounds
+   revision
+   Pin moves against release 1.1 in the   no pin can keep release 1.0's coordinates on the new
+   hand-off check                         outline
+   ====================================== ==========================================================
+
+4.2 Figures
+-----------
+
+The main figures of releases 1.1 and 1.2 are given in the following table,
+from the release runs S19 and S20 (1.1) and S21 and S22 (1.2).
+
+.. table:: Release figures
+
+   ============================== ============== ============== ============== ==============
+   Figure                         base 1.1       base 1.2       north 1.1      north 1.2
+   ============================== ============== ============== ============== ==============
+   Die width x height (um)        2,664.32 x     2,644.54 x     2,664.32 x     2,644.54 x
+                                  1,675.52       1,664.64       1,588.48       1,580.32
+   Utilization (plan's)           39.93%         42.31%         45.33%         48.38%
+   Global-route overflow          3,333          4,301          6,935          9,075
+   Worst slew, slow               0.665 ns       0.663 ns       0.722 ns       0.671 ns
+   Setup slack, slow              +0.264 ns      +0.400 ns      +0.607 ns      +0.142 ns
+   Hold slack, fast               +0.091 ns      +0.087 ns      +0.093 ns      +0.095 ns
+   Workload power                 120.3 mW       118.9 mW       120.2 mW       120.2 mW
+   Static IR drop                 0.41%          0.42%          0.41%          0.44%
+   DRC, LVS                       0, clean       0, clean       0, clean       0, clean
+   Spare cells                    none           600 in 40      none           the base's
+                                                 groups
+   Verdict                        PASS           PASS           PASS           FAIL (faults)
+   ============================== ============== ============== ============== ==============
+
+4.3 Known limits
+----------------
+
+The limits and open items of release 1.2 are given in the following table.
+
+.. table:: Open items of release 1.2
+
+   ====================================== ==========================================================
+   Item                                   State
+   ====================================== ==========================================================
+   Sign-off of ``north``                  SIGNOFF FAIL in S22 on the planted fault of the floorplan
+                                          check, because the clean layout fails that check: west
+                                          column 69.85% and channel 1 16.08%, over 68% and 15%
+   Routing margin                         global route overflows the capacity that the router holds
+                                          back by 4,301 tracks (``base``) and 9,075 (``north``),
+                                          more than release 1.0's 291 and 3,180; five floorplans
+                                          were judged, detailed routing is clean
+   Setup margin of ``north``              +0.142 ns, under release 1.1's +0.264 ns, on a path through
+                                          channel 1
+   Mutants and coverage                   26 of 30 and 18 of 20 mutants caught, 99.46% of lines and
+                                          97.92% of branches, as in release 1.1; the fire
+                                          sequencer's survivor waits for the testbench to unlock
+   SRAM timing                            typical-only view with a 10% derate, so every slack
+                                          through a macro is an estimate
+   Reset crossings                        ``prst_n`` and ``hresetn`` are listed with reasons and not
+                                          verified by the sign-off command
+   IR-drop share                          1% proposed for the block, to be agreed with the chip
+   North strip                            both revisions ship until the chip floorplan is decided
+   ====================================== ==========================================================
+
+5 Release 1.1
+=============
+
+5.1 Changes
 -----------
 
 Release 1.1 recovers workload power, because the chip carries four copies of
@@ -99,7 +195,7 @@ The function at the ports is that of release 1.0. The testbench, the model
 and the interface description are unchanged, and the twelve runs pass with
 629 cycles a line on the workload.
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main figures of both releases are given in the following table, from the
@@ -121,7 +217,7 @@ release runs S13 and S14 (1.0) and S19 and S20 (1.1).
    DRC, LVS                       0, clean       0, clean       0, clean       0, clean
    ============================== ============== ============== ============== ==============
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 The limits and open items of release 1.1 are given in the following table.
@@ -151,7 +247,7 @@ The limits and open items of release 1.1 are given in the following table.
    North strip                            both revisions ship until the chip floorplan is decided
    ====================================== ==========================================================
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 The limits and open items of release 1.0 are given in the following table.
@@ -179,7 +275,7 @@ The limits and open items of release 1.0 are given in the following table.
    North strip                            both revisions ship until the chip floorplan is decided
    ====================================== ==========================================================
 
-6 Releases
+7 Releases
 ==========
 
 A release is named by the commit that it is built from. A tag on that commit
@@ -196,6 +292,9 @@ the commit stays. The releases are given in the following table.
                                   bounds that the views carry, hand-off checks of antenna figures,
                                   obstructions and release 1.0's pins, clock nets split by the
                                   ECO; ``base`` and ``north`` signed off
+   1.2     ``d9befb5`` 2026-12-21 outline re-fitted to 42%, 40 spare groups, extraction calibrated
+                                  to sign-off, fire sequencer beside its pins, pin moves against
+                                  1.1; ``base`` signed off, ``north`` fails its floorplan check
    ======= =========== ========== ================================================================
 
 Commit 631bc39 was release 1.1's first release commit. Its ``base`` revision
