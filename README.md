@@ -10,96 +10,95 @@ strip along the north edge to the printhead drive block.
 
 ![layout](doc/layout.png)
 
-Release 1.1 is commit 46c548b. It recovers workload power with clock gates on
-the registers that hold in most cycles and on every SRAM clock, and answers
-the findings on release 1.0's hand-off (`doc/release_notes.rst`, section 4).
-Both revisions meet the power target and are signed off: a clean clone of the
-release commit rebuilt both with `make signoff SIGNOFF_FLAGS=--release` in
-75 min 20 s, and release runs S19 (`base`) and S20 (`north`) gave SIGNOFF PASS.
-Release 1.1's first release commit, 631bc39, failed the north revision on
-the slew of one clock net (S18); the ECO stage now splits such nets. Later
-commits hold documents, pictures, the report excerpts with their generator,
-a kind for the ECO's clock buffers in the power split script, and a tidier
-ECO script whose databases are byte-identical to S19's and S20's. Releases
-are named by commit in the release notes, section 6; release 1.0 is commit
-e19fcd2. The picture shows the routed `base` layout of run S19, made by
-`make picture`, which also draws `doc/layout_north.png` (S20).
+Release 1.2 is commit d9befb5. It re-fits the outline to 42% utilization of
+release 1.1's netlist, adds 40 groups of spare cells for metal-only changes,
+calibrates the flow's extraction to sign-off's, and moves the fire sequencer's
+output registers next to the fire pins (release notes, section 4). A clean
+clone of the release commit rebuilt both revisions with `make signoff
+SIGNOFF_FLAGS=--release` in 85 min 0 s and then ran `make handoff` (run H6,
+passed). The base is signed off (release run S21, SIGNOFF PASS). The north
+revision is not (S22, SIGNOFF FAIL), because its floorplan check fails on the
+density of its west column and channel 1, and with it the planted fault of that
+check. Later commits hold the north revision's recorded figures of record run
+S23R, the report excerpts, the documents and the run records. Releases are
+named by commit in the release notes, section 7; release 1.1 is commit 46c548b
+and release 1.0 commit e19fcd2. The picture shows the routed `base` layout of
+run S21, made by `make picture`, which also draws `doc/layout_north.png` (S22).
 
 ## Targets and results
 
 Each target of the requirements is listed below with its measured result for
-both revisions. Sign-off figures come from the release runs S19 (`base`) and
-S20 (`north`) of release 1.1, and those of release 1.0 from runs S13 and S14.
-SRAM timing rests on a typical-only view with a 10% derate, so every timing
-figure through a macro is an estimate.
+both revisions, release 1.2 against release 1.1. Sign-off figures come from
+the release runs S21 (`base`) and S22 (`north`) of release 1.2 (commit
+d9befb5), and those of release 1.1 from runs S19 and S20. SRAM timing rests on a
+typical-only view with a 10% derate, so every timing figure through a macro is
+an estimate.
 
-| Target | Required | base | north |
-|---|---|---|---|
-| Workload power, 1.0 | reported | 163.3 mW (S13) | 161.9 mW (S14) |
-| Workload power, 1.1 | at least 20% below 1.0: base 130.6 mW, north 129.5 mW | 120.3 mW, 26.3% below 1.0 | 120.2 mW, 25.7% below 1.0 |
-| Print clock, setup | 12.0 ns, uncertainty 0.36 ns, ss_100C_1v60 | +0.264 ns (1.0: +0.727 ns) | +0.607 ns (1.0: +0.346 ns) |
-| Hold, all modes | uncertainty 0.05 ns, slow and fast corners | +0.380 ns slow, +0.091 ns fast | +0.350 ns slow, +0.093 ns fast |
-| Recovery and removal | every asynchronous reset pin, both resets | +3.436 ns recovery, +0.182 ns removal (fast) | +2.943 ns recovery, +0.118 ns removal (fast) |
-| Fabric clock | 20.0 ns, uncertainty 0.60 ns | met, within the setup figure above | met |
-| Scan shift and capture | 40.0 ns (25 MHz) | setup +15.05 ns, hold as func | setup +13.83 ns, hold as func |
-| Full scan | 8 chains, a clock gate per lane | 7 chains of 1,874 or 1,875 + 453 flip-flops, shift check passes; 186 clock gates, all open in shift | same chains, shift check passes |
-| Port budgets | contone 4.8, line start 6.0, AHB and `hresetn` 9.0 in; fire 5.4, AHB 10.0 out | sdc and constrained checks pass, port skew 0.249 ns | pass, port skew 0.370 ns |
-| Outline | die area at most 4,470,000 um2, about 1.6:1, long side south | die 2,664.32 x 1,675.52 um (4,464,121 um2), core 1.599:1, as 1.0 | die 2,664.32 x 1,588.48 um, strip of 87.04 um, as 1.0 |
-| Utilization | 42% base, about 48% north (plan's definition) | 39.93% (R14) (1.0: 41.98%), below the target, open | 45.33% (N16) (1.0: 47.80%), below the target, open |
-| Routing margin | no global-route overflow at the flow's adjustments | 3,333 tracks (1.0: 291), open | 6,935 tracks (1.0: 3,180), open |
-| Pins | sides and south order as specified; north keeps every pin; every pin as in 1.0's LEF | floorplan check and 1.0 pin comparison pass | floorplan check, pin comparison and 1.0 pin comparison pass (221 pins) |
-| Slew, capacitance, fanout | Liberty's and the constraints' limits | electrical check passes, worst slew 0.665 ns | electrical check passes, worst slew 0.722 ns (S18: 0.846 ns) |
-| Layers | signals met1 to met4, met5 grid only | routing check passes | routing check passes |
-| Static IR drop | 3% per rail, each SRAM 6 mW | 0.41% (7.3 mV) | 0.41% (7.4 mV) |
-| DRC and LVS | kit's deck, no violation | 0 violations, LVS clean | 0 violations, LVS clean |
-| Throughput | at most 640 cycles a line | 629 (`workload` run) | 629 |
-| Size | at most 74,000 cells | 42,647 cells, 13,575 registers | same netlist |
-| Verification | coverage and mutants no lower than 1.0 (99.47% lines, 97.97% branches, 28 of 30 and 18 of 20) | 99.46% lines, 97.92% branches, 26 of 30 and 18 of 20, open | same RTL and testbench |
+| Target | Required | base 1.1 | base 1.2 | north 1.1 | north 1.2 |
+|---|---|---|---|---|---|
+| Die area | at most 4,470,000 um2, about 1.6:1, long side south | 2,664.32 x 1,675.52 um, 4,464,121 um2 | 2,644.54 x 1,664.64 um, 4,402,207 um2 | 2,664.32 x 1,588.48 um | 2,644.54 x 1,580.32 um |
+| Utilization | 42% base, about 48% north (plan's definition), within one point | 39.93%, open | 42.31% | 45.33%, open | 48.38%, but west column 69.85% and channel 1 16.08% over the floorplan check's 68% and 15%, open |
+| Global-route overflow | none at the flow's adjustments; at most 1.0's 291 and 3,180 | 3,333 tracks | 4,301 tracks, open | 6,935 tracks | 9,075 tracks, open |
+| Worst slew | 0.75 ns; at most 0.675 ns (10% margin) | 0.665 ns | 0.663 ns | 0.722 ns | 0.671 ns |
+| Print clock, setup | 12.0 ns, uncertainty 0.36 ns, ss_100C_1v60; at least 1.1's +0.264 ns | +0.264 ns (1.0: +0.727 ns) | +0.400 ns | +0.607 ns (1.0: +0.346 ns) | +0.142 ns, under 1.1's, open |
+| Workload power | at most 130.6 mW base, 129.5 mW north | 120.3 mW | 118.9 mW | 120.2 mW | 120.2 mW |
+| Hold, all modes | uncertainty 0.05 ns, slow and fast corners | +0.380 ns slow, +0.091 ns fast | +0.369 ns slow, +0.087 ns fast | +0.350 ns slow, +0.093 ns fast | +0.329 ns slow, +0.095 ns fast |
+| Recovery and removal | every asynchronous reset pin, both resets | +3.436 ns, +0.182 ns | +4.343 ns, +0.200 ns | +2.943 ns, +0.118 ns | +2.526 ns, +0.171 ns |
+| Fabric clock | 20.0 ns, uncertainty 0.60 ns | met | met | met | met |
+| Scan shift and capture | 40.0 ns (25 MHz), 8 chains | shift check passes | shift check passes, 160 spare flip-flops off the chains | shift check passes | shift check passes |
+| Port budgets | contone 4.8, line start 6.0, AHB and `hresetn` 9.0 in; fire 5.4, AHB 10.0 out | pass, port skew 0.249 ns | pass, port skew 0.240 ns | pass, port skew 0.370 ns | pass, port skew 0.168 ns |
+| Pins | sides and south order as specified; north keeps every pin | pass | pass; every pin moved with the outline, table against 1.1 | pass (221 pins) | pass (221 pins) |
+| Layers | signals met1 to met4, met5 grid only | pass | pass | pass | pass |
+| Static IR drop | 3% per rail, each SRAM 6 mW | 0.41% (7.3 mV) | 0.42% (7.6 mV) | 0.41% (7.4 mV) | 0.44% (8.0 mV) |
+| DRC and LVS | kit's deck, no violation | 0, clean | 0, clean | 0, clean | 0, clean |
+| Throughput | at most 640 cycles a line | 629 | 629 | 629 | 629 |
+| Size | at most 74,000 cells | 42,647 cells | 42,647 synthesized, 600 spare and 160 tie cells added | same netlist | same netlist as base |
+| Verification | coverage and mutants no lower than 1.1 (99.46% lines, 97.92% branches, 26 of 30 and 18 of 20) | as required | 99.46%, 97.92%, 26 of 30, 18 of 20 | same | same RTL and testbench |
 
 ## Closed and open
 
-Closed for both revisions: the whole sign-off command in the modes `func`,
-`shift` and `capture` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, as
-release runs with the faults of the project's own checks (S19 and S20), the
-power targets, the north revision's frozen netlist and pins, every pin equal
-to release 1.0's LEF, the project's own checks on the finished layouts (scan
-shift through all eight chains, four-state reset, macro input ties,
-floorplan, pin comparison), and the hand-off views with their checks (`make
-handoff`, run H5). The views carry every `hresetn` exception, because the
-constraints name only ports and clocks (plan, section 7.6), and the print
-reset is distributed by a tree built in the flow (`flow/reset_tree.tcl`).
-The ECO splits a clock net whose loads exceed its slew limit
-(`flow/eco.tcl`), which mended the north revision's miss of S18
-(`runs/release_1_1.rst`, section 5.3). The testbench is that of release 1.0,
-with twelve runs, and runs in Verilator and in the team's simulator.
+Closed for `base`: the whole sign-off command in the modes `func`, `shift`
+and `capture` at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, as release run
+S21 with the faults of the project's own checks, and the project's own checks
+on the finished layout (scan shift through all eight chains, four-state
+reset, macro input ties, floorplan with utilization within one point of 42%).
+Closed for both revisions: the power targets, the north revision's frozen
+netlist and pins, every check of the sign-off command but the north
+revision's planted faults (S22: 32 passed), and the hand-off views with
+their checks (`make handoff`, run H6), which give each pin's move against
+release 1.1. The spare cells are listed with a map by `make spares`, and the
+integration notes say how a metal-only change is made. The flow's extraction
+now reads the clock nets over 0.1 pF at a median of 1.000 (base) and 0.990
+(north) of sign-off's (run record "Spare cells, re-fitted outline and margins", section 3).
 
 Open, and left as they are:
 
-- Clock slew margin: the worst slew of the north revision is 0.722 ns
-  against 0.75 ns, on the root net of the `pclk` tree, which the flow's own
-  extraction reads at 0.583 ns. Sign-off's extraction gives the clock nets of
-  over 0.1 pF a median of 8% and up to 24% more capacitance than the flow's,
-  more than the ECO's 10% margin on slew; why was not found.
-- Global-route overflow over the capacity that the router holds back:
-  3,333 tracks in `base` (1.0: 291) and 6,935 in `north` (1.0: 3,180), with
-  clean detailed routing. The band under the lower macro row carries more
-  nets across its edge than the router counts tracks for, and the channel
-  between the two error store macros carries the rest
-  (`runs/release_1_1.rst`, section 2).
-- Utilization below the 42% and 48% that sized the outline, because the gated
-  registers lost their hold multiplexers while the outline and pins stay
-  those of release 1.0.
-- Mutants: 26 of 30 over all modules (1.0: 28) and 18 of 20 in control logic.
-  The RTL changes moved the command's draw onto two survivors that the locked
-  testbench does not catch, a line-complete flag of the corner turn's queues
-  and a held-strobe term of the fire sequencer. Line and branch coverage fell
-  by under 0.05 points, with the same eleven points uncovered out of fewer
-  branches (`runs/release_1_1.rst`, section 5.4). By reading, the fire
-  sequencer's survivor drops the held strobe instead of the new one on an
-  overrun, which the overrun run's scoreboard accepts.
-- Setup margin: +0.264 ns in `base` against +0.727 ns in 1.0, and +0.607 ns
-  in `north` against +0.346 ns, in the halftone loop. Hold is unchanged at
-  the fast corner.
+- Global-route overflow: 4,301 tracks in `base` and 9,075 in `north`
+  against release 1.0's 291 and 3,180, with clean detailed routing. Five
+  floorplans of the re-fitted outline were judged at the global route; the
+  south band's horizontal tracks, the north band over the west columns in the
+  base, and in the north revision the ring street, channel 1 and the SRAM pin
+  faces carry it (run record "Spare cells, re-fitted outline and margins",
+  section 2).
+- North revision's sign-off: release run S22 fails on one check, the planted
+  fault of the floorplan check, because the clean north layout already fails
+  that check: after the ECO its west column holds 69.85% and channel 1
+  16.08% of their rows, over the check's 68% and 15%. The re-fitted outline
+  left the column 35 um narrower; two north placements that started the
+  shadow configuration in the band (N21, N22) made routing or the ECO worse.
+  S22's record check passed only because record run S23R, run in the same
+  clone while S22 ran, had renewed the north rows; against the release
+  commit's rows its setup slack and wire length differ by more than 2%.
+- North revision's setup margin: +0.142 ns against release 1.1's +0.264 ns
+  (S20: +0.607 ns), on the path from the ingress to the error store through
+  channel 1, whose congestion made the ECO split a detoured net.
+- North revision's worst slew is 0.671 ns and the base's 0.663 ns, both under
+  0.675 ns; the worst clock net of the base still reads 32% heavier in
+  sign-off than in the flow.
+- Mutants: 26 of 30 over all modules and 18 of 20 in control logic, as in
+  release 1.1. The fire sequencer's survivor drops the held strobe instead of
+  the new one on an overrun, which the overrun run's scoreboard accepts; its
+  better test waits for the release that unlocks the testbench.
 - The `hresetn` and `prst_n` crossings, which the command lists with their
   reasons but does not verify.
 - The share of the drop limit between block and chip, for which the
@@ -120,13 +119,14 @@ eight minutes.
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the ECO
 stage included, side by side, and runs the pin comparison, the project's own
 checks (scan shift, four-state reset, macro ties, floorplan) and the whole
-sign-off command for each (75 min 20 s for release runs S19 and S20).
+sign-off command for each (85 min 0 s for release runs S21 and S22).
 `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs, which also
 plant the faults of the project's own checks. `make handoff` builds the
-hand-off views of both revisions and checks them, `make power-split` divides
-the sign-off power of both revisions by cell kind and by unit, `make
-congestion` splits the global-route overflow by region, and `make pins`
-compares the revisions' pins. Results go under `build/`, which is not
+hand-off views of both revisions and checks them, `make spares` lists the
+spare cells, `make pin-moves` tabulates the pins against release 1.1, `make
+power-split` divides the sign-off power of both revisions by cell kind and by
+unit, `make congestion` splits the global-route overflow by region, and `make
+pins` compares the revisions' pins. Results go under `build/`, which is not
 committed.
 
 ## Tools
@@ -147,11 +147,11 @@ versions and the step each one runs, are described in `tools/README.rst`.
 | `model/` | bit-exact reference model |
 | `tb/` | self-checking top-level testbench and its list of open items |
 | `tests/unit/` | unit tests of the lane and the unit groups |
-| `tests/cases/`, `tests/fourstate/` | harnesses and inputs written by the project, and release 1.0's pin references |
+| `tests/cases/`, `tests/fourstate/` | harnesses and inputs written by the project, and the pin references of releases 1.0 and 1.1 |
 | `tests/faults/` | faults planted in copies to show the project's own checks failing |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
-| `flow/` | floorplan, power grid, scan, placement, reset tree, clock tree, routing, ECO, hand-off, check and power split scripts, and the north revision's outline cut |
+| `flow/` | floorplan, power grid, scan, placement with the spare cells, reset tree, clock tree, routing, ECO, hand-off, check, spare, pin-move, parasitics and power split scripts, and the north revision's outline cut |
 | `signoff/` | sign-off configurations of both revisions, limits, feed points and report excerpts |
 | `runs/` | run table, run records and the recorded sign-off figures |
-| `doc/` | plan, interface description, design review, integration notes, pin tables, release notes |
+| `doc/` | plan, interface description, design review, integration notes, pin and spare tables, release notes |
 | `tools/` | tool-specific make includes, synthesis script, the router's own settings and notes |
