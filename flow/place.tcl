@@ -32,9 +32,17 @@ if {$open_columns < 3} {
   lappend keep_outs [create_blockage -region [list $x1 $y1 $x2 $y2] -soft]
 }
 
-# Channels carry wires and the buffers at the macro control pins.
+# Channels carry wires and the buffers at the macro control pins. Where
+# CHANNEL_PLACE_DENSITY is set, global placement takes that ceiling in place
+# of the floorplan check's, so that the repairs after it stay under the check.
+# Neither revision sets it yet (runs N23 to N26, run record of release 1.2,
+# section 2.5).
+set channel_ceiling $env(CHANNEL_DENSITY)
+if {[info exists env(CHANNEL_PLACE_DENSITY)]} {
+  set channel_ceiling $env(CHANNEL_PLACE_DENSITY)
+}
 foreach channel {channel0 channel1} {
-  lappend keep_outs [create_blockage -region [dict get $gaps $channel] -max_density $env(CHANNEL_DENSITY)]
+  lappend keep_outs [create_blockage -region [dict get $gaps $channel] -max_density $channel_ceiling]
 }
 
 # The street is left to the ring's queues, port registers and read capture.
@@ -59,6 +67,16 @@ if {[info exists env(EAST_EDGE_DENSITY)]} {
   lassign [dict get $gaps channel0] - lower_y - block_uy
   set core_ux [expr {double([[$block getCoreArea] xMax]) / [[$block getTech] getDbUnitsPerMicron]}]
   lappend keep_outs [create_blockage -region [list $street_ux $lower_y $core_ux $block_uy] -max_density $env(EAST_EDGE_DENSITY)]
+}
+
+# Where WEST_COLUMN_DENSITY is set, the west column beside the macros gets a
+# ceiling too. Neither revision sets it: in the north revision the ceiling
+# moved the repairs' cells rather than making room for them (runs N23 to N25,
+# run record of release 1.2, section 2.5).
+if {[info exists env(WEST_COLUMN_DENSITY)]} {
+  lassign [dict get $gaps north] - block_uy - -
+  set core_lx [expr {double([[$block getCoreArea] xMin]) / [[$block getTech] getDbUnitsPerMicron]}]
+  lappend keep_outs [create_blockage -region [list $core_lx $lower_y $street_lx $block_uy] -max_density $env(WEST_COLUMN_DENSITY)]
 }
 
 # ----------------------------------------------------------------------------

@@ -88,7 +88,7 @@ foreach inst $flops {
 
 # Horizontal bands, west to east and back, from south to north
 set band [expr {round($env(SCAN_BAND) * $dbu)}]
-proc serpentine {units band} {
+proc serpentine_plain {units band} {
   set keyed {}
   foreach unit $units {
     set inst [lindex $unit 0]
@@ -102,6 +102,64 @@ proc serpentine {units band} {
     lappend ordered [lindex $item 3]
   }
   return $ordered
+}
+
+# Where SCAN_GATE_ORDER is 1, the registers behind one clock gate follow each
+# other in their chain, at the place of their centre, since the tree below a
+# gate is built apart from the rest. Stitched by location alone, the chains
+# went from gate to gate at almost every step in the corner turn: 2,169 of
+# the 2,174 corner-turn scan inputs that took hold buffers in run N20 were
+# reached from a register under another clock root, and those buffers took
+# 15,160 um2 of the west column. The order is not yet taken by either
+# revision (runs R18 and N26, run record of release 1.2, section 2.5).
+proc gate_of {inst} {
+  set driver [driver_of [[$inst findITerm CLK] getNet]]
+  if {$driver eq "" || [string match *dbBTerm* $driver] || [[$driver getMTerm] getName] ne "GCLK"} {
+    return ""
+  }
+  return [[$driver getInst] getName]
+}
+proc serpentine_key {x y band} {
+  set row [expr {$y / $band}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+proc serpentine_by_gate {units band} {
+  set groups [dict create]
+  set keyed {}
+  foreach unit $units {
+    set inst [lindex $unit 0]
+    set gate [gate_of $inst]
+    if {$gate eq ""} {
+      lassign [$inst getLocation] x y
+      lappend keyed [list {*}[serpentine_key $x $y $band] [$inst getName] [list $unit]]
+    } else {
+      dict lappend groups $gate $unit
+    }
+  }
+  dict for {gate members} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach unit $members {
+      lassign [[lindex $unit 0] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set count [llength $members]
+    lappend keyed [list {*}[serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band] \
+      $gate [serpentine_plain $members $band]]
+  }
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
+    lappend ordered {*}[lindex $item 3]
+  }
+  puts "scan stitch: [dict size $groups] clock gates, their registers kept together"
+  return $ordered
+}
+proc serpentine {units band} {
+  if {[info exists ::env(SCAN_GATE_ORDER)] && $::env(SCAN_GATE_ORDER)} {
+    return [serpentine_by_gate $units $band]
+  }
+  return [serpentine_plain $units $band]
 }
 
 # Consecutive pieces of about equal length
