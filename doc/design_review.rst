@@ -588,6 +588,28 @@ raised, are given in the following table with their failing cases.
      - None in release 1.2. Starting the shadow configuration in the band
        with the channels held to 10% raised the global route's overflow to
        20,468 tracks (N21, between lanes 3 and 4) or left slews of up to
-       1.85 ns after the ECO (N22, under the west column). The column needs
-       room from the base's floorplan, which the base's release layout fixes.
-     - floorplan check of run S22 (fails), runs N20 to N22
+       1.85 ns after the ECO (N22, under the west column). A ceiling on the
+       column during global placement moved the repair cells instead of
+       making room (N23 to N25; N25 finished with the column at 71.02%), and
+       a ceiling of 12% on the channels brought channel 1 to 14.09% (N25).
+       The column needs room from the base, which the base's release layout
+       fixes.
+     - floorplan check of run S22 (fails), runs N20 to N26 (run record
+       "Spare cells, re-fitted outline and margins", section 2.5)
+   * - 48
+     - The scan chains, stitched by location, step between the registers of
+       different clock gates at almost every register in the corner turn, so
+       the shift paths take hold buffers: 4,885 of them, 25,443 um2, in the
+       base (R17) and 5,016, 22,170 um2, in the north revision (N20), 15,160
+       um2 of those in its west column, where they carry it over the
+       floorplan check's 68%.
+     - medium
+     - None in release 1.2. The stitch can keep each clock gate's registers
+       together (``SCAN_GATE_ORDER``), which left 580 hold buffers in the
+       base at the routing stage against 3,719 (R18), but stitched after
+       global placement its chains doubled the base's overflow (10,127
+       tracks), and the north revision's ECO failed (N26). Stitching before
+       the last global placement, and a new base sign-off, are left to the
+       next release.
+     - runs R18 and N26 (run record "Spare cells, re-fitted outline and
+       margins", section 2.5)

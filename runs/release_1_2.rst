@@ -11,7 +11,8 @@ Runs: the floorplan trials F1 to F6 (base flow through routing with 4
 threads, each in a build folder of its own, the north revision of F2 and F5
 as well), the working-tree layouts R15 to R17 and N17 to N19 (``make
 signoff``'s thread counts, 8 for the base and 6 for the north revision), the
-record runs S21R and S22R, and the release runs S21 and S22. All power
+record runs S21R and S22R, the release runs S21 and S22, and the later
+trials N23 to N26 and R18 of section 2.5. All power
 figures are at tt_025C_1v80 on the workload run, and every figure through an
 SRAM rests on its typical-only view.
 
@@ -172,6 +173,90 @@ and channel 1 between the error store macros by 1,335 vertical tracks. Both
 revisions route in detail with no violation. Five floorplans of the
 re-fitted outline missed the margin (section 2.1), and the best of them
 stays, with these causes, listed as open.
+
+2.5 North revision's region densities after the release
+---------------------------------------------------------
+
+After the release runs, five more layouts of the north revision and one of
+the base were made from the release's base placement, in worktrees of
+bc66235 with build folders of their own, at the release's thread counts (8
+for the base, 6 for the north revision). Their settings are the optional
+ones that the placement and stitch scripts now hold, each off unless set:
+``WEST_COLUMN_DENSITY``, a ceiling on the west column during global
+placement, ``CHANNEL_PLACE_DENSITY``, the channels' ceiling during global
+placement in place of the floorplan check's 15%, and ``SCAN_GATE_ORDER``,
+given on ``make``'s command line with the placement stage's checksum removed,
+since the checksums cover files and not the environment. With
+all three unset the base's placement database and stitched DEF are
+byte-identical to R17's (checksums compared). Region densities are the
+floorplan check's, at legal placement unless stated.
+
+.. table:: North revision trials after the release
+
+   ====== ================================ =========== =========== ============ ============================================
+   Run    Settings                         Column      Channel 1   Overflow     End
+   ====== ================================ =========== =========== ============ ============================================
+   N20    release                          59.52%      10.89%      9,075        finished, column 69.85%, channel 1 16.08%
+   N23    column 80, channels 11           55.82%      9.01%       13,410       ECO round 4: 3 router violations, stopped
+   N24    column 75, channels 10           n/a         n/a         16,578       stopped in ECO round 1 (131 slews)
+   N25    column 88, channels 12           n/a         n/a         10,098       finished, column 71.02%, utilization 49.62%
+   N26    channels 12, gate order          n/a         n/a         6,936        ECO round 4: 14,773 router violations
+   ====== ================================ =========== =========== ============ ============================================
+
+The column's ceiling worked at placement and not after it. At 80% (N23) it
+moved 4.6 points of the column into the band, which then carried 4,428
+horizontal tracks of overflow against N20's 2,776, and channel 1 2,106
+vertical tracks against 1,335; after the clock tree the column stood at
+63.71% and the band at 62.19%. Its ECO's fourth round changed 594 cells and
+left three router violations, and extraction then refused the layout. At 88%
+(N25, channels at 12%) the finished column stood at 71.02%, and the whole
+layout at 49.62%, over the floorplan check's 49% and 1.24 points over N20:
+the paths that the ceiling stretched took more repair cells, and these went
+back into the column. A placement alone with the column at 88% and the
+channels at 15% had put the column at 57.49% against 59.52%. N25's channel 1, placed under a ceiling of 12%, ended at 14.09%,
+under the check's 15%, where N20's, under 15%, ended at 16.08%.
+
+The column's growth was traced by cell name on N20 (the column's cells at
+legal placement, after the clock tree and finished: 340,259, 381,993 and
+397,307 um2 without fill and decap). Of the 57,048 um2 that it gained, clock
+buffers took 22,851 um2 and hold buffers 17,131 um2. 3,495 of those hold
+buffers, 15,160 um2, sit on scan inputs of the corner turn, and of the
+2,174 corner-turn scan inputs that took hold buffers, 2,169 are reached from
+a register under another clock root: the chains, stitched by location, step
+from one clock gate's registers to another's at almost every register,
+since the registers of different gates lie interleaved, and registers
+under different roots take their clocks through different trees. Of the
+3,860 corner-turn
+scan inputs without hold buffers, 1,923 cross a root too, where the later
+register launches. The base holds the same pattern: 4,885 hold buffers,
+25,443 um2, in R17, and 5,016, 22,170 um2, in N20.
+
+``SCAN_GATE_ORDER`` = 1 keeps each gate's registers together in its chain, at
+the place of their centre, and otherwise keeps the serpentine order; the
+stitch found 177 clock gates in the print domain. On the
+base (R18) it left 580 hold buffers, 2,680 um2, at the routing stage against
+R17's 3,719, 20,850 um2, and 1,046 um2 of them in the west column against
+14,046; but since the base's chains are stitched after global placement,
+their wires now ran back and forth through the interleaved groups, and the
+global route overflowed by 10,127 tracks against 4,301, with 192 slew
+violations at the ECO's start against 84. R18 was stopped in its ECO. The
+north revision places again with the chains in the netlist, and its global
+route (N26) overflowed by 6,936 tracks against N20's 9,075, with 261 hold
+buffers, 1,290 um2, at the routing stage; but its column already stood at
+67.89% at the routing stage, since global placement filled the room that the
+hold buffers had left, and its ECO failed in the fourth round, where the
+third round's new routes had left a lane 7 loop path at -1.510 ns and the
+repair inserted 536 buffers and resized 696 cells, which the router could
+not route again (14,773 violations).
+
+None of these is taken: the column's ceiling moves the repair cells rather
+than making room, and the gate order is a change of the base's netlist,
+which the north revision reuses frozen, so it needs the base's chains to be
+known at global placement and a new base sign-off. The floorplan check's
+failure in the north revision stays open, with these causes: the north
+revision's logic regions run at about 65% on average at 48% utilization,
+since the street and channels are held to 25% and 15%, and the column's
+clock and hold buffers, added after placement, carry it over 68%.
 
 3 Extraction correlation
 ========================
@@ -445,7 +530,11 @@ release 1.1's.
 
 The north revision's floorplan check fails on the region densities of its
 west column and channel 1 (section 2.3), and the planted fault of that check
-cannot be told from the clean layout; both stay open. The north revision's
+cannot be told from the clean layout; both stay open, after the further
+trials of section 2.5. The gate order of the scan chains was judged at the
+routing stage and by the hold buffers that the flow inserted; no layout with
+it was finished or signed off, and its effect on scan shift was not
+simulated. The north revision's
 recorded figures were not renewed: record run S22R was stopped, and N20 was
 overwritten by the trials N21 and N22 before a record run of it could end,
 so the release run compares the north revision with release 1.1's figures.

@@ -105,6 +105,11 @@ used, and the record gives the details.
    S21    d9befb5   release, PASS     +0.400   0.00     +0.087  4,301     0     42,647    712,366   release_1_2.rst
    S22    d9befb5   north, release    +0.142   0.00     +0.095  9,075     0     42,647    715,942   release_1_2.rst
    S23R   d9befb5   north, record     +0.142   0.00     +0.095  9,075     n/a   42,647    715,942   release_1_2.rst
+   N23    4606cea   north, ECO failed +0.266   0.00     +0.066  13,410    n/a   42,656    n/a       release_1_2.rst
+   N24    4606cea   north, stopped    n/a      n/a      n/a     16,578    n/a   42,656    n/a       release_1_2.rst
+   N25    4606cea   north, GDS        +0.386   0.00     +0.105  10,098    n/a   42,656    n/a       release_1_2.rst
+   R18    4606cea   routed, stopped   +0.486   0.00     -0.045  10,127    n/a   42,656    n/a       release_1_2.rst
+   N26    4606cea   north, ECO failed +0.229   0.00     +0.089  6,936     n/a   42,656    n/a       release_1_2.rst
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell
@@ -138,6 +143,13 @@ working tree of 631bc39 whose ECO script equalled that of b6ee83c, and the
 release runs S19 and S20 repeat their layouts byte for byte. S19 and S20 are
 the release runs of release 1.1, S17 and S18 those of its first release
 commit, 631bc39.
+
+N23 to N26 and R18 ran after release 1.2's release runs, from its base
+placement, with the optional settings of 4606cea given on ``make``'s command
+line. Their figures are the flow's own: N23, N26 and R18 at the routing
+stage, since their ECOs failed or were stopped, and N25 at the finish, where
+the ECO reported one violation left and the floorplan check failed. N24 was
+stopped in its first ECO round.
 
 S4 failed on the committed feed points, which the new outline had changed, and
 on a bench of 16 runs, over the sign-off command's 12. S5 was stopped before

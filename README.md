@@ -20,7 +20,9 @@ passed). The base is signed off (release run S21, SIGNOFF PASS). The north
 revision is not (S22, SIGNOFF FAIL), because its floorplan check fails on the
 density of its west column and channel 1, and with it the planted fault of that
 check. Later commits hold the north revision's recorded figures of record run
-S23R, the report excerpts, the documents and the run records. Releases are
+S23R, the report excerpts, the documents and the run records, and placement
+and stitch settings tried after the release (runs N23 to N26 and R18), which
+are off unless set, so that both revisions build as released. Releases are
 named by commit in the release notes, section 7; release 1.1 is commit 46c548b
 and release 1.0 commit e19fcd2. The picture shows the routed `base` layout of
 run S21, made by `make picture`, which also draws `doc/layout_north.png` (S22).
@@ -86,6 +88,17 @@ Open, and left as they are:
   16.08% of their rows, over the check's 68% and 15%. The re-fitted outline
   left the column 35 um narrower; two north placements that started the
   shadow configuration in the band (N21, N22) made routing or the ECO worse.
+  Three later ones with a ceiling on the column during global placement
+  (N23 to N25) moved the repair cells rather than making room (N25 finished
+  with the column at 71.02%), while a ceiling of 12% on the channels
+  brought channel 1 to 14.09%. Most of the column's hold buffers (15,160
+  um2) sit on scan paths that step between different clock gates' registers;
+  a scan order that keeps each gate's registers together cut the base's
+  hold buffers at the routing stage from 3,719 to 580 (R18), but stitched
+  after global placement it doubled the base's overflow, and the north
+  revision's ECO failed on it (N26). It changes the base's netlist and waits
+  for the next release (run record "Spare cells, re-fitted outline and
+  margins", section 2.5; design review, findings 47 and 48).
   S22's record check passed only because record run S23R, run in the same
   clone while S22 ran, had renewed the north rows; against the release
   commit's rows its setup slack and wire length differ by more than 2%.
