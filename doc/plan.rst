@@ -362,8 +362,8 @@ after the floorplan, and the chains are stitched by location after the first
 global placement, balanced within 10%. No chain ends on the first stage of a
 synchronizer. The RTL leaves ``scan_in`` open and ties ``scan_out`` to 0.
 Stitched by location alone, the chains step between different clock gates'
-registers, and their shift paths take about 25,000 um2 of hold buffers in
-each revision. The stitch can keep each gate's registers together
+registers, and their shift paths take most of the 22,170 to 25,443 um2 of
+hold buffers in each revision. The stitch can keep each gate's registers together
 (``SCAN_GATE_ORDER``); neither revision of release 1.2 takes it, since it
 changes the base's netlist and needs the chains before the last global
 placement (design review, finding 48).

@@ -140,9 +140,9 @@ The limits and open items of release 1.2 are given in the following table.
                                           check, because the clean layout fails that check: west
                                           column 69.85% and channel 1 16.08%, over 68% and 15%;
                                           later placement trials (N23 to N26) did not mend it
-   Hold buffers on scan paths             about 25,000 um2 in each revision, from chains that step
-                                          between clock gates' registers; the gate order that
-                                          removes most of them changes the base's netlist
+   Hold buffers on scan paths             22,170 to 25,443 um2 of hold buffers a revision, most on
+                                          scan paths that step between clock gates' registers; the
+                                          gate order that removes them changes the base's netlist
    Routing margin                         global route overflows the capacity that the router holds
                                           back by 4,301 tracks (``base``) and 9,075 (``north``),
                                           more than release 1.0's 291 and 3,180; five floorplans
