@@ -105,7 +105,7 @@ that covers it.
      - medium
      - The loop structure and its budget of 10.0 ns are part of the plan, and
        synthesis is kept from mapping the loop's adders to a ripple chain.
-     - lane-alone timing run (runs/lane_trial.rst)
+     - lane-alone timing run (run record "Halftone lane timing trial")
    * - 9
      - A port-1 input that faces a core edge cannot be reached by a tie cell.
        This hits the east macro column in the base and the upper row in the
@@ -427,7 +427,7 @@ raised, are given in the following table with their failing cases.
      - medium
      - Each unit's registers and gates start in the place that the floorplan
        plans for it, and global placement goes on from there.
-     - runs R10 to R13, S17 and S18 (``runs/release_1_1.rst``)
+     - runs R10 to R13, S17 and S18 (run record "Power recovery and hand-off findings")
    * - 31
      - The sign-off's worst recovery path of the base ran through 20 repair
        buffers from ``u_prst_sync`` to a ring flip-flop, 9.2 ns of the 12.0 ns

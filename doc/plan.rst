@@ -690,7 +690,7 @@ in the north part of the core, on the east side. The upper row (``u_ring0`` to
 ``u_ring2``, R0) and the middle row (``u_ring3`` to ``u_ring5``, MX) face each
 other across a ring street of 100 um, which holds the ring ports, the write
 queues and the fire read path. The first plan gave the street 60 um, and run C1
-then failed global routing there (run record ``ring_street.rst``): some 300
+then failed global routing there (run record "Ring-street congestion and first routing"): some 300
 nets run along the street at each cut, against about 185 horizontal tracks at
 60 um. Releases 1.0 and 1.1 gave it 120 um. Release 1.2 takes 20 um of it for
 the south band, whose horizontal tracks bind the global route of the

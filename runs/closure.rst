@@ -238,8 +238,8 @@ not changed for it. The lane loop of N9 keeps +0.238 ns in the flow's timer.
 4 Verification items
 ====================
 
-The testbench work of this round is recorded in ``runs/verification.rst``
-(runs V1 and V2). No surviving mutant was killed. Mutants 10 (the ERROR state
+The testbench work of this round is recorded in the run record "Surviving
+mutants, requests that meet and the second simulator" (runs V1 and V2). No surviving mutant was killed. Mutants 10 (the ERROR state
 of the AHB slave) and 20 (the group compare of the corner turn) change only
 latencies that the interface description does not bound, so no test written
 from it can tell them apart. Mutants 90 (the write end in the error store's

@@ -333,7 +333,7 @@ Run H3 timed release 1.0's base layout flat with the constraints of release
 1.1, whose ``hresetn`` exceptions name only ports and clocks, and rebuilt its
 views. The ``resets`` group of the shifted run then equals flat timing at
 both corners (+0.000 ns, against -5.637 and -6.732 ns in H2), and every
-other group equals H2 (``runs/release_1_1.rst``, section 4).
+other group equals H2 (run record "Power recovery and hand-off findings", section 4).
 
 Run H4 is ``make handoff`` in the clean clone of release 1.1's first release
 commit, 631bc39, after its release runs, on the layouts of R14 and N14, in

@@ -318,5 +318,5 @@ tree, which took its depth from 10 to 14 levels to 11 to 14 and its latency
 from 4.06 to 4.17 ns to 4.63 to 4.82 ns (clock tree stage of R8 and R14). The tree's
 structure was left as it is, with the targets met. Repair buffers rose by
 0.9 mW in the base, on the longer wires of the placement that keeps the
-floorplan's order (``runs/release_1_1.rst``, section 2).
+floorplan's order (run record "Power recovery and hand-off findings", section 2).
 

@@ -10,7 +10,7 @@ Power recovery and hand-off findings (R9 to S20)
 Runs: ``make flow-final FLOW_THREADS=8`` for the base, the north revision's
 flow with 6 threads, the sign-off command's power check alone on R9 and N10
 (runs W1 and W2), and the whole sign-off command on the final layouts. The
-split of the power figure by kind and unit is in ``runs/power.rst``. All
+split of the power figure by kind and unit is in the run record "Sign-off power by kind and by unit". All
 power figures are at tt_025C_1v80 on the workload run, and every figure
 through an SRAM rests on its typical-only view.
 
@@ -395,4 +395,4 @@ The placement of skew row 5's registers in the ring street was found, not
 explained. The higher capacitance that sign-off's extraction gives the long
 clock nets (section 5.3) was measured, not explained, and the ECO's design
 limit does not cover it. The clock tree's growth under the gates
-(``runs/power.rst``, section 7) was left as it is.
+(run record "Sign-off power by kind and by unit", section 7) was left as it is.

@@ -19,97 +19,97 @@ used, and the record gives the details.
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
    Run    Commit    Stage             WNS ns   TNS ns   Hold ns Overflow  DRC   Cells     Area um2  Record
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
-   L1     eec99bf   lane alone        +1.24    0.00     +0.92   n/a       n/a   1,165     11,312    lane_trial.rst
-   P1     d78b005   legal placement   -1.01    -2.87    +0.36   n/a       n/a   50,378    675,349   first_placement.rst
-   P2     10880a2   legal placement   0.00     0.00     +0.36   n/a       n/a   50,378    678,465   first_placement.rst
-   C1     5d3ff90   clock tree        +0.77    0.00     +0.10   38,069    n/a   50,378    n/a       ring_street.rst
-   R1     76a83b2   routed, GDS       +0.85    0.00     +0.09   223       0     50,378    734,927   ring_street.rst
-   S1     76a83b2   whole sign-off    +0.949   0.00     +0.081  223       7     50,612    707,423   signoff_first.rst
-   S2     01932e6   whole sign-off    +0.948   0.00     +0.081  223       3     50,612    708,283   signoff_first.rst
-   S3     edfa234   SIGNOFF PASS      +0.948   0.00     +0.081  223       0     50,612    708,283   signoff_first.rst
-   L2     3f89800   lane alone        +1.74    0.00     n/a     n/a       n/a   1,286     n/a       lane_trial.rst
-   S4     bed943d   whole sign-off    n/a      n/a      n/a     n/a       n/a   n/a       n/a       third_review.rst
-   R2     b483b1e   routed, GDS       +0.315   0.00     +0.097  1,036     0     51,666    759,314   third_review.rst
-   N1     b483b1e   north, routed     +0.439   0.00     +0.094  1,808     0     51,666    n/a       third_review.rst
-   S5     b483b1e   whole sign-off    n/a      n/a      n/a     n/a       n/a   n/a       n/a       third_review.rst
-   S5N    b483b1e   north sign-off    n/a      n/a      n/a     1,808     n/a   n/a       n/a       third_review.rst
-   R3     de4d079   routed, GDS       +0.231   0.00     +0.098  2,310     0     51,666    766,150   third_review.rst
-   N2     de4d079   north, routed     +0.43    0.00     +0.10   n/a       0     51,666    n/a       third_review.rst
-   N3     a325e1a   north, routed     +0.427   0.00     +0.102  2,167     0     51,666    754,004   third_review.rst
-   S6     854158f   whole sign-off    +0.291   0.00     +0.082  2,310     0     51,657    737,171   third_review.rst
-   R4     f7dfc66   routed, GDS       +0.228   0.00     +0.098  2,310     0     51,666    766,345   third_review.rst
-   N4     f7dfc66   north, routed     +0.427   0.00     +0.102  2,167     0     51,666    753,803   third_review.rst
-   S7     f7dfc66   whole sign-off    n/a      n/a      n/a     2,310     n/a   n/a       n/a       third_review.rst
-   R5     369122b   routed, GDS       +0.631   0.00     +0.098  2,176     0     51,666    767,925   third_review.rst
-   N5     369122b   north, routed     +0.444   0.00     +0.092  2,437     0     51,666    759,351   third_review.rst
-   S8     369122b   whole sign-off    n/a      n/a      n/a     2,176     n/a   n/a       n/a       third_review.rst
-   R6     a312686   routed, GDS       +0.635   0.00     +0.098  2,176     0     51,666    768,149   third_review.rst
-   N6     a312686   north, routed     +0.448   0.00     +0.092  2,437     0     51,666    759,441   third_review.rst
-   S9     a312686   SIGNOFF PASS      +0.679   0.00     +0.100  2,176     0     51,657    739,170   third_review.rst
-   S10    a312686   north, PASS       +0.499   0.00     +0.082  2,437     0     51,657    734,874   third_review.rst
-   P3     a5e098c   placement trial   n/a      n/a      n/a     1,815     n/a   51,666    n/a       closure.rst
-   P4     a5e098c   clock tree trial  n/a      n/a      n/a     932       n/a   51,666    n/a       closure.rst
-   P5     a5e098c   placement trial   n/a      n/a      n/a     753       n/a   51,666    n/a       closure.rst
-   P6     a5e098c   clock tree trial  n/a      n/a      n/a     1,596     n/a   51,666    n/a       closure.rst
-   P7     a5e098c   clock tree trial  n/a      n/a      n/a     500       n/a   51,666    n/a       closure.rst
-   R7     f6ab0b5   routed, GDS       +0.672   0.00     +0.096  519       0     51,666    760,055   closure.rst
-   R8     3f0b7b8   routed, GDS       +0.664   0.00     +0.100  291       0     51,666    760,541   closure.rst
-   N7     3f0b7b8   north, routed     +0.489   0.00     +0.100  3,054     0     51,666    760,676   closure.rst
-   N8     3f0b7b8   north, routed     n/a      n/a      n/a     4,499     n/a   51,666    n/a       closure.rst
-   N9     ca93137   north, routed     +0.238   0.00     +0.097  3,180     0     51,666    755,995   closure.rst
-   S11    5dabc3c   whole sign-off    +0.727   0.00     +0.090  291       0     51,657    731,562   closure.rst
-   S12    d461416   north, PASS       +0.346   0.00     +0.090  3,180     0     51,657    731,428   closure.rst
-   S13    e19fcd2   release, PASS     +0.727   0.00     +0.090  291       0     51,657    731,562   closure.rst
-   S14    e19fcd2   north, release    +0.346   0.00     +0.090  3,180     0     51,657    731,428   closure.rst
-   R9     09ff054   routed, GDS       +0.858   0.00     +0.099  2,748     0     42,656    n/a       release_1_1.rst
-   N10    09ff054   north, routed     +0.388   0.00     +0.115  11,144    0     42,656    n/a       release_1_1.rst
-   W1     09ff054   power check       n/a      n/a      n/a     2,748     n/a   42,647    n/a       release_1_1.rst
-   W2     09ff054   north power       n/a      n/a      n/a     11,144    n/a   42,647    n/a       release_1_1.rst
-   R10    acc2eee   routed, GDS       +0.018   0.00     +0.095  2,201     0     42,656    n/a       release_1_1.rst
-   R11    acc2eee   routed, GDS       +0.351   0.00     +0.099  3,103     0     42,656    n/a       release_1_1.rst
-   R12    acc2eee   placement         -4.42    n/a      n/a     n/a       n/a   42,656    n/a       release_1_1.rst
-   R13    7f884fc   global route      +0.296   0.00     +0.100  failed    n/a   42,656    n/a       release_1_1.rst
-   R14    51b4b7e   routed, GDS       +0.312   0.00     +0.102  3,333     0     42,656    723,414   release_1_1.rst
-   N11    51b4b7e   north, routed     +0.140   0.00     +0.099  8,547     0     42,656    n/a       release_1_1.rst
-   S15    51b4b7e   SIGNOFF PASS      +0.264   0.00     +0.091  3,333     0     42,647    694,435   release_1_1.rst
-   S16    51b4b7e   north sign-off    n/a      n/a      n/a     8,547     n/a   42,647    n/a       release_1_1.rst
-   N12    51b4b7e   north, routed     +0.140   0.00     +0.099  8,547     0     42,656    n/a       release_1_1.rst
-   N13    bf6cfc5   north, routed     +0.525   0.00     +0.095  7,556     0     42,656    724,198   release_1_1.rst
-   N14    4c1c118   north, routed     +0.538   0.00     +0.098  6,935     0     42,656    716,933   release_1_1.rst
-   N15    631bc39   north, routed     +0.123   0.00     +0.095  6,672     0     42,656    739,489   release_1_1.rst
-   S15R   4c1c118   record, base      +0.264   0.00     +0.091  3,333     0     42,647    694,435   release_1_1.rst
-   S16R   4c1c118   record, north     +0.599   0.00     +0.093  6,935     n/a   42,647    692,365   release_1_1.rst
-   S17    631bc39   release, PASS     +0.264   0.00     +0.091  3,333     0     42,647    694,435   release_1_1.rst
-   S18    631bc39   north, release    +0.599   0.00     +0.093  6,935     0     42,647    692,365   release_1_1.rst
-   N16    b6ee83c   north, routed     +0.580   0.00     +0.098  6,935     0     42,656    717,040   release_1_1.rst
-   S20R   b6ee83c   record, north     +0.607   0.00     +0.093  6,935     0     42,647    692,473   release_1_1.rst
-   S19    46c548b   release, PASS     +0.264   0.00     +0.091  3,333     0     42,647    694,435   release_1_1.rst
-   S20    46c548b   north, release    +0.607   0.00     +0.093  6,935     0     42,647    692,473   release_1_1.rst
-   F1     8916164   global route      -5.058   -78.57   n/a     14,582    n/a   42,656    n/a       release_1_2.rst
-   F2     8916164   routed            +0.700   0.00     +0.066  4,648     0     42,656    n/a       release_1_2.rst
-   F3     8916164   global route      n/a      n/a      n/a     5,687     n/a   42,656    n/a       release_1_2.rst
-   F4     8916164   global route      -0.617   -1.30    n/a     4,667     n/a   42,656    n/a       release_1_2.rst
-   F5     8916164   global route      -0.979   -21.07   n/a     13,475    n/a   42,656    n/a       release_1_2.rst
-   R15    64683f1   routed            n/a      n/a      n/a     5,675     0     42,656    n/a       release_1_2.rst
-   N17    64683f1   north, routed     n/a      n/a      n/a     8,186     0     42,656    n/a       release_1_2.rst
-   R16    7e90e3a   ECO, 12 left      n/a      n/a      n/a     5,544     0     42,656    n/a       release_1_2.rst
-   N18    7e90e3a   north, GDS        n/a      n/a      n/a     10,189    0     42,656    n/a       release_1_2.rst
-   F6     a4bd469   routed            +0.449   0.00     +0.087  4,301     0     42,656    n/a       release_1_2.rst
-   R17    43058da   routed, GDS       +0.344   0.00     +0.089  4,301     0     42,656    740,583   release_1_2.rst
-   N19    43058da   north, ECO        -0.189   -0.19    +0.099  9,075     0     42,656    n/a       release_1_2.rst
-   N20    97fa6d3   north, routed     +0.059   0.00     +0.100  9,075     0     42,656    739,885   release_1_2.rst
-   S21R   97fa6d3   record, PASS      +0.400   0.00     +0.087  4,301     0     42,647    712,366   release_1_2.rst
-   S22R   97fa6d3   north, stopped    +0.142   0.00     +0.095  9,075     n/a   42,647    n/a       release_1_2.rst
-   N21    d9befb5   north, routed     +0.148   0.00     -0.176  20,468    0     42,656    n/a       release_1_2.rst
-   N22    d9befb5   north, ECO        -0.239   -0.24    +0.059  6,774     n/a   42,656    n/a       release_1_2.rst
-   S21    d9befb5   release, PASS     +0.400   0.00     +0.087  4,301     0     42,647    712,366   release_1_2.rst
-   S22    d9befb5   north, release    +0.142   0.00     +0.095  9,075     0     42,647    715,942   release_1_2.rst
-   S23R   d9befb5   north, record     +0.142   0.00     +0.095  9,075     n/a   42,647    715,942   release_1_2.rst
-   N23    4606cea   north, ECO failed +0.266   0.00     +0.066  13,410    n/a   42,656    n/a       release_1_2.rst
-   N24    4606cea   north, stopped    n/a      n/a      n/a     16,578    n/a   42,656    n/a       release_1_2.rst
-   N25    4606cea   north, GDS        +0.386   0.00     +0.105  10,098    n/a   42,656    n/a       release_1_2.rst
-   R18    4606cea   routed, stopped   +0.486   0.00     -0.045  10,127    n/a   42,656    n/a       release_1_2.rst
-   N26    4606cea   north, ECO failed +0.229   0.00     +0.089  6,936     n/a   42,656    n/a       release_1_2.rst
+   L1     eec99bf   lane alone        +1.24    0.00     +0.92   n/a       n/a   1,165     11,312    Halftone lane timing trial
+   P1     d78b005   legal placement   -1.01    -2.87    +0.36   n/a       n/a   50,378    675,349   First synthesis and placement
+   P2     10880a2   legal placement   0.00     0.00     +0.36   n/a       n/a   50,378    678,465   First synthesis and placement
+   C1     5d3ff90   clock tree        +0.77    0.00     +0.10   38,069    n/a   50,378    n/a       Ring-street congestion and first routing
+   R1     76a83b2   routed, GDS       +0.85    0.00     +0.09   223       0     50,378    734,927   Ring-street congestion and first routing
+   S1     76a83b2   whole sign-off    +0.949   0.00     +0.081  223       7     50,612    707,423   First whole sign-off run and ECO
+   S2     01932e6   whole sign-off    +0.948   0.00     +0.081  223       3     50,612    708,283   First whole sign-off run and ECO
+   S3     edfa234   SIGNOFF PASS      +0.948   0.00     +0.081  223       0     50,612    708,283   First whole sign-off run and ECO
+   L2     3f89800   lane alone        +1.74    0.00     n/a     n/a       n/a   1,286     n/a       Halftone lane timing trial
+   S4     bed943d   whole sign-off    n/a      n/a      n/a     n/a       n/a   n/a       n/a       Third review, frozen outline and north revision
+   R2     b483b1e   routed, GDS       +0.315   0.00     +0.097  1,036     0     51,666    759,314   Third review, frozen outline and north revision
+   N1     b483b1e   north, routed     +0.439   0.00     +0.094  1,808     0     51,666    n/a       Third review, frozen outline and north revision
+   S5     b483b1e   whole sign-off    n/a      n/a      n/a     n/a       n/a   n/a       n/a       Third review, frozen outline and north revision
+   S5N    b483b1e   north sign-off    n/a      n/a      n/a     1,808     n/a   n/a       n/a       Third review, frozen outline and north revision
+   R3     de4d079   routed, GDS       +0.231   0.00     +0.098  2,310     0     51,666    766,150   Third review, frozen outline and north revision
+   N2     de4d079   north, routed     +0.43    0.00     +0.10   n/a       0     51,666    n/a       Third review, frozen outline and north revision
+   N3     a325e1a   north, routed     +0.427   0.00     +0.102  2,167     0     51,666    754,004   Third review, frozen outline and north revision
+   S6     854158f   whole sign-off    +0.291   0.00     +0.082  2,310     0     51,657    737,171   Third review, frozen outline and north revision
+   R4     f7dfc66   routed, GDS       +0.228   0.00     +0.098  2,310     0     51,666    766,345   Third review, frozen outline and north revision
+   N4     f7dfc66   north, routed     +0.427   0.00     +0.102  2,167     0     51,666    753,803   Third review, frozen outline and north revision
+   S7     f7dfc66   whole sign-off    n/a      n/a      n/a     2,310     n/a   n/a       n/a       Third review, frozen outline and north revision
+   R5     369122b   routed, GDS       +0.631   0.00     +0.098  2,176     0     51,666    767,925   Third review, frozen outline and north revision
+   N5     369122b   north, routed     +0.444   0.00     +0.092  2,437     0     51,666    759,351   Third review, frozen outline and north revision
+   S8     369122b   whole sign-off    n/a      n/a      n/a     2,176     n/a   n/a       n/a       Third review, frozen outline and north revision
+   R6     a312686   routed, GDS       +0.635   0.00     +0.098  2,176     0     51,666    768,149   Third review, frozen outline and north revision
+   N6     a312686   north, routed     +0.448   0.00     +0.092  2,437     0     51,666    759,441   Third review, frozen outline and north revision
+   S9     a312686   SIGNOFF PASS      +0.679   0.00     +0.100  2,176     0     51,657    739,170   Third review, frozen outline and north revision
+   S10    a312686   north, PASS       +0.499   0.00     +0.082  2,437     0     51,657    734,874   Third review, frozen outline and north revision
+   P3     a5e098c   placement trial   n/a      n/a      n/a     1,815     n/a   51,666    n/a       Routing margin, fabric reset and path groups
+   P4     a5e098c   clock tree trial  n/a      n/a      n/a     932       n/a   51,666    n/a       Routing margin, fabric reset and path groups
+   P5     a5e098c   placement trial   n/a      n/a      n/a     753       n/a   51,666    n/a       Routing margin, fabric reset and path groups
+   P6     a5e098c   clock tree trial  n/a      n/a      n/a     1,596     n/a   51,666    n/a       Routing margin, fabric reset and path groups
+   P7     a5e098c   clock tree trial  n/a      n/a      n/a     500       n/a   51,666    n/a       Routing margin, fabric reset and path groups
+   R7     f6ab0b5   routed, GDS       +0.672   0.00     +0.096  519       0     51,666    760,055   Routing margin, fabric reset and path groups
+   R8     3f0b7b8   routed, GDS       +0.664   0.00     +0.100  291       0     51,666    760,541   Routing margin, fabric reset and path groups
+   N7     3f0b7b8   north, routed     +0.489   0.00     +0.100  3,054     0     51,666    760,676   Routing margin, fabric reset and path groups
+   N8     3f0b7b8   north, routed     n/a      n/a      n/a     4,499     n/a   51,666    n/a       Routing margin, fabric reset and path groups
+   N9     ca93137   north, routed     +0.238   0.00     +0.097  3,180     0     51,666    755,995   Routing margin, fabric reset and path groups
+   S11    5dabc3c   whole sign-off    +0.727   0.00     +0.090  291       0     51,657    731,562   Routing margin, fabric reset and path groups
+   S12    d461416   north, PASS       +0.346   0.00     +0.090  3,180     0     51,657    731,428   Routing margin, fabric reset and path groups
+   S13    e19fcd2   release, PASS     +0.727   0.00     +0.090  291       0     51,657    731,562   Routing margin, fabric reset and path groups
+   S14    e19fcd2   north, release    +0.346   0.00     +0.090  3,180     0     51,657    731,428   Routing margin, fabric reset and path groups
+   R9     09ff054   routed, GDS       +0.858   0.00     +0.099  2,748     0     42,656    n/a       Power recovery and hand-off findings
+   N10    09ff054   north, routed     +0.388   0.00     +0.115  11,144    0     42,656    n/a       Power recovery and hand-off findings
+   W1     09ff054   power check       n/a      n/a      n/a     2,748     n/a   42,647    n/a       Power recovery and hand-off findings
+   W2     09ff054   north power       n/a      n/a      n/a     11,144    n/a   42,647    n/a       Power recovery and hand-off findings
+   R10    acc2eee   routed, GDS       +0.018   0.00     +0.095  2,201     0     42,656    n/a       Power recovery and hand-off findings
+   R11    acc2eee   routed, GDS       +0.351   0.00     +0.099  3,103     0     42,656    n/a       Power recovery and hand-off findings
+   R12    acc2eee   placement         -4.42    n/a      n/a     n/a       n/a   42,656    n/a       Power recovery and hand-off findings
+   R13    7f884fc   global route      +0.296   0.00     +0.100  failed    n/a   42,656    n/a       Power recovery and hand-off findings
+   R14    51b4b7e   routed, GDS       +0.312   0.00     +0.102  3,333     0     42,656    723,414   Power recovery and hand-off findings
+   N11    51b4b7e   north, routed     +0.140   0.00     +0.099  8,547     0     42,656    n/a       Power recovery and hand-off findings
+   S15    51b4b7e   SIGNOFF PASS      +0.264   0.00     +0.091  3,333     0     42,647    694,435   Power recovery and hand-off findings
+   S16    51b4b7e   north sign-off    n/a      n/a      n/a     8,547     n/a   42,647    n/a       Power recovery and hand-off findings
+   N12    51b4b7e   north, routed     +0.140   0.00     +0.099  8,547     0     42,656    n/a       Power recovery and hand-off findings
+   N13    bf6cfc5   north, routed     +0.525   0.00     +0.095  7,556     0     42,656    724,198   Power recovery and hand-off findings
+   N14    4c1c118   north, routed     +0.538   0.00     +0.098  6,935     0     42,656    716,933   Power recovery and hand-off findings
+   N15    631bc39   north, routed     +0.123   0.00     +0.095  6,672     0     42,656    739,489   Power recovery and hand-off findings
+   S15R   4c1c118   record, base      +0.264   0.00     +0.091  3,333     0     42,647    694,435   Power recovery and hand-off findings
+   S16R   4c1c118   record, north     +0.599   0.00     +0.093  6,935     n/a   42,647    692,365   Power recovery and hand-off findings
+   S17    631bc39   release, PASS     +0.264   0.00     +0.091  3,333     0     42,647    694,435   Power recovery and hand-off findings
+   S18    631bc39   north, release    +0.599   0.00     +0.093  6,935     0     42,647    692,365   Power recovery and hand-off findings
+   N16    b6ee83c   north, routed     +0.580   0.00     +0.098  6,935     0     42,656    717,040   Power recovery and hand-off findings
+   S20R   b6ee83c   record, north     +0.607   0.00     +0.093  6,935     0     42,647    692,473   Power recovery and hand-off findings
+   S19    46c548b   release, PASS     +0.264   0.00     +0.091  3,333     0     42,647    694,435   Power recovery and hand-off findings
+   S20    46c548b   north, release    +0.607   0.00     +0.093  6,935     0     42,647    692,473   Power recovery and hand-off findings
+   F1     8916164   global route      -5.058   -78.57   n/a     14,582    n/a   42,656    n/a       Spare cells, re-fitted outline and margins
+   F2     8916164   routed            +0.700   0.00     +0.066  4,648     0     42,656    n/a       Spare cells, re-fitted outline and margins
+   F3     8916164   global route      n/a      n/a      n/a     5,687     n/a   42,656    n/a       Spare cells, re-fitted outline and margins
+   F4     8916164   global route      -0.617   -1.30    n/a     4,667     n/a   42,656    n/a       Spare cells, re-fitted outline and margins
+   F5     8916164   global route      -0.979   -21.07   n/a     13,475    n/a   42,656    n/a       Spare cells, re-fitted outline and margins
+   R15    64683f1   routed            n/a      n/a      n/a     5,675     0     42,656    n/a       Spare cells, re-fitted outline and margins
+   N17    64683f1   north, routed     n/a      n/a      n/a     8,186     0     42,656    n/a       Spare cells, re-fitted outline and margins
+   R16    7e90e3a   ECO, 12 left      n/a      n/a      n/a     5,544     0     42,656    n/a       Spare cells, re-fitted outline and margins
+   N18    7e90e3a   north, GDS        n/a      n/a      n/a     10,189    0     42,656    n/a       Spare cells, re-fitted outline and margins
+   F6     a4bd469   routed            +0.449   0.00     +0.087  4,301     0     42,656    n/a       Spare cells, re-fitted outline and margins
+   R17    43058da   routed, GDS       +0.344   0.00     +0.089  4,301     0     42,656    740,583   Spare cells, re-fitted outline and margins
+   N19    43058da   north, ECO        -0.189   -0.19    +0.099  9,075     0     42,656    n/a       Spare cells, re-fitted outline and margins
+   N20    97fa6d3   north, routed     +0.059   0.00     +0.100  9,075     0     42,656    739,885   Spare cells, re-fitted outline and margins
+   S21R   97fa6d3   record, PASS      +0.400   0.00     +0.087  4,301     0     42,647    712,366   Spare cells, re-fitted outline and margins
+   S22R   97fa6d3   north, stopped    +0.142   0.00     +0.095  9,075     n/a   42,647    n/a       Spare cells, re-fitted outline and margins
+   N21    d9befb5   north, routed     +0.148   0.00     -0.176  20,468    0     42,656    n/a       Spare cells, re-fitted outline and margins
+   N22    d9befb5   north, ECO        -0.239   -0.24    +0.059  6,774     n/a   42,656    n/a       Spare cells, re-fitted outline and margins
+   S21    d9befb5   release, PASS     +0.400   0.00     +0.087  4,301     0     42,647    712,366   Spare cells, re-fitted outline and margins
+   S22    d9befb5   north, release    +0.142   0.00     +0.095  9,075     0     42,647    715,942   Spare cells, re-fitted outline and margins
+   S23R   d9befb5   north, record     +0.142   0.00     +0.095  9,075     n/a   42,647    715,942   Spare cells, re-fitted outline and margins
+   N23    4606cea   north, ECO failed +0.266   0.00     +0.066  13,410    n/a   42,656    n/a       Spare cells, re-fitted outline and margins
+   N24    4606cea   north, stopped    n/a      n/a      n/a     16,578    n/a   42,656    n/a       Spare cells, re-fitted outline and margins
+   N25    4606cea   north, GDS        +0.386   0.00     +0.105  10,098    n/a   42,656    n/a       Spare cells, re-fitted outline and margins
+   R18    4606cea   routed, stopped   +0.486   0.00     -0.045  10,127    n/a   42,656    n/a       Spare cells, re-fitted outline and margins
+   N26    4606cea   north, ECO failed +0.229   0.00     +0.089  6,936     n/a   42,656    n/a       Spare cells, re-fitted outline and margins
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell

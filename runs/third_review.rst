@@ -37,7 +37,7 @@ the results in the following table.
    (gaps)
    ====================================== ======================== ======================
 
-The lane alone (run L2, ``runs/lane_trial.rst``) grew from 1,165 to 1,286 cells
+The lane alone (run L2, run record "Halftone lane timing trial") grew from 1,165 to 1,286 cells
 and kept 1.736 ns of slack on the loop.
 
 2 Utilization over the bar

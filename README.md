@@ -150,7 +150,7 @@ committed.
 - GNU make, Python 3 with NumPy, and Tcl
 
 Synthesis, the router, the simulator and the equivalence checker, with their
-versions and the step each one runs, are described in `tools/README.rst`.
+versions and the step each one runs, are described in the tool notes ("ROMANSH-PDP tool set") in `tools/`.
 
 ## Repository
 
