@@ -608,8 +608,10 @@ raised, are given in the following table with their failing cases.
        together (``SCAN_GATE_ORDER``), which left 580 hold buffers in the
        base at the routing stage against 3,719 (R18), but stitched after
        global placement its chains doubled the base's overflow (10,127
-       tracks), and the north revision's ECO failed (N26). Stitching before
-       the last global placement, and a new base sign-off, are left to the
-       next release.
-     - runs R18 and N26 (run record "Spare cells, re-fitted outline and
+       tracks). In the north revision it met the region densities (N27,
+       column 67.79%) but left the utilization at 46.70%, under 47%, since
+       the outline was fitted with the hold buffers. Stitching before the
+       last global placement, a new fit of the outline and a new base
+       sign-off are left to the next release.
+     - runs R18, N26 and N27 (run record "Spare cells, re-fitted outline and
        margins", section 2.5)

@@ -35,8 +35,8 @@ if {$open_columns < 3} {
 # Channels carry wires and the buffers at the macro control pins. Where
 # CHANNEL_PLACE_DENSITY is set, global placement takes that ceiling in place
 # of the floorplan check's, so that the repairs after it stay under the check.
-# Neither revision sets it yet (runs N23 to N26, run record of release 1.2,
-# section 2.5).
+# Neither revision sets it yet (runs N23 to N27, run record "Spare cells,
+# re-fitted outline and margins", section 2.5).
 set channel_ceiling $env(CHANNEL_DENSITY)
 if {[info exists env(CHANNEL_PLACE_DENSITY)]} {
   set channel_ceiling $env(CHANNEL_PLACE_DENSITY)
@@ -72,7 +72,7 @@ if {[info exists env(EAST_EDGE_DENSITY)]} {
 # Where WEST_COLUMN_DENSITY is set, the west column beside the macros gets a
 # ceiling too. Neither revision sets it: in the north revision the ceiling
 # moved the repairs' cells rather than making room for them (runs N23 to N25,
-# run record of release 1.2, section 2.5).
+# run record "Spare cells, re-fitted outline and margins", section 2.5).
 if {[info exists env(WEST_COLUMN_DENSITY)]} {
   lassign [dict get $gaps north] - block_uy - -
   set core_lx [expr {double([[$block getCoreArea] xMin]) / [[$block getTech] getDbUnitsPerMicron]}]

@@ -12,7 +12,7 @@ threads, each in a build folder of its own, the north revision of F2 and F5
 as well), the working-tree layouts R15 to R17 and N17 to N19 (``make
 signoff``'s thread counts, 8 for the base and 6 for the north revision), the
 record runs S21R and S22R, the release runs S21 and S22, and the later
-trials N23 to N26 and R18 of section 2.5. All power
+trials N23 to N27 and R18 of section 2.5. All power
 figures are at tt_025C_1v80 on the workload run, and every figure through an
 SRAM rests on its typical-only view.
 
@@ -177,7 +177,7 @@ stays, with these causes, listed as open.
 2.5 North revision's region densities after the release
 ---------------------------------------------------------
 
-After the release runs, five more layouts of the north revision and one of
+After the release runs, six more layouts of the north revision and one of
 the base were made from the release's base placement, in worktrees of
 bc66235 with build folders of their own, at the release's thread counts (8
 for the base, 6 for the north revision). Their settings are the optional
@@ -201,6 +201,8 @@ floorplan check's, at legal placement unless stated.
    N24    column 75, channels 10           n/a         n/a         16,578       stopped in ECO round 1 (131 slews)
    N25    column 88, channels 12           n/a         n/a         10,098       finished, column 71.02%, utilization 49.62%
    N26    channels 12, gate order          n/a         n/a         6,936        ECO round 4: 14,773 router violations
+   N27    column 92, channels 12, gate     n/a         n/a         8,311        finished, column 67.79%, utilization 46.70%
+          order
    ====== ================================ =========== =========== ============ ============================================
 
 The column's ceiling worked at placement and not after it. At 80% (N23) it
@@ -249,10 +251,25 @@ third round's new routes had left a lane 7 loop path at -1.510 ns and the
 repair inserted 536 buffers and resized 696 cells, which the router could
 not route again (14,773 violations).
 
+N27 repeated N26 with the column held to 92%. At the routing stage its
+column stood at 67.71% and its setup slack read +0.513 ns, and its ECO
+ended after four rounds with no violation left (79 slew violations at its
+start). Finished, it passes the floorplan check's region densities (column
+67.79%, channel 1 12.88%, street 21.98%, band 55.74%) with 490 hold buffers,
+2,135 um2, and the flow's setup slack reads +0.329 ns and hold +0.098 ns;
+but with the hold buffers gone its utilization is 46.70%, under the check's
+47%, since the outline was fitted to a netlist that held them. The global
+route overflowed by 8,311 tracks, 1,856 of them vertical in channel 1. N27
+was not signed off, and its base (R18's stitch) was not finished.
+
 None of these is taken: the column's ceiling moves the repair cells rather
 than making room, and the gate order is a change of the base's netlist,
 which the north revision reuses frozen, so it needs the base's chains to be
-known at global placement and a new base sign-off. The floorplan check's
+known at global placement, an outline fitted again to the smaller cell area,
+and a new base sign-off. On such an outline the logic regions' share of the
+free area stays what the utilization targets make it, so the column's room
+has to come from the floorplan's split between the column, the band, the
+street and the channels. The floorplan check's
 failure in the north revision stays open, with these causes: the north
 revision's logic regions run at about 65% on average at 48% utilization,
 since the street and channels are held to 25% and 15%, and the column's
