@@ -120,8 +120,13 @@ have a typical view only.
 
 The two revisions differ by about 1.0 ns on ``pclk`` at slow, because each
 has its own tree. Against release 1.1 (run H5) the mean ``pclk`` insertion at
-slow rose by 0.02 ns in ``base`` and by 1.12 ns in ``north``; the cause of
-the north revision's rise was not traced. A chip that
+slow rose by 0.02 ns in ``base`` and by 1.12 ns in ``north``. The clock tree
+stage built the north revision's ``pclk`` tree with paths of 14 to 18 cells
+from the port, against 10 to 13 in release 1.1, and a register of either clock sits
+14.64 buffers and gates from its clock port on average against 11.10 (the base: 12.32 against
+12.28), counted on the finished layouts of runs S20 and S22 (S19 and S21 for
+the base) by walking each register's clock net back to its port; why the tree
+builder chose the deeper tree was not traced. A chip that
 switches between revisions or releases must balance its clock again.
 
 The budgets are listed in the following table. Each is the time that the block
