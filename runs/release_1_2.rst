@@ -177,19 +177,19 @@ stays, with these causes, listed as open.
 2.5 North revision's region densities after the release
 ---------------------------------------------------------
 
-After the release runs, six more layouts of the north revision and one of
+After the release runs, five more layouts of the north revision and one of
 the base were made from the release's base placement, in worktrees of
-bc66235 with build folders of their own, at the release's thread counts (8
-for the base, 6 for the north revision). Their settings are the optional
-ones that the placement and stitch scripts now hold, each off unless set:
-``WEST_COLUMN_DENSITY``, a ceiling on the west column during global
-placement, ``CHANNEL_PLACE_DENSITY``, the channels' ceiling during global
-placement in place of the floorplan check's 15%, and ``SCAN_GATE_ORDER``,
-given on ``make``'s command line with the placement stage's checksum removed,
-since the checksums cover files and not the environment. With
-all three unset the base's placement database and stitched DEF are
-byte-identical to R17's (checksums compared). Region densities are the
-floorplan check's, at legal placement unless stated.
+bc66235 and the commits after it, with build folders of their own, at the
+release's thread counts (8 for the base, 6 for the north revision). Their
+settings are the optional ones that the placement and stitch scripts now
+hold, each off unless set: ``WEST_COLUMN_DENSITY``, a ceiling on the west
+column during global placement, ``CHANNEL_PLACE_DENSITY``, the channels'
+ceiling during global placement in place of the floorplan check's 15%, and
+``SCAN_GATE_ORDER``, given on ``make``'s command line with the placement
+stage's checksum removed, since the checksums cover files and not the
+environment. With all three unset the base's placement database and stitched
+DEF are byte-identical to R17's (checksums compared). Region densities are
+the floorplan check's, at legal placement unless stated.
 
 .. table:: North revision trials after the release
 
@@ -215,52 +215,52 @@ left three router violations, and extraction then refused the layout. At 88%
 layout at 49.62%, over the floorplan check's 49% and 1.24 points over N20:
 the paths that the ceiling stretched took more repair cells, and these went
 back into the column. A placement alone with the column at 88% and the
-channels at 15% had put the column at 57.49% against 59.52%. N25's channel 1, placed under a ceiling of 12%, ended at 14.09%,
-under the check's 15%, where N20's, under 15%, ended at 16.08%.
+channels at 15% had put the column at 57.49% against 59.52%. N25's channel
+1, placed under a ceiling of 12%, ended at 14.09%, under the check's 15%,
+where N20's, under 15%, ended at 16.08%.
 
 The column's growth was traced by cell name on N20 (the column's cells at
 legal placement, after the clock tree and finished: 340,259, 381,993 and
 397,307 um2 without fill and decap). Of the 57,048 um2 that it gained, clock
 buffers took 22,851 um2 and hold buffers 17,131 um2. 3,495 of those hold
-buffers, 15,160 um2, sit on scan inputs of the corner turn, and of the
-2,174 corner-turn scan inputs that took hold buffers, 2,169 are reached from
-a register under another clock root: the chains, stitched by location, step
-from one clock gate's registers to another's at almost every register,
-since the registers of different gates lie interleaved, and registers
-under different roots take their clocks through different trees. Of the
-3,860 corner-turn
-scan inputs without hold buffers, 1,923 cross a root too, where the later
-register launches. The base holds the same pattern: 4,885 hold buffers,
-25,443 um2, in R17, and 5,016, 22,170 um2, in N20.
+buffers, 15,160 um2, sit on scan inputs of the corner turn, and of the 2,174
+corner-turn scan inputs that took hold buffers, 2,169 are reached from a
+register under another clock root: the chains, stitched by location, step
+from one clock gate's registers to another's at almost every register, since
+the registers of different gates lie interleaved, and registers under
+different roots take their clocks through different trees. Of the 3,860
+corner-turn scan inputs without hold buffers, 1,923 cross a root too, where
+the later register launches. Both revisions hold the same pattern: 4,885
+hold buffers, 25,443 um2, in R17, and 5,016, 22,170 um2, in N20.
 
-``SCAN_GATE_ORDER`` = 1 keeps each gate's registers together in its chain, at
-the place of their centre, and otherwise keeps the serpentine order; the
-stitch found 177 clock gates in the print domain. On the
-base (R18) it left 580 hold buffers, 2,680 um2, at the routing stage against
-R17's 3,719, 20,850 um2, and 1,046 um2 of them in the west column against
-14,046; but since the base's chains are stitched after global placement,
-their wires now ran back and forth through the interleaved groups, and the
-global route overflowed by 10,127 tracks against 4,301, with 192 slew
-violations at the ECO's start against 84. R18 was stopped in its ECO. The
-north revision places again with the chains in the netlist, and its global
-route (N26) overflowed by 6,936 tracks against N20's 9,075, with 261 hold
-buffers, 1,290 um2, at the routing stage; but its column already stood at
-67.89% at the routing stage, since global placement filled the room that the
-hold buffers had left, and its ECO failed in the fourth round, where the
-third round's new routes had left a lane 7 loop path at -1.510 ns and the
-repair inserted 536 buffers and resized 696 cells, which the router could
-not route again (14,773 violations).
+``SCAN_GATE_ORDER`` = 1 keeps each gate's registers together in its chain,
+at the place of their centre, and otherwise keeps the serpentine order; the
+stitch found 177 clock gates in the print domain. On the base (R18) it left
+580 hold buffers, 2,680 um2, at the routing stage against R17's 3,719,
+20,850 um2, and 1,046 um2 of them in the west column against 14,046; but
+since the base's chains are stitched after global placement, their wires now
+ran back and forth through the interleaved groups, and the global route
+overflowed by 10,127 tracks against 4,301, with 192 slew violations at the
+ECO's start against 84. R18 was stopped in its ECO. The north revision
+places again with the chains in the netlist, and its global route (N26)
+overflowed by 6,936 tracks against N20's 9,075, with 261 hold buffers, 1,290
+um2, at the routing stage; but its column already stood at 67.89% at the
+routing stage, since global placement filled the room that the hold buffers
+had left, and its ECO failed in the fourth round, where the third round's
+new routes had left a lane 7 loop path at -1.510 ns and the repair inserted
+536 buffers and resized 696 cells, which the router could not route again
+(14,773 violations).
 
 N27 repeated N26 with the column held to 92%. At the routing stage its
-column stood at 67.71% and its setup slack read +0.513 ns, and its ECO
-ended after four rounds with no violation left (79 slew violations at its
-start). Finished, it passes the floorplan check's region densities (column
-67.79%, channel 1 12.88%, street 21.98%, band 55.74%) with 490 hold buffers,
-2,135 um2, and the flow's setup slack reads +0.329 ns and hold +0.098 ns;
-but with the hold buffers gone its utilization is 46.70%, under the check's
-47%, since the outline was fitted to a netlist that held them. The global
-route overflowed by 8,311 tracks, 1,856 of them vertical in channel 1. N27
-was not signed off, and its base (R18's stitch) was not finished.
+column stood at 67.71% and its setup slack read +0.513 ns, and its ECO ended
+after four rounds with no violation left (79 slew violations at its start).
+Finished, it passes the floorplan check's region densities (column 67.79%,
+channel 1 12.88%, street 21.98%, band 55.74%) with 490 hold buffers, 2,135
+um2, and the flow's setup slack reads +0.329 ns and hold +0.098 ns; but with
+the hold buffers gone its utilization is 46.70%, under the check's 47%,
+since the outline was fitted to a netlist that held them. The global route
+overflowed by 8,311 tracks, 1,856 of them vertical in channel 1. N27 was not
+signed off, and its base (R18's stitch) was not finished.
 
 None of these is taken: the column's ceiling moves the repair cells rather
 than making room, and the gate order is a change of the base's netlist,
@@ -269,11 +269,11 @@ known at global placement, an outline fitted again to the smaller cell area,
 and a new base sign-off. On such an outline the logic regions' share of the
 free area stays what the utilization targets make it, so the column's room
 has to come from the floorplan's split between the column, the band, the
-street and the channels. The floorplan check's
-failure in the north revision stays open, with these causes: the north
-revision's logic regions run at about 65% on average at 48% utilization,
-since the street and channels are held to 25% and 15%, and the column's
-clock and hold buffers, added after placement, carry it over 68%.
+street and the channels. The floorplan check's failure in the north revision
+stays open, with these causes: the north revision's logic regions run at
+about 65% on average at 48% utilization, since the street and channels are
+held to 25% and 15%, and the column's clock and hold buffers, added after
+placement, carry it over 68%.
 
 3 Extraction correlation
 ========================
