@@ -183,6 +183,32 @@ global_placement -timing_driven -routability_driven \
   -routability_target_rc_metric $env(PLACE_ROUTE_TARGET) \
   -density $env(PLACE_DENSITY) -incremental {*}[placement_options $env(PLACE_SEED)]
 
+# With the gate order (SCAN_GATE_ORDER = 1) the chains join registers of one
+# gate that lie apart, so the base places again with them in the netlist,
+# which the north revision does anyway: stitched after placement alone, they
+# doubled the base's global-route overflow (run R18). The stitch stage then
+# orders the chains again on the new places and adds the output ports.
+set scan_in_net [[$block findBTerm {scan_in[0]}] getNet]
+set chained [expr {$scan_in_net ne "NULL" && [llength [$scan_in_net getITerms]] > 0}]
+if {[info exists env(SCAN_GATE_ORDER)] && $env(SCAN_GATE_ORDER) && !$chained} {
+  source [file join [file dirname [info script]] scan_order.tcl]
+  set index 0
+  foreach chain $chains {
+    set previous [port_net "scan_in\[$index\]"]
+    foreach unit [falling_last $chain] {
+      foreach inst $unit {
+        [$inst findITerm SCD] connect $previous
+        set previous [output_net $inst]
+      }
+    }
+    incr index
+  }
+  puts "place: $index chains in the gate order, placed again with them"
+  global_placement -timing_driven -routability_driven \
+    -routability_target_rc_metric $env(PLACE_ROUTE_TARGET) \
+    -density $env(PLACE_DENSITY) -incremental {*}[placement_options $env(PLACE_SEED)]
+}
+
 foreach blockage $keep_outs {
   odb::dbBlockage_destroy $blockage
 }
