@@ -107,7 +107,7 @@ $(FLOW_OUT)/1_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(FLOW_SETTINGS
 $(FLOW_OUT)/3_scan_swap.odb: $(FLOW_OUT)/2_pdn.odb flow/scan_swap.tcl $(FLOW_SETTINGS)
 	$(call flow_run,3_scan_swap,$(LAYPNR) -exit flow/scan_swap.tcl)
 
-$(FLOW_OUT)/5_scan_stitch.odb: $(FLOW_OUT)/4_place.odb flow/scan_stitch.tcl $(FLOW_SETTINGS)
+$(FLOW_OUT)/5_scan_stitch.odb: $(FLOW_OUT)/4_place.odb flow/scan_stitch.tcl flow/scan_order.tcl $(FLOW_SETTINGS)
 	$(call flow_run,5_scan_stitch,$(LAYPNR) -exit flow/scan_stitch.tcl)
 
 endif
@@ -115,7 +115,7 @@ endif
 $(FLOW_OUT)/2_pdn.odb: $(FLOW_OUT)/1_floorplan.odb flow/pdn.tcl $(FLOW_SETTINGS)
 	$(call flow_run,2_pdn,$(LAYPNR) -exit flow/pdn.tcl)
 
-$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_scan_swap.odb flow/place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_scan_swap.odb flow/place.tcl flow/scan_order.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
 	$(call flow_run,4_place,$(LAYPNR) -exit flow/place.tcl)
 
 $(FLOW_OUT)/6_detail_place.odb: $(FLOW_OUT)/5_scan_stitch.odb flow/detail_place.tcl $(FLOW_SETTINGS) $(FLOW_SDC)
