@@ -610,8 +610,13 @@ raised, are given in the following table with their failing cases.
        global placement its chains doubled the base's overflow (10,127
        tracks). In the north revision it met the region densities (N27,
        column 67.79%) but left the utilization at 46.70%, under 47%, since
-       the outline was fitted with the hold buffers. Stitching before the
-       last global placement, a new fit of the outline and a new base
-       sign-off are left to the next release.
-     - runs R18, N26 and N27 (run record "Spare cells, re-fitted outline and
+       the outline was fitted with the hold buffers. With the chains in the
+       base's netlist before a second global placement (R19), the placer
+       pulled each gate's registers together against their functional nets:
+       setup read -0.789 ns at the routing stage and the base's ECO failed,
+       while the north revision on those chains passed the floorplan check
+       but overflowed by 15,815 tracks with +0.078 ns of setup (N28). An
+       order that costs the functional nets nothing, a new fit of the
+       outline and a new base sign-off are left to the next release.
+     - runs R18, R19 and N26 to N28 (run record "Spare cells, re-fitted outline and
        margins", section 2.5)

@@ -365,8 +365,8 @@ Stitched by location alone, the chains step between different clock gates'
 registers, and their shift paths take most of the 22,170 to 25,443 um2 of
 hold buffers in each revision. The stitch can keep each gate's registers together
 (``SCAN_GATE_ORDER``); neither revision of release 1.2 takes it, since it
-changes the base's netlist and needs the chains before the last global
-placement (design review, finding 48).
+changes the base's netlist, and neither stitching it after global placement
+nor placing again with it served the base (design review, finding 48).
 
 Registers that hold their value in most cycles are clocked through clock gates
 (``pdp_clock_gate``), as listed in the following table. Every gate has

@@ -139,7 +139,7 @@ The limits and open items of release 1.2 are given in the following table.
    Sign-off of ``north``                  SIGNOFF FAIL in S22 on the planted fault of the floorplan
                                           check, because the clean layout fails that check: west
                                           column 69.85% and channel 1 16.08%, over 68% and 15%;
-                                          later placement trials (N23 to N27) did not mend it
+                                          later placement trials (N23 to N28) did not mend it
    Hold buffers on scan paths             22,170 to 25,443 um2 of hold buffers a revision, most on
                                           scan paths that step between clock gates' registers; the
                                           gate order that removes them changes the base's netlist

@@ -106,8 +106,8 @@ proc serpentine_plain {units band} {
 # the 2,174 corner-turn scan inputs that took hold buffers in run N20 were
 # reached from a register under another clock root, and those buffers took
 # 15,160 um2 of the west column. The order is not yet taken by either
-# revision (runs R18, N26 and N27, run record "Spare cells, re-fitted outline
-# and margins", section 2.5).
+# revision (runs R18, R19 and N26 to N28, run record "Spare cells, re-fitted
+# outline and margins", section 2.5).
 proc gate_of {inst} {
   set driver [driver_of [[$inst findITerm CLK] getNet]]
   if {$driver eq "" || [string match *dbBTerm* $driver] || [[$driver getMTerm] getName] ne "GCLK"} {

@@ -12,7 +12,7 @@ threads, each in a build folder of its own, the north revision of F2 and F5
 as well), the working-tree layouts R15 to R17 and N17 to N19 (``make
 signoff``'s thread counts, 8 for the base and 6 for the north revision), the
 record runs S21R and S22R, the release runs S21 and S22, and the later
-trials N23 to N27 and R18 of section 2.5. All power
+trials N23 to N28, R18 and R19 of section 2.5. All power
 figures are at tt_025C_1v80 on the workload run, and every figure through an
 SRAM rests on its typical-only view.
 
@@ -177,7 +177,7 @@ stays, with these causes, listed as open.
 2.5 North revision's region densities after the release
 ---------------------------------------------------------
 
-After the release runs, five more layouts of the north revision and one of
+After the release runs, six more layouts of the north revision and two of
 the base were made from the release's base placement, in worktrees of
 bc66235 and the commits after it, with build folders of their own, at the
 release's thread counts (8 for the base, 6 for the north revision). Their
@@ -203,6 +203,7 @@ the floorplan check's, at legal placement unless stated.
    N26    channels 12, gate order          n/a         n/a         6,936        ECO round 4: 14,773 router violations
    N27    column 92, channels 12, gate     n/a         n/a         8,311        finished, column 67.79%, utilization 46.70%
           order
+   N28    as N27, on R19's chains          n/a         n/a         15,815       finished, floorplan check passed, setup +0.078
    ====== ================================ =========== =========== ============ ============================================
 
 The column's ceiling worked at placement and not after it. At 80% (N23) it
@@ -261,6 +262,26 @@ the hold buffers gone its utilization is 46.70%, under the check's 47%,
 since the outline was fitted to a netlist that held them. The global route
 overflowed by 8,311 tracks, 1,856 of them vertical in channel 1. N27 was not
 signed off, and its base (R18's stitch) was not finished.
+
+R19 and N28 put the gate-ordered chains into the base's netlist before a
+second global placement (``SCAN_GATE_ORDER`` in the placement stage, from
+215e5e6 on), so that the placer sees them, and the stitch stage orders them
+again on the new places. The base's global route (R19) still overflowed by
+9,631 tracks, 4,145 of them horizontal in the north band, and its setup
+slack read -0.789 ns at the routing stage (TNS -9.975 ns), with 786 hold
+buffers, 4,189 um2; the placer had pulled each gate's registers together
+against their functional nets, and 506 cells of the skew delay rows had to
+be returned to the band against R17's 250. Its ECO's first round left 44
+setup ends and 68 slew violations, and the second changed 3,530 cells, after
+which the global route stopped on congestion: R19 failed. N28, the north
+revision on R19's stitched netlist with N27's ceilings, finished with its
+ECO clean after six rounds and passed the whole floorplan check (column
+66.51%, channel 1 14.39%, street 22.54%, utilization 47.17%), with 931 hold
+buffers, 4,527 um2; but its global route overflowed by 15,815 tracks (5,532
+horizontal in the band, 1,718 in the street) and the flow's setup slack
+read +0.078 ns, under +0.264 ns, and its base has no finished layout. Chains
+that the placer weighs like functional nets cost the base more than the
+hold buffers did.
 
 None of these is taken: the column's ceiling moves the repair cells rather
 than making room, and the gate order is a change of the base's netlist,

@@ -111,6 +111,8 @@ used, and the record gives the details.
    R18    4606cea   routed, stopped   +0.486   0.00     -0.045  10,127    n/a   42,656    n/a       Spare cells, re-fitted outline and margins
    N26    4606cea   north, ECO failed +0.229   0.00     +0.089  6,936     n/a   42,656    n/a       Spare cells, re-fitted outline and margins
    N27    4606cea   north, GDS        +0.329   0.00     +0.098  8,311     n/a   42,656    n/a       Spare cells, re-fitted outline and margins
+   R19    215e5e6   ECO failed        -0.789   -9.98    +0.088  9,631     n/a   42,656    n/a       Spare cells, re-fitted outline and margins
+   N28    215e5e6   north, GDS        +0.078   0.00     +0.101  15,815    n/a   42,656    n/a       Spare cells, re-fitted outline and margins
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell
@@ -145,13 +147,14 @@ release runs S19 and S20 repeat their layouts byte for byte. S19 and S20 are
 the release runs of release 1.1, S17 and S18 those of its first release
 commit, 631bc39.
 
-N23 to N27 and R18 ran after release 1.2's release runs, from its base
-placement, with the optional settings of 4606cea given on ``make``'s command
+N23 to N28, R18 and R19 ran after release 1.2's release runs, from its base
+placement, with the optional settings of 4606cea (R19 and N28: 215e5e6) given on ``make``'s command
 line. Their figures are the flow's own: N23, N26 and R18 at the routing
 stage, since their ECOs failed or were stopped, and N25 and N27 at the
 finish: N25's ECO reported one violation left and its floorplan check failed
 on the column and the utilization, N27's ECO left none and its floorplan
-check failed on the utilization alone. N24 was stopped in its first ECO
+check failed on the utilization alone, and N28's passed on a base (R19)
+whose ECO failed. R19's figures are at the routing stage. N24 was stopped in its first ECO
 round.
 
 S4 failed on the committed feed points, which the new outline had changed, and

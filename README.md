@@ -21,7 +21,7 @@ revision is not (S22, SIGNOFF FAIL), because its floorplan check fails on the
 density of its west column and channel 1, and with it the planted fault of that
 check. Later commits hold the north revision's recorded figures of record run
 S23R, the report excerpts, the documents and the run records, and placement
-and stitch settings tried after the release (runs N23 to N27 and R18), which
+and stitch settings tried after the release (runs N23 to N28, R18 and R19), which
 are off unless set, so that both revisions build as released. Releases are
 named by commit in the release notes, section 7; release 1.1 is commit 46c548b
 and release 1.0 commit e19fcd2. The picture shows the routed `base` layout of
@@ -98,7 +98,9 @@ Open, and left as they are:
   after global placement it doubled the base's overflow. With it the north
   revision's ECO failed once (N26) and once ended clean with the region
   densities met (N27), but then at 46.70% utilization, under 47%, since the
-  outline holds room for the hold buffers. It changes the base's netlist and
+  outline holds room for the hold buffers; with the chains placed in the
+  base's netlist (R19, N28) the base's setup and ECO failed. It changes the
+  base's netlist and
   the outline's fit, and waits for the next release (run record "Spare cells, re-fitted outline and
   margins", section 2.5; design review, findings 47 and 48).
   S22's record check passed only because record run S23R, run in the same
