@@ -179,9 +179,12 @@ puts "place: $started registers and gates start in their units' places"
 # latency of the tree still to come. A routing target under 1 swells cells
 # in crowded places earlier, which took most of the overflow left at the
 # south band's west end.
-global_placement -timing_driven -routability_driven \
-  -routability_target_rc_metric $env(PLACE_ROUTE_TARGET) \
-  -density $env(PLACE_DENSITY) -incremental {*}[placement_options $env(PLACE_SEED)]
+proc place_globally {} {
+  global_placement -timing_driven -routability_driven \
+    -routability_target_rc_metric $::env(PLACE_ROUTE_TARGET) \
+    -density $::env(PLACE_DENSITY) -incremental {*}[placement_options $::env(PLACE_SEED)]
+}
+place_globally
 
 # With the gate order (SCAN_GATE_ORDER = 1) the chains join registers of one
 # gate that lie apart, so the base places again with them in the netlist,
@@ -194,19 +197,11 @@ if {[info exists env(SCAN_GATE_ORDER)] && $env(SCAN_GATE_ORDER) && !$chained} {
   source [file join [file dirname [info script]] scan_order.tcl]
   set index 0
   foreach chain $chains {
-    set previous [port_net "scan_in\[$index\]"]
-    foreach unit [falling_last $chain] {
-      foreach inst $unit {
-        [$inst findITerm SCD] connect $previous
-        set previous [output_net $inst]
-      }
-    }
+    connect_chain $index [falling_last $chain]
     incr index
   }
   puts "place: $index chains in the gate order, placed again with them"
-  global_placement -timing_driven -routability_driven \
-    -routability_target_rc_metric $env(PLACE_ROUTE_TARGET) \
-    -density $env(PLACE_DENSITY) -incremental {*}[placement_options $env(PLACE_SEED)]
+  place_globally
 }
 
 foreach blockage $keep_outs {

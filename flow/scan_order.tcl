@@ -83,20 +83,29 @@ foreach inst $flops {
 
 # Horizontal bands, west to east and back, from south to north
 set band [expr {round($env(SCAN_BAND) * $dbu)}]
-proc serpentine_plain {units band} {
-  set keyed {}
-  foreach unit $units {
-    set inst [lindex $unit 0]
-    lassign [$inst getLocation] x y
-    set row [expr {$y / $band}]
-    set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list $row $along [$inst getName] $unit]
-  }
+proc serpentine_key {x y band} {
+  set row [expr {$y / $band}]
+  return [list $row [expr {$row % 2 ? -$x : $x}]]
+}
+
+# The last fields of items {row along name item}, by row, then along the row,
+# then by name
+proc in_serpentine_order {keyed} {
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
     lappend ordered [lindex $item 3]
   }
   return $ordered
+}
+
+proc serpentine_plain {units band} {
+  set keyed {}
+  foreach unit $units {
+    set inst [lindex $unit 0]
+    lassign [$inst getLocation] x y
+    lappend keyed [list {*}[serpentine_key $x $y $band] [$inst getName] $unit]
+  }
+  return [in_serpentine_order $keyed]
 }
 
 # Where SCAN_GATE_ORDER is 1, the registers behind one clock gate follow each
@@ -114,10 +123,6 @@ proc gate_of {inst} {
     return ""
   }
   return [[$driver getInst] getName]
-}
-proc serpentine_key {x y band} {
-  set row [expr {$y / $band}]
-  return [list $row [expr {$row % 2 ? -$x : $x}]]
 }
 proc serpentine_by_gate {units band} {
   set groups [dict create]
@@ -145,8 +150,8 @@ proc serpentine_by_gate {units band} {
       $gate [serpentine_plain $members $band]]
   }
   set ordered {}
-  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] {
-    lappend ordered {*}[lindex $item 3]
+  foreach group [in_serpentine_order $keyed] {
+    lappend ordered {*}$group
   }
   puts "scan stitch: [dict size $groups] clock gates, their registers kept together"
   return $ordered
@@ -223,4 +228,19 @@ proc output_net {inst} {
     $iterm connect $net
   }
   return [$iterm getNet]
+}
+
+# Scan inputs of one chain's registers joined in order from scan_in[index];
+# returns the last register's output net and the registers' names
+proc connect_chain {index chain} {
+  set previous [port_net "scan_in\[$index\]"]
+  set names {}
+  foreach unit $chain {
+    foreach inst $unit {
+      [$inst findITerm SCD] connect $previous
+      set previous [output_net $inst]
+      lappend names [$inst getName]
+    }
+  }
+  return [list $previous $names]
 }

@@ -16,15 +16,7 @@ set lengths {}
 set index 0
 foreach chain $chains {
   set chain [falling_last $chain]
-  set previous [port_net "scan_in\[$index\]"]
-  set names {}
-  foreach unit $chain {
-    foreach inst $unit {
-      [$inst findITerm SCD] connect $previous
-      set previous [output_net $inst]
-      lappend names [$inst getName]
-    }
-  }
+  lassign [connect_chain $index $chain] previous names
 
   # The output port leaves its tie and takes the chain's last register.
   set out_bterm [$block findBTerm "scan_out\[$index\]"]
