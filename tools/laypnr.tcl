@@ -17,6 +17,15 @@ proc repair_timing_in_place {args} {
   repair_timing -skip_cell_moves {*}$args
 }
 
+# repair_timing -hold_missed_only: with HOLD_PADDING at 0, hold repair mends
+# the ends under the hold margin and pads none that meet it.
+proc hold_options {} {
+  if {[info exists ::env(HOLD_PADDING)] && !$::env(HOLD_PADDING)} {
+    return [list -hold_missed_only]
+  }
+  return {}
+}
+
 # global_placement -virtual_cts -random_seed: ports timed against the latency
 # of the tree still to come, and a pinned seed.
 proc placement_options {seed} {
