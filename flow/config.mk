@@ -191,6 +191,9 @@ export RESET_TREE_SPAN   = 300
 export RESET_TREE_TRUNK  = 400
 export SETUP_MARGIN      = 0.05
 export HOLD_MARGIN       = 0.10
+# At 1 hold repair also pads the ends that meet the margin, for coupling.
+# At 0 it mends only the ends under the margin.
+export HOLD_PADDING      = 1
 
 # ----------------------------------------------------------------------------
 # Routing

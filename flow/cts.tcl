@@ -134,7 +134,7 @@ report_scenes 7_cts_tree
 
 # Setup and hold in every mode at both corners. The hold margin covers the
 # gap between estimated and extracted wires at the fast corner.
-repair_timing -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN)
+repair_timing -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) {*}[hold_options]
 
 detailed_placement
 check_placement -verbose

@@ -597,7 +597,7 @@ for {set eco_round 1} {1} {incr eco_round} {
   set_dont_use sky130_fd_sc_hd__and2_0
   repair_design_rules
   tighten_slew
-  repair_timing_in_place -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN)
+  repair_timing_in_place -setup_margin $env(ECO_SETUP_MARGIN) -hold_margin $env(ECO_HOLD_MARGIN) {*}[hold_options]
 
   if {[llength $npc_movers]} {
     set_placement_padding -instances $npc_movers -left 1 -right 1

@@ -35,14 +35,13 @@ if {$open_columns < 3} {
 # Channels carry wires and the buffers at the macro control pins. Where
 # CHANNEL_PLACE_DENSITY is set, global placement takes that ceiling in place
 # of the floorplan check's, so that the repairs after it stay under the check.
-# Neither revision sets it yet (runs N23 to N27, run record "Spare cells,
-# re-fitted outline and margins", section 2.5).
-set channel_ceiling $env(CHANNEL_DENSITY)
+# One value serves both channels, and two give channel 0 and channel 1.
+set channel_ceilings [list $env(CHANNEL_DENSITY) $env(CHANNEL_DENSITY)]
 if {[info exists env(CHANNEL_PLACE_DENSITY)]} {
-  set channel_ceiling $env(CHANNEL_PLACE_DENSITY)
+  set channel_ceilings [lrange [concat $env(CHANNEL_PLACE_DENSITY) $env(CHANNEL_PLACE_DENSITY)] 0 1]
 }
-foreach channel {channel0 channel1} {
-  lappend keep_outs [create_blockage -region [dict get $gaps $channel] -max_density $channel_ceiling]
+foreach channel {channel0 channel1} ceiling $channel_ceilings {
+  lappend keep_outs [create_blockage -region [dict get $gaps $channel] -max_density $ceiling]
 }
 
 # The street is left to the ring's queues, port registers and read capture.

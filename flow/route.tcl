@@ -32,7 +32,7 @@ report_scenes 8_global_route
 # ----------------------------------------------------------------------------
 
 repair_design_rules
-repair_timing -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN)
+repair_timing -setup_margin $env(SETUP_MARGIN) -hold_margin $env(HOLD_MARGIN) {*}[hold_options]
 detailed_placement
 check_placement -verbose
 
