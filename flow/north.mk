@@ -36,3 +36,15 @@ export STAGING_REACH     = 200
 # left two slew violations and one setup end, and five rounds left one slew
 # violation of 0.76 ns on a net detoured out of channel 1 (run N19)
 export ECO_ROUNDS        = 8
+
+# Hold repair pads no end that meets its margin. In run N20 the padding put
+# 17,131 um2 of hold buffers into the west column, which ended at 69.85%,
+# over the floorplan check's 68%; without it the column ended at 67.65%
+# (run N29).
+export HOLD_PADDING      = 0
+
+# Channel 1 is placed under a ceiling of 13%, so that the repairs after
+# placement stay under the check's 15% (16.08% in run N20, 15.49% in N29).
+# Channel 0 keeps the check's value, because with both channels at 12% their
+# cells moved into the west column (run N30).
+export CHANNEL_PLACE_DENSITY = 15 13
