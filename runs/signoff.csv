@@ -15,17 +15,17 @@ romansh_pdp,synth_cells,42647
 romansh_pdp,timed_endpoints,89179
 romansh_pdp,wire_length_um,3.89132e+06
 romansh_pdp_north,bench_line_cycles,629
-romansh_pdp_north,cell_area_um2,698658
+romansh_pdp_north,cell_area_um2,698656
 romansh_pdp_north,core_area_um2,4.09013e+06
 romansh_pdp_north,die_area_um2,4.17922e+06
 romansh_pdp_north,excepted_endpoints,8506
 romansh_pdp_north,exceptions,15
-romansh_pdp_north,hold_slack_ns,0.024741
+romansh_pdp_north,hold_slack_ns,0.024722
 romansh_pdp_north,max_delays_ns,72
 romansh_pdp_north,multicycles,3
 romansh_pdp_north,period_ns,12
-romansh_pdp_north,power_mw,119.627
-romansh_pdp_north,setup_slack_ns,0.443498
+romansh_pdp_north,power_mw,119.629
+romansh_pdp_north,setup_slack_ns,0.389127
 romansh_pdp_north,synth_cells,42647
 romansh_pdp_north,timed_endpoints,89177
-romansh_pdp_north,wire_length_um,4.03282e+06
+romansh_pdp_north,wire_length_um,4.03311e+06
