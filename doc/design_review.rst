@@ -585,7 +585,8 @@ raised, are given in the following table with their failing cases.
        floorplan check's 68% and 15%, so the check fails and with it the
        planted fault of the floorplan check, which needs a passing clean copy.
      - high
-     - None in release 1.2. Starting the shadow configuration in the band
+     - Answered after the first release commit by finding 49. Before it,
+       none: starting the shadow configuration in the band
        with the channels held to 10% raised the global route's overflow to
        20,468 tracks (N21, between lanes 3 and 4) or left slews of up to
        1.85 ns after the ECO (N22, under the west column). A ceiling on the
@@ -594,8 +595,8 @@ raised, are given in the following table with their failing cases.
        a ceiling of 12% on the channels brought channel 1 to 14.09% (N25).
        The column needs room from the base, which the base's release layout
        fixes.
-     - floorplan check of run S22 (fails), runs N20 to N26 (run record
-       "Spare cells, re-fitted outline and margins", section 2.5)
+     - floorplan check of runs S22 (fails) and S28 (passes), runs N20 to N26
+       (run record "Spare cells, re-fitted outline and margins", section 2.5)
    * - 48
      - The scan chains, stitched by location, step between the registers of
        different clock gates at almost every register in the corner turn, so
@@ -620,3 +621,49 @@ raised, are given in the following table with their failing cases.
        outline and a new base sign-off are left to the next release.
      - runs R18, R19 and N26 to N28 (run record "Spare cells, re-fitted outline and
        margins", section 2.5)
+   * - 49
+     - The router's hold repair also pads ends that meet its margin, as a
+       reserve for coupling. In N20, 434 ends under the routing stage's
+       margin took 2,657 hold buffers, and the ECO's first round added 1,229
+       where no end was under its margin. The west column took 17,131 um2 of
+       hold buffers and ended at 69.85%, over the floorplan check's 68%.
+     - high
+     - The north revision's hold repair mends only the ends under its
+       margin (``HOLD_PADDING`` = 0), and channel 1 is placed under 13%.
+       N34 ended with the column at 67.94%, channel 1 at 14.09%, channel 0
+       at 14.86% and utilization at 47.25%, with 1,190 hold buffers, 5,677
+       um2, against 5,016 and 22,170 um2. The base keeps the padding, since
+       its layout is signed off with it.
+     - floorplan check of runs N34, N42 and S28, runs N29 to N38 (run record
+       "Hold padding and the north floorplan check", section 2)
+   * - 50
+     - Without the padding the flow's hold slack at the fast corner no
+       longer covers sign-off's. In N29 the ECO left every end at +0.05 ns
+       or more in its own timing, and sign-off read -0.007 ns at a
+       corner-turn scan input whose capture clock comes through a row's
+       clock gate. At the fast corner sign-off reads the clock nets over 0.1
+       pF at a median of 1.014 times the flow's capacitance and up to 1.288
+       times (N34), against 0.989 at the slow corner.
+     - medium
+     - None in the flow. An ECO hold margin of 0.10 ns put the column at
+       68.02% (N35). The north revision's hold rests on its sign-off run,
+       and the fast corner's extraction is not calibrated again. Timed with
+       the fast corner alone (T1), sign-off's worst end reads the same
+       +0.062 ns in the flow as with both corners loaded, so the flow's
+       two-corner session is not the cause.
+     - slack check of N29's timing run (fails) and of S25R, S25, S26R and S28 (pass)
+   * - 51
+     - The ECO buffered tied macro pins. Its jumper test, which guards
+       against a met4 jumper hiding a driver's diffusion from sign-off's
+       antenna check, also took tie nets, whose tie cells have no
+       diffusion. In the north revision two ``addr1`` pins on u_ring0's
+       north face, whose tie cells stand 87 um east, got buffers from their
+       tie nets, and the project's macro tie check failed on the clean
+       layout, and with it the faults check of release run S25.
+     - high
+     - A macro pin whose net a tie cell drives gets no jumper buffer (commit
+       cb5ebc5). The base's layout is byte-identical, and the north
+       revision's passes the macro tie check (N42).
+     - macro tie check of S25's north layout (fails) and of N42 (passes),
+       faults check of S25 (fails) and S28 (run record "Hold padding and
+       the north floorplan check", section 5)

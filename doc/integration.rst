@@ -92,7 +92,7 @@ arrival at the block's registers, so the chip's clock to the block must be
 balanced against the insertion delay that the Liberty views carry.
 
 The insertion delays from each clock port, without derate, are given in the
-following table for the layouts of release 1.2 (run H6). Skew is the spread
+following table for the layouts of release 1.2 (run H7). Skew is the spread
 over every sink of the group, clock-gated registers included. Each SRAM is
 clocked through its own clock gate, enabled only in cycles with an access,
 and the SRAM rows give the arrival at the macro's clock pin. No SRAM is
@@ -110,23 +110,26 @@ have a typical view only.
    base     fast     pclk   registers  1.675   1.761   1.932   0.258
    base     fast     pclk   SRAMs      1.715   1.754   1.808   0.094
    base     fast     hclk   registers  1.024   1.031   1.038   0.014
-   north    slow     pclk   registers  5.584   5.845   6.203   0.619
-   north    slow     pclk   SRAMs      5.689   5.916   6.225   0.537
-   north    slow     hclk   registers  2.898   2.909   2.935   0.037
-   north    fast     pclk   registers  2.013   2.120   2.230   0.217
-   north    fast     pclk   SRAMs      2.050   2.128   2.222   0.172
-   north    fast     hclk   registers  1.052   1.061   1.069   0.016
+   north    slow     pclk   registers  5.522   5.724   6.142   0.620
+   north    slow     pclk   SRAMs      5.668   5.759   5.839   0.170
+   north    slow     hclk   registers  2.832   2.843   2.892   0.060
+   north    fast     pclk   registers  1.977   2.058   2.172   0.194
+   north    fast     pclk   SRAMs      2.024   2.057   2.082   0.058
+   north    fast     hclk   registers  1.034   1.039   1.045   0.012
    ======== ======== ====== ========== ======= ======= ======= =======
 
-The two revisions differ by about 1.0 ns on ``pclk`` at slow, because each
+The two revisions differ by about 0.84 ns on ``pclk`` at slow, because each
 has its own tree. Against release 1.1 (run H5) the mean ``pclk`` insertion at
-slow rose by 0.02 ns in ``base`` and by 1.12 ns in ``north``. The clock tree
-stage built the north revision's ``pclk`` tree with paths of 14 to 18 cells
-from the port, against 10 to 13 in release 1.1, and a register of either clock sits
-14.64 buffers and gates from its clock port on average against 11.10 (the base: 12.32 against
-12.28), counted on the finished layouts of runs S20 and S22 (S19 and S21 for
-the base) by walking each register's clock net back to its port; why the tree
-builder chose the deeper tree was not traced. A chip that
+slow rose by 0.02 ns in ``base`` and by 1.00 ns in ``north``. A register of
+either clock sits 13.28 buffers and gates from its clock port on average in
+the north revision, 15 at most, against 11.10 in release 1.1 (the base: 12.32
+against 12.28), counted on the finished layouts by walking each register's
+clock net back to its port (``runs/probes/clock_depth.tcl``, on the layouts
+of runs S28 and S27; release 1.1's on those of S20 and S19). Why the tree
+builder chose the deeper tree was not traced. In probes of the clock tree
+stage a wider skew limit shortened the paths with more buffers, and a wider
+cluster span saved clock buffers but added hold buffers (run record "Hold
+padding and the north floorplan check", section 4). A chip that
 switches between revisions or releases must balance its clock again.
 
 The budgets are listed in the following table. Each is the time that the block
@@ -221,14 +224,14 @@ table.
    Revision   Outline                               Utilization
    ========== ===================================== ==========================
    ``base``   die 2,644.54 x 1,664.64 um            42.31% routed
-   ``north``  die 2,644.54 x 1,580.32 um, a         48.38% routed
+   ``north``  die 2,644.54 x 1,580.32 um, a         47.25% routed
               full-width north strip of 84.32 um
               less
    ========== ===================================== ==========================
 
 The outline is re-fitted in release 1.2 to the routed cell area of release
 1.1's base and the spare cells (ROMANSH-PDP plan, section 10.2), and the
-utilization figures are those of the layouts of release 1.2, runs R17 and N20,
+utilization figures are those of the layouts of release 1.2, runs R17 and N42,
 as the floorplan check measures them.
 ``north`` reuses the netlist of ``base`` with repair cells only, and every
 south, west and east pin keeps its coordinates and layer. A scripted pin comparison checks every pin of
@@ -249,9 +252,9 @@ IR-drop limit is shared out between the levels, because their drops add. The
 drop of the chip grid up to these pins therefore comes on top of the block's,
 and the chip must hold its own share so that the sum stays within the chip's
 budget. The block's measured drop is reported with its sign-off result, so that
-the remainder can be allotted. In the release runs S21 and S22 the block
+the remainder can be allotted. In the release runs S27 and S28 the block
 dropped 0.42% (7.6 mV) in ``base`` and 0.44% (8.0 mV) in ``north`` from its
-pins at the workload's power of 118.9 mW and 120.2 mW, so the chip grid may
+pins at the workload's power of 118.9 mW and 119.6 mW, so the chip grid may
 take up to 2.56% of the 3% before the sum reaches the limit. The chip carries
 four copies of the block, one per ink plane. A share of 1% for the block and
 2% for the chip is proposed, which leaves the block half of its share in hand.
@@ -269,7 +272,7 @@ the requirements state.
 
 The worst setup slack of the paths through the macros at ss_100C_1v60 is
 given in the following table for the layouts of release 1.2 (runs R17 and
-N20, rebuilt byte for byte by S21 and S22), from the flow's final timing, as
+N42, rebuilt byte for byte by S27 and S28), from the flow's final timing, as
 estimates on that view.
 
 .. table:: SRAM path slack, estimates (ns)
@@ -277,10 +280,10 @@ estimates on that view.
    ============================== ======== ========
    Paths                          base     north
    ============================== ======== ========
-   Into the ring macros           +8.165   +7.053
-   Ring macro reads               +3.085   +3.073
-   Error store macro reads        +3.571   +0.914
-   Map macro reads                +2.921   +2.512
+   Into the ring macros           +8.165   +7.338
+   Ring macro reads               +3.085   +3.004
+   Error store macro reads        +3.571   +1.808
+   Map macro reads                +2.921   +2.758
    ============================== ======== ========
 
 Each macro clock comes through a clock gate beside its clock pin, so a macro
@@ -326,12 +329,14 @@ The points that stay open are listed in the following table.
    ====================================== ==========================================================
    Point                                  State
    ====================================== ==========================================================
-   Sign-off of ``base``                   SIGNOFF PASS in release run S21 (release 1.2)
-   Sign-off of ``north``                  SIGNOFF FAIL in release run S22 on the floorplan check's
-                                          planted fault, as the clean layout fails that check
-   North region densities                 west column 69.85% and channel 1 16.08% after the ECO,
-                                          over the floorplan check's 68% and 15%
-   Pin comparison of ``north``            passes, 221 pins, on the layouts of R17 and N20
+   Sign-off of ``base``                   SIGNOFF PASS in release run S27 (release 1.2)
+   Sign-off of ``north``                  SIGNOFF PASS in release run S28 (release 1.2)
+   North region densities                 west column 67.94% and channel 1 14.09% after the ECO,
+                                          under the floorplan check's 68% and 15% with little to
+                                          spare
+   North hold margin                      +0.025 ns at the fast corner in sign-off, with the
+                                          flow's fast-corner extraction not calibrated to it
+   Pin comparison of ``north``            passes, 221 pins, on the layouts of R17 and N42
    Pins against release 1.1               every pin moved with the re-fitted outline, by at most
                                           24.4 um; edges, layers and south order kept
    Frozen outline                         re-fitted in release 1.2 from the routed cell area of R14

@@ -362,8 +362,9 @@ after the floorplan, and the chains are stitched by location after the first
 global placement, balanced within 10%. No chain ends on the first stage of a
 synchronizer. The RTL leaves ``scan_in`` open and ties ``scan_out`` to 0.
 Stitched by location alone, the chains step between different clock gates'
-registers, and their shift paths take most of the 22,170 to 25,443 um2 of
-hold buffers in each revision. The stitch can keep each gate's registers together
+registers, and their shift paths take most of the hold buffers: 25,443 um2
+in the base, and 5,677 um2 in the north revision, whose hold repair pads no
+end that meets its margin (section 10.4). The stitch can keep each gate's registers together
 (``SCAN_GATE_ORDER``); neither revision of release 1.2 takes it, since it
 changes the base's netlist, and neither stitching it after global placement
 nor placing again with it served the base (design review, finding 48).
@@ -786,9 +787,16 @@ the base's supply pins and feed points. Every standard cell is placed again by
 the base's placement script. East of the macros a density ceiling of 10% is
 added, because the east column's interface flip-flops packed those narrow
 rows to 74% at the first try, and at a ceiling of 50% lane 7 spread up the
-strip and overflowed it (run N11). The chains stay as stitched, so the
-stitch is not run again, and the clock tree, routing, ECO and finish follow as
-in the base. The revision's sign-off configuration holds its logic and its pins
+strip and overflowed it (run N11). Channel 1 is placed under a ceiling of
+13% in place of the floorplan check's 15%, and channel 0 keeps 15%. The
+chains stay as stitched, so the stitch is not run again, and the clock tree,
+routing, ECO and finish follow as in the base, except that hold repair mends
+only the ends under its margin. The router's repair also pads ends that meet
+the margin, and in the north revision's west column, which is shorter than
+the base's, that padding took 17,131 um2 and carried the column over the
+floorplan check's 68% (run record "Hold padding and the north floorplan
+check", section 1). The base keeps the padding, since its layout is signed
+off with it. The revision's sign-off configuration holds its logic and its pins
 to the base's finished layout in a frozen table, and ``make pins`` compares the
 shapes, layer and placement of every pin.
 

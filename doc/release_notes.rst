@@ -53,12 +53,9 @@ and result repeats exactly at the thread counts that the Makefile gives.
 3 Results
 =========
 
-In release 1.2 the ``base`` revision passes the sign-off command at the
-limits of the specification as a release run (S21), and the ``north``
-revision fails it on one check (S22): the planted fault of the floorplan
-check, whose clean run already fails on the north revision's region
-densities. Both revisions of release 1.1 pass (S19 and S20), as do both of
-release 1.0 (S13 and S14). The figures are those that the README gives. The
+In release 1.2 both revisions pass the sign-off command at the limits of
+the specification as release runs (S27 and S28). Both revisions of release
+1.1 pass (S19 and S20), as do both of release 1.0 (S13 and S14). The figures are those that the README gives. The
 release runs, the clean-clone rebuild and its wall time are recorded in the
 run records of each release.
 
@@ -98,13 +95,20 @@ Its changes and their reasons are given in the following table.
    revision
    Pin moves against release 1.1 in the   no pin can keep release 1.0's coordinates on the new
    hand-off check                         outline
+   North revision's hold repair pads no   the padding put 17,131 um2 of hold buffers into the
+   end that meets its margin, channel 1   north revision's west column (69.85%) and channel 1 ended
+   placed under 13%                       at 16.08%, over the floorplan check's 68% and 15%, so the
+                                          first release commit (d9befb5) failed its north release run
+   A tied macro pin gets no jumper buffer the ECO buffered two tied ``addr1`` pins of the north
+   in the ECO                             revision's u_ring0, whose tie cells stand 87 um away, and
+                                          the macro tie check failed (release run S25)
    ====================================== ==========================================================
 
 4.2 Figures
 -----------
 
 The main figures of releases 1.1 and 1.2 are given in the following table,
-from the release runs S19 and S20 (1.1) and S21 and S22 (1.2).
+from the release runs S19 and S20 (1.1) and S27 and S28 (1.2).
 
 .. table:: Release figures
 
@@ -113,17 +117,17 @@ from the release runs S19 and S20 (1.1) and S21 and S22 (1.2).
    ============================== ============== ============== ============== ==============
    Die width x height (um)        2,664.32 x     2,644.54 x     2,664.32 x     2,644.54 x
                                   1,675.52       1,664.64       1,588.48       1,580.32
-   Utilization (plan's)           39.93%         42.31%         45.33%         48.38%
-   Global-route overflow          3,333          4,301          6,935          9,075
-   Worst slew, slow               0.665 ns       0.663 ns       0.722 ns       0.671 ns
-   Setup slack, slow              +0.264 ns      +0.400 ns      +0.607 ns      +0.142 ns
-   Hold slack, fast               +0.091 ns      +0.087 ns      +0.093 ns      +0.095 ns
-   Workload power                 120.3 mW       118.9 mW       120.2 mW       120.2 mW
+   Utilization (plan's)           39.93%         42.31%         45.33%         47.25%
+   Global-route overflow          3,333          4,301          6,935          9,694
+   Worst slew, slow               0.665 ns       0.663 ns       0.722 ns       0.658 ns
+   Setup slack, slow              +0.264 ns      +0.400 ns      +0.607 ns      +0.389 ns
+   Hold slack, fast               +0.091 ns      +0.087 ns      +0.093 ns      +0.025 ns
+   Workload power                 120.3 mW       118.9 mW       120.2 mW       119.6 mW
    Static IR drop                 0.41%          0.42%          0.41%          0.44%
    DRC, LVS                       0, clean       0, clean       0, clean       0, clean
    Spare cells                    none           600 in 40      none           the base's
                                                  groups
-   Verdict                        PASS           PASS           PASS           FAIL (faults)
+   Verdict                        PASS           PASS           PASS           PASS
    ============================== ============== ============== ============== ==============
 
 4.3 Known limits
@@ -136,19 +140,19 @@ The limits and open items of release 1.2 are given in the following table.
    ====================================== ==========================================================
    Item                                   State
    ====================================== ==========================================================
-   Sign-off of ``north``                  SIGNOFF FAIL in S22 on the planted fault of the floorplan
-                                          check, because the clean layout fails that check: west
-                                          column 69.85% and channel 1 16.08%, over 68% and 15%;
-                                          later placement trials (N23 to N28) did not mend it
-   Hold buffers on scan paths             22,170 to 25,443 um2 of hold buffers a revision, most on
+   Floorplan check of ``north``           passes with little to spare: west column 67.94% against
+                                          68%, utilization 47.25% against the lower bound of 47%
+   Hold margin of ``north``               +0.025 ns at the fast corner; its repair pads no end that
+                                          meets the margin, and the flow reads the fast corner's
+                                          clock nets up to 22% lighter than sign-off, so the margin
+                                          rests on the sign-off run
+   Hold buffers on scan paths             25,443 um2 in ``base`` and 5,677 um2 in ``north``, most on
                                           scan paths that step between clock gates' registers; the
                                           gate order that removes them changes the base's netlist
    Routing margin                         global route overflows the capacity that the router holds
-                                          back by 4,301 tracks (``base``) and 9,075 (``north``),
+                                          back by 4,301 tracks (``base``) and 9,694 (``north``),
                                           more than release 1.0's 291 and 3,180; five floorplans
                                           were judged, detailed routing is clean
-   Setup margin of ``north``              +0.142 ns, under release 1.1's +0.264 ns, on a path through
-                                          channel 1
    Mutants and coverage                   26 of 30 and 18 of 20 mutants caught, 99.46% of lines and
                                           97.92% of branches, as in release 1.1; the fire
                                           sequencer's survivor waits for the testbench to unlock
@@ -296,10 +300,17 @@ the commit stays. The releases are given in the following table.
                                   bounds that the views carry, hand-off checks of antenna figures,
                                   obstructions and release 1.0's pins, clock nets split by the
                                   ECO; ``base`` and ``north`` signed off
-   1.2     ``d9befb5`` 2026-12-21 outline re-fitted to 42%, 40 spare groups, extraction calibrated
+   1.2     ``3c29eca`` 2026-12-21 outline re-fitted to 42%, 40 spare groups, extraction calibrated
                                   to sign-off, fire sequencer beside its pins, pin moves against
-                                  1.1; ``base`` signed off, ``north`` fails its floorplan check
+                                  1.1, north hold repair without padding, tied SRAM pins kept on
+                                  their tie cells; ``base`` and ``north`` signed off
    ======= =========== ========== ================================================================
+
+Commits d9befb5 and 1605535 were release 1.2's first and second release
+commits. Both built the ``base`` layout that 3c29eca repeats, which passed in
+each (S21, S24). The ``north`` revision of d9befb5 failed its floorplan
+check (S22), and that of 1605535 the macro tie check inside the faults check
+(S25), so neither is a release of its own.
 
 Commit 631bc39 was release 1.1's first release commit. Its ``base`` revision
 passed (S17) with the layout that 46c548b repeats, and its ``north`` revision

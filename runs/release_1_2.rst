@@ -14,7 +14,10 @@ signoff``'s thread counts, 8 for the base and 6 for the north revision), the
 record runs S21R and S22R, the release runs S21 and S22, and the later
 trials N23 to N28, R18 and R19 of section 2.5. All power
 figures are at tt_025C_1v80 on the workload run, and every figure through an
-SRAM rests on its typical-only view.
+SRAM rests on its typical-only view. This record ends with the first release
+commit of release 1.2 (d9befb5). The north revision that release 1.2 ships
+was built later, as N42, and signed off in release run S28 (run record "Hold
+padding and the north floorplan check"); the base is this record's R17.
 
 1 Outline and spare cells
 =========================

@@ -113,6 +113,27 @@ used, and the record gives the details.
    N27    4606cea   north, GDS        +0.329   0.00     +0.098  8,311     n/a   42,656    n/a       Spare cells, re-fitted outline and margins
    R19    215e5e6   ECO failed        -0.789   -9.98    +0.088  9,631     n/a   42,656    n/a       Spare cells, re-fitted outline and margins
    N28    215e5e6   north, GDS        +0.078   0.00     +0.101  15,815    n/a   42,656    n/a       Spare cells, re-fitted outline and margins
+   N29    2f74390   north, GDS        +0.150   0.00     +0.050  9,193     n/a   42,656    n/a       Hold padding and the north floorplan check
+   N30    2f74390   north, stopped    +0.694   0.00     +0.054  n/a       n/a   42,656    n/a       Hold padding and the north floorplan check
+   N31    2f74390   north, placed     n/a      n/a      n/a     n/a       n/a   42,656    n/a       Hold padding and the north floorplan check
+   N32    2f74390   north, stopped    +0.049   0.00     +0.057  n/a       n/a   42,656    n/a       Hold padding and the north floorplan check
+   N33    2f74390   north, GDS        +0.622   0.00     +0.054  10,669    n/a   42,656    n/a       Hold padding and the north floorplan check
+   N34    2f74390   north, GDS        +0.357   0.00     +0.062  9,694     n/a   42,656    n/a       Hold padding and the north floorplan check
+   N35    2f74390   north, GDS        +0.343   0.00     +0.101  9,694     n/a   42,656    n/a       Hold padding and the north floorplan check
+   N36    2f74390   north, ECO        +0.585   0.00     +0.101  12,139    n/a   42,656    n/a       Hold padding and the north floorplan check
+   N37    2f74390   north, GDS        +0.390   0.00     +0.100  13,313    n/a   42,656    n/a       Hold padding and the north floorplan check
+   N38    2f74390   north, GDS        +0.010   0.00     +0.101  11,700    n/a   42,656    n/a       Hold padding and the north floorplan check
+   N39    2f74390   north, tree       +0.840   0.00     +0.100  n/a       n/a   42,656    n/a       Hold padding and the north floorplan check
+   N40    2f74390   north, tree       +0.450   0.00     +0.100  n/a       n/a   42,656    n/a       Hold padding and the north floorplan check
+   N41    f1185a1   north, GDS        +0.357   0.00     +0.062  9,694     n/a   42,656    n/a       Hold padding and the north floorplan check
+   S25R   cf0b3b3   record, north     +0.443   0.00     +0.025  9,694     n/a   42,647    698,658   Hold padding and the north floorplan check
+   S24    1605535   release, PASS     +0.400   0.00     +0.087  4,301     0     42,647    712,366   Hold padding and the north floorplan check
+   S25    1605535   north, release    +0.443   0.00     +0.025  9,694     0     42,647    698,658   Hold padding and the north floorplan check
+   T1     1605535   timing probe      n/a      n/a      +0.053  n/a       n/a   42,656    n/a       Hold padding and the north floorplan check
+   N42    cb5ebc5   north, GDS        +0.358   0.00     +0.062  9,694     n/a   42,656    n/a       Hold padding and the north floorplan check
+   S26R   cb5ebc5   record, north     +0.389   0.00     +0.025  9,694     n/a   42,647    698,656   Hold padding and the north floorplan check
+   S27    3c29eca   release, PASS     +0.400   0.00     +0.087  4,301     0     42,647    712,366   Hold padding and the north floorplan check
+   S28    3c29eca   north, release    +0.389   0.00     +0.025  9,694     0     42,647    698,656   Hold padding and the north floorplan check
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell
@@ -193,3 +214,16 @@ d9befb5; S21 passed and S22 failed on the floorplan check's planted fault.
 S23R renewed the north revision's recorded figures with ``--record --only``
 on the checks that give them, in the same clone while S22 ran, so S22's
 record check read its rows.
+
+N29 to N40 ran in work trees whose flow files equal commit 2f74390's, with
+their settings on make's command line, and N41 rebuilt N34 from a clean work
+tree of commit f1185a1, byte for byte. S25R renewed the north rows on N34's
+layout with ``--record --only`` on the checks that give them. S24 and S25 are
+the release runs of commit 1605535: S24 passed, and S25 failed on one check,
+the faults check, whose clean run of the macro tie check failed on two tied
+SRAM pins that the ECO had buffered. T1 timed S25's north layout at the fast
+corner with that corner alone loaded (its hold figure is the flow's, not
+sign-off's). N42 ran the ECO and finish stages again on S25's routed
+databases with the ECO's tie fix; the base's layout came out byte-identical.
+S26R renewed the north rows on N42's layout, and S27 and S28 are the release
+runs of commit 3c29eca, the release commit of release 1.2.
