@@ -278,21 +278,13 @@ proc jumper_length {wire pin_box dbu} {
 }
 
 # A tied macro pin keeps its tie cell as its driver, which the macro tie
-# check asks for. The tie cell's outputs have no diffusion in the cell
-# library, so a jumper on its net hides no diode from sign-off's antenna
-# check, which judges such a net as it is routed. A buffer there would
-# break the tie: in the north revision of run S25, two ``addr1`` pins on
-# u_ring0's north face, whose tie cells stand 87 um east since no row lies
-# above that face, got buffers from a tie net with an 11 um jumper.
-proc tie_driven {net} {
-  set ties [list [lindex [split $::env(TIE_HI_PORT) /] 0] [lindex [split $::env(TIE_LO_PORT) /] 0]]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] in $ties} {
-      return 1
-    }
-  }
-  return 0
-}
+# check asks for, so is_tied nets are left out below. The tie cell's outputs
+# have no diffusion in the cell library, so a jumper on its net hides no
+# diode from sign-off's antenna check, which judges such a net as it is
+# routed. A buffer there would break the tie: in the north revision of run
+# S25, two ``addr1`` pins on u_ring0's north face, whose tie cells stand 87 um
+# east since no row lies above that face, got buffers from a tie net with an
+# 11 um jumper.
 
 # Macro input pins whose nets carry a jumper over the limit, tied pins aside
 proc macro_jumpers {block} {
@@ -304,7 +296,7 @@ proc macro_jumpers {block} {
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getWire] eq "NULL" || [tie_driven $net]} {
+      if {![$iterm isInputSignal] || $net eq "NULL" || [$net getWire] eq "NULL" || [is_tied $net]} {
         continue
       }
       set length [jumper_length [$net getWire] [$iterm getBBox] $dbu]

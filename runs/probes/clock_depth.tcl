@@ -10,7 +10,8 @@
 # and a register whose clock pin is tied, such as a spare flip-flop, is left
 # out.
 
-read_db $::env(FLOW_OUT)/10_finish.odb
+source [file join [file dirname [info script]] .. .. flow load.tcl]
+read_db $out_dir/10_finish.odb
 set block [ord::get_db_block]
 set total 0
 set count 0
@@ -32,34 +33,26 @@ foreach inst [$block getInsts] {
   if {$clock_pin eq "" || [$clock_pin getNet] eq "NULL"} {
     continue
   }
+  # The walk of load.tcl's clock_port, counting the cells on the way
   set net [$clock_pin getNet]
   set depth 0
   set tied 0
   while {[llength [$net getBTerms]] == 0} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        break
-      }
-    }
-    if {$driver eq ""} {
-      error "clock net [$net getName] has no driver"
-    }
-    if {[string match *conb* [[[$driver getInst] getMaster] getName]]} {
+    if {[is_tied $net]} {
       set tied 1
       break
     }
-    set input ""
-    foreach iterm [[$driver getInst] getITerms] {
-      set name [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal] && ($name eq "A" || $name eq "CLK")} {
-        set input $iterm
-        break
-      }
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+      error "clock net [$net getName] has no driver"
     }
-    if {$input eq "" || [$input getNet] eq "NULL"} {
-      error "clock path stops at [[$driver getInst] getName]"
+    set cell [$driver getInst]
+    set input [$cell findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$cell findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      error "clock path stops at [$cell getName]"
     }
     incr depth
     set net [$input getNet]
