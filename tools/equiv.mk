@@ -21,7 +21,8 @@ EQUIV_SCAN_OUT ?= scan_out
 
 # eqcheck refuses a path through a symbolic link, and build/ is one, so every
 # path it reads is real. Its inputs lie one folder below its working folder.
-EQUIV_DIR      := $(or $(realpath build),$(abspath build))/equiv
+EQUIV_NAME     ?= equiv
+EQUIV_DIR      := $(or $(realpath build),$(abspath build))/$(EQUIV_NAME)
 EQUIV_IN       := $(EQUIV_DIR)/in
 
 .PHONY: equiv equiv-clean
