@@ -123,7 +123,8 @@ map is given in the following table.
    ========== ============== ====== ============ =============================================
    Offset     Name           Access Reset        Fields
    ========== ============== ====== ============ =============================================
-   0x000      ID             RO     0x50440100   identification
+   0x000      ID             RO     0x50440101   [31:8] identification 0x504401,
+                                                 [1:0] METAL_REV
    0x004      CTRL           WO     0            [0] START
    0x008      STATUS         mixed  0            [0] BUSY (RO), [1] DONE (W1C),
                                                  [2] UNDERRUN (W1C), [3] OVERRUN (W1C),
@@ -138,7 +139,7 @@ map is given in the following table.
    0x020      WEAK_GAIN      RW     0x00000040   [7:0] GAIN
    0x024      ROTATION       RW     0x00000001   [5:0] ROT_STEP
    0x030      DIE0           RW     0            [1:0] STAGGER, [15:8] OFFSET,
-                                                 [21:16] START_ADDR
+                                                 [21:16] START_ADDR, [24] BLANK
    0x034      DIE1           RW     0            as DIE0
    0x038      DIE2           RW     0            as DIE0
    0x03C      DIE3           RW     0            as DIE0
@@ -152,7 +153,10 @@ map is given in the following table.
    ========== ============== ====== ============ =============================================
 
 Bits not named read as zero. ROT_STEP and START_ADDR hold 0 to 39, and a write
-of 40 to 63 stores 39. The configuration registers, JOB_LINES to RAMP2_HI, can
+of 40 to 63 stores 39. METAL_REV gives the metal revision of the layout: 0 in
+release 1.2 and 1 in release 1.3, whose metal masks changed alone. BLANK
+(section 7.6) and METAL_REV hold from release 1.3 on. In release 1.2, ID reads
+0x50440100 and bit 24 of DIE0 to DIE3 reads 0 and ignores writes. The configuration registers, JOB_LINES to RAMP2_HI, can
 be written at any time. Their values are copied into the print domain when a job
 starts and are used for the whole job, so a write during a job acts from the
 next job on. A write to them while a START is being passed to the print domain
@@ -200,7 +204,9 @@ are given in the following table.
 A map access crosses into the print domain. It is held with wait states until
 the print domain has done it, which takes at most 40 ``hclk`` cycles while a job
 runs. A map access while PREADY is 0, or one that is in progress when
-``prst_n`` asserts, ends with an ERROR response. A write ended by ERROR may or
+``prst_n`` asserts, ends with an ERROR response. A map access that is in
+progress when ``prst_n`` asserts ends no later than the fourth rising edge of
+``hclk`` after the assertion. A write ended by ERROR may or
 may not have changed the word. The map is not cleared by any reset.
 
 5 Contone input
@@ -396,6 +402,23 @@ beats of the job are still accepted after the last strobe, their lines are
 written and freed, and only then does the job end. Every beat of a job is
 therefore taken by that job, and the next job starts with its own column 0.
 
+7.6 Blanked dies
+----------------
+
+From release 1.3, a die can be kept from firing while the press prints on with
+the other three. A die whose BLANK is 1 when a job starts sends every line of
+that job as 40 all-zero fire words, at the same strobes and cycles, in the
+same order and with the same ``fire_die``, ``fire_addr`` and ``fire_sol`` as
+it would without BLANK. A line of that die that is not complete at its strobe sets no UNDERRUN.
+Everything else is exactly as without BLANK: the other dies' words, UNDERRUN
+from the other dies, OVERRUN, ``ct_ready``, the ring and the job end. A
+blanked die's complete line is still read from the ring and cleared after the
+read, so that the ring frees its place at the same time as without BLANK.
+
+BLANK is configuration like the other fields of DIE0 to DIE3. It is copied into
+the print domain when a job starts, so a write during a job acts from the next
+job on.
+
 8 Resets of one domain
 ======================
 
@@ -442,6 +465,8 @@ The cases in which two requests meet on one resource are resolved as follows.
    START while BUSY                     ignored
    START while PREADY is 0              ignored
    configuration write during a job     acts from the next job
+   BLANK write during a job             acts from the next job, the running job's
+                                        words are unchanged
    strobe while a line is being sent    held once, then acted on
    strobe while another is held         OVERRUN set, strobe skipped, its lines count as sent
    strobe before line 0 is complete     ignored
