@@ -450,14 +450,16 @@ proc scan_data_loads {net} {
   return $loads
 }
 
-# Spare flip-flops have every input tied low and stay off the chains.
+# Spare flip-flops have every input tied low and stay off the chains. A
+# spare that a metal change has put to use is clocked, and counts as a
+# scan flip-flop of its domain.
 set scan_flops 0
 set spare_flops {}
 foreach inst $cells {
   if {[$inst findITerm SCD] eq "NULL"} {
     continue
   }
-  if {[string match spare_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]] && [is_tied [[$inst findITerm CLK] getNet]]} {
     lappend spare_flops $inst
     continue
   }

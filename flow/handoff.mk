@@ -8,9 +8,12 @@ HANDOFF_REVISIONS := base north
 HANDOFF_CORNERS   := slow fast
 
 # The views are no make prerequisites here, so that a check never starts a
-# flow stage. A missing view fails the check.
-handoff_views  = build/flow/$(1)/handoff
-handoff_checks = build/flow/$(1)/handoff/checks
+# flow stage. A missing view fails the check. Release 1.3's patched layouts
+# stand in build/eco, and their pins are held to release 1.2's.
+HANDOFF_ROOT          ?= build/flow
+PIN_REFERENCE_RELEASE ?= 1.1
+handoff_views  = $(HANDOFF_ROOT)/$(1)/handoff
+handoff_checks = $(HANDOFF_ROOT)/$(1)/handoff/checks
 
 .PHONY: handoff-check handoff-abstract handoff-liberty handoff-sdc handoff-timing pin-moves
 
@@ -23,7 +26,7 @@ handoff-check: handoff-abstract handoff-liberty handoff-sdc handoff-timing
 # Pins of release 1.1, which the chip integrator holds. The re-fitted outline
 # moves every pin, so the LEF is held to what must stay: the set of pins, edge
 # and layer, the south order and the streams' share of the south edge.
-pin_reference    = tests/cases/abstract_pins_$(1)_1.1.txt
+pin_reference    = tests/cases/abstract_pins_$(1)_$(PIN_REFERENCE_RELEASE).txt
 PIN_MOVE_RELEASE ?= 1.2
 
 # The checks must also fail on two scratch copies of the base LEF: one with the
@@ -34,16 +37,16 @@ handoff-abstract:
 	@status=0; \
 	for revision in $(HANDOFF_REVISIONS); do \
 	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) def \
-	    build/flow/$$revision/handoff/$(DESIGN_NAME).lef build/flow/$$revision/final.def || status=1; \
+	    $(HANDOFF_ROOT)/$$revision/handoff/$(DESIGN_NAME).lef $(HANDOFF_ROOT)/$$revision/final.def || status=1; \
 	  mkdir -p $(call handoff_checks,$$revision); \
 	  $(PYTHON) flow/pin_moves.py --macro $(DESIGN_NAME) --release $(PIN_MOVE_RELEASE) \
 	    --out $(call handoff_checks,$$revision)/pin_moves.rst \
-	    --revision $$revision $(call pin_reference,$${revision}) build/flow/$$revision/handoff/$(DESIGN_NAME).lef \
+	    --revision $$revision $(call pin_reference,$${revision}) $(HANDOFF_ROOT)/$$revision/handoff/$(DESIGN_NAME).lef \
 	    || status=1; \
 	done; \
 	$(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) north \
 	  $(call handoff_views,base)/$(DESIGN_NAME).lef $(call handoff_views,north)/$(DESIGN_NAME).lef \
-	  build/flow/base/final.def build/flow/north/final.def || status=1; \
+	  $(HANDOFF_ROOT)/base/final.def $(HANDOFF_ROOT)/north/final.def || status=1; \
 	mkdir -p $(call handoff_checks,base); \
 	\
 	swapped=$(call handoff_checks,base)/swapped_pins.lef; \
@@ -52,7 +55,7 @@ handoff-abstract:
 	if cmp -s $$swapped $(call handoff_views,base)/$(DESIGN_NAME).lef; then \
 	  echo "abstract: the scratch copy swapped no pins"; status=1; \
 	else \
-	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) def $$swapped build/flow/base/final.def \
+	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) def $$swapped $(HANDOFF_ROOT)/base/final.def \
 	    > $(call handoff_checks,base)/swapped_pins.log; \
 	  code=$$?; \
 	  grep -E "ct_valid|ct_ready|FAIL|PASS" $(call handoff_checks,base)/swapped_pins.log | sed 's/^/swapped pins: /'; \
@@ -72,7 +75,7 @@ handoff-abstract:
 	if cmp -s $$ungated $(call handoff_views,base)/$(DESIGN_NAME).lef; then \
 	  echo "abstract: the scratch copy removed no gate area"; status=1; \
 	else \
-	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) def $$ungated build/flow/base/final.def \
+	  $(PYTHON) flow/check_abstract.py --macro $(DESIGN_NAME) def $$ungated $(HANDOFF_ROOT)/base/final.def \
 	    > $(call handoff_checks,base)/no_gate_area.log; \
 	  code=$$?; \
 	  grep -E "ct_valid|FAIL|PASS" $(call handoff_checks,base)/no_gate_area.log | sed 's/^/no gate area: /'; \
@@ -137,15 +140,15 @@ handoff-timing: $(addprefix handoff-timing-,$(HANDOFF_RUNS))
 
 handoff-timing-%:
 	@revision=$(word 1,$(subst -, ,$*)); corner=$(word 2,$(subst -, ,$*)); \
-	checks=build/flow/$$revision/handoff/checks; \
+	checks=$(HANDOFF_ROOT)/$$revision/handoff/checks; \
 	mkdir -p $$checks; \
 	rm -f $$checks/*_$$corner.txt $$checks/*_$$corner.log $$checks/reference_$$corner.tcl; \
 	for step in flat abstract shifted; do \
-	  env TIMING_VIEW=$$step TIMING_CORNER=$$corner HANDOFF_DIR=build/flow/$$revision/handoff TIMING_OUT=$$checks \
+	  env TIMING_VIEW=$$step TIMING_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_ROOT)/$$revision/handoff TIMING_OUT=$$checks \
 	    $(STA) -no_init -no_splash -exit flow/handoff_timing.tcl > $$checks/$${step}_$$corner.log 2>&1 \
 	    || { tail -5 $$checks/$${step}_$$corner.log; echo "handoff timing: $$revision $$step $$corner failed"; exit 1; }; \
 	done; \
-	env TIMING_CORNER=$$corner HANDOFF_DIR=build/flow/$$revision/handoff TIMING_OUT=$$checks \
+	env TIMING_CORNER=$$corner HANDOFF_DIR=$(HANDOFF_ROOT)/$$revision/handoff TIMING_OUT=$$checks \
 	  $(STA) -no_init -no_splash -exit flow/clock_insertion.tcl > $$checks/insertion_$$corner.log 2>&1 \
 	  || { tail -5 $$checks/insertion_$$corner.log; echo "handoff timing: $$revision insertion $$corner failed"; exit 1; }; \
 	echo "handoff timing: $$revision $$corner done"
