@@ -251,6 +251,7 @@ foreach edit $edits {
 # Spares and their ties are kept from repair by dont_touch, which is lifted
 # for the edit and set again after it.
 set changed [dict create]
+set lost [dict create]
 set guarded {}
 foreach item [concat $connect $moves] {
   lassign $item iterm net
@@ -281,6 +282,7 @@ foreach item [concat $connect $moves] {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set changed [$old getName] $old
+    dict set lost [$old getName] $old
     $iterm disconnect
   }
   $iterm connect $net
@@ -329,7 +331,7 @@ foreach line [split [string trimright [read $in] "\n"] "\n"] {
       incr placed
     }
   }
-  puts $out [join [concat [lrange $fields 0 1] [expr {[llength $members] - 2}] $members] " "]
+  puts $out [join [concat [lrange $fields 0 2] [expr {[llength $members] - 2}] $members] " "]
 }
 close $in
 close $out
@@ -349,8 +351,11 @@ puts "eco_apply: [llength $connect] pins joined, [llength $moves] pins moved, [d
 # Wiring of the changed nets
 # ----------------------------------------------------------------------------
 
+# A net that loses a pin loses its wiring, which may end on that pin. A net
+# that only gains pins keeps its wiring, and the router adds the new
+# branches to it.
 if {[info exists env(ECO_UNROUTE)] && $env(ECO_UNROUTE)} {
-  foreach {name net} $changed {
+  foreach {name net} $lost {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire

@@ -14,7 +14,7 @@ base_resolved, base_netlist, north_resolved, north_netlist = sys.argv[1:]
 # database may differ in name from the other's where the revisions' own
 # cells sit between: the clock tree, hold and repair buffers. Such nets are
 # compared by their source, found by walking back through buffers, delay
-# cells and inverter pairs to the first other cell or port.
+# cells and inverter pairs to the first other cell, clock gate or port.
 PASSING = re.compile(r"__(buf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$")
 INVERTING = re.compile(r"__(inv|clkinv|clkinvlp)_\d+$")
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO"}
@@ -54,8 +54,8 @@ def source(net, cells, drivers):
         elif INVERTING.search(master):
             inverted = not inverted
             net = cells[name][1]["A"]
-        elif "clkbuf" not in master and "sdlclkp" in master:
-            return ("clock gate", cells[name][1]["CLK"] + " " + cells[name][1].get("GATE", ""), inverted)
+        elif "dlclkp" in master:
+            return ("clock gate", name, inverted)
         else:
             return (name, pin, inverted)
     sys.exit(f"eco_compare: no source of {net} within 64 cells")
@@ -100,7 +100,11 @@ for key in sorted(set(base) | set(north)):
         continue
     if base_net == north_net:
         continue
-    if base_kind in ("new", "net", "tie", "drives", "scan_after"):
+    # A moved pin is the one load of the same cell, or the same port's
+    # buffer, in either revision, whatever repair cell that load is.
+    if base_kind == "drives" and base_argument.split(":")[0] in ("after", "port"):
+        continue
+    if base_kind in ("new", "net", "tie", "drives"):
         failures.append(f"{key[0]}/{key[1]}: {base_kind} resolves to {base_net} and {north_net}")
         continue
     base_source = source(clean(base_net), base_cells, base_drivers)

@@ -14,6 +14,9 @@ read_lef $env(SRAM_LEF)
 read_def $eco_out/2_route.def
 set block [ord::get_db_block]
 
+# The layers of the flow's stages, which a database read from DEF lacks
+set_routing_layers -signal $env(SIGNAL_LAYERS) -clock $env(CLOCK_LAYERS)
+
 set out_dir $eco_out
 report_wiring eco_final
 

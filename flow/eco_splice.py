@@ -55,9 +55,8 @@ for name, entry in entries:
                 sys.exit(f"eco_splice: changed net {name} is missing from {routed_def}")
             out.append(entry)
             continue
-        if "+ ROUTED" in entry:
-            sys.exit(f"eco_splice: changed net {name} still has wiring in {edit_def}")
-        body = entry.rstrip().rstrip(";").rstrip()
+        # A net that kept its wiring takes the router's whole wiring of it.
+        body = entry.split("+ ROUTED", 1)[0].rstrip().rstrip(";").rstrip()
         out.append(f"{body}\n      {routes[name]} ;")
         spliced += 1
     else:
