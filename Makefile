@@ -210,7 +210,7 @@ signoff-timing:
 ECO_SRC        := build/eco/src
 ECO_PATCHES    := eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
 
-.PHONY: eco-src eco-synth eco eco-compare signoff-eco-run signoff-north-eco-run signoff-eco
+.PHONY: eco-src eco-synth eco eco-compare signoff-eco-run signoff-north-eco-run signoff-eco eco-ci eco-ci-equiv
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -223,8 +223,10 @@ $(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.s
 
 # Synthesis of the patched RTL, which the equivalence check of the patched
 # layouts takes as its reference
-eco-synth: eco-src
-	$(MAKE) -f tools/flow.mk flow-synth FLOW_OUT=build/eco SYNTH_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" FLOW_THREADS=$(BASE_THREADS)
+# The SRAM views are the frozen flow's, made once by this make.
+eco-synth: eco-src flow-views
+	$(MAKE) -f tools/flow.mk flow-synth FLOW_OUT=build/eco SYNTH_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" \
+	  FLOW_THREADS=$(BASE_THREADS) -o $(SRAM_LEF) -o $(SRAM_LIB)
 
 # Both revisions' patched layouts, from their finished release 1.2 layouts.
 # The edit list is written from the base layout and committed; make checks
@@ -270,15 +272,17 @@ signoff-eco: eco
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: signoff-ci flow-check equiv flow-early eco-ci
+ci: signoff-ci flow-check equiv flow-early eco-ci eco-ci-equiv
 
 # Release 1.3 in continuous integration: the patched copies' lock, design,
 # bench, mutants and coverage checks, and the logical edit list applied to
 # the placed netlist, with clock pins on their branch's net before the tree
 # and scan pins in the stitched chains, proved equal to the synthesis of the
 # patched RTL by the sign-off command's equivalence check
-eco-ci: eco-synth flow-check
+eco-ci: eco-src
 	signoff run signoff/romansh_pdp_eco.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_eco
+
+eco-ci-equiv: eco-synth flow-check
 	$(MAKE) -f tools/eco.mk eco-ci-netlist
 	signoff run signoff/romansh_pdp_eco.toml -D layout=build/eco/ci/1_edit.def -j $(JOBS) --only equiv \
 	  --out $(SIGNOFF_OUT)/ci_eco_equiv
