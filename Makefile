@@ -22,11 +22,13 @@ help:
 	@echo "              and release 1.3's checks of the patched copies and its edit list"
 	@echo "eco           release 1.3: the patched layouts of both revisions from release 1.2's"
 	@echo "signoff-eco   release 1.3: the patched layouts, their checks and sign-off runs"
+	@echo "eco-reach     release 1.3: reach of the standing drivers that the change taps,"
+	@echo "              after make signoff"
 	@echo "bench         every testbench run in Verilator, then in the simulator"
 	@echo "units         unit tests of the lane and the three unit groups, in both"
 	@echo "lane-trial    the lane synthesized and timed alone"
 	@echo "signoff       full rebuild of both revisions to GDS, the pin comparison and the"
-	@echo "              whole sign-off run of each"
+	@echo "              whole sign-off run of each, then signoff-eco"
 	@echo "north         the north revision from the base's stitched placement to GDS"
 	@echo "pins          north revision pins against the base's"
 	@echo "pin-tables    pin tables of both revisions for the integration notes"
@@ -210,7 +212,7 @@ signoff-timing:
 ECO_SRC        := build/eco/src
 ECO_PATCHES    := eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
 
-.PHONY: eco-src eco-synth eco eco-compare signoff-eco-run signoff-north-eco-run signoff-eco eco-ci eco-ci-equiv
+.PHONY: eco-src eco-synth eco eco-compare eco-reach signoff-eco-run signoff-north-eco-run signoff-eco eco-ci eco-ci-equiv
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -232,7 +234,7 @@ eco-synth: eco-src flow-views
 # The edit list is written from the base layout and committed; make checks
 # that the committed list is the one that the base gives.
 eco: eco-synth
-	$(PYTHON) eco/make_edits.py build/flow/base/final.def build/eco/edits.txt
+	$(PYTHON) eco/make_edits.py build/flow/base/final.def build/flow/base/scan_chains.txt build/eco/edits.txt
 	diff eco/edits.txt build/eco/edits.txt
 	status=0; \
 	$(MAKE) -f tools/eco.mk eco-final eco-masks FLOW_THREADS=$(BASE_THREADS) & base=$$!; \
@@ -246,6 +248,15 @@ eco: eco-synth
 eco-compare:
 	$(PYTHON) flow/eco_compare.py build/eco/base/resolved.txt build/eco/base/final.v \
 	  build/eco/north/resolved.txt build/eco/north/final.v
+
+# Reach of the standing drivers that the change taps, at the slow corner,
+# against the slew target: release 1.2's and the patched base layout with the
+# parasitics of their sign-off runs (run record of release 1.3, section 5.1)
+eco-reach:
+	$(PYTHON) runs/probes/eco_reach.py build/flow/base/final.def build/eco/base/final.def \
+	  build/eco/base/resolved.txt $(SIGNOFF_OUT)/romansh_pdp/parasitics/ss_100C_1v60.spef \
+	  $(SIGNOFF_OUT)/romansh_pdp_eco/parasitics/ss_100C_1v60.spef $(SLOW_LIB) 0.675 > build/eco/base/reach.txt
+	cat build/eco/base/reach.txt
 
 signoff-eco-run:
 	status=0; \
