@@ -460,7 +460,7 @@ raised, are given in the following table with their failing cases.
      - low
      - The release notes name every release by its commit, and a tag is only
        an addition.
-     - release notes, section 6
+     - release notes, section 8
    * - 35
      - The outline is held by release 1.0's pins, and the gated registers no
        longer need hold multiplexers, so the placed cell area falls by about
@@ -667,3 +667,157 @@ raised, are given in the following table with their failing cases.
      - macro tie check of S25's north layout (fails) and of N42 (passes),
        faults check of S25 (fails) and S28 (run record "Hold padding and
        the north floorplan check", section 5)
+
+7 Release 1.3
+=============
+
+Release 1.3 is a functional change in the metal masks alone. Its changes,
+and the findings that its layouts, checks and testbench raised, are given in
+the following table. The testbench changes are listed against the locked
+testbench, which stays as it is; they stand in ``eco/tb.patch``.
+
+.. list-table:: Findings of release 1.3
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 52
+     - When one printhead die fails, the press must print on with the other
+       three, and the failed die must receive no dots while the drive block
+       sees the same fire sequence. Release 1.2 has no way to do it.
+     - high
+     - BLANK in bit 24 of DIE0 to DIE3, copied at the job start; the read
+       pipeline's blank flag is set for the die and its late lines set no
+       UNDERRUN (interface description, section 7.6; RTL patch in
+       ``eco/rtl.patch``).
+     - overrun run's BLANK jobs: each die alone, dies 1 and 3, all four,
+       compared word by word with the job without BLANK; broken copies
+       blank_not_applied, underrun_not_masked, blank_at_once, blank_slower
+   * - 53
+     - Software cannot tell a metal revision from the base by reading the
+       block.
+     - medium
+     - METAL_REV in bits 1:0 of ID, each bit from a tie cell in the layout
+       (integration notes, section 8.1).
+     - registers run (METAL_REV alone and in the whole ID), broken copies
+       metal_rev_wrong, metal_rev_high
+   * - 54
+     - Only the spare reset flip-flop of group west_0 lies within 150 um of a
+       shadow register, so four reset flip-flops for BLANK's shadow copy
+       lengthen clock leaves.
+     - medium
+     - The shadow copy of BLANK has no reset: the fire sequencer reads it
+       only during a job, which loads it first. It stands in plain spare
+       scan flip-flops, two to a group.
+     - equiv and rtl checks of S29 and S30, four-state reset check,
+       reset_print and reset_fabric runs
+   * - 55
+     - An edit list that cleared each die's line_data where the blank
+       flag's logic reads it also cleared the ring read of a blanked die,
+       because synthesis shares that logic between the flag and
+       ``read_valid`` (M3).
+     - high
+     - The blank of the current die is formed beside the flag's logic from
+       its one-hot die selects and set at the flag's input.
+     - equivalence of the placed netlist with M3's list (names the
+       difference), C2 on M7's list (passes)
+   * - 56
+     - The router's antenna cure added diodes and load gates to the changed
+       nets, which a change in the metal masks cannot have.
+     - high
+     - The change's route cures antennas with metal bridges alone, and the
+       stage fails if the cell count changes.
+     - route stage of M1 to M7; frozen check (no cell added) of S29 and S30
+   * - 57
+     - In the north revision, routed on met1 to met3, the changed nets kept 3
+       spacing markers and 16 antenna violations; routed whole, one changed
+       net shorted a held net's wire at a pin (M6).
+     - medium
+     - The north revision's changed nets also take met4; nets that only gain
+       pins keep their wiring, and the router adds the branches (M7).
+     - route stage of M7 for both revisions
+   * - 58
+     - The equivalence checker gave no answer within its budget on the
+       placed netlist with the edit list, with free registers and with both
+       resets named.
+     - medium
+     - Continuous integration judges the placed netlist with the edit list
+       by the sign-off command's equiv check against the patched synthesis.
+     - C2 (``eco-ci``); the tool notes, section 8
+   * - 59
+     - At the slow corner 159 pins of the base's changed nets and 151 of the
+       north's exceed the 0.75 ns slew limit (worst 2.716 and 3.05 ns), and
+       8 and 13 nets their capacitance limit; 25 and 31 clock pins of the
+       new flip-flops' leaves exceed the 150 ps clock slew limit. Four of the
+       change's taps are single-strength drivers 137 to 175 um from the
+       nearest spare, beyond the load that meets 0.675 ns with any spare of
+       release 1.2's grid.
+     - high
+     - None yet: another mapping of the taps, buffers from free spares on
+       the long branches and BLANK flip-flops beside their clock leaves, or
+       spares beside the fire sequencer's UNDERRUN logic, a change of the
+       base layers. Listed open.
+     - electrical and clocks checks of S29 and S30 (fail); ``make
+       eco-reach`` (run record "Release 1.3: BLANK and METAL_REV in the
+       metal masks", section 5.1)
+   * - 60
+     - In the north revision hrdata[1] misses the setup target (-0.214 ns
+       in the flow, M7; -0.002 ns in sign-off, S30), where the spares chosen
+       in the base lie farther from the north revision's register file; the
+       scan input of ``u_cfg_cdc.cfg_ramp[21]`` misses hold by 0.002 ns.
+     - high
+     - None yet. Listed open.
+     - slack and goals checks of S30 (fail)
+   * - 61
+     - Mutant 30 (the overrun drops the held strobe instead of the new one)
+       survived, since the scoreboard took any skipped strobe.
+     - medium
+     - The testbench checks the skip order of section 7.4 in every run.
+     - mutants check of S29 (caught); broken copies mutant30_hold_new,
+       two_held
+   * - 62
+     - Mutant 11 (the map wait state passes through the launch state)
+       survived, since the interface description gave no bound on a map
+       access cut by ``prst_n``.
+     - low
+     - The bound that the design gives is stated, the fourth ``hclk`` edge
+       after the assertion, and tested. The mutant ends on the fourth edge
+       and survives, with that reason.
+     - reset_print run, broken copy map_cut_late
+   * - 63
+     - Mutants 16 and 20 make a line count as complete one or two cycles
+       early. Its words are still written before they are read.
+     - low
+     - None: only an exact lower bound on completion, the corner turn's
+       internal schedule, would catch them, and no user needs it. Listed
+       with that reason.
+     - mutants check of S29 (survivors 16 and 20)
+   * - 64
+     - Testbench changes against the locked copy: the ID checks of the
+       registers, reset_print and reset_fabric runs expect 0x50440101; the
+       DIE readback checks include bit 24. No check is removed or loosened.
+     - low
+     - The model's ID value and DIE mask carry the change.
+     - bench check of S29 and S30
+   * - 65
+     - The floorplan check counted every spare flip-flop on a chain as a
+       fault, so a used spare could not join a chain.
+     - low
+     - A spare whose clock pin is on a tie counts as a spare, and a used one
+       as a scan flip-flop of its domain. Release 1.2's layouts are
+       unchanged (their digests match).
+     - floorplan check of the patched layouts (``make -f tools/eco.mk
+       eco-checks``)
+   * - 66
+     - ``make eco`` called the edit generator without the chain listing,
+       so the change could not be rebuilt by make from a clean checkout.
+     - medium
+     - The call passes the base's chain listing; ``make eco`` writes an
+       edit list equal to the committed one and repeats M7's layouts byte
+       for byte.
+     - ``make eco`` on the working tree (run record "Release 1.3: BLANK and
+       METAL_REV in the metal masks", section 3)

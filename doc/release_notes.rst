@@ -10,7 +10,7 @@ ROMANSH-PDP release notes
 1 Contents
 ==========
 
-A release is named by its commit (section 7). Release 1.2 holds
+A release is named by its commit (section 8). Release 1.2 holds
 ``romansh_pdp``, the print-data path of one ink plane, in two revisions on one
 frozen netlist with spare cells: ``base`` (die 2,644.54 x 1,664.64 um) and
 ``north`` (die 2,644.54 x 1,580.32 um, a north strip of 84.32 um ceded). The
@@ -59,10 +59,38 @@ the specification as release runs (S27 and S28). Both revisions of release
 release runs, the clean-clone rebuild and its wall time are recorded in the
 run records of each release.
 
-4 Release 1.2
+4 Release 1.3, not released
+===========================
+
+Release 1.3 is a late functional change in the metal masks alone, on release
+1.2's base layers: BLANK in bit 24 of DIE0 to DIE3 keeps a failed printhead
+die from firing while the fire sequence stays as it is, and METAL_REV in
+bits 1:0 of ID reads 1 (interface description, sections 4.1 and 7.6). The
+frozen RTL, model, testbench and scripts stay as they are; the change is the
+patches in ``eco/`` and a scripted stage on each revision's release 1.2
+layout, which ``make eco`` builds in ``build/eco`` (run record "Release 1.3:
+BLANK and METAL_REV in the metal masks").
+
+The patched copies pass the bench, the mutants (27 of 30 and 18 of 20) and
+coverage (99.47% of lines, 97.92% of branches). Both patched layouts keep
+every cell in place and route only the change's nets, and the base layout
+passes frozen, equivalence, slack and the other logic and timing checks.
+Neither revision is signed off: both miss the slew and capacitance limits
+on long wires from the spares (worst 2.716 ns in the base and 3.05 ns in the
+north revision at the slow corner), and the clock slew limit where a new
+flip-flop joins a clock leaf from afar (181.7 and 281.9 ps), and the north
+revision misses the setup target on hrdata[1] and hold on one scan input by
+0.002 ns. The sign-off runs S29 and S30 give the figures. Four of the
+change's taps are single-strength drivers 137 to 175 um from the nearest
+spare, which no spare of release 1.2's grid can join within the slew
+target, so the release needs another mapping of those taps or spares beside
+the fire sequencer's UNDERRUN logic, a change of the base layers. Until
+then, release 1.2 stays the release of both revisions.
+
+5 Release 1.2
 =============
 
-4.1 Changes
+5.1 Changes
 -----------
 
 Release 1.2 is a new base layer of both revisions, built for tapeout, on an
@@ -104,7 +132,7 @@ Its changes and their reasons are given in the following table.
                                           the macro tie check failed (release run S25)
    ====================================== ==========================================================
 
-4.2 Figures
+5.2 Figures
 -----------
 
 The main figures of releases 1.1 and 1.2 are given in the following table,
@@ -130,7 +158,7 @@ from the release runs S19 and S20 (1.1) and S27 and S28 (1.2).
    Verdict                        PASS           PASS           PASS           PASS
    ============================== ============== ============== ============== ==============
 
-4.3 Known limits
+5.3 Known limits
 ----------------
 
 The limits and open items of release 1.2 are given in the following table.
@@ -164,10 +192,10 @@ The limits and open items of release 1.2 are given in the following table.
    North strip                            both revisions ship until the chip floorplan is decided
    ====================================== ==========================================================
 
-5 Release 1.1
+6 Release 1.1
 =============
 
-5.1 Changes
+6.1 Changes
 -----------
 
 Release 1.1 recovers workload power, because the chip carries four copies of
@@ -203,7 +231,7 @@ The function at the ports is that of release 1.0. The testbench, the model
 and the interface description are unchanged, and the twelve runs pass with
 629 cycles a line on the workload.
 
-5.2 Figures
+6.2 Figures
 -----------
 
 The main figures of both releases are given in the following table, from the
@@ -225,7 +253,7 @@ release runs S13 and S14 (1.0) and S19 and S20 (1.1).
    DRC, LVS                       0, clean       0, clean       0, clean       0, clean
    ============================== ============== ============== ============== ==============
 
-5.3 Known limits
+6.3 Known limits
 ----------------
 
 The limits and open items of release 1.1 are given in the following table.
@@ -255,7 +283,7 @@ The limits and open items of release 1.1 are given in the following table.
    North strip                            both revisions ship until the chip floorplan is decided
    ====================================== ==========================================================
 
-6 Release 1.0
+7 Release 1.0
 =============
 
 The limits and open items of release 1.0 are given in the following table.
@@ -283,7 +311,7 @@ The limits and open items of release 1.0 are given in the following table.
    North strip                            both revisions ship until the chip floorplan is decided
    ====================================== ==========================================================
 
-7 Releases
+8 Releases
 ==========
 
 A release is named by the commit that it is built from. A tag on that commit
@@ -304,6 +332,9 @@ the commit stays. The releases are given in the following table.
                                   to sign-off, fire sequencer beside its pins, pin moves against
                                   1.1, north hold repair without padding, tied SRAM pins kept on
                                   their tie cells; ``base`` and ``north`` signed off
+   1.3     none        n/a        BLANK and METAL_REV in the metal masks alone on release 1.2's
+                                  base layers (``3c29eca``), both revisions; not signed off
+                                  (S29 and S30 on ``a9cf92f``), so not released
    ======= =========== ========== ================================================================
 
 Commits d9befb5 and 1605535 were release 1.2's first and second release

@@ -134,6 +134,19 @@ used, and the record gives the details.
    S26R   cb5ebc5   record, north     +0.389   0.00     +0.025  9,694     n/a   42,647    698,656   Hold padding and the north floorplan check
    S27    3c29eca   release, PASS     +0.400   0.00     +0.087  4,301     0     42,647    712,366   Hold padding and the north floorplan check
    S28    3c29eca   north, release    +0.389   0.00     +0.025  9,694     0     42,647    698,656   Hold padding and the north floorplan check
+   M1     f97c109   north change      -9.130   -125.65  -0.977  n/a       n/a   30 spares n/a       Release 1.3: BLANK and METAL_REV in the metal masks
+   M2     f97c109   base change       -2.666   -2.67    +0.067  n/a       n/a   36 spares n/a       Release 1.3: BLANK and METAL_REV in the metal masks
+   M2     f97c109   north change      -3.503   -3.50    +0.026  n/a       n/a   36 spares n/a       Release 1.3: BLANK and METAL_REV in the metal masks
+   M4     f97c109   base change       -0.291   -0.29    +0.068  n/a       n/a   42 spares n/a       Release 1.3: BLANK and METAL_REV in the metal masks
+   M4     f97c109   north change      -0.774   -0.96    +0.017  n/a       n/a   42 spares n/a       Release 1.3: BLANK and METAL_REV in the metal masks
+   M5     f97c109   base change       -0.905   -0.91    +0.066  n/a       n/a   44 spares n/a       Release 1.3: BLANK and METAL_REV in the metal masks
+   M5     f97c109   north change      -1.006   -8.22    +0.024  n/a       n/a   44 spares n/a       Release 1.3: BLANK and METAL_REV in the metal masks
+   M6     f97c109   base change       +0.342   0.00     +0.068  n/a       0     47 spares n/a       Release 1.3: BLANK and METAL_REV in the metal masks
+   M7     cff34c2   base change       +0.342   0.00     +0.068  n/a       0     47 spares n/a       Release 1.3: BLANK and METAL_REV in the metal masks
+   M7     cff34c2   north change      -0.214   -0.21    +0.019  n/a       0     47 spares n/a       Release 1.3: BLANK and METAL_REV in the metal masks
+   C2     a9cf92f   CI, edit list     n/a      n/a      n/a     n/a       n/a   47 spares n/a       Release 1.3: BLANK and METAL_REV in the metal masks
+   S29    a9cf92f   ECO record, FAIL  +0.394   0.00     +0.067  n/a       0     42,912    712,366   Release 1.3: BLANK and METAL_REV in the metal masks
+   S30    a9cf92f   north ECO, FAIL   -0.002   n/a      -0.002  n/a       0     42,912    698,656   Release 1.3: BLANK and METAL_REV in the metal masks
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell
@@ -227,3 +240,17 @@ sign-off's). N42 ran the ECO and finish stages again on S25's routed
 databases with the ECO's tie fix; the base's layout came out byte-identical.
 S26R renewed the north rows on N42's layout, and S27 and S28 are the release
 runs of commit 3c29eca, the release commit of release 1.2.
+
+M1 to M7 are the layouts of release 1.3's metal-only change on release 1.2's
+layouts, each from the frozen flow's finished database of its revision.
+Their figures are the flow's own timing of the patched layout, setup at the
+slow corner and hold at the fast one, with sign-off's parasitics for M1's
+north revision alone; the cell column gives the spares used. M1 to M6 ran in
+the working tree on top of f97c109 before the change's scripts were
+committed, each with the edit list that its record row gives, and M3's list
+was dropped on its equivalence check without timing. M6's north route left a
+short and is not timed. C2 is continuous integration's check of M7's edit
+list on the placed netlist. S29 and S30 are the sign-off runs of M7 with the
+change's configurations; neither passes (run record "Release 1.3: BLANK and
+METAL_REV in the metal masks", section 5).
+

@@ -15,7 +15,7 @@ release 1.1's netlist, adds 40 groups of spare cells for metal-only changes,
 calibrates the flow's extraction to sign-off's, moves the fire sequencer's
 output registers next to the fire pins, repairs the north revision's hold
 without padding ends that meet the margin, and keeps tied SRAM pins on their
-tie cells in the ECO (release notes, section 4). A clean clone of the release
+tie cells in the ECO (release notes, section 5). A clean clone of the release
 commit rebuilt both revisions with `make signoff SIGNOFF_FLAGS=--release` in
 85 min 46 s and then ran `make handoff` (run H7, passed). Both revisions are signed
 off (release runs S27 and S28, SIGNOFF PASS). Commits d9befb5 and 1605535
@@ -23,10 +23,15 @@ were earlier release commits of release 1.2 whose north revisions failed, on
 the floorplan check (S22) and on the macro tie check (S25); their base
 layouts equal the release's byte for byte. Later commits hold the report
 excerpts, the documents, the run records and two probe scripts. Releases are
-named by commit in the release notes, section 7; release 1.1 is commit
+named by commit in the release notes, section 8; release 1.1 is commit
 46c548b and release 1.0 commit e19fcd2. The picture shows the routed `base`
 layout of release 1.2, made by `make picture`, which also draws
 `doc/layout_north.png` (S28).
+
+Release 1.3, a functional change in the metal masks alone on release 1.2's
+base layers (BLANK for a failed printhead die, METAL_REV in the ID
+register), is built and checked but not signed off, so release 1.2 stays the
+release of both revisions. Its state is given below.
 
 ## Targets and results
 
@@ -57,6 +62,64 @@ an estimate.
 | Throughput | at most 640 cycles a line | 629 | 629 | 629 | 629 |
 | Size | at most 74,000 cells | 42,647 cells | 42,647 synthesized, 600 spare and 160 tie cells added | same netlist | same netlist as base |
 | Verification | coverage and mutants no lower than 1.1 (99.46% lines, 97.92% branches, 26 of 30 and 18 of 20) | as required | 99.46%, 97.92%, 26 of 30, 18 of 20 | same | same RTL and testbench |
+
+## Release 1.3
+
+Release 1.3 adds BLANK in bit 24 of DIE0 to DIE3 and METAL_REV in bits 1:0 of
+ID (interface description, sections 4.1 and 7.6). The frozen RTL, model,
+testbench and scripts stay as they are: the change is the patches in `eco/`,
+which `make eco-src` applies to copies in `build/eco/src`, and a scripted
+stage on each revision's release 1.2 layout, which `make eco` runs after
+checking the rebuilt layouts against their recorded digests. The logical
+edit list, `eco/edits.txt`, is written from the base layout by
+`eco/make_edits.py` and applied to both revisions. The following table gives
+release 1.2 and the patched layouts of run M7 side by side, with sign-off
+figures from S27 and S28 (release 1.2) and S29 and S30 (release 1.3, commit
+a9cf92f; `make eco` on later commits repeats its layouts byte for byte).
+
+| Figure | Target | base 1.2 | base 1.3 | north 1.2 | north 1.3 |
+|---|---|---|---|---|---|
+| Verdict | SIGNOFF PASS | PASS (S27) | FAIL: clocks, electrical (S29) | PASS (S28) | FAIL: slack, clocks, electrical, goals (S30) |
+| Print clock, setup | at least +0.264 ns | +0.400 ns | +0.394 ns | +0.389 ns | -0.002 ns at `hrdata[1]`, open; registers +0.389 ns |
+| Hold, all modes | at least 0 at slow and fast corners | +0.369 ns slow, +0.087 ns fast | +0.369 ns slow, +0.067 ns fast | +0.268 ns slow, +0.025 ns fast | +0.109 ns slow, -0.001 ns fast and -0.002 ns typical, open |
+| Worst slew | at most 0.675 ns | 0.663 ns | 2.716 ns, 159 pins over 0.75 ns, open | 0.658 ns | 3.05 ns, 151 pins over 0.75 ns, open |
+| Capacitance | Liberty's limits | met | 8 nets over, open | met | 13 nets over, open |
+| Clock pin slew | at most 150 ps at the typical corner | met | 181.7 ps, 25 pins over, open | met | 281.9 ps, 31 pins over, open |
+| Workload power | at most 130.6 mW base, 129.5 mW north | 118.9 mW | 119.0 mW | 119.6 mW | 119.7 mW |
+| Static IR drop | 3% per rail | 0.42% | 0.42% | 0.44% | 0.44% |
+| DRC and LVS | kit's deck, no violation | 0, clean | 0, clean | 0, clean | 0, clean |
+| Cells added, removed, resized, moved | none | n/a | 0, 0, 0, 0 | n/a | 0, 0, 0, 0 |
+| Base layers, pins, pin order, outline, met5 | unchanged from 1.2 | n/a | unchanged (frozen check) | n/a | unchanged (frozen check) |
+| Spares used | spares only | 0 of 600 | 47 in 7 groups, 553 left | 0 of 600 | the same 47 cells |
+| Nets rerouted | the change's nets and their ties | n/a | 116 | n/a | 113 |
+| Masks changed | metal and via masks, met5 unchanged | n/a | 9: li1, mcon, met1, via, met2, via2, met3, via3, met4 | n/a | the same 9 |
+| Verification | no lower than 1.2 | 99.46%, 97.92%, 26 of 30, 18 of 20 | 99.47%, 97.92%, 27 of 30, 18 of 20 | same | same |
+| Throughput | at most 640 cycles a line | 629 | 629 | 629 | 629 |
+
+Closed for release 1.3: the patched copies' bench, mutants (27 of 30 and 18
+of 20, mutant 30 caught by the skip-order check) and coverage; no cell
+added, removed, resized or moved in either revision (frozen check: base
+layers, pins, pin order, outline and met5); equivalence of both patched
+layouts with the synthesis of the patched RTL and their RTL check; the
+crossing of BLANK into the print domain; both revisions' logical edits
+compared equal; the edit list on the placed netlist proved equal in
+continuous integration by the sign-off command's equiv check.
+
+Open for release 1.3, and why (run record "Release 1.3: BLANK and METAL_REV
+in the metal masks", section 5.1), each a row of `tb/pending`: the slew and
+capacitance limits on the changed nets (worst 2.716 ns in the base and
+3.05 ns in the north revision at the slow corner, against 0.675 ns), the
+clock slew limit at the new flip-flops' leaves (181.7 and 281.9 ps against
+150 ps), and in the north revision setup on `hrdata[1]` and hold on one
+scan input (-0.002 ns each in sign-off). Four of the change's taps are
+single-strength drivers 137 to 175 um from the nearest spare, which no
+spare of release 1.2's grid can join within the slew target (`make
+eco-reach`). Closing the release needs another mapping of those taps, which
+was not tried, or spares beside the fire sequencer's UNDERRUN logic, a
+change of the base layers. The hand-off views of the patched layouts, the
+release runs of the four configurations and the clean-clone rebuild of
+release 1.3 are not made, and the equivalence checker gave no answer on the
+patched placed netlist (tool notes, section 8).
 
 ## Closed and open
 
@@ -104,10 +167,10 @@ Open, and left as they are:
 - Worst slew is 0.658 ns in the north revision and 0.663 ns in the base,
   both under 0.675 ns; the worst clock net of the base still reads 32%
   heavier in sign-off than in the flow.
-- Mutants: 26 of 30 over all modules and 18 of 20 in control logic, as in
-  release 1.1. The fire sequencer's survivor drops the held strobe instead of
-  the new one on an overrun, which the overrun run's scoreboard accepts; its
-  better test waits for the release that unlocks the testbench.
+- Mutants of the frozen design: 26 of 30 over all modules and 18 of 20 in
+  control logic, as in release 1.1. The fire sequencer's survivor (drops the
+  held strobe instead of the new one on an overrun) is caught by release
+  1.3's testbench patch, whose copies reach 27 of 30.
 - The `hresetn` and `prst_n` crossings, which the command lists with their
   reasons but does not verify.
 - The share of the drop limit between block and chip, for which the
@@ -119,16 +182,24 @@ is needed.
 
 ## Running
 
-The test command is `.ci/run`. It runs the sign-off command's lock, design,
-bench, mutants and coverage checks, the flow through legal placement with the
-floorplan and scan check, the equivalence check of the placed netlist against
-the RTL, and the sign-off command's early check on the placed design, in about
-eight minutes.
+The test command is `.ci/run`. It runs the sign-off command's lock, design
+and bench checks on the frozen design and its lock, design, bench, mutants
+and coverage checks on release 1.3's patched copies, the flow through legal
+placement with the floorplan and scan check, the equivalence check of the
+placed netlist against the RTL, the sign-off command's early check on the
+placed design, and release 1.3's edit list applied to the placed netlist and
+judged by the sign-off command's equiv check against the synthesis of the
+patched RTL, in about 14 minutes (13 min 25 s on a9cf92f).
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the ECO
 stage included, side by side, and runs the pin comparison, the project's own
 checks (scan shift, four-state reset, macro ties, floorplan) and the whole
-sign-off command for each (85 min 46 s for release runs S27 and S28).
+sign-off command for each (85 min 46 s for release runs S27 and S28). It
+then builds release 1.3's patched layouts of both revisions (`make eco`,
+which first checks the rebuilt release 1.2 layouts against their digests),
+runs the project's checks on them and the whole sign-off command with the
+configurations `romansh_pdp_eco` and `romansh_pdp_north_eco`; that part was
+run stage by stage (S29 and S30), not from a clean clone.
 `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs, which also
 plant the faults of the project's own checks. `make handoff` builds the
 hand-off views of both revisions and checks them, `make spares` lists the
@@ -161,6 +232,7 @@ versions and the step each one runs, are described in the tool notes ("ROMANSH-P
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
 | `flow/` | floorplan, power grid, scan, placement with the spare cells, reset tree, clock tree, routing, ECO, hand-off, check, spare, pin-move, parasitics and power split scripts, and the north revision's outline cut |
 | `signoff/` | sign-off configurations of both revisions, limits, feed points and report excerpts |
-| `runs/` | run table, run records and the recorded sign-off figures |
+| `runs/` | run table, run records, the recorded sign-off figures and probe scripts |
+| `eco/` | release 1.3's patches of the RTL, model and testbench, its logical edit list with its generator, and release 1.2's layout digests |
 | `doc/` | plan, interface description, design review, integration notes, pin and spare tables, release notes |
 | `tools/` | tool-specific make includes, synthesis script, the router's own settings and notes |
