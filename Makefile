@@ -22,6 +22,7 @@ help:
 	@echo "              and release 1.3's checks of the patched copies and its edit list"
 	@echo "eco           release 1.3: the patched layouts of both revisions from release 1.2's"
 	@echo "signoff-eco   release 1.3: the patched layouts, their checks and sign-off runs"
+	@echo "eco-picture   release 1.3: pictures of the change on both patched layouts"
 	@echo "eco-reach     release 1.3: reach of the standing drivers that the change taps,"
 	@echo "              after make signoff"
 	@echo "bench         every testbench run in Verilator, then in the simulator"
@@ -182,6 +183,13 @@ picture: $(FLOW_OUT)/final.png build/flow/north/final.png
 build/flow/north/final.png:
 	$(MAKE) north
 
+# Pictures of release 1.3's change on both revisions' patched layouts
+eco-picture:
+	for variant in base north; do \
+	  $(PYTHON) flow/eco_picture.py build/eco/$$variant/final.def build/eco/$$variant/changed_nets.txt \
+	    $(SRAM_LEF) doc/eco_$$variant.png || exit 1; \
+	done
+
 # Power tables of the last sign-off runs of both revisions, by kind and unit
 POWER_RUNS := build/signoff/romansh_pdp build/signoff/romansh_pdp_north
 
@@ -212,7 +220,7 @@ signoff-timing:
 ECO_SRC        := build/eco/src
 ECO_PATCHES    := eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
 
-.PHONY: eco-src eco-synth eco eco-compare eco-reach signoff-eco-run signoff-north-eco-run signoff-eco eco-ci eco-ci-equiv
+.PHONY: eco-src eco-synth eco eco-compare eco-reach eco-picture signoff-eco-run signoff-north-eco-run signoff-eco eco-ci eco-ci-equiv
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -251,12 +259,17 @@ eco-compare:
 
 # Reach of the standing drivers that the change taps, at the slow corner,
 # against the slew target: release 1.2's and the patched base layout with the
-# parasitics of their sign-off runs (run record of release 1.3, section 5.1)
+# parasitics of their sign-off runs; then the cones of the four taps beyond
+# reach, two cells deep (run record of release 1.3, section 5.1)
 eco-reach:
 	$(PYTHON) runs/probes/eco_reach.py build/flow/base/final.def build/eco/base/final.def \
 	  build/eco/base/resolved.txt $(SIGNOFF_OUT)/romansh_pdp/parasitics/ss_100C_1v60.spef \
 	  $(SIGNOFF_OUT)/romansh_pdp_eco/parasitics/ss_100C_1v60.spef $(SLOW_LIB) 0.675 > build/eco/base/reach.txt
 	cat build/eco/base/reach.txt
+	$(PYTHON) runs/probes/eco_cone.py build/flow/base/final.def 2 _027903_ _027964_ net5839 net5551 \
+	  > build/eco/base/cone.txt
+	$(PYTHON) runs/probes/eco_cone.py build/flow/base/final.def --loads net5551 >> build/eco/base/cone.txt
+	cat build/eco/base/cone.txt
 
 signoff-eco-run:
 	status=0; \
