@@ -268,11 +268,23 @@ buffers from free spares on their long branches; the new flip-flops need
 clock leaves within about 100 um, where only the reset flip-flop of west_0
 lies within 150 um of a register of the hclk branch.
 
-Closing release 1.3 therefore needs either another mapping of the change,
-one that taps logically equal nets with stronger drivers or nearer a spare
-(upstream in the late terms' cones, for instance), which was not tried, or
-spares beside the fire sequencer's UNDERRUN logic and the register file's
-read gates, which is a change of the base layers. Both are left open.
+The same target's second probe, ``runs/probes/eco_cone.py``, walks the
+four taps' cones two cells up in release 1.2's base layout. For the late
+terms of dies 0 and 1 every cell there is a single-strength gate of the
+same cluster, 137 to 184 um from a spare, and the registers that feed them
+(``u_fire_seq.lines_end[0][16]`` and ``[1][16]``, sdfxtp_1) are 167 and 177
+um away; only die 2's cone has a buffer (buf_2) within 92 um. So the UNDERRUN
+mask per die has no tap within reach in these cones. The probe's walk of loads
+(``--loads``) follows hrdata[24] after its gate through an inverter pair to
+a clkinv_4 at (109, 560), whose net runs to a buf_6 at (45, 854) across
+the box that holds group west_2 (101, 699), so a mapping that joins bit 24
+there may be within reach; it was not tried.
+
+Closing release 1.3 therefore needs spares beside the fire sequencer's
+UNDERRUN logic, which is a change of the base layers, or another form of the
+UNDERRUN mask that no probe here has looked for, and for the rest another
+mapping of the taps over the limit with buffers from free spares. These are
+left open.
 
 6 Verification of the patched copies
 ====================================

@@ -96,6 +96,16 @@ a9cf92f; `make eco` on later commits repeats its layouts byte for byte).
 | Verification | no lower than 1.2 | 99.46%, 97.92%, 26 of 30, 18 of 20 | 99.47%, 97.92%, 27 of 30, 18 of 20 | same | same |
 | Throughput | at most 640 cycles a line | 629 | 629 | 629 | 629 |
 
+![release 1.3 on the base layout](doc/eco_base.png)
+
+The picture shows release 1.3's change on the patched base layout of M7,
+made by `make eco-picture`, which also draws `doc/eco_north.png`: SRAMs in
+blue, free spares in grey, the 47 spares used in red, the wiring of the new
+nets in orange and that of the standing nets rerouted or branched in green.
+It lies in the west column, where the register file and the fire
+sequencer's control logic sit between the groups west_0 to west_5, and
+reaches group south_0 below them.
+
 Closed for release 1.3: the patched copies' bench, mutants (27 of 30 and 18
 of 20, mutant 30 caught by the skip-order check) and coverage; no cell
 added, removed, resized or moved in either revision (frozen check: base
@@ -189,7 +199,7 @@ placement with the floorplan and scan check, the equivalence check of the
 placed netlist against the RTL, the sign-off command's early check on the
 placed design, and release 1.3's edit list applied to the placed netlist and
 judged by the sign-off command's equiv check against the synthesis of the
-patched RTL, in about 14 minutes (13 min 25 s on a9cf92f).
+patched RTL, in about 7 minutes (7 min 3 s on 233bc83).
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the ECO
 stage included, side by side, and runs the pin comparison, the project's own
