@@ -211,6 +211,35 @@ fails on setup alone. In both revisions every other check passes;
 the faults check plants its faults only at a release, and levels does not
 apply.
 
+The paths that the patch touches are listed net by net in
+``runs/release_1_3_paths_base.txt`` and ``runs/release_1_3_paths_north.txt``:
+for each changed net, the worst setup and hold slack at its loads over every
+mode, read by the change's timing stage (``make -f tools/eco.mk
+eco-timing``) with the parasitics of S29 and S30 at the slow and fast
+corners. Their worst figures are given in the following table. For a clock
+leaf the figure is that of the paths that its registers launch; the paths
+that they capture, such as the north revision's hold miss at the scan input
+of ``u_cfg_cdc.cfg_ramp[21]``, are not in the lists. The stage's own worst
+setup of the north revision, -0.103 ns on the same hrdata[1] path, is
+pessimistic against sign-off's -0.002 ns: the port budgets' reference
+register differs between a session with one corner and one with both (run
+record "Hold padding and the north floorplan check", section 3).
+
+.. table:: Paths through the changed nets (S29 and S30 parasitics)
+
+   ========== ============================================ ============================================
+   Revision   Worst setup                                  Worst hold
+   ========== ============================================ ============================================
+   base       +0.998 ns, hrdata[1] (``eco_hrdata_1``,      +0.190 ns, registers on
+              ``net5841``, ``_000833_``)                   ``clknet_leaf_34__000743_``
+   north      -0.103 ns, hrdata[1] (``eco_hrdata_1``,      +0.255 ns, registers on
+              ``u_ahb_regs.data_word[0]``)                 ``clknet_leaf_48__000743_``
+   ========== ============================================ ============================================
+
+Of the 116 changed nets of the base revision 27 carry no timed path (ties,
+scan enables in the function mode and the like), and of the north
+revision's 113, the same kinds.
+
 A partial sign-off run of the base layout of M6 passed frozen (base layers,
 pins, pin order, outline, met5), equiv against the synthesis of the patched
 RTL, rtl against the patched RTL, structure, crossings, placement, antenna,

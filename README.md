@@ -73,14 +73,18 @@ stage on each revision's release 1.2 layout, which `make eco` runs after
 checking the rebuilt layouts against their recorded digests. The logical
 edit list, `eco/edits.txt`, is written from the base layout by
 `eco/make_edits.py` and applied to both revisions. The following table gives
-release 1.2 and the patched layouts of run M7 side by side, with sign-off
+release 1.2 and the patched layouts of run M7 side by side (the paths
+through each changed net stand in `runs/release_1_3_paths_base.txt` and
+`runs/release_1_3_paths_north.txt`), with sign-off
 figures from S27 and S28 (release 1.2) and S29 and S30 (release 1.3, commit
-a9cf92f; `make eco` on later commits repeats its layouts byte for byte).
+a9cf92f, whose layouts `make eco` on the later commits leaves byte for byte
+as they are).
 
 | Figure | Target | base 1.2 | base 1.3 | north 1.2 | north 1.3 |
 |---|---|---|---|---|---|
 | Verdict | SIGNOFF PASS | PASS (S27) | FAIL: clocks, electrical (S29) | PASS (S28) | FAIL: slack, clocks, electrical, goals (S30) |
 | Print clock, setup | at least +0.264 ns | +0.400 ns | +0.394 ns | +0.389 ns | -0.002 ns at `hrdata[1]`, open; registers +0.389 ns |
+| Paths through the changed nets | as setup and hold | n/a | setup +0.998 ns, hold +0.190 ns | n/a | setup -0.103 ns in the change's timing stage (sign-off -0.002 ns), hold +0.255 ns |
 | Hold, all modes | at least 0 at slow and fast corners | +0.369 ns slow, +0.087 ns fast | +0.369 ns slow, +0.067 ns fast | +0.268 ns slow, +0.025 ns fast | +0.109 ns slow, -0.001 ns fast and -0.002 ns typical, open |
 | Worst slew | at most 0.675 ns | 0.663 ns | 2.716 ns, 159 pins over 0.75 ns, open | 0.658 ns | 3.05 ns, 151 pins over 0.75 ns, open |
 | Capacitance | Liberty's limits | met | 8 nets over, open | met | 13 nets over, open |
