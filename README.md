@@ -213,7 +213,9 @@ then builds release 1.3's patched layouts of both revisions (`make eco`,
 which first checks the rebuilt release 1.2 layouts against their digests),
 runs the project's checks on them and the whole sign-off command with the
 configurations `romansh_pdp_eco` and `romansh_pdp_north_eco`; that part was
-run stage by stage (S29 and S30), not from a clean clone.
+run stage by stage (S29 and S30), not from a clean clone. After it, `make
+eco-reach` gives the reach of the standing drivers that the change taps,
+and `make eco-picture` draws the change on both patched layouts.
 `SIGNOFF_FLAGS=--release` makes both sign-off runs release runs, which also
 plant the faults of the project's own checks. `make handoff` builds the
 hand-off views of both revisions and checks them, `make spares` lists the
