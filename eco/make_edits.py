@@ -3,8 +3,12 @@
 # make_edits.py : logical edit list of release 1.3 from the base layout
 # ============================================================================
 
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import def_read  # noqa: E402
 
 if len(sys.argv) != 4:
     sys.exit("usage: make_edits.py BASE.def SCAN_CHAINS.txt OUT.txt")
@@ -158,24 +162,13 @@ for die in range(4):
 # Base layout
 # ----------------------------------------------------------------------------
 
-with open(source) as file:
-    text = file.read()
-match = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
-if not match:
-    sys.exit(f"make_edits: no COMPONENTS in {source}")
+text = def_read.read_text(source)
 places = {}
 masters = {}
-for entry in match.group(1).split(";"):
-    fields = entry.split()
-    if not fields:
-        continue
-    if fields[0] != "-":
-        sys.exit(f"make_edits: unparsed component '{entry.strip()[:80]}'")
-    name, master = fields[1], fields[2]
+for name, (master, place) in def_read.components(text, source, "make_edits").items():
     masters[name] = master
-    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
     if place:
-        places[name] = (int(place.group(1)), int(place.group(2)))
+        places[name] = place
 
 SPARE = re.compile(r"^spare_([a-z0-9]+)_([0-9]+)_([a-z0-9]+)([0-9])$")
 free = {}
@@ -200,23 +193,15 @@ def place_of(instance):
     return places[instance]
 
 
-# Driver of each net and the net of each pin, from the NETS section
-OUTPUTS = {"X", "Y", "Q", "Q_N", "HI", "LO", "GCLK"}
+# Driver of each net and the cells on it, from the NETS section
 drivers = {}
 members = {}
-net_text = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
-if not net_text:
-    sys.exit(f"make_edits: no NETS in {source}")
-for entry in re.split(r"\n(?=    - )", "\n" + net_text.group(1)):
-    found = re.match(r"\s*- (\S+)(.*)", entry, re.S)
-    if not found:
-        continue
-    net = found.group(1)
-    pins = re.findall(r"\( (\S+) (\S+) \)", found.group(2).split("+", 1)[0])
+for net, entry in def_read.net_entries(text, source, "make_edits")[1]:
+    pins = def_read.pins(entry)
     members[net] = [instance for instance, pin in pins if instance != "PIN"]
-    for instance, pin in pins:
-        if pin in OUTPUTS or instance == "PIN":
-            drivers[net] = instance
+    driver = def_read.driver(pins)
+    if driver is not None:
+        drivers[net] = driver
 
 # Chained registers that another register follows
 followed = set()

@@ -11,21 +11,10 @@ import sys
 
 import numpy as np
 
+from def_read import lef_sizes
+
 GCELL_UM = 6.9
 PIN_FACE_UM = 20.0
-
-
-def lef_sizes(path):
-    sizes = {}
-    name = None
-    for line in open(path):
-        match = re.match(r"\s*MACRO (\S+)", line)
-        if match:
-            name = match.group(1)
-        match = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-        if match and name:
-            sizes[name] = (float(match.group(1)), float(match.group(2)))
-    return sizes
 
 
 def read_def(path, sizes):

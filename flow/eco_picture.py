@@ -16,84 +16,61 @@ import sys
 
 import numpy as np
 
+import def_read
+
 UM_PER_PIXEL = 2.0
+TOOL = "eco_picture"
 
 if len(sys.argv) != 5:
     sys.exit("usage: eco_picture.py PATCHED.def CHANGED_NETS.txt SRAM_LEF PNG")
 def_path, nets_path, sram_lef, picture = sys.argv[1:]
 
-sizes = {}
-name = None
-with open(sram_lef) as file:
-    for line in file:
-        found = re.match(r"\s*MACRO (\S+)", line)
-        if found:
-            name = found.group(1)
-        found = re.match(r"\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", line)
-        if found and name:
-            sizes[name] = (float(found.group(1)), float(found.group(2)))
+sizes = def_read.lef_sizes(sram_lef)
 if not sizes:
-    sys.exit(f"eco_picture: no macro size in {sram_lef}")
+    sys.exit(f"{TOOL}: no macro size in {sram_lef}")
 
-with open(def_path) as file:
-    text = file.read()
-units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+text = def_read.read_text(def_path)
+units = def_read.units(text, def_path, TOOL)
 die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
-components = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
-nets_text = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
-if not (units and die and components and nets_text):
-    sys.exit(f"eco_picture: {def_path} lacks UNITS, DIEAREA, COMPONENTS or NETS")
-units = int(units.group(1))
+if not die:
+    sys.exit(f"{TOOL}: no DIEAREA in {def_path}")
 width, height = int(die.group(3)) / units, int(die.group(4)) / units
 
 with open(nets_path) as file:
     changed = set(line.strip() for line in file if line.strip())
 if not changed:
-    sys.exit(f"eco_picture: no nets in {nets_path}")
+    sys.exit(f"{TOOL}: no nets in {nets_path}")
 
 macros, spares = [], {}
-for entry in components.group(1).split(";"):
-    fields = entry.split()
-    if not fields:
-        continue
-    place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+for name, (master, place) in def_read.components(text, def_path, TOOL).items():
     if not place:
         continue
-    x, y = int(place.group(1)) / units, int(place.group(2)) / units
-    if fields[2] in sizes:
-        macros.append((x, y, x + sizes[fields[2]][0], y + sizes[fields[2]][1]))
-    elif re.match(r"spare_\w+_\d+_(?!tie)", fields[1]):
-        spares[fields[1]] = (x, y)
+    x, y = place[0] / units, place[1] / units
+    if master in sizes:
+        macros.append((x, y, x + sizes[master][0], y + sizes[master][1]))
+    elif def_read.SPARE.match(name):
+        spares[name] = (x, y)
 if not macros or not spares:
-    sys.exit(f"eco_picture: no SRAM or no spare cell in {def_path}")
+    sys.exit(f"{TOOL}: no SRAM or no spare cell in {def_path}")
 
 # Segments of the changed nets, and the spares on them
 segments = []
 used = set()
 found_nets = set()
-for entry in re.split(r"\n(?=    - )", "\n" + nets_text.group(1)):
-    found = re.match(r"\s*- (\S+)(.*)", entry, re.S)
-    if not found or found.group(1) not in changed:
+for name, entry in def_read.net_entries(text, def_path, TOOL)[1]:
+    if name not in changed:
         continue
-    found_nets.add(found.group(1))
-    new = found.group(1).startswith("eco_")
-    head, _, routes = found.group(2).partition("+")
+    found_nets.add(name)
+    new = name.startswith("eco_")
     # Every gate of the change drives a new net, so a spare on a new net is used
-    for instance, _ in re.findall(r"\( (\S+) (\S+) \)", head):
+    for instance, _ in def_read.pins(entry):
         if instance in spares and new:
             used.add(instance)
-    for path in re.split(r"\n\s*(?:\+ ROUTED|NEW)\s+", found.group(2))[1:]:
-        previous = None
-        for px, py in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", path):
-            if previous:
-                px = previous[0] if px == "*" else px
-                py = previous[1] if py == "*" else py
-                segments.append((int(previous[0]) / units, int(previous[1]) / units,
-                                 int(px) / units, int(py) / units, new))
-            previous = (px, py)
+    for (x1, y1), (x2, y2) in def_read.segments(entry):
+        segments.append((x1 / units, y1 / units, x2 / units, y2 / units, new))
 missing = changed - found_nets
 if missing:
-    sys.exit(f"eco_picture: changed nets not in {def_path}: {', '.join(sorted(missing)[:5])}")
+    sys.exit(f"{TOOL}: changed nets not in {def_path}: {', '.join(sorted(missing)[:5])}")
 
 columns, rows = int(width / UM_PER_PIXEL) + 1, int(height / UM_PER_PIXEL) + 1
 image = np.full((rows, columns, 3), 255, dtype=np.uint8)
@@ -125,4 +102,4 @@ with open(ppm, "wb") as out:
     out.write(image[::-1].tobytes())
 subprocess.run(["convert", ppm, "-colors", "64", "-strip", picture], check=True)
 subprocess.run(["rm", "-f", ppm], check=True)
-print(f"eco_picture: {len(found_nets)} nets, {len(segments)} segments, {len(used)} spares used, {picture}")
+print(f"{TOOL}: {len(found_nets)} nets, {len(segments)} segments, {len(used)} spares used, {picture}")

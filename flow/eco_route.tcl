@@ -27,13 +27,17 @@ global_route -congestion_report_file $eco_out/reports/congestion.rpt -verbose
 
 # Antennas are cured with metal bridges alone, since a metal change adds no
 # diode or load gate.
-detailed_route \
-  -bridge_antennas \
-  -no_timing \
-  -output_drc $eco_out/reports/route_drc.rpt \
-  -or_seed $env(ECO_ROUTE_SEED) \
-  -bottom_routing_layer $bottom \
-  -top_routing_layer $top
+proc route_changed {report} {
+  global env bottom top
+  detailed_route \
+    -bridge_antennas \
+    -no_timing \
+    -output_drc $report \
+    -or_seed $env(ECO_ROUTE_SEED) \
+    -bottom_routing_layer $bottom \
+    -top_routing_layer $top
+}
+route_changed $eco_out/reports/route_drc.rpt
 
 set markers [route_markers]
 set antennas [check_antennas -report_file $eco_out/reports/antenna.txt]
@@ -43,13 +47,7 @@ set antennas [check_antennas -report_file $eco_out/reports/antenna.txt]
 if {$antennas > 0} {
   puts "eco_route: $antennas antenna violations after the route, bridged again"
   repair_antennas $env(DIODE_CELL) -jumper_only
-  detailed_route \
-    -bridge_antennas \
-    -no_timing \
-    -output_drc $eco_out/reports/route_drc_bridged.rpt \
-    -or_seed $env(ECO_ROUTE_SEED) \
-    -bottom_routing_layer $bottom \
-    -top_routing_layer $top
+  route_changed $eco_out/reports/route_drc_bridged.rpt
   set markers [route_markers]
   set antennas [check_antennas -report_file $eco_out/reports/antenna.txt]
 }

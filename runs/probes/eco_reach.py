@@ -17,82 +17,52 @@
 # usage: eco_reach.py START.def PATCHED.def RESOLVED.txt START.spef
 #                     PATCHED.spef SLOW.lib TARGET_NS
 
+import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "flow"))
+import def_read  # noqa: E402
+from parasitics_compare import SpefError, read_spef  # noqa: E402
+
+TOOL = "eco_reach"
 if len(sys.argv) != 8:
     sys.exit("usage: eco_reach.py START.def PATCHED.def RESOLVED.txt START.spef PATCHED.spef SLOW.lib TARGET_NS")
 start_def, patched_def, resolved, start_spef, patched_spef, liberty, target = sys.argv[1:]
 target = float(target)
-OUTPUTS = {"X", "Y", "Q", "Q_N", "HI", "LO", "GCLK"}
 
 
 def unescape(name):
     return name.replace("\\", "")
 
 
-def read_def(path):
-    with open(path) as file:
-        text = file.read()
+def read_layout(path, with_lengths):
+    # Places in microns, masters, each net's driver and, where asked, each
+    # net's routed length in microns, by unescaped names
+    text = def_read.read_text(path)
     places, masters = {}, {}
-    body = re.search(r"^COMPONENTS \d+ ;\n(.*?)^END COMPONENTS", text, re.M | re.S)
-    if not body:
-        sys.exit(f"eco_reach: no COMPONENTS in {path}")
-    for entry in body.group(1).split(";"):
-        fields = entry.split()
-        if not fields:
-            continue
-        name = unescape(fields[1])
-        masters[name] = fields[2]
-        place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
+    for name, (master, place) in def_read.components(text, path, TOOL).items():
+        masters[unescape(name)] = master
         if place:
-            places[name] = (int(place.group(1)) / 1000.0, int(place.group(2)) / 1000.0)
+            places[unescape(name)] = (place[0] / 1000.0, place[1] / 1000.0)
     drivers, lengths = {}, {}
-    body = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
-    if not body:
-        sys.exit(f"eco_reach: no NETS in {path}")
-    for entry in re.split(r"\n(?=    - )", "\n" + body.group(1)):
-        found = re.match(r"\s*- (\S+)(.*)", entry, re.S)
-        if not found:
-            continue
-        for instance, pin in re.findall(r"\( (\S+) (\S+) \)", found.group(2).split("+", 1)[0]):
-            if pin in OUTPUTS or instance == "PIN":
-                drivers[unescape(found.group(1))] = (unescape(instance), pin)
-        # Routed length: the segments of every wire path
-        total = 0
-        for path in re.split(r"\n\s*(?:\+ ROUTED|NEW)\s+", found.group(2))[1:]:
-            previous = None
-            for px, py in re.findall(r"\( (\S+) (\S+)(?: \S+)? \)", path):
-                if previous:
-                    px = previous[0] if px == "*" else px
-                    py = previous[1] if py == "*" else py
-                    total += abs(int(px) - int(previous[0])) + abs(int(py) - int(previous[1]))
-                previous = (px, py)
-        lengths[unescape(found.group(1))] = total / 1000.0
+    for name, entry in def_read.net_entries(text, path, TOOL)[1]:
+        instance = def_read.driver(def_read.pins(entry))
+        if instance is not None:
+            drivers[unescape(name)] = unescape(instance)
+        if with_lengths:
+            lengths[unescape(name)] = sum(abs(x2 - x1) + abs(y2 - y1)
+                                          for (x1, y1), (x2, y2) in def_read.segments(entry)) / 1000.0
     return places, masters, drivers, lengths
 
 
-def read_spef(path):
-    names, caps = {}, {}
-    with open(path) as file:
-        in_map = False
-        for line in file:
-            if line.startswith("*NAME_MAP"):
-                in_map = True
-                continue
-            if in_map:
-                found = re.match(r"(\*\d+) (\S+)", line)
-                if found:
-                    names[found.group(1)] = unescape(found.group(2))
-                    continue
-                if line.strip():
-                    in_map = False
-            if line.startswith("*D_NET"):
-                _, net, cap = line.split()
-                caps[names.get(net, unescape(net))] = float(cap) * 1000.0
-    if not caps:
-        sys.exit(f"eco_reach: no D_NET in {path}")
-    return caps
+def net_capacitance(path):
+    # Each net's total capacitance in fF, by unescaped name
+    try:
+        nets = read_spef(path)
+    except SpefError as error:
+        sys.exit(f"{TOOL}: {error}")
+    return {unescape(name): net.capacitance * 1000.0 for name, net in nets.items()}
 
 
 def transition_table(text, cell):
@@ -100,7 +70,7 @@ def transition_table(text, cell):
     # as (load pF, transition ns) points, for the cell's output pins
     found = re.search(r'cell \("?' + cell + r'"?\)', text)
     if not found:
-        sys.exit(f"eco_reach: no cell {cell} in {liberty}")
+        sys.exit(f"{TOOL}: no cell {cell} in {liberty}")
     end = text.find("\n    cell (", found.end())
     body = text[found.end():end if end > 0 else len(text)]
     rows = []
@@ -110,12 +80,12 @@ def transition_table(text, cell):
             index_2 = re.search(r'index_2\s*\(\s*"([^"]+)"', table.group(1))
             values = re.search(r'values\s*\((.*?)\);', table.group(1), re.S)
             if not (index_1 and index_2 and values):
-                sys.exit(f"eco_reach: unparsed {kind} table of {cell}")
+                sys.exit(f"{TOOL}: unparsed {kind} table of {cell}")
             loads = [float(x) for x in index_2.group(1).split(",")]
             first = re.findall(r'"([^"]+)"', values.group(1))[0]
             rows.append(list(zip(loads, [float(x) for x in first.split(",")])))
     if not rows:
-        sys.exit(f"eco_reach: no transition table of {cell}")
+        sys.exit(f"{TOOL}: no transition table of {cell}")
     return rows
 
 
@@ -131,23 +101,22 @@ def load_at(rows, limit):
     return best
 
 
-start_places, _, start_drivers, _ = read_def(start_def)
-places, masters, drivers, lengths = read_def(patched_def)
-start_caps = read_spef(start_spef)
-caps = read_spef(patched_spef)
+start_places, _, start_drivers, _ = read_layout(start_def, False)
+places, masters, _, lengths = read_layout(patched_def, True)
+start_caps = net_capacitance(start_spef)
+caps = net_capacitance(patched_spef)
 with open(liberty) as file:
     liberty_text = file.read()
-spares = [place for name, place in places.items()
-          if re.match(r"spare_\w+_\d+_(?!tie|low|high)", name)]
+spares = [place for name, place in places.items() if def_read.SPARE.match(name)]
 if not spares:
-    sys.exit(f"eco_reach: no spare cells in {patched_def}")
+    sys.exit(f"{TOOL}: no spare cells in {patched_def}")
 
 # Capacitance of a micron of the change's own wiring: the median over the new
 # nets of their extracted capacitance over their routed length
 per_um = sorted(caps[net] / lengths[net] for net in lengths
                 if net.startswith("eco_") and lengths[net] > 50 and net in caps)
 if not per_um:
-    sys.exit(f"eco_reach: no routed new nets in {patched_def}")
+    sys.exit(f"{TOOL}: no routed new nets in {patched_def}")
 per_um = per_um[len(per_um) // 2]
 
 nets = []
@@ -162,7 +131,7 @@ with open(resolved) as file:
         elif kind == "drives":
             nets.append((spare + "/" + pin, "drive"))
 if not nets:
-    sys.exit(f"eco_reach: no standing nets in {resolved}")
+    sys.exit(f"{TOOL}: no standing nets in {resolved}")
 
 print(f"# load for {target:.3f} ns at the slow corner's least input transition; capacitance in fF;")
 print(f"# least = release 1.2's load and the shortest branch at {per_um:.3f} fF/um (median of the new nets)")
@@ -175,8 +144,8 @@ for net, kind in nets:
         continue
     seen.add(net)
     if net not in start_drivers or net not in caps or net not in start_caps:
-        sys.exit(f"eco_reach: net {net} not found in both layouts and extractions")
-    instance, pin = start_drivers[net]
+        sys.exit(f"{TOOL}: net {net} not found in both layouts and extractions")
+    instance = start_drivers[net]
     if instance == "PIN":
         continue
     master = masters[instance].replace("sky130_fd_sc_hd__", "")
@@ -184,7 +153,7 @@ for net, kind in nets:
     reach = min(abs(x - sx) + abs(y - sy) for sx, sy in spares)
     limit = load_at(transition_table(liberty_text, masters[instance]), target)
     if limit is None:
-        sys.exit(f"eco_reach: no transition table of {masters[instance]} reaches {target} ns")
+        sys.exit(f"{TOOL}: no transition table of {masters[instance]} reaches {target} ns")
     limit *= 1000.0
     least = start_caps[net] + per_um * reach
     verdict = "under limit" if caps[net] <= limit else ("beyond reach" if least > limit else "over limit")
