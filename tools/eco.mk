@@ -70,7 +70,7 @@ $(ECO_OUT)/1_edit.odb $(ECO_CI_OUT)/1_edit.odb: FORCE
 
 eco-route: $(ECO_OUT)/2_route.def
 
-$(ECO_OUT)/2_route.def: $(ECO_OUT)/1_edit.odb flow/eco_held.py flow/eco_route.tcl flow/eco_splice.py $(ECO_SETTINGS)
+$(ECO_OUT)/2_route.def: $(ECO_OUT)/1_edit.odb flow/eco_held.py flow/eco_route.tcl flow/eco_splice.py flow/def_read.py $(ECO_SETTINGS)
 	$(call eco_run,2_route,$(PYTHON) flow/eco_held.py $(ECO_OUT)/1_edit.def $(ECO_OUT)/changed_nets.txt $(TECH_LEF) $(ECO_OUT)/scratch.def \
 	  && env ECO_OUT=$(ECO_OUT) ECO_LAYERS=$(ECO_LAYERS) $(LAYPNR) -exit flow/eco_route.tcl \
 	  && $(PYTHON) flow/eco_splice.py $(ECO_OUT)/1_edit.def $(ECO_OUT)/scratch_routed.def $(ECO_OUT)/changed_nets.txt $@)
