@@ -14,22 +14,16 @@ include flow/handoff.mk
 
 .PHONY: help ci bench units lane-trial check-lock signoff-ci picture \
         signoff signoff-base signoff-north north pins pin-tables signoff-timing handoff clean \
-        congestion signoff-base-run signoff-north-run power-split spares eco-handoff
+        congestion signoff-base-run signoff-north-run power-split spares
 
 help:
 	@echo "ci            what CI runs: lock, design, bench, mutants and coverage checks, flow"
-	@echo "              through placement, floorplan check, equivalence, early sign-off,"
-	@echo "              and release 1.3's checks of the patched copies and its edit list"
-	@echo "eco           release 1.3: the patched layouts of both revisions from release 1.2's"
-	@echo "signoff-eco   release 1.3: the patched layouts, their checks and sign-off runs"
-	@echo "eco-picture   release 1.3: pictures of the change on both patched layouts"
-	@echo "eco-reach     release 1.3: reach of the standing drivers that the change taps,"
-	@echo "              after make signoff"
+	@echo "              through placement, floorplan check, equivalence, early sign-off"
 	@echo "bench         every testbench run in Verilator, then in the simulator"
 	@echo "units         unit tests of the lane and the three unit groups, in both"
 	@echo "lane-trial    the lane synthesized and timed alone"
 	@echo "signoff       full rebuild of both revisions to GDS, the pin comparison and the"
-	@echo "              whole sign-off run of each, then signoff-eco"
+	@echo "              whole sign-off run of each"
 	@echo "north         the north revision from the base's stitched placement to GDS"
 	@echo "pins          north revision pins against the base's"
 	@echo "pin-tables    pin tables of both revisions for the integration notes"
@@ -69,11 +63,8 @@ lane-trial:
 # Sign-off command
 # ----------------------------------------------------------------------------
 
-# Release 1.3's patched copies ship, so continuous integration gives them the
-# mutants and coverage checks, and the frozen design keeps its lock, design
-# and bench checks (eco-ci below).
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench --out $(SIGNOFF_OUT)/ci
+	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci
 
 # Whole sign-off of both revisions, with the project's own checks. The base
 # is laid out to its stitched placement first, from which both revisions go
@@ -98,7 +89,6 @@ signoff:
 	$(MAKE) signoff-north-run & north=$$!; \
 	wait $$base || status=1; \
 	wait $$north || status=1; \
-	$(MAKE) signoff-eco || status=1; \
 	exit $$status
 
 signoff-base: flow-final $(POWER_SOURCES)
@@ -152,16 +142,6 @@ signoff-north-run:
 handoff: flow-handoff
 	$(MAKE) -f tools/flow.mk FLOW_VARIANT=north flow-handoff
 	$(MAKE) -j 4 handoff-check
-	$(MAKE) eco-handoff
-
-# Views of release 1.3's patched layouts, from their finished databases, with
-# their pins held to release 1.2's
-eco-handoff:
-	$(MAKE) -f tools/flow.mk flow-handoff FLOW_OUT=build/eco/base \
-	  -o build/eco/base/10_finish.odb -o build/eco/base/final.gds
-	$(MAKE) -f tools/flow.mk FLOW_VARIANT=north flow-handoff FLOW_OUT=build/eco/north \
-	  -o build/eco/north/10_finish.odb -o build/eco/north/final.gds
-	$(MAKE) -j 4 handoff-check HANDOFF_ROOT=build/eco PIN_REFERENCE_RELEASE=1.2 PIN_MOVE_RELEASE=1.3
 
 # Supply feed points of the sign-off drop analysis, as the power grid stage
 # finds them, with a header. The committed copy is held to this one by the
@@ -182,13 +162,6 @@ picture: $(FLOW_OUT)/final.png build/flow/north/final.png
 
 build/flow/north/final.png:
 	$(MAKE) north
-
-# Pictures of release 1.3's change on both revisions' patched layouts
-eco-picture:
-	for variant in base north; do \
-	  $(PYTHON) flow/eco_picture.py build/eco/$$variant/final.def build/eco/$$variant/changed_nets.txt \
-	    $(SRAM_LEF) doc/eco_$$variant.png || exit 1; \
-	done
 
 # Power tables of the last sign-off runs of both revisions, by kind and unit
 POWER_RUNS := build/signoff/romansh_pdp build/signoff/romansh_pdp_north
@@ -211,105 +184,10 @@ signoff-timing:
 	signoff run $(SIGNOFF_CONFIG) -j $(JOBS) --only slack,electrical --out $(SIGNOFF_OUT)/timing
 
 # ----------------------------------------------------------------------------
-# Release 1.3: patched copies of the frozen design
-# ----------------------------------------------------------------------------
-
-# The frozen RTL, model and testbench stay as they are. The release's changes
-# are patches in eco/, applied to copies in build/eco/src, whose design
-# description names the copies.
-ECO_SRC        := build/eco/src
-ECO_PATCHES    := eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
-
-.PHONY: eco-src eco-synth eco eco-compare eco-reach eco-picture signoff-eco-run signoff-north-eco-run signoff-eco eco-ci eco-ci-equiv
-
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO_SRC)/design.json: design.json $(ECO_PATCHES) $(wildcard rtl/*.sv model/*.sv tb/*)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	sed -e 's#"\(rtl\|model\|tb\)/#"$(ECO_SRC)/\1/#' design.json > $@
-
-# Synthesis of the patched RTL, which the equivalence check of the patched
-# layouts takes as its reference
-# The SRAM views are the frozen flow's, made once by this make.
-eco-synth: eco-src flow-views
-	$(MAKE) -f tools/flow.mk flow-synth FLOW_OUT=build/eco SYNTH_RTL="$$(ls $(ECO_SRC)/rtl/*.sv | tr '\n' ' ')" \
-	  FLOW_THREADS=$(BASE_THREADS) -o $(SRAM_LEF) -o $(SRAM_LIB)
-
-# Both revisions' patched layouts, from their finished release 1.2 layouts.
-# The edit list is written from the base layout and committed; make checks
-# that the committed list is the one that the base gives.
-eco: eco-synth
-	$(PYTHON) eco/make_edits.py build/flow/base/final.def build/flow/base/scan_chains.txt build/eco/edits.txt
-	diff eco/edits.txt build/eco/edits.txt
-	status=0; \
-	$(MAKE) -f tools/eco.mk eco-final eco-masks FLOW_THREADS=$(BASE_THREADS) & base=$$!; \
-	$(MAKE) -f tools/eco.mk FLOW_VARIANT=north eco-final eco-masks FLOW_THREADS=$(NORTH_THREADS) & north=$$!; \
-	wait $$base || status=1; \
-	wait $$north || status=1; \
-	exit $$status
-	$(MAKE) eco-compare
-
-# The two revisions' logical edits, which must agree
-eco-compare:
-	$(PYTHON) flow/eco_compare.py build/eco/base/resolved.txt build/eco/base/final.v \
-	  build/eco/north/resolved.txt build/eco/north/final.v
-
-# Reach of the standing drivers that the change taps, at the slow corner,
-# against the slew target: release 1.2's and the patched base layout with the
-# parasitics of their sign-off runs; then the cones of the four taps beyond
-# reach, two cells deep (run record of release 1.3, section 5.1)
-eco-reach:
-	$(PYTHON) runs/probes/eco_reach.py build/flow/base/final.def build/eco/base/final.def \
-	  build/eco/base/resolved.txt $(SIGNOFF_OUT)/romansh_pdp/parasitics/ss_100C_1v60.spef \
-	  $(SIGNOFF_OUT)/romansh_pdp_eco/parasitics/ss_100C_1v60.spef $(SLOW_LIB) 0.675 > build/eco/base/reach.txt
-	cat build/eco/base/reach.txt
-	$(PYTHON) runs/probes/eco_cone.py build/flow/base/final.def 2 _027903_ _027964_ net5839 net5551 \
-	  > build/eco/base/cone.txt
-	$(PYTHON) runs/probes/eco_cone.py build/flow/base/final.def --loads net5551 >> build/eco/base/cone.txt
-	cat build/eco/base/cone.txt
-
-signoff-eco-run:
-	status=0; \
-	$(MAKE) -f tools/eco.mk eco-checks || status=1; \
-	signoff run signoff/romansh_pdp_eco.toml -j $(BASE_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/romansh_pdp_eco || status=1; \
-	exit $$status
-
-signoff-north-eco-run:
-	status=0; \
-	PINS_NORTH_DEF=build/eco/north/final.def $(MAKE) pins || status=1; \
-	$(MAKE) -f tools/eco.mk FLOW_VARIANT=north eco-checks || status=1; \
-	signoff run signoff/romansh_pdp_north_eco.toml -j $(NORTH_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/romansh_pdp_north_eco || status=1; \
-	exit $$status
-
-signoff-eco: eco
-	status=0; \
-	$(MAKE) signoff-eco-run & base=$$!; \
-	$(MAKE) signoff-north-eco-run & north=$$!; \
-	wait $$base || status=1; \
-	wait $$north || status=1; \
-	exit $$status
-
-# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: signoff-ci flow-check equiv flow-early eco-ci eco-ci-equiv
-
-# Release 1.3 in continuous integration: the patched copies' lock, design,
-# bench, mutants and coverage checks, and the logical edit list applied to
-# the placed netlist, with clock pins on their branch's net before the tree
-# and scan pins in the stitched chains, proved equal to the synthesis of the
-# patched RTL by the sign-off command's equivalence check
-eco-ci: eco-src
-	signoff run signoff/romansh_pdp_eco.toml -j $(JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_eco
-
-eco-ci-equiv: eco-synth flow-check
-	$(MAKE) -f tools/eco.mk eco-ci-netlist
-	signoff run signoff/romansh_pdp_eco.toml -D layout=build/eco/ci/1_edit.def -j $(JOBS) --only equiv \
-	  --out $(SIGNOFF_OUT)/ci_eco_equiv
+ci: signoff-ci flow-check equiv flow-early
 
 clean:
 	rm -rf build/*

@@ -49,6 +49,7 @@ module pdp_ahb_regs (
   output logic [31:0]  reg_offset,
   output logic [23:0]  reg_start_addr,
   output logic [5:0]   reg_rot_step,
+  output logic [3:0]   reg_blank,
   output logic [191:0] reg_ramp
 );
 
@@ -70,7 +71,8 @@ module pdp_ahb_regs (
   localparam logic [8:0]  WORD_RAMP0_LO    = 9'h010;
   localparam logic [8:0]  WORD_RAMP2_HI    = 9'h015;
 
-  localparam logic [31:0] ID_VALUE         = 32'h5044_0100;
+  localparam logic [1:0]  METAL_REV        = 2'd1;
+  localparam logic [31:0] ID_VALUE         = {24'h5044_01, 6'd0, METAL_REV};
   localparam logic [15:0] WEIGHTS_RESET    = 16'h1537;
   localparam logic [7:0]  THRESHOLD_RESET  = 8'h80;
   localparam logic [7:0]  DITHER_RESET     = 8'h0F;
@@ -219,6 +221,7 @@ module pdp_ahb_regs (
   logic [1:0]  die_stagger    [4];
   logic [7:0]  die_offset     [4];
   logic [5:0]  die_start_addr [4];
+  logic        die_blank      [4];
   logic [31:0] ramp_word      [6];
 
   logic        write_ctrl;
@@ -277,16 +280,19 @@ module pdp_ahb_regs (
         die_stagger[die]    <= '0;
         die_offset[die]     <= '0;
         die_start_addr[die] <= '0;
+        die_blank[die]      <= 1'b0;
       end else if (write_commit & (data_word == {1'b0, WORD_DIE0} + 10'(die))) begin
         die_stagger[die]    <= hwdata[1:0];
         die_offset[die]     <= hwdata[15:8];
         die_start_addr[die] <= clamp_address(hwdata[21:16]);
+        die_blank[die]      <= hwdata[24];
       end
     end
 
     assign reg_stagger[2*die+1:2*die]    = die_stagger[die];
     assign reg_offset[8*die+7:8*die]     = die_offset[die];
     assign reg_start_addr[6*die+5:6*die] = die_start_addr[die];
+    assign reg_blank[die]                = die_blank[die];
   end
 
   // Ramp masks, low words reset to all ones
@@ -371,6 +377,7 @@ module pdp_ahb_regs (
             register_value[1:0]   = die_stagger[die];
             register_value[15:8]  = die_offset[die];
             register_value[21:16] = die_start_addr[die];
+            register_value[24]    = die_blank[die];
           end
         end
         for (int word = 0; word < 6; word++) begin

@@ -37,6 +37,7 @@ module pdp_cfg_cdc (
   input  logic [31:0]  reg_offset,
   input  logic [23:0]  reg_start_addr,
   input  logic [5:0]   reg_rot_step,
+  input  logic [3:0]   reg_blank,
   input  logic [191:0] reg_ramp,
 
   // Print side job configuration
@@ -52,6 +53,7 @@ module pdp_cfg_cdc (
   output logic [31:0]  cfg_offset,
   output logic [23:0]  cfg_start_addr,
   output logic [5:0]   cfg_rot_step,
+  output logic [3:0]   cfg_blank,
   output logic [191:0] cfg_ramp,
 
   // Print side status
@@ -313,6 +315,12 @@ module pdp_cfg_cdc (
       cfg_rot_step    <= reg_rot_step;
       cfg_ramp        <= reg_ramp;
     end
+  end
+
+  // BLANK is read only during a job, which loads it first, so its shadow
+  // needs no reset.
+  always_ff @(posedge shadow_clk) begin
+    cfg_blank <= reg_blank;
   end
 
   assign cfg_lines[2:0] = 3'b000;

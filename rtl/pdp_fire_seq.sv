@@ -13,6 +13,7 @@ module pdp_fire_seq (
   input  logic [31:0]   cfg_offset,
   input  logic [23:0]   cfg_start_addr,
   input  logic [5:0]    cfg_rot_step,
+  input  logic [3:0]    cfg_blank,
 
   input  logic          line_start,
 
@@ -324,7 +325,7 @@ module pdp_fire_seq (
         case (sequence_state)
           SEQUENCE_SNAP: begin
             sequence_state <= SEQUENCE_WAIT;
-            ev_underrun    <= |snap_late;
+            ev_underrun    <= |(snap_late & ~cfg_blank);
           end
           SEQUENCE_WAIT: begin
             if (timer >= offset[current_die]) begin
@@ -435,7 +436,9 @@ module pdp_fire_seq (
   // ==========================================================================
 
   // Words of a blank or late line skip the read and come out as zeros, in
-  // the same slot of the read pipeline.
+  // the same slot of the read pipeline. A line of a die under BLANK reads
+  // the ring as usual and its words are cleared after the read, so that the
+  // ring's reads and writes keep their timing.
   logic         stage_valid   [4];
   logic         stage_blank   [4];
   logic [1:0]   stage_die     [4];
@@ -465,7 +468,7 @@ module pdp_fire_seq (
   end
 
   always_ff @(posedge clk) begin
-    stage_blank[0]   <= !line_data[current_die];
+    stage_blank[0]   <= !line_data[current_die] || cfg_blank[current_die];
     stage_die[0]     <= current_die;
     stage_address[0] <= word_address;
     stage_sol[0]     <= (word_count == 6'd0);

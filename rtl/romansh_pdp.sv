@@ -87,6 +87,7 @@ module romansh_pdp (
   logic [31:0]  cfg_offset;
   logic [23:0]  cfg_start_addr;
   logic [5:0]   cfg_rot_step;
+  logic [3:0]   cfg_blank;
   logic [191:0] cfg_ramp;
 
   logic         job_busy;
@@ -261,6 +262,7 @@ module romansh_pdp (
   logic [31:0]  reg_offset;
   logic [23:0]  reg_start_addr;
   logic [5:0]   reg_rot_step;
+  logic [3:0]   reg_blank;
   logic [191:0] reg_ramp;
 
   pdp_ahb_regs u_ahb_regs (
@@ -302,6 +304,7 @@ module romansh_pdp (
     .reg_offset          (reg_offset),
     .reg_start_addr      (reg_start_addr),
     .reg_rot_step        (reg_rot_step),
+    .reg_blank           (reg_blank),
     .reg_ramp            (reg_ramp)
   );
 
@@ -338,6 +341,7 @@ module romansh_pdp (
     .reg_offset          (reg_offset),
     .reg_start_addr      (reg_start_addr),
     .reg_rot_step        (reg_rot_step),
+    .reg_blank           (reg_blank),
     .reg_ramp            (reg_ramp),
     .job_start           (job_start),
     .cfg_lines           (cfg_lines),
@@ -351,6 +355,7 @@ module romansh_pdp (
     .cfg_offset          (cfg_offset),
     .cfg_start_addr      (cfg_start_addr),
     .cfg_rot_step        (cfg_rot_step),
+    .cfg_blank           (cfg_blank),
     .cfg_ramp            (cfg_ramp),
     .job_busy            (job_busy),
     .ev_done             (ev_done),
@@ -644,6 +649,7 @@ module romansh_pdp (
     .cfg_offset     (cfg_offset),
     .cfg_start_addr (cfg_start_addr),
     .cfg_rot_step   (cfg_rot_step),
+    .cfg_blank      (cfg_blank),
     .line_start     (line_start),
     .fire_data      (fire_data),
     .fire_die       (fire_die),
