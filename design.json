@@ -67,7 +67,8 @@
       "+test=batch_rate",
       "+test=registers",
       "+test=backpressure",
-      "+test=config_edges"
+      "+test=config_edges",
+      "+test=ring_release"
     ]
   },
   "spec": "doc/interface.rst",

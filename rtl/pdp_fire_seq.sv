@@ -86,7 +86,6 @@ module pdp_fire_seq (
   logic [1:0]   stagger      [DIES];
   logic [7:0]   offset       [DIES];
   logic [5:0]   start_address [DIES];
-  logic [1:0]   stagger_max;
   logic [16:0]  strobe_limit;
   logic [1:0]   die_order    [DIES];
   logic [16:0]  lines_end    [DIES];
@@ -109,7 +108,6 @@ module pdp_fire_seq (
         largest = stagger[die];
       end
     end
-    stagger_max  <= largest;
     strobe_limit <= 17'(cfg_lines) + 17'(largest);
 
     // Line k - S of die d lies in the job for k below N + S, and its batch
@@ -154,6 +152,7 @@ module pdp_fire_seq (
   logic [4:0]   held_place;
   logic [5:0]   held_address   [DIES];
 
+  logic [15:0]  first_unsent;
   logic         strobe_done;
   logic         take_new;
   logic         take_held;
@@ -189,8 +188,6 @@ module pdp_fire_seq (
         rotate_address[die] <= '0;
       end
     end else begin
-      logic [16:0] strobes_done;
-
       line_start_sample   <= line_start;
       line_start_previous <= line_start_sample;
       ev_done             <= job_end;
@@ -243,9 +240,7 @@ module pdp_fire_seq (
         held <= 1'b0;
       end
 
-      // Lines every die has finished, for the ring
-      strobes_done = active ? active_strobe : strobe_count;
-      lines_sent   <= (strobes_done > 17'(stagger_max)) ? 16'(strobes_done - 17'(stagger_max)) : 16'd0;
+      lines_sent <= first_unsent;
     end
   end
 
@@ -292,6 +287,40 @@ module pdp_fire_seq (
   logic             issue;
   logic             line_done;
   logic             fifo_pop;
+
+  // Lines sent by every die, for the ring
+  // Each die's first line not yet sent or skipped comes from the active
+  // strobe until that die's line of it has gone out, then from the held
+  // strobe, then from the next strobe to come. Skipped strobes lie between
+  // the held one and the next, and lines below 0 take no place, so both
+  // count as sent.
+  logic [DIES-1:0] die_done;
+
+  always_comb begin
+    die_done = '0;
+    for (int rank = 0; rank < DIES; rank++) begin
+      if (2'(rank) < position) begin
+        die_done[die_order[rank]] = 1'b1;
+      end
+    end
+
+    first_unsent = cfg_lines;
+    for (int die = 0; die < DIES; die++) begin
+      logic [16:0] pending;
+      logic [16:0] line;
+      if (active && !die_done[die] && (active_strobe >= 17'(stagger[die]))) begin
+        pending = active_strobe;
+      end else if (held && (held_strobe >= 17'(stagger[die]))) begin
+        pending = held_strobe;
+      end else begin
+        pending = strobe_count;
+      end
+      line = (pending > 17'(stagger[die])) ? (pending - 17'(stagger[die])) : 17'd0;
+      if (line < 17'(first_unsent)) begin
+        first_unsent = line[15:0];
+      end
+    end
+  end
 
   // The first word of a die line, 40 (4 place + die), lies in an even macro
   assign base_macro                 = {base_pair, 1'b0};

@@ -17,6 +17,7 @@ package pdp_tb_pkg;
   localparam int     PACE_MARGIN     = 420;
   localparam longint WATCHDOG_CYCLES = 400000;
   localparam int     SKIP_MARGIN     = 4;
+  localparam int     RELEASE_BOUND   = 8;
 
   localparam int     STROBE_OFF      = 0;
   localparam int     STROBE_PERIODIC = 1;
@@ -25,6 +26,7 @@ package pdp_tb_pkg;
   localparam int     READY_ALWAYS    = 0;
   localparam int     READY_RANDOM    = 1;
   localparam int     READY_WINDOW    = 2;
+  localparam int     READY_STOP_LINE = 3;
 
   typedef struct {
     logic [31:0] data;
@@ -249,6 +251,9 @@ package pdp_tb_pkg;
     int        ready_permille  = 1000;
     longint    ready_low_from  = 0;
     longint    ready_low_to    = 0;
+    int        ready_stop_strobe = 0;
+    int        ready_stop_slot   = 0;
+    longint    ready_stop_at     = -1;
 
     bit          fire_valid_prev = 1'b0;
     bit          fire_ready_prev = 1'b0;
@@ -276,6 +281,7 @@ package pdp_tb_pkg;
     int         sb_first_blank = -1;
     int         sb_lines       = 0;
     int         sb_lines_freed = 0;
+    int         sb_die_next [DIES];
     bit         sb_done        = 1'b0;
     fire_word_t sb_expect [LINE_WORDS];
     int         sb_acted [$];
@@ -340,6 +346,13 @@ package pdp_tb_pkg;
       case (ready_mode)
         READY_RANDOM: next_fire_ready = (random_range(rng_fire, 0, 999) < ready_permille);
         READY_WINDOW: next_fire_ready = !((pcycle + 1 >= ready_low_from) && (pcycle + 1 < ready_low_to));
+        READY_STOP_LINE: begin
+          if (ready_stop_at < 0 && (sb_strobe > ready_stop_strobe
+                                    || (sb_strobe == ready_stop_strobe && sb_slot >= ready_stop_slot))) begin
+            ready_stop_at = pcycle;
+          end
+          next_fire_ready = (ready_stop_at < 0) || (pcycle + 1 >= ready_low_to);
+        end
         default:      next_fire_ready = 1'b1;
       endcase
     endfunction
@@ -591,6 +604,24 @@ package pdp_tb_pkg;
     // Scoreboard
     // ==========================================================================
 
+    // Ring places: a line's place is free once every die has sent or
+    // skipped it; lines below 0 take none
+    function void line_sent(int die, int line);
+      int first;
+      if (line + 1 > sb_die_next[die]) begin
+        sb_die_next[die] = line + 1;
+      end
+      first = sb_die_next[0];
+      for (int d = 1; d < DIES; d++) begin
+        if (sb_die_next[d] < first) begin
+          first = sb_die_next[d];
+        end
+      end
+      if (first > sb_lines_freed) begin
+        sb_lines_freed = first;
+      end
+    endfunction
+
     function bit first_word_fits(fire_word_t expected, logic [31:0] data, int die, int addr);
       if (expected.die != die || expected.addr != addr) begin
         return 1'b0;
@@ -650,6 +681,9 @@ package pdp_tb_pkg;
               fail($sformatf("strobe %0d skipped though no strobe was held", k));
             end
             note($sformatf("strobe %0d skipped", k));
+            for (int d = 0; d < DIES; d++) begin
+              line_sent(d, k - sb_job.model.cfg.stagger[d]);
+            end
           end
           sb_skipped += found;
           sb_strobe  += found;
@@ -796,6 +830,7 @@ package pdp_tb_pkg;
       end
 
       scoreboard_line_end();
+      line_sent(die, sb_expect[sb_slot * ADDRESSES].line);
       sb_word = 0;
       sb_slot++;
       if (sb_slot < DIES) begin
@@ -806,9 +841,6 @@ package pdp_tb_pkg;
       sb_prev_first = sb_group_first;
       sb_acted.push_back(sb_strobe);
       sb_end.push_back(pcycle);
-      if (sb_strobe - max_stagger(sb_job.model.cfg) + 1 > sb_lines_freed) begin
-        sb_lines_freed = sb_strobe - max_stagger(sb_job.model.cfg) + 1;
-      end
       sb_strobe++;
       if (sb_strobe >= sb_total) begin
         sb_active     = 1'b0;
@@ -1092,6 +1124,9 @@ package pdp_tb_pkg;
       sb_first_blank = -1;
       sb_lines       = 0;
       sb_lines_freed = 0;
+      foreach (sb_die_next[d]) begin
+        sb_die_next[d] = 0;
+      end
       sb_done        = 1'b0;
       sb_acted.delete();
       sb_end.delete();
@@ -3111,6 +3146,127 @@ package pdp_tb_pkg;
     // Run selection
     // ==========================================================================
 
+    // ==========================================================================
+    // Test ring_release
+    // ==========================================================================
+
+    // Batch 2 of a 24-line job needs the places of lines 0 to 4 again. Each
+    // case frees the last of them while the fire side is stopped. Batch 2
+    // must then be taken at most RELEASE_BOUND cycles after that place is
+    // free, or 64 cycles after batch 1's last beat if that is later.
+    task release_expect(job_record j, longint freed, string what);
+      longint limit;
+      while (j.batch_last[1] < 0) begin
+        @(posedge vif.pclk);
+      end
+      limit = freed + RELEASE_BOUND;
+      if (j.batch_last[1] + 64 > limit) begin
+        limit = j.batch_last[1] + 64;
+      end
+      while (j.batch_first[2] < 0 && pcycle <= limit + 1) begin
+        @(posedge vif.pclk);
+      end
+      if (j.batch_first[2] < 0 || j.batch_first[2] > limit) begin
+        fail($sformatf("%s: batch 2 not taken by cycle %0d (place free at %0d, batch 1 ended at %0d)",
+                       what, limit, freed, j.batch_last[1]));
+      end
+      note($sformatf("%s: place free at %0d, batch 1 ended at %0d, batch 2 taken at %0d (%0d and %0d cycles after)",
+                     what, freed, j.batch_last[1], j.batch_first[2],
+                     j.batch_first[2] - freed, j.batch_first[2] - j.batch_last[1]));
+    endtask
+
+    task release_die_first(string name, int period, bit overrun);
+      job_record j;
+      longint    last0;
+      config_write(0, 32'd24);
+      config_write(6, die_word(1, 0, 0));
+      for (int d = 1; d < DIES; d++) begin
+        config_write(6 + d, die_word(0, 100, 0));
+      end
+      j = job_new(name, 24);
+      sb_allow_skip = 1'b1;
+      job_arm(j, 1'b1);
+      job_start(j);
+      while (j.batch_last[0] < 0) begin
+        @(posedge vif.pclk);
+      end
+      last0             = j.batch_last[0];
+      ready_stop_strobe = 5;
+      ready_stop_slot   = 1;
+      ready_stop_at     = -1;
+      ready_low_to      = WATCHDOG_CYCLES;
+      ready_mode        = READY_STOP_LINE;
+      while (pcycle < last0 + 449) begin
+        @(posedge vif.pclk);
+      end
+      periodic_start(period, j.model.job_strobes() + 2);
+      while (ready_stop_at < 0) begin
+        @(posedge vif.pclk);
+      end
+      release_expect(j, ready_stop_at, name);
+      ready_mode = READY_ALWAYS;
+      wait_job_words(j, 200000);
+      job_close(j, 1'b0, overrun);
+      sb_allow_skip = 1'b0;
+    endtask
+
+    // Strobe 0 waits for the fire side and strobe 1 is held, so strobes 2
+    // to 8 are skipped, and with STAGGER 3 strobe 7 skips line 4. They come
+    // before or after batch 1's last beat.
+    task release_skipped(string name, bit after_batch);
+      job_record j;
+      longint    last0;
+      longint    first_skip;
+      config_write(0, 32'd24);
+      for (int d = 0; d < DIES; d++) begin
+        config_write(6 + d, die_word(3, 0, 0));
+      end
+      j = job_new(name, 24);
+      sb_allow_skip = 1'b1;
+      job_arm(j, 1'b1);
+      job_start(j);
+      while (j.batch_last[0] < 0) begin
+        @(posedge vif.pclk);
+      end
+      last0          = j.batch_last[0];
+      ready_low_from = last0 + 450;
+      ready_low_to   = WATCHDOG_CYCLES;
+      ready_mode     = READY_WINDOW;
+      strobe_at(last0 + 450);
+      strobe_at(last0 + 500);
+      first_skip = last0 + 530;
+      if (after_batch) begin
+        while (j.batch_last[1] < 0) begin
+          @(posedge vif.pclk);
+        end
+        first_skip = pcycle + 100;
+      end
+      for (int k = 2; k <= 8; k++) begin
+        strobe_at(first_skip + 30 * (k - 2));
+      end
+      pclk_cycles(4);
+      release_expect(j, strobe_times[j.strobe_base + 7], name);
+      ready_mode = READY_ALWAYS;
+      periodic_start(700, j.model.job_strobes() - 9 + 2);
+      wait_job_words(j, 200000);
+      job_close(j, 1'b0, 1'b1);
+      sb_allow_skip = 1'b0;
+    endtask
+
+    task test_ring_release();
+      map_load(0, 0);
+      config_defaults(24);
+      release_skipped("ring_release_skip", 1'b0);
+      release_skipped("ring_release_skip_late", 1'b1);
+
+      // Die 0 goes first with STAGGER 1 and sends line 4 at strobe 5, which
+      // dies 1 to 3 sent at strobe 4, and the fire side stops right after
+      // die 0's last word of it. With strobes 1,100 cycles apart this comes
+      // after batch 1's last beat.
+      release_die_first("ring_release_die", 600, 1'b1);
+      release_die_first("ring_release_die_late", 1100, 1'b0);
+    endtask
+
     task run();
       int seed;
       if (!$value$plusargs("test=%s", test_name)) begin
@@ -3154,6 +3310,7 @@ package pdp_tb_pkg;
         end
         "backpressure":  test_backpressure();
         "config_edges":  test_config_edges();
+        "ring_release":  test_ring_release();
         default:         fail($sformatf("no test named %s", test_name));
       endcase
       pclk_cycles(20);
