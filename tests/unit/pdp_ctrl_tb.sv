@@ -253,7 +253,8 @@ module pdp_ctrl_tb;
   endtask
 
   // Register model
-  localparam int WORDS = 22;
+  localparam int          WORDS    = 22;
+  localparam logic [31:0] ID_VALUE = 32'h5044_0101;
 
   logic [31:0] model      [WORDS];
   logic [31:0] model_mask [WORDS];
@@ -263,7 +264,7 @@ module pdp_ctrl_tb;
       model[word]      = '0;
       model_mask[word] = '0;
     end
-    model[0]       = 32'h5044_0100;
+    model[0]       = ID_VALUE;
     model[5]       = 32'h0000_1537;
     model[6]       = 32'h0000_0F80;
     model[7]       = 32'h0000_ACE1;
@@ -280,7 +281,7 @@ module pdp_ctrl_tb;
     model_mask[8]  = 32'h0000_00FF;
     model_mask[9]  = 32'h0000_003F;
     for (int die = 12; die < 16; die++) begin
-      model_mask[die] = 32'h003F_FF03;
+      model_mask[die] = 32'h013F_FF03;
     end
     for (int word = 16; word < 22; word++) begin
       model_mask[word] = 32'hFFFF_FFFF;
@@ -623,7 +624,7 @@ module pdp_ctrl_tb;
     write_reg(12'h000, 32'h0);
     write_reg(12'h02C, 32'hFFFF_FFFF);
     write_reg(12'h400, 32'hFFFF_FFFF);
-    expect_reg(12'h000, 32'h5044_0100);
+    expect_reg(12'h000, ID_VALUE);
     expect_reg(12'h02C, 32'h0);
     expect_reg(12'h400, 32'h0);
   endtask
@@ -904,7 +905,7 @@ module pdp_ctrl_tb;
     #0.5;
     check(!hreadyout, "hreadyout held low right after hresetn rises");
     bus_access(1'b0, 12'h000, 3'd2, '0, rdata, error);
-    check(!error && rdata == 32'h5044_0100, $sformatf("ID read held over reset release = 0x%08h", rdata));
+    check(!error && rdata == ID_VALUE, $sformatf("ID read held over reset release = 0x%08h", rdata));
     check(last_holds >= 1, $sformatf("address phase held %0d cycles over reset release", last_holds));
 
     // A new map read while the cut one is still served
@@ -957,7 +958,7 @@ module pdp_ctrl_tb;
     hresetn_pin = 1'b1;
     step();
     bus_access(1'b0, 12'h000, 3'd2, '0, rdata, error);
-    check(!error && rdata == 32'h5044_0100, "ID read in the first cycle after power-up");
+    check(!error && rdata == ID_VALUE, "ID read in the first cycle after power-up");
     wait_pready();
 
     test_reset_values();
