@@ -61,6 +61,7 @@
       "+test=gaps",
       "+test=reset_print",
       "+test=reset_fabric",
+      "+test=reset_idle",
       "+test=overrun",
       "+test=job_rules",
       "+test=workload",

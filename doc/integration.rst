@@ -162,7 +162,9 @@ slave (``data_valid``, ``data_write``, ``data_word`` and ``resp_state``) take
 ``hresetn`` directly, without a synchronizer. They leave reset on the first
 rising edge after the release and so keep a transfer whose address phase ends
 on that edge. The register file behind them leaves reset through a two-flop
-synchronizer on the second edge, and ``hreadyout`` is held low until then. The
+synchronizer on the second edge. A transfer taken on the first edge waits in
+its data phase with ``hreadyout`` low until then. Without a taken transfer,
+``hreadyout`` stays high, so an IDLE gets a zero-wait OKAY at any time. The
 constraints take ``hresetn`` as an ``hclk`` input that rises between 0 and
 9.0 ns after the edge, so the recovery and removal of these flip-flops, and of
 both stages of ``u_hrst_sync``, are timed against ``hclk`` at both corners.
@@ -178,11 +180,12 @@ recovery or removal window, breaks this. Each of the four flip-flops, and each
 bit of ``data_word`` and ``resp_state``, can then leave reset on the first or
 on the second edge, independently of the others, or go metastable. The
 register file is not affected, because its synchronizer only moves its release
-by one edge and ``hreadyout`` stays low until it runs. A release too close
-after an edge meets the removal window of that edge instead. The flip-flops
-then leave reset one edge early, which is harmless while the master drives
-IDLE, or go metastable. The outcomes for a transfer whose address phase ends
-on the first edge after the release are given in the following table.
+by one edge and a taken transfer waits with ``hreadyout`` low until it runs.
+A release too close after an edge meets the removal window of that edge
+instead. The flip-flops then leave reset one edge early, which is harmless
+while the master drives IDLE, or go metastable. The outcomes for a transfer
+whose address phase ends on the first edge after the release are given in the
+following table.
 
 .. table:: Outcomes of a late hresetn release
 
@@ -190,8 +193,8 @@ on the first edge after the release are given in the following table.
    Bus interface on the first edge       Outcome
    ===================================== ==================================================
    all four flip-flops still in reset    the transfer is lost: its data phase ends with
-                                         OKAY once the register file runs, a write is
-                                         dropped and a read returns zero
+                                         OKAY on the second edge, a write is dropped and
+                                         a read returns zero
    ``data_valid`` out of reset, some     the access is made on another word, whose index
    bits of ``data_word`` or              has some of the intended bits cleared, or as a
    ``data_write`` still in reset         read: a write can change another register (one to

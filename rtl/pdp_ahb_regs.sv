@@ -192,17 +192,14 @@ module pdp_ahb_regs (
     end
   end
 
-  // Reset hold on hreadyout
-  // The raw pin forces hreadyout high while hresetn is low and pulls it low
-  // at once when hresetn rises, until the synchronized reset releases the
-  // register file two hclk edges later. A transfer taken in that window waits
-  // in its data phase and is done once the registers run. The pin reaches
-  // the port through gates only, a path that needs its own set_max_delay in
-  // the constraints.
-  logic ready_logic;
+  // Reset hold
+  // A transfer that the bus interface takes before the register file leaves
+  // reset waits in its data phase until hrst_n rises. Without a taken
+  // transfer, as in reset or after an IDLE, hreadyout stays high.
+  logic register_hold;
 
-  assign ready_logic = bus_done & !config_stall;
-  assign hreadyout   = !hresetn_pin | (hrst_n & ready_logic);
+  assign register_hold = register_access & !hrst_n;
+  assign hreadyout     = bus_done & !config_stall & !register_hold;
   assign hresp       = (resp_state == RESP_ERROR_FIRST) | (resp_state == RESP_ERROR_SECOND);
 
   // Map launch

@@ -2005,6 +2005,104 @@ package pdp_tb_pkg;
       end
     endtask
 
+    // ==========================================================================
+    // Test reset_idle
+    // ==========================================================================
+
+    // An IDLE with hsel high must get a zero-wait OKAY from this slave, and so
+    // must the data phase of one whose address phase ended in reset. Case A
+    // selects the slave only in the cycle after the last edge in reset, case B
+    // all through the reset. Both are followed by a transfer on the second edge
+    // after the release, when the fabric logic has just left reset.
+    task reset_idle_round(input int round, input bit select_in_reset, input real release_ns);
+      ahb_result_t  result;
+      hclk_sample_t edge_two;
+      logic [31:0]  weights;
+      string        name;
+      string        first_phase;
+
+      name        = $sformatf("case %s, release %.1f ns after the edge", select_in_reset ? "B" : "A", release_ns);
+      first_phase = "with no transfer taken";
+      if (select_in_reset) begin
+        first_phase = "in the data phase of an IDLE";
+      end
+
+      // Reset between edges, select held or not
+      @(vif.hclk_tick);
+      #1;
+      vif.hsel   = select_in_reset;
+      vif.htrans = 2'b00;
+      vif.haddr  = REG_ID;
+      #(3.1);
+      vif.hresetn = 1'b0;
+      repeat (3 + round % 2) begin
+        @(vif.hclk_tick);
+      end
+
+      // Last edge in reset, then IDLE with hsel high and the release
+      #0.5;
+      vif.hsel   = 1'b1;
+      vif.htrans = 2'b00;
+      #(release_ns - 0.5);
+      vif.hresetn  = 1'b1;
+      hrst_release = hcycle;
+      config_shadow_reset();
+
+      // First edge ends the data phase of the IDLE taken in reset
+      @(vif.hclk_tick);
+      if (hs.hreadyout !== 1'b1 || hs.hresp !== 1'b0) begin
+        fail($sformatf("%s: hreadyout %b, hresp %b on the first edge after fabric reset, %s",
+                       name, hs.hreadyout, hs.hresp, first_phase));
+      end
+
+      // Second edge ends the data phase of the IDLE after the release and the
+      // address phase of the transfer
+      weights = 32'h0000_1000 + 32'(round * 16'h0123);
+      fork
+        begin
+          if (round % 2 == 0) begin
+            ahb_transfer(1'b0, REG_ID, 3'd2, 32'h0, result);
+          end else begin
+            ahb_transfer(1'b1, REG_WEIGHTS, 3'd2, weights, result);
+          end
+        end
+        begin
+          @(vif.hclk_tick);
+          edge_two = hs;
+        end
+      join
+      if (edge_two.hreadyout !== 1'b1 || edge_two.hresp !== 1'b0) begin
+        fail($sformatf("%s: hreadyout %b, hresp %b on the second edge after fabric reset, in the data phase of an IDLE",
+                       name, edge_two.hreadyout, edge_two.hresp));
+      end
+      if (result.taken - hrst_release != 2 || result.waits != 0 || result.error) begin
+        fail($sformatf("%s: %s taken on edge %0d after fabric reset with %0d wait states and %s, expected edge 2, no wait and OKAY",
+                       name, access_name(round % 2 == 1), result.taken - hrst_release, result.waits,
+                       response_name(result.error)));
+      end
+      if (round % 2 == 0) begin
+        if (result.data !== ID_VALUE) begin
+          fail($sformatf("%s: ID read on the second edge after fabric reset gave %08h", name, result.data));
+        end
+      end else begin
+        cfg_regs[1] = config_readback(1, weights);
+      end
+      note($sformatf("%s: IDLE data phases end on edges 1 and 2 with no wait, %s taken on edge 2 with %0d wait states",
+                     name, access_name(round % 2 == 1), result.waits));
+
+      wait_pready(20);
+      config_expect_all($sformatf("register after %s", name));
+    endtask
+
+    task test_reset_idle();
+      real release_ns [5];
+
+      release_ns = '{1.0, 3.0, 5.0, 7.0, 9.0};
+      for (int round = 0; round < 10; round++) begin
+        reset_idle_round(round, round >= 5, release_ns[round % 5]);
+      end
+    endtask
+
     // Job end with IRQ_EN set for DONE, UNDERRUN and OVERRUN
     task job_close_irq(job_record j);
       pclk_cycles(300);
@@ -3138,6 +3236,7 @@ package pdp_tb_pkg;
         end
         "reset_print":   test_reset_print();
         "reset_fabric":  test_reset_fabric();
+        "reset_idle":    test_reset_idle();
         "overrun": begin
           test_overrun();
           test_blank_dies();

@@ -903,10 +903,11 @@ module pdp_ctrl_tb;
     // Release with an ID read whose address phase is in the first cycle
     hresetn_pin = 1'b1;
     #0.5;
-    check(!hreadyout, "hreadyout held low right after hresetn rises");
+    check(hreadyout, "hreadyout high right after hresetn rises, no transfer taken");
     bus_access(1'b0, 12'h000, 3'd2, '0, rdata, error);
     check(!error && rdata == ID_VALUE, $sformatf("ID read held over reset release = 0x%08h", rdata));
-    check(last_holds >= 1, $sformatf("address phase held %0d cycles over reset release", last_holds));
+    check(last_holds == 0 && last_waits >= 1,
+          $sformatf("ID read over reset release: address phase held %0d cycles, data phase %0d wait states", last_holds, last_waits));
 
     // A new map read while the cut one is still served
     wait_pready();
