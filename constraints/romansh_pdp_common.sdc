@@ -125,14 +125,6 @@ set_input_delay  {*}$at_hclk -min 0.0      [get_ports hresetn]
 # under the crossing's hold false path.
 set_max_delay $hclk_period -from [get_ports hresetn] -to [get_clocks pclk]
 
-# Reset to slave ready
-# hresetn holds hreadyout through gates. The first transfer after release has
-# its address phase on the first edge and its data phase on the second, so
-# the fabric samples hreadyout no earlier than the second edge after the
-# launching one.
-set_multicycle_path 2 -setup -from [get_ports hresetn] -to [get_ports hreadyout]
-set_multicycle_path 1 -hold  -from [get_ports hresetn] -to [get_ports hreadyout]
-
 # ----------------------------------------------------------------------------
 # Crossings between pclk and hclk
 # ----------------------------------------------------------------------------

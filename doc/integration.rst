@@ -169,11 +169,12 @@ constraints take ``hresetn`` as an ``hclk`` input that rises between 0 and
 9.0 ns after the edge, so the recovery and removal of these flip-flops, and of
 both stages of ``u_hrst_sync``, are timed against ``hclk`` at both corners.
 Its path to the fabric-reset synchronizer on ``pclk`` is bounded to one
-``hclk`` period without a removal check, and its path to ``hreadyout`` has two
-cycles (ROMANSH-PDP plan, section 7.6). These exceptions name only the
-block's ports and clocks, so the hand-off SDC applies them unchanged where
-the chip times the block through its Liberty views, and the chip adds no
-bound of its own on ``hresetn``.
+``hclk`` period without a removal check (ROMANSH-PDP plan, section 7.6). In
+functional operation every path to ``hreadyout`` starts at an ``hclk``
+flip-flop and has one cycle. The exception names only the block's ports and
+clocks, so the hand-off SDC applies it unchanged where the chip times the
+block through its Liberty views, and the chip adds no bound of its own on
+``hresetn``.
 
 A later release, or one that reaches the bus interface flip-flops inside their
 recovery or removal window, breaks this. Each of the four flip-flops, and each

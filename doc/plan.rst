@@ -426,12 +426,14 @@ path, because the synchronizer takes the release. Its two stages are cleared
 together and load a constant 1 into the first stage. A release inside the
 recovery or removal window can leave the first stage unresolved for one cycle,
 and the second stage samples it one cycle later, so the synchronized reset
-leaves on the second or third edge and never glitches. ``hresetn`` holds
-``hreadyout`` through gates, and that path has two cycles. Every exception on
-``hresetn`` names only ports and clocks, so the block's constraints apply
-unchanged around its Liberty views. ``prst_n`` can rise at any time and
-reaches only synchronizers in ``func``, so its paths are bounded to one
-``pclk`` period without a hold check. Section 7.6 lists every exception.
+leaves on the second or third edge and never glitches. ``hreadyout`` needs
+no exception, because ``hresetn`` reaches it in ``func`` only through the
+asynchronous clears of ``hclk`` flip-flops, which static timing does not
+time, and in the test modes through the synchronizer bypass as an ordinary
+one-cycle path. Every exception on ``hresetn`` names only ports and clocks,
+so the block's constraints apply unchanged around its Liberty views.
+``prst_n`` can rise at any time and reaches only synchronizers in ``func``, so
+its paths are bounded to one ``pclk`` period without a hold check. Section 7.6 lists every exception.
 
 7.6 Timing exceptions
 ---------------------
@@ -454,28 +456,17 @@ the base layout of release 1.0. The mode straps are case analysis on
        ``hresetn`` to ``pclk``                                                        ``pclk`` flip-flops that it clears,
                                                                                       past the 12.0 ns crossing bound
                                                                                       (section 7.5)
-   4   ``set_multicycle_path 2 -setup`` and ``1     all          1 / 1 / 1            first data phase after release ends on
-       -hold`` from ``hresetn`` to ``hreadyout``                                      the second edge (proof below)
-   5   ``set_max_delay -ignore_clock_latency``      all          39 / 39 / 39         held data under a synchronized toggle
+   4   ``set_max_delay -ignore_clock_latency``      all          39 / 39 / 39         held data under a synchronized toggle
        12.0 ns, ``pclk`` to ``hclk``                                                  (section 7.5)
-   6   ``set_false_path -hold``, ``pclk`` to        all          39 / 39 / 39         a synchronizer takes every crossing
+   5   ``set_false_path -hold``, ``pclk`` to        all          39 / 39 / 39         a synchronizer takes every crossing
        ``hclk``
-   7   ``set_max_delay -ignore_clock_latency``      all          379 / 392 / 392      held data under a synchronized toggle
+   6   ``set_max_delay -ignore_clock_latency``      all          379 / 392 / 392      held data under a synchronized toggle
        12.0 ns, ``hclk`` to ``pclk``                                                  (section 7.5)
-   8   ``set_false_path -hold``, ``hclk`` to        all          379 / 392 / 392      a synchronizer takes every crossing
+   7   ``set_false_path -hold``, ``hclk`` to        all          379 / 392 / 392      a synchronizer takes every crossing
        ``pclk``
    === ============================================ ============ ==================== ===========================================
 
 Exception 3 bounds a crossing, for the reason given in section 7.5.
-Exception 4 lies inside ``hclk``, and the following proof covers it.
-AHB-Lite samples a slave's ``hreadyout`` only at the end of that slave's data
-phase. A transfer whose address phase is taken on the first ``hclk`` edge
-after ``hresetn`` rises has its data phase end on the second edge at the
-earliest, and no data phase of the slave can end on the first edge, because
-its bus interface flip-flops are held in reset until then. The value on
-``hreadyout`` is therefore first used two edges after the edge that launches
-the release. The testbench's default slave follows this rule (run
-reset_fabric).
 
 In ``func``, the hold false path from ``prst_n`` covers the reset pins of the
 two stages of ``u_prst_sync`` and of the print-reset synchronizer of the
