@@ -253,7 +253,8 @@ module pdp_ctrl_tb;
   endtask
 
   // Register model
-  localparam int WORDS = 22;
+  localparam int          WORDS    = 22;
+  localparam logic [31:0] ID_VALUE = 32'h5044_0101;
 
   logic [31:0] model      [WORDS];
   logic [31:0] model_mask [WORDS];
@@ -263,7 +264,7 @@ module pdp_ctrl_tb;
       model[word]      = '0;
       model_mask[word] = '0;
     end
-    model[0]       = 32'h5044_0101;
+    model[0]       = ID_VALUE;
     model[5]       = 32'h0000_1537;
     model[6]       = 32'h0000_0F80;
     model[7]       = 32'h0000_ACE1;
@@ -623,7 +624,7 @@ module pdp_ctrl_tb;
     write_reg(12'h000, 32'h0);
     write_reg(12'h02C, 32'hFFFF_FFFF);
     write_reg(12'h400, 32'hFFFF_FFFF);
-    expect_reg(12'h000, 32'h5044_0101);
+    expect_reg(12'h000, ID_VALUE);
     expect_reg(12'h02C, 32'h0);
     expect_reg(12'h400, 32'h0);
   endtask
@@ -902,10 +903,11 @@ module pdp_ctrl_tb;
     // Release with an ID read whose address phase is in the first cycle
     hresetn_pin = 1'b1;
     #0.5;
-    check(!hreadyout, "hreadyout held low right after hresetn rises");
+    check(hreadyout, "hreadyout high right after hresetn rises, no transfer taken");
     bus_access(1'b0, 12'h000, 3'd2, '0, rdata, error);
-    check(!error && rdata == 32'h5044_0101, $sformatf("ID read held over reset release = 0x%08h", rdata));
-    check(last_holds >= 1, $sformatf("address phase held %0d cycles over reset release", last_holds));
+    check(!error && rdata == ID_VALUE, $sformatf("ID read held over reset release = 0x%08h", rdata));
+    check(last_holds == 0 && last_waits >= 1,
+          $sformatf("ID read over reset release: address phase held %0d cycles, data phase %0d wait states", last_holds, last_waits));
 
     // A new map read while the cut one is still served
     wait_pready();
@@ -957,7 +959,7 @@ module pdp_ctrl_tb;
     hresetn_pin = 1'b1;
     step();
     bus_access(1'b0, 12'h000, 3'd2, '0, rdata, error);
-    check(!error && rdata == 32'h5044_0101, "ID read in the first cycle after power-up");
+    check(!error && rdata == ID_VALUE, "ID read in the first cycle after power-up");
     wait_pready();
 
     test_reset_values();
