@@ -61,15 +61,13 @@
       "+test=gaps",
       "+test=reset_print",
       "+test=reset_fabric",
-      "+test=reset_idle",
       "+test=overrun",
       "+test=job_rules",
       "+test=workload",
       "+test=batch_rate",
       "+test=registers",
       "+test=backpressure",
-      "+test=config_edges",
-      "+test=ring_release"
+      "+test=config_edges"
     ]
   },
   "spec": "doc/interface.rst",

@@ -3391,8 +3391,10 @@ package pdp_tb_pkg;
           test_batch_pause();
         end
         "reset_print":   test_reset_print();
-        "reset_fabric":  test_reset_fabric();
-        "reset_idle":    test_reset_idle();
+        "reset_fabric": begin
+          test_reset_fabric();
+          test_reset_idle();
+        end
         "overrun": begin
           test_overrun();
           test_blank_dies();
@@ -3402,14 +3404,16 @@ package pdp_tb_pkg;
           test_late_underrun();
         end
         "workload":      test_workload();
-        "batch_rate":    test_batch_rate();
+        "batch_rate": begin
+          test_batch_rate();
+          test_ring_release();
+        end
         "registers": begin
           test_registers();
           test_clear_meets_event();
         end
         "backpressure":  test_backpressure();
         "config_edges":  test_config_edges();
-        "ring_release":  test_ring_release();
         default:         fail($sformatf("no test named %s", test_name));
       endcase
       pclk_cycles(20);
