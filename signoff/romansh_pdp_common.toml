@@ -106,7 +106,7 @@ reason = "toggle requests, acknowledges and events, and the busy and ready level
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ahb_regs.job_lines", "u_ahb_regs.reg_weights", "u_ahb_regs.reg_threshold", "u_ahb_regs.reg_dither_mask", "u_ahb_regs.reg_dither_seed", "u_ahb_regs.reg_weak_gain", "u_ahb_regs.reg_skew_extra", "u_ahb_regs.reg_rot_step", "u_ahb_regs.die_stagger", "u_ahb_regs.die_offset", "u_ahb_regs.die_start_addr", "u_ahb_regs.ramp_word"]
+from   = ["u_ahb_regs.job_lines", "u_ahb_regs.reg_weights", "u_ahb_regs.reg_threshold", "u_ahb_regs.reg_dither_mask", "u_ahb_regs.reg_dither_seed", "u_ahb_regs.reg_weak_gain", "u_ahb_regs.reg_skew_extra", "u_ahb_regs.reg_rot_step", "u_ahb_regs.die_stagger", "u_ahb_regs.die_offset", "u_ahb_regs.die_start_addr", "u_ahb_regs.die_blank", "u_ahb_regs.ramp_word"]
 reason = "configuration held still from the START write until the print side acknowledges, loaded into the shadow registers under the synchronized START toggle"
 
 [[crossing]]
