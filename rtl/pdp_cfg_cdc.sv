@@ -110,8 +110,10 @@ module pdp_cfg_cdc (
   logic        map_ack_sync;
   logic        map_wait;
   logic        busy_sync;
+  logic        job_open;
   logic [2:0]  event_sync;
   logic [2:0]  event_seen;
+  logic [2:0]  event_new;
   logic        map_write_hold;
   logic [8:0]  map_addr_hold;
   logic [31:0] map_wdata_hold;
@@ -162,45 +164,62 @@ module pdp_cfg_cdc (
     );
   end
 
+  // The link reset clears the two ends of a toggle pair at slightly different
+  // instants, so their compare can pulse while it asserts. Every compare is
+  // therefore taken only into a register that the same link reset clears, and
+  // logic outside the link reset sees that register alone.
+
   // Start request
+  // job_open takes over from the pending START when the acknowledge arrives
+  // and holds BUSY until the job's DONE event has been recorded, so DONE is
+  // never seen after BUSY falls, whatever the delays of the two crossings.
   always_ff @(posedge hclk or negedge fabric_link_rst_n) begin
     if (!fabric_link_rst_n) begin
-      start_toggle <= 1'b0;
-    end else if (host_start) begin
-      start_toggle <= !start_toggle;
+      start_toggle       <= 1'b0;
+      host_start_pending <= 1'b0;
+      job_open           <= 1'b0;
+    end else begin
+      if (host_start) begin
+        start_toggle <= !start_toggle;
+      end
+      host_start_pending <= host_start | (host_start_pending & (start_ack_sync != start_toggle));
+      job_open           <= (job_open & !host_done_event) | (host_start_pending & (start_ack_sync == start_toggle));
     end
   end
 
-  assign host_start_pending = start_toggle ^ start_ack_sync;
-  assign host_busy          = busy_sync | host_start_pending;
+  assign host_busy = host_start_pending | job_open | busy_sync;
 
   // Status events
   always_ff @(posedge hclk or negedge fabric_link_rst_n) begin
     if (!fabric_link_rst_n) begin
       event_seen <= '0;
+      event_new  <= '0;
     end else begin
       event_seen <= event_sync;
+      event_new  <= event_sync ^ event_seen;
     end
   end
 
-  assign host_done_event     = event_sync[0] ^ event_seen[0];
-  assign host_underrun_event = event_sync[1] ^ event_seen[1];
-  assign host_overrun_event  = event_sync[2] ^ event_seen[2];
+  assign host_done_event     = event_new[0];
+  assign host_underrun_event = event_new[1];
+  assign host_overrun_event  = event_new[2];
 
   // Map request
   always_ff @(posedge hclk or negedge fabric_link_rst_n) begin
     if (!fabric_link_rst_n) begin
-      map_toggle <= 1'b0;
-      map_wait   <= 1'b0;
-    end else if (host_map_launch) begin
-      map_toggle <= !map_toggle;
-      map_wait   <= 1'b1;
-    end else if (host_map_done) begin
-      map_wait   <= 1'b0;
+      map_toggle    <= 1'b0;
+      map_wait      <= 1'b0;
+      host_map_done <= 1'b0;
+    end else begin
+      if (host_map_launch) begin
+        map_toggle <= !map_toggle;
+        map_wait   <= 1'b1;
+      end else if (map_ack_sync == map_toggle) begin
+        map_wait   <= 1'b0;
+      end
+      host_map_done <= map_wait & (map_ack_sync == map_toggle);
     end
   end
-
-  assign host_map_done = map_wait & (map_ack_sync == map_toggle);
 
   // Map held data, both ways
   always_ff @(posedge hclk or negedge hrst_n) begin
@@ -228,12 +247,16 @@ module pdp_cfg_cdc (
   logic       start_request_sync;
   logic       start_waiting;
   logic       start_accept;
+  logic       start_taken;
+  logic       start_loaded;
   logic [2:0] start_stage;
   logic       map_request_sync;
   logic       map_waiting;
   logic       map_accept;
+  logic       map_taken;
+  logic       map_issue;
   logic       map_live;
-  logic [1:0] busy_tail;
+  logic [2:0] busy_tail;
 
   pdp_sync u_start_request_sync (
     .clk   (pclk),
@@ -250,14 +273,28 @@ module pdp_cfg_cdc (
   );
 
   // Start handover
+  // start_taken opens the shadow clock gate and the shadow loads on the next
+  // edge. job_start follows one edge later from start_loaded, so a fabric
+  // reset that clears the register file before the load also clears
+  // start_loaded in time, and the job does not start.
   assign start_waiting = start_request_sync ^ start_ack_toggle;
-  assign start_accept  = start_waiting & !job_start & (start_stage == 3'b000);
+  assign start_accept  = start_waiting & !start_taken & !start_loaded & !job_start & (start_stage == 3'b000);
+
+  always_ff @(posedge pclk or negedge print_link_rst_n) begin
+    if (!print_link_rst_n) begin
+      start_taken  <= 1'b0;
+      start_loaded <= 1'b0;
+    end else begin
+      start_taken  <= start_accept;
+      start_loaded <= start_taken;
+    end
+  end
 
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       job_start <= 1'b0;
     end else begin
-      job_start <= start_accept;
+      job_start <= start_loaded;
     end
   end
 
@@ -282,7 +319,7 @@ module pdp_cfg_cdc (
 
   pdp_clock_gate u_shadow_clock_gate (
     .clk         (pclk),
-    .enable      (start_accept),
+    .enable      (start_taken),
     .test_enable (scan_en),
     .gclk        (shadow_clk)
   );
@@ -326,16 +363,21 @@ module pdp_cfg_cdc (
   assign cfg_lines[2:0] = 3'b000;
 
   // Busy and ready levels
-  // busy_level falls two cycles after job_busy, so that DONE, which
-  // toggles with or one cycle after the fall of job_busy, is seen first.
+  // busy_level falls seven cycles after job_busy, six after the DONE toggle.
+  // A job whose job_open a fabric reset cleared relies on this lead, which
+  // covers the two crossings' 12.0 ns bound and a synchronizer's extra edge.
   always_ff @(posedge pclk or negedge prst_n) begin
     if (!prst_n) begin
       busy_tail   <= '0;
       busy_level  <= 1'b0;
       print_ready <= 1'b0;
     end else begin
-      busy_tail   <= {busy_tail[0], job_busy};
-      busy_level  <= job_busy | (busy_tail != 2'b00);
+      if (job_busy) begin
+        busy_tail <= 3'd6;
+      end else if (busy_tail != 3'd0) begin
+        busy_tail <= busy_tail - 3'd1;
+      end
+      busy_level  <= job_busy | (busy_tail != 3'd0);
       print_ready <= 1'b1;
     end
   end
@@ -352,7 +394,10 @@ module pdp_cfg_cdc (
   // Map service
   // map_req stays up until the map port acknowledges, even when the fabric
   // is reset meanwhile. map_live marks a request that the fabric still waits
-  // for, and only such a request is acknowledged back.
+  // for, and only such a request is acknowledged back. The held copies are
+  // taken under map_taken and map_req rises one edge later under map_issue,
+  // so a fabric reset that clears the copies before they are taken also
+  // clears map_issue, and no word is written.
   assign map_waiting = map_request_sync ^ map_ack_toggle;
   assign map_accept  = map_waiting & !map_req & !map_live;
 
@@ -360,11 +405,17 @@ module pdp_cfg_cdc (
     if (!print_link_rst_n) begin
       map_live       <= 1'b0;
       map_ack_toggle <= 1'b0;
-    end else if (map_accept) begin
-      map_live       <= 1'b1;
-    end else if (map_ack & map_live) begin
-      map_live       <= 1'b0;
-      map_ack_toggle <= !map_ack_toggle;
+      map_taken      <= 1'b0;
+      map_issue      <= 1'b0;
+    end else begin
+      if (map_accept) begin
+        map_live       <= 1'b1;
+      end else if (map_ack & map_live) begin
+        map_live       <= 1'b0;
+        map_ack_toggle <= !map_ack_toggle;
+      end
+      map_taken <= map_accept;
+      map_issue <= map_taken;
     end
   end
 
@@ -376,11 +427,13 @@ module pdp_cfg_cdc (
       map_wdata      <= '0;
       map_rdata_hold <= '0;
     end else begin
-      if (map_accept) begin
-        map_req   <= 1'b1;
+      if (map_taken) begin
         map_write <= map_write_hold;
         map_addr  <= map_addr_hold;
         map_wdata <= map_wdata_hold;
+      end
+      if (map_issue) begin
+        map_req   <= 1'b1;
       end else if (map_ack) begin
         map_req   <= 1'b0;
       end

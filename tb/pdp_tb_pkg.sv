@@ -1912,7 +1912,7 @@ package pdp_tb_pkg;
       start_pass_fabric_reset();
     endtask
 
-    // START pass cut by hresetn, from inside the START's data phase to two
+    // START pass cut by hresetn, from inside the START's data phase to four
     // edges after it ends. The job either starts, and then runs with the
     // configuration of its START, or does not, and then its port stays
     // closed. The first access after release is on the first edge.
@@ -1926,7 +1926,7 @@ package pdp_tb_pkg;
       int          started;
       int          not_started;
 
-      cut_edge    = '{0, 1, 3};
+      cut_edge    = '{0, 1, 5};
       cut_ns      = '{5.2, 2.9, 7.4};
       started     = 0;
       not_started = 0;

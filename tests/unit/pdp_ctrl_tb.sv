@@ -326,21 +326,29 @@ module pdp_ctrl_tb;
   logic [335:0] shadow;
   logic [335:0] shadow_seen;
   logic [335:0] shadow_expected;
+  logic         shadow_loaded = 1'b0;
   int           job_starts = 0;
 
   assign shadow = {cfg_lines, cfg_weights, cfg_threshold, cfg_dither_mask, cfg_dither_seed, cfg_weak_gain,
                    cfg_skew_extra, cfg_stagger, cfg_offset, cfg_start_addr, cfg_rot_step, cfg_ramp};
 
-  // Shadow changes only at job_start, to the configuration last written
+  // Shadow loads on the edge before job_start, to the configuration last
+  // written, and at no other time
   always @(negedge pclk) begin
     if (!prst_n) begin
-      shadow_seen = shadow;
+      shadow_seen   = shadow;
+      shadow_loaded = 1'b0;
     end else if (job_start) begin
       job_starts++;
       check(shadow == shadow_expected, "shadow configuration at job_start");
-      shadow_seen = shadow;
-    end else begin
-      check(shadow == shadow_seen, "shadow configuration changed outside job_start");
+      shadow_seen   = shadow;
+      shadow_loaded = 1'b0;
+    end else if (shadow_loaded) begin
+      check(1'b0, "shadow configuration loaded without job_start on the next edge");
+      shadow_loaded = 1'b0;
+    end else if (shadow != shadow_seen) begin
+      shadow_seen   = shadow;
+      shadow_loaded = 1'b1;
     end
   end
 
