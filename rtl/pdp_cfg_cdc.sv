@@ -111,6 +111,7 @@ module pdp_cfg_cdc (
   logic        map_wait;
   logic        busy_sync;
   logic        job_open;
+  logic        job_closed;
   logic [2:0]  event_sync;
   logic [2:0]  event_seen;
   logic [2:0]  event_new;
@@ -170,24 +171,28 @@ module pdp_cfg_cdc (
   // logic outside the link reset sees that register alone.
 
   // Start request
-  // job_open takes over from the pending START when the acknowledge arrives
-  // and holds BUSY until the job's DONE event has been recorded, so DONE is
-  // never seen after BUSY falls, whatever the delays of the two crossings.
+  // job_open takes over BUSY from the pending START when the acknowledge
+  // arrives and holds it until the job's DONE event has been recorded.
+  // job_closed then masks busy_sync until it falls. BUSY therefore stays up
+  // from START through the job and falls on the edge that sets DONE,
+  // whatever the delays of the two crossings.
   always_ff @(posedge hclk or negedge fabric_link_rst_n) begin
     if (!fabric_link_rst_n) begin
       start_toggle       <= 1'b0;
       host_start_pending <= 1'b0;
       job_open           <= 1'b0;
+      job_closed         <= 1'b0;
     end else begin
       if (host_start) begin
         start_toggle <= !start_toggle;
       end
       host_start_pending <= host_start | (host_start_pending & (start_ack_sync != start_toggle));
       job_open           <= (job_open & !host_done_event) | (host_start_pending & (start_ack_sync == start_toggle));
+      job_closed         <= (job_closed & busy_sync) | host_done_event;
     end
   end
 
-  assign host_busy = host_start_pending | job_open | busy_sync;
+  assign host_busy = host_start_pending | job_open | (busy_sync & !job_closed);
 
   // Status events
   always_ff @(posedge hclk or negedge fabric_link_rst_n) begin
@@ -249,11 +254,12 @@ module pdp_cfg_cdc (
   logic       start_accept;
   logic       start_taken;
   logic       start_loaded;
-  logic [2:0] start_stage;
+  logic       start_confirmed;
   logic       map_request_sync;
   logic       map_waiting;
   logic       map_accept;
   logic       map_taken;
+  logic       map_loaded;
   logic       map_issue;
   logic       map_live;
   logic [2:0] busy_tail;
@@ -273,20 +279,26 @@ module pdp_cfg_cdc (
   );
 
   // Start handover
-  // start_taken opens the shadow clock gate and the shadow loads on the next
-  // edge. job_start follows one edge later from start_loaded, so a fabric
-  // reset that clears the register file before the load also clears
-  // start_loaded in time, and the job does not start.
+  // start_taken opens the shadow clock gate, and the shadow loads on the next
+  // edge. job_start follows two edges after the load, because a fabric reset
+  // can reach start_confirmed up to 23 ns after it has cleared the register
+  // file, and it must clear start_confirmed before job_start takes it.
   assign start_waiting = start_request_sync ^ start_ack_toggle;
-  assign start_accept  = start_waiting & !start_taken & !start_loaded & !job_start & (start_stage == 3'b000);
+  assign start_accept  = start_waiting & !start_taken & !start_loaded & !start_confirmed & !job_start;
 
   always_ff @(posedge pclk or negedge print_link_rst_n) begin
     if (!print_link_rst_n) begin
-      start_taken  <= 1'b0;
-      start_loaded <= 1'b0;
+      start_taken      <= 1'b0;
+      start_loaded     <= 1'b0;
+      start_confirmed  <= 1'b0;
+      start_ack_toggle <= 1'b0;
     end else begin
-      start_taken  <= start_accept;
-      start_loaded <= start_taken;
+      start_taken     <= start_accept;
+      start_loaded    <= start_taken;
+      start_confirmed <= start_loaded;
+      if (job_start) begin
+        start_ack_toggle <= start_request_sync;
+      end
     end
   end
 
@@ -294,22 +306,7 @@ module pdp_cfg_cdc (
     if (!prst_n) begin
       job_start <= 1'b0;
     end else begin
-      job_start <= start_loaded;
-    end
-  end
-
-  // The acknowledge toggles two cycles after busy_level has risen, so that
-  // BUSY never drops between START and the job, even with the crossing paths
-  // one pclk period apart in delay.
-  always_ff @(posedge pclk or negedge print_link_rst_n) begin
-    if (!print_link_rst_n) begin
-      start_stage      <= '0;
-      start_ack_toggle <= 1'b0;
-    end else begin
-      start_stage <= {start_stage[1:0], job_start};
-      if (start_stage[2]) begin
-        start_ack_toggle <= start_request_sync;
-      end
+      job_start <= start_confirmed;
     end
   end
 
@@ -395,9 +392,9 @@ module pdp_cfg_cdc (
   // map_req stays up until the map port acknowledges, even when the fabric
   // is reset meanwhile. map_live marks a request that the fabric still waits
   // for, and only such a request is acknowledged back. The held copies are
-  // taken under map_taken and map_req rises one edge later under map_issue,
-  // so a fabric reset that clears the copies before they are taken also
-  // clears map_issue, and no word is written.
+  // taken under map_taken and map_req rises two edges later, so a fabric
+  // reset that clears the copies before they are taken also clears
+  // map_issue in time, and no word is written.
   assign map_waiting = map_request_sync ^ map_ack_toggle;
   assign map_accept  = map_waiting & !map_req & !map_live;
 
@@ -406,6 +403,7 @@ module pdp_cfg_cdc (
       map_live       <= 1'b0;
       map_ack_toggle <= 1'b0;
       map_taken      <= 1'b0;
+      map_loaded     <= 1'b0;
       map_issue      <= 1'b0;
     end else begin
       if (map_accept) begin
@@ -414,8 +412,9 @@ module pdp_cfg_cdc (
         map_live       <= 1'b0;
         map_ack_toggle <= !map_ack_toggle;
       end
-      map_taken <= map_accept;
-      map_issue <= map_taken;
+      map_taken  <= map_accept;
+      map_loaded <= map_taken;
+      map_issue  <= map_loaded;
     end
   end
 

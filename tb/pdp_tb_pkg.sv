@@ -2104,8 +2104,8 @@ package pdp_tb_pkg;
       note("hresetn with the map pair at 1: no map access");
     endtask
 
-    // hresetn 2 ns before the accept edge, the shadow load edge and the
-    // job_start edge of a real START, the print link reset 4 ns later
+    // hresetn 2 ns before each of the first four pclk edges at which the
+    // print side sees a real START, the print link reset 4 ns later
     task skew_start_edge();
       job_record   j;
       ahb_result_t start_result;
@@ -2113,7 +2113,7 @@ package pdp_tb_pkg;
       int          starts;
       int          started;
       started = 0;
-      for (int round = 0; round < 3; round++) begin
+      for (int round = 0; round < 4; round++) begin
         config_defaults(8);
         weights = 32'h0000_2A4B + 32'(round * 16'h0101);
         config_write(1, weights);
@@ -2154,8 +2154,8 @@ package pdp_tb_pkg;
           ct_go = 1'b1;
         end
       end
-      if (started == 0 || started == 3) begin
-        fail($sformatf("bench: %0d of 3 START passes cut by hresetn started a job, both outcomes wanted", started));
+      if (started == 0 || started == 4) begin
+        fail($sformatf("bench: %0d of 4 START passes cut by hresetn started a job, both outcomes wanted", started));
       end
     endtask
 

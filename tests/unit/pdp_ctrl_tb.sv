@@ -326,29 +326,32 @@ module pdp_ctrl_tb;
   logic [335:0] shadow;
   logic [335:0] shadow_seen;
   logic [335:0] shadow_expected;
-  logic         shadow_loaded = 1'b0;
+  int           shadow_wait = 0;
   int           job_starts = 0;
 
   assign shadow = {cfg_lines, cfg_weights, cfg_threshold, cfg_dither_mask, cfg_dither_seed, cfg_weak_gain,
                    cfg_skew_extra, cfg_stagger, cfg_offset, cfg_start_addr, cfg_rot_step, cfg_ramp};
 
-  // Shadow loads on the edge before job_start, to the configuration last
+  // Shadow loads two edges before job_start, to the configuration last
   // written, and at no other time
   always @(negedge pclk) begin
     if (!prst_n) begin
-      shadow_seen   = shadow;
-      shadow_loaded = 1'b0;
+      shadow_seen = shadow;
+      shadow_wait = 0;
     end else if (job_start) begin
       job_starts++;
       check(shadow == shadow_expected, "shadow configuration at job_start");
-      shadow_seen   = shadow;
-      shadow_loaded = 1'b0;
-    end else if (shadow_loaded) begin
-      check(1'b0, "shadow configuration loaded without job_start on the next edge");
-      shadow_loaded = 1'b0;
+      shadow_seen = shadow;
+      shadow_wait = 0;
+    end else if (shadow_wait == 1) begin
+      check(1'b0, "shadow configuration loaded without job_start two edges later");
+      shadow_wait = 0;
+    end else if (shadow_wait > 1) begin
+      check(shadow == shadow_seen, "shadow configuration changed while a job_start was due");
+      shadow_wait--;
     end else if (shadow != shadow_seen) begin
-      shadow_seen   = shadow;
-      shadow_loaded = 1'b1;
+      shadow_seen = shadow;
+      shadow_wait = 2;
     end
   end
 
@@ -770,14 +773,18 @@ module pdp_ctrl_tb;
     repeat (2) step();
     check(irq == 1'b1, "irq from UNDERRUN");
 
-    // Event against clearing write, over a range of distances
-    for (int delay = 0; delay < 10; delay++) begin
+    // Event against clearing write, over a range of distances, with the
+    // event launched on either of two pclk edges
+    for (int delay = 0; delay < 20; delay++) begin
       write_reg(12'h008, 32'hE);
       underrun_cycle = -1;
       fork
-        pulse_print(0);
+        begin
+          repeat (delay % 2) @(posedge pclk);
+          pulse_print(0);
+        end
       join_none
-      repeat (delay) step();
+      repeat (delay / 2) step();
       write_reg(12'h008, 32'h4);
       commit_cycle = last_commit_cycle;
       repeat (8) step();
