@@ -402,11 +402,71 @@ controls both resets directly.
 Configuration crosses from the fabric domain as held data, qualified by a
 synchronized toggle, and is copied into print-domain shadow registers when a
 job starts. Status and map accesses use the same handshake. Both ends of every
-toggle pair are cleared while either domain is in reset, using the other
-domain's reset synchronized into its own clock, so a reset never looks like a
-request or an acknowledge. An access that is pending when ``prst_n`` asserts
-ends with ERROR, and accesses to the print domain keep ending with ERROR until
-the print domain reports ready through a synchronized level (PREADY).
+toggle pair are cleared while either domain is in reset by a link reset, the
+AND of the domain's own reset and the other domain's reset synchronized into
+its clock. An access that is pending when ``prst_n`` asserts ends with ERROR,
+and accesses to the print domain keep ending with ERROR until the print domain
+reports ready through a synchronized level (PREADY).
+
+The link reset asserts asynchronously and reaches the two ends of a pair at
+slightly different times, so the compare of a pair can pulse while it asserts.
+Each compare is therefore taken only into a register that the same link reset
+clears, and logic outside the link reset reads only that register. These
+registers are listed in the following table.
+
+.. table:: Registers that take the compare of a toggle pair
+
+   ====================== ======== ==================================================
+   Register               Clock    Read by
+   ====================== ======== ==================================================
+   ``start_taken``        ``pclk`` shadow clock gate enable, ``start_loaded``
+   ``map_taken``          ``pclk`` map address and data load, ``map_loaded``
+   ``host_start_pending`` ``hclk`` BUSY, configuration write stall
+   ``job_open``           ``hclk`` BUSY
+   ``event_new``          ``hclk`` DONE, UNDERRUN and OVERRUN flags
+   ``host_map_done``      ``hclk`` AHB response, map read data
+   ====================== ======== ==================================================
+
+A pulse taken on an edge is cleared by the register's own reset before the
+next edge, because the recovery checks of the link reset's release hold its
+tree below one period from the synchronizer to every pin. A reset of one
+domain alone is therefore never taken as a request, an acknowledge or an
+event.
+
+``hresetn`` clears the register file and the held map copies through
+``u_hrst_sync`` at once, but reaches the print link reset only through the
+fabric-reset synchronizer (11.0 ns from the port at most, section 7.6) and its
+tree (under 12.0 ns), so up to 23 ns later. The shadow configuration therefore
+loads one edge after ``start_taken``, and ``job_start`` follows two edges after
+the load. The map address and data are taken under ``map_taken`` and
+``map_req`` rises two edges later. When the clear reaches the data before they
+are taken, the link reset clears the qualifier within those 24 ns, so a job
+starts with the configuration written before its START or not at all, and a
+map write lands with its own word and data or not at all.
+
+BUSY is the OR of the pending START, ``job_open`` and the synchronized busy
+level. ``job_open`` is set by the START's acknowledge and cleared by the DONE
+event of that job on the edge that sets DONE, and ``job_closed`` then masks
+the busy level until it falls. BUSY thus falls on the same ``hclk`` edge that
+sets DONE, whatever the delays of the two crossings. A job over which
+``hresetn`` was asserted has lost ``job_open``, and its order rests on the busy
+level, which falls six ``pclk`` cycles (72 ns) after the DONE toggle. That
+covers both crossings' 12.0 ns bound, an extra edge in either synchronizer and
+the two further ``hclk`` edges of the DONE path.
+
+The latencies that the testbench measures without a reset are given in the
+following table.
+
+.. table:: Crossing latencies
+
+   ======================================= ================================
+   From, to                                Latency
+   ======================================= ================================
+   START write, ``job_start``              7 ``pclk`` cycles
+   START write, end of the START pass      7 to 8 ``hclk`` cycles
+   map launch, map access done             9 to 10 ``hclk`` cycles (idle)
+   end of a job, DONE set and BUSY falls   80.8 to 99.3 ns, same edge
+   ======================================= ================================
 
 Every crossing is bounded by ``set_max_delay -ignore_clock_latency`` with a hold
 false path, and never by a clock group. The held data must settle before the

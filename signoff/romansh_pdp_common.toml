@@ -97,7 +97,7 @@ reason = "hresetn rises synchronously to hclk, at most 9.0 ns after an edge, as 
 scheme = "reset"
 from   = ["prst_n", "hresetn"]
 modes  = ["func"]
-reason = "asynchronous resets, released through a two-flop reset synchronizer in each domain that uses them"
+reason = "asynchronous resets, released through a two-flop reset synchronizer in each domain that uses them. Either one asserts both domains' link resets at once, which clear both ends of every toggle pair. Each compare of a pair is taken only into a register on the same link reset, which clears a pulse caught during the assertion before the next edge, and the shadow configuration and map data are used two pclk edges after they are taken, within which the print link reset clears the qualifier after hresetn has cleared the register file. A reset of one domain alone is therefore never taken as a request, acknowledge or event."
 
 [[crossing]]
 scheme = "synchroniser"
