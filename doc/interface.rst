@@ -50,6 +50,7 @@ them, as the following table shows.
    ``hclk``   20.0 ns  ``hresetn``      ``h*`` (AHB-Lite), ``irq``
    ========== ======== ================ ===========================================
 
+The block is specified at these two periods.
 Both resets are active low. Assertion acts at once and release is synchronized
 to the domain's own clock, so the logic of a domain leaves reset on the second
 rising edge of its clock after the reset pin rises. ``prst_n`` can rise at any
@@ -120,55 +121,63 @@ map is given in the following table.
 
 .. table:: Register map
 
-   ========== ============== ====== ============ =============================================
-   Offset     Name           Access Reset        Fields
-   ========== ============== ====== ============ =============================================
-   0x000      ID             RO     0x50440101   [31:8] identification 0x504401,
-                                                 [1:0] METAL_REV
-   0x004      CTRL           WO     0            [0] START
-   0x008      STATUS         mixed  0            [0] BUSY (RO), [1] DONE (W1C),
-                                                 [2] UNDERRUN (W1C), [3] OVERRUN (W1C),
-                                                 [4] PREADY (RO)
-   0x00C      IRQ_EN         RW     0            [3:1] enables for DONE, UNDERRUN, OVERRUN
-   0x010      JOB_LINES      RW     0            [15:3] job length N in lines, [2:0] read 0
-   0x014      WEIGHTS        RW     0x00001537   [3:0] W_E, [7:4] W_SW, [11:8] W_S,
-                                                 [15:12] W_SE
-   0x018      HALFTONE       RW     0x00000F80   [7:0] THRESHOLD, [15:8] DITHER_MASK,
-                                                 [17:16] SKEW_EXTRA
-   0x01C      DITHER_SEED    RW     0x0000ACE1   [15:0] SEED
-   0x020      WEAK_GAIN      RW     0x00000040   [7:0] GAIN
-   0x024      ROTATION       RW     0x00000001   [5:0] ROT_STEP
-   0x030      DIE0           RW     0            [1:0] STAGGER, [15:8] OFFSET,
-                                                 [21:16] START_ADDR, [24] BLANK
-   0x034      DIE1           RW     0            as DIE0
-   0x038      DIE2           RW     0            as DIE0
-   0x03C      DIE3           RW     0            as DIE0
-   0x040      RAMP0_LO       RW     0xFFFFFFFF   overlap 0, mask bits 31 to 0
-   0x044      RAMP0_HI       RW     0            overlap 0, mask bits 63 to 32
-   0x048      RAMP1_LO       RW     0xFFFFFFFF   overlap 1, mask bits 31 to 0
-   0x04C      RAMP1_HI       RW     0            overlap 1, mask bits 63 to 32
-   0x050      RAMP2_LO       RW     0xFFFFFFFF   overlap 2, mask bits 31 to 0
-   0x054      RAMP2_HI       RW     0            overlap 2, mask bits 63 to 32
-   0x800      MAP            RW     undefined    512 words, 0x800 + 4 w for word w
-   ========== ============== ====== ============ =============================================
+   ========== ============== =========== ============ =============================================
+   Offset     Name           Access      Reset        Fields
+   ========== ============== =========== ============ =============================================
+   0x000      ID             RO          0x50440101   [31:8] identification 0x504401,
+                                                      [1:0] METAL_REV
+   0x004      CTRL           WO, reads 0 0            [0] START
+   0x008      STATUS         mixed       0            [0] BUSY (RO), [1] DONE (W1C),
+                                                      [2] UNDERRUN (W1C), [3] OVERRUN (W1C),
+                                                      [4] PREADY (RO)
+   0x00C      IRQ_EN         RW          0            [3:1] enables for DONE, UNDERRUN, OVERRUN
+   0x010      JOB_LINES      RW          0            [15:3] job length N in lines, [2:0] read 0
+   0x014      WEIGHTS        RW          0x00001537   [3:0] W_E, [7:4] W_SW, [11:8] W_S,
+                                                      [15:12] W_SE
+   0x018      HALFTONE       RW          0x00000F80   [7:0] THRESHOLD, [15:8] DITHER_MASK,
+                                                      [17:16] SKEW_EXTRA
+   0x01C      DITHER_SEED    RW          0x0000ACE1   [15:0] SEED
+   0x020      WEAK_GAIN      RW          0x00000040   [7:0] GAIN
+   0x024      ROTATION       RW          0x00000001   [5:0] ROT_STEP
+   0x030      DIE0           RW          0            [1:0] STAGGER, [15:8] OFFSET,
+                                                      [21:16] START_ADDR, [24] BLANK
+   0x034      DIE1           RW          0            as DIE0
+   0x038      DIE2           RW          0            as DIE0
+   0x03C      DIE3           RW          0            as DIE0
+   0x040      RAMP0_LO       RW          0xFFFFFFFF   overlap 0, mask bits 31 to 0
+   0x044      RAMP0_HI       RW          0            overlap 0, mask bits 63 to 32
+   0x048      RAMP1_LO       RW          0xFFFFFFFF   overlap 1, mask bits 31 to 0
+   0x04C      RAMP1_HI       RW          0            overlap 1, mask bits 63 to 32
+   0x050      RAMP2_LO       RW          0xFFFFFFFF   overlap 2, mask bits 31 to 0
+   0x054      RAMP2_HI       RW          0            overlap 2, mask bits 63 to 32
+   0x800      MAP            RW          undefined    512 words, 0x800 + 4 w for word w
+   ========== ============== =========== ============ =============================================
 
 Bits not named read as zero. ROT_STEP and START_ADDR hold 0 to 39, and a write
-of 40 to 63 stores 39. METAL_REV gives the metal revision of the layout: 0 in
-release 1.2 and 1 in release 1.3, whose metal masks changed alone. BLANK
+of 40 to 63 stores 39. METAL_REV gives the metal revision of the layout, 1 in
+release 1.3. BLANK
 (section 7.6) and METAL_REV hold from release 1.3 on. In release 1.2, ID reads
 0x50440100 and bit 24 of DIE0 to DIE3 reads 0 and ignores writes. The configuration registers, JOB_LINES to RAMP2_HI, can
 be written at any time. Their values are copied into the print domain when a job
 starts and are used for the whole job, so a write during a job acts from the
 next job on. A write to them while a START is being passed to the print domain
 is held with wait states, for at most 12 ``hclk`` cycles, until the copy is
-made.
+made. Every other access, except to the map and in the first two cycles after
+``hresetn`` rises (section 8.2), ends with no wait state, or with the two-cycle
+ERROR response.
 
 4.2 Status and interrupt
 ------------------------
 
 BUSY is high from the cycle after a START write that starts a job until the job
-ends. DONE is set when a job ends. UNDERRUN and OVERRUN are set by the events of
-section 7. The three flags are sticky and are cleared by writing 1 to them.
+ends. DONE is set when a job ends, and BUSY falls in the same ``hclk`` cycle, so
+at the end of a job that no reset cut DONE reads 1 no later than BUSY reads 0.
+UNDERRUN and OVERRUN are set by the events of section 7. The three flags are
+sticky and are cleared by writing 1 to them. UNDERRUN and OVERRUN show in STATUS
+at most 5 ``hclk`` cycles plus 4 ``pclk`` cycles after the strobe that sets them
+is acted on, or for OVERRUN arrives (section 7.4), and DONE and the fall of BUSY
+at most 5 ``hclk`` cycles plus 2 ``pclk`` cycles after the job ends
+(section 7.5).
 PREADY is high while the print domain is out of reset and able to take map
 accesses and jobs. It falls within three ``hclk`` cycles after ``prst_n``
 asserts and rises within eight ``hclk`` cycles after the print domain leaves
@@ -202,9 +211,10 @@ are given in the following table.
    ====== ===========================================
 
 A map access crosses into the print domain. It is held with wait states until
-the print domain has done it, which takes at most 40 ``hclk`` cycles while a job
-runs. A map access while PREADY is 0, or one that is in progress when
-``prst_n`` asserts, ends with an ERROR response. A map access that is in
+the print domain has done it, which takes at most 40 ``hclk`` cycles. A map
+access while PREADY is 0 ends with an ERROR response. A map access whose data
+phase ends after the first rising edge of ``hclk`` that follows the assertion of
+``prst_n`` ends with ERROR. A map access that is in
 progress when ``prst_n`` asserts ends no later than the fourth rising edge of
 ``hclk`` after the assertion. A write ended by ERROR may or
 may not have changed the word. The map is not cleared by any reset.
@@ -224,13 +234,15 @@ value v of line 8 b + k at that column, where 0 is no ink and 255 full ink.
 print domain is in reset, and before the first beat of a batch until the ring
 has eight free lines for it (section 7.5). After the last beat of a batch it
 also stays low until that batch has left the last lane, for at least
-7 (4 + SKEW_EXTRA) and at most 64 cycles when the fire side keeps up, so the
+7 (4 + SKEW_EXTRA) and at most 64 cycles, and longer only while the ring lacks
+eight free lines for the next batch (section 7.5), so the
 lines of a batch are completed however long the hub pauses after the first beat
 of the next batch. Within a batch the hub can pause at any time by holding
 ``ct_valid`` low. A pause changes no printed dot.
 
-The hub offers the first beat of a job only once the job has started, that
-is once BUSY reads 1. A beat offered earlier is held under the valid/ready
+``ct_ready`` rises for the first beat of a job at most 15 ``pclk`` cycles after
+the data phase of the START write. The hub offers the first beat of a job only
+once the job has started, that is once BUSY reads 1. A beat offered earlier is held under the valid/ready
 rule, and if the START does not start a job (section 8.2, ``hresetn`` during a
 START pass), the next job that starts takes it as its column 0.
 
@@ -240,9 +252,8 @@ START pass), the next job that starts takes it as its column 0.
 With ``ct_valid`` held high and the fire side keeping up, a batch is accepted
 at one beat a cycle, and a 64-line band takes no more than 640 cycles per line
 on average, counted from the first beat of the band to the last ring write of
-the band. The fire words of a batch are complete in the ring at most 400 cycles
-after the batch's last beat, so the testbench takes the band's span of accepted
-beats plus 400 cycles as the bound on that count. The figure holds with
+the band. The testbench takes the band's span of accepted beats plus 400 cycles
+as the bound on that count (section 7.5). The figure holds with
 ``line_start`` every 630 cycles, all staggers and offsets 0, SKEW_EXTRA 3 and no
 UNDERRUN. Strobes much slower than that fill the ring, and the count then
 follows the strobe period.
@@ -295,10 +306,15 @@ For c from 0 to 4927, with e[-1] = 0:
 All values are signed integers, and floor rounds toward minus infinity. A dot
 of 1 is printed ink. The weighted error is rounded to the nearest integer, so
 that a flat tone v prints at a mean density of v / 255 from the lightest to the
-darkest tone. A dead column never gets a dot, and its whole sum s[c] passes on
-as error to the live columns around it. The dot density of a flat tone
-therefore stays v / 255 over an area that contains dead columns, because
-compensation has moved their values to the neighbors.
+darkest tone once the error has built up. Every job starts with no error, so
+with the reset values of WEIGHTS, HALFTONE and DITHER_SEED the reference model
+prints the first dot of tones 1, 2 and 4 on lines 120, 40 and 17 of the job,
+and the first blank pixel of tones 254, 253 and 251 on lines 119, 39 and 17. A
+dead column never gets a dot, and its whole sum s[c] passes on as error to the
+live columns around it. Over an area that contains dead columns a flat tone
+keeps that density only where no share is lost and no compensated value is
+clipped, that is up to v = 170 beside a single dead column and up to 127
+between two.
 
 6.3 Dither
 ----------
@@ -358,26 +374,32 @@ and S_max the largest of the four. Later strobes are ignored.
 
 At strobe k, die d sends line k - S_d. A line below 0 or at N and above is sent
 as 40 all-zero words, with no flag. A line from 0 to N - 1 whose fire words are
-not complete at that strobe is sent as 40 all-zero words and sets UNDERRUN.
+not complete when the strobe is acted on (section 7.4) is sent as 40 all-zero
+words and sets UNDERRUN.
 
 7.3 Order of fire words
 -----------------------
 
-The words of one strobe are sent die by die. A die line starts no earlier than
-OFFSET_d cycles after the strobe is acted on, and not before the die line ahead
-of it has been sent. The dies go in order of OFFSET, and dies of equal OFFSET in
-order of die number. A die line is sent as 40 consecutive words, from address
-A = (START_ADDR_d + k ROT_STEP) mod 40 up to 39 and on from 0 to A - 1.
+The words of one strobe are sent die by die. The dies go in order of OFFSET,
+and dies of equal OFFSET in order of die number. ``fire_valid`` is first high
+with a die line's first word on the later of two ``pclk`` edges: the
+(12 + max(OFFSET_d, 1))-th edge after the one on which the strobe is acted on,
+and the 12th edge after the one that takes the last word of the die line ahead
+of it. A die line is sent as 40 words, on consecutive cycles while
+``fire_ready`` is high, from address A = (START_ADDR_d + k ROT_STEP) mod 40 up
+to 39 and on from 0 to A - 1.
 ``fire_sol`` is high with the first of them. ``fire_die`` and ``fire_addr`` give
 each word's die and address.
 
 7.4 Strobes that come too soon
 ------------------------------
 
-A strobe is acted on at once if every die has sent its line of the previous
-strobe. A strobe that arrives while a line of the previous strobe is still
-being sent is held, and is acted on as soon as that line is complete. A strobe
-that arrives while one is already held sets OVERRUN and is skipped. The lines of
+A strobe arrives on the rising edge of ``pclk`` at which ``line_start`` is first
+sampled high. A line is being sent until its last word has been taken, so a
+strobe that arrives before the edge that takes the previous strobe's last word
+is held, and one that arrives on or after that edge is acted on at once. A held
+strobe is acted on at the edge that takes the previous strobe's last word. A
+strobe that arrives while one is already held sets OVERRUN and is skipped. The lines of
 a skipped strobe count as sent, and no word is sent for them. Strobes are never
 lost from the count, so that die d always sends line k - S_d at strobe k.
 
@@ -386,12 +408,20 @@ lost from the count, so that die d always sends line k - S_d at strobe k.
 
 The ring holds 19 lines. Line L occupies place L mod 19 from the first beat of
 its batch until every die has sent or skipped it and all its fire words have
-been written. A batch is accepted only when the places of all eight of its lines
-are free.
+been written. The fire words of a batch are complete in the ring at most 400
+cycles after the batch's last beat. A batch is accepted only when the places of
+all eight of its lines are free. A place whose fire words are written becomes
+free on the edge that takes the last word of its line from the last die to send
+it, or on the edge at which the strobe that skips it arrives. Once the batch
+ahead has left the last lane (section 5.1), ``ct_ready`` is high for the first
+beat of a batch no later than the eighth ``pclk`` edge after the edge on which
+the last of its eight places becomes free.
 
-The job ends when every die has sent or skipped line N - 1 and every line's fire
-words have been written, so that the ring is empty. DONE is then set and BUSY
-falls. Strobes after that are ignored, and ``ct_ready`` stays low until the
+The job ends when every die has sent or skipped its line of the last strobe and
+every line's fire words have been written, so that the ring is empty. If the
+fire words are written by then, that is at most 6 ``pclk`` cycles after the
+edge that takes the last fire word of the job. DONE is then set and BUSY falls
+(section 4.2). Strobes after that are ignored, and ``ct_ready`` stays low until the
 next job. Two jobs with the same input and configuration give the same fire
 words.
 
@@ -445,7 +475,7 @@ The bus interface of the slave leaves reset on the first rising edge of
 ``hclk`` after ``hresetn`` rises, and the rest of the fabric logic on the
 second. A transfer whose address phase ends on either edge is taken, held in
 its data phase with ``hreadyout`` low until the fabric logic has left reset, and
-then completes normally. PREADY reads 0 until at most eight ``hclk`` cycles
+then completes normally. Without a transfer taken, ``hreadyout`` stays high. PREADY reads 0 until at most eight ``hclk`` cycles
 after ``hresetn`` rises, so a map access in that time ends with ERROR
 (section 4.4).
 
@@ -475,8 +505,10 @@ The cases in which two requests meet on one resource are resolved as follows.
    ``hresetn`` during a job             job goes on, its events while ``hresetn`` is
                                         asserted and in the first 3 ``pclk`` cycles
                                         after it rises are lost
-   ``hresetn`` during a map access      the word written or not
-   ``hresetn`` during a START pass      the job started or not
+   ``hresetn`` during a map access      the word written with the access's own data,
+                                        or not
+   ``hresetn`` during a START pass      the job started, with the configuration
+                                        written before the START, or not started
    transfer in the first two ``hclk``   held until the fabric logic has left reset,
    cycles after ``hresetn`` rises       then done (a map access ends with ERROR)
    START just after ``prst_n`` asserts  no job runs, BUSY reads 0 once PREADY reads 0
