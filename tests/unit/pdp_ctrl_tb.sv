@@ -327,14 +327,17 @@ module pdp_ctrl_tb;
   logic [335:0] shadow;
   logic [335:0] shadow_seen;
   logic [335:0] shadow_expected;
+  logic [335:0] shadow_at_start;
   int           shadow_wait = 0;
-  int           job_starts = 0;
+  bit           shadow_cut  = 1'b0;
+  int           job_starts  = 0;
 
   assign shadow = {cfg_lines, cfg_weights, cfg_threshold, cfg_dither_mask, cfg_dither_seed, cfg_weak_gain,
                    cfg_skew_extra, cfg_stagger, cfg_offset, cfg_start_addr, cfg_rot_step, cfg_ramp};
 
   // Shadow loads two edges before job_start, to the configuration last
-  // written, and at no other time
+  // written, and at no other time. hresetn asserted in between may cancel
+  // the job_start, since a START pass cut by it may or may not start a job.
   always @(negedge pclk) begin
     if (!prst_n) begin
       shadow_seen = shadow;
@@ -342,16 +345,19 @@ module pdp_ctrl_tb;
     end else if (job_start) begin
       job_starts++;
       check(shadow == shadow_expected, "shadow configuration at job_start");
-      shadow_seen = shadow;
-      shadow_wait = 0;
+      shadow_at_start = shadow;
+      shadow_seen     = shadow;
+      shadow_wait     = 0;
     end else if (shadow_wait == 1) begin
-      check(1'b0, "shadow configuration loaded without job_start two edges later");
+      check(shadow_cut, "shadow configuration loaded without job_start two edges later");
       shadow_wait = 0;
     end else if (shadow_wait > 1) begin
       check(shadow == shadow_seen, "shadow configuration changed while a job_start was due");
+      shadow_cut = shadow_cut | !hresetn_pin;
       shadow_wait--;
     end else if (shadow != shadow_seen) begin
       shadow_seen = shadow;
+      shadow_cut  = !hresetn_pin;
       shadow_wait = 2;
     end
   end
@@ -596,6 +602,64 @@ module pdp_ctrl_tb;
     #1;
     ev_underrun = 1'b0;
     ev_overrun  = 1'b0;
+  endtask
+
+  // Short job that no reset cuts, flags cleared after it
+  task automatic short_job();
+    logic [31:0] status;
+    int          starts;
+    cycles_per_line = 16'd2;
+    write_reg(12'h010, 32'd8);
+    shadow_expected = model_config();
+    starts = job_starts;
+    write_reg(12'h004, 32'h1);
+    wait_job_end(status);
+    check(status[1] == 1'b1 && job_starts == starts + 1, "short job ends with DONE");
+    write_reg(12'h008, 32'hE);
+  endtask
+
+  // Release 1 ns after an hclk edge, as AHB-Lite requires
+  task automatic fabric_release();
+    repeat (3) step();
+    model_reset();
+    hresetn_pin = 1'b1;
+    step();
+    wait_pready();
+  endtask
+
+  task automatic print_release();
+    repeat (5) @(posedge pclk);
+    #3.7;
+    prst_n_pin = 1'b1;
+    wait_pready();
+  endtask
+
+  // STATUS read at every hclk edge, address phases back to back, until BUSY
+  // reads 0
+  task automatic status_stream(input string name, output logic [31:0] status, output int reads);
+    reads  = 0;
+    hsel   = 1'b1;
+    haddr  = 12'h008;
+    htrans = NONSEQ;
+    hwrite = 1'b0;
+    hsize  = 3'd2;
+    while (!hreadyout) begin
+      step();
+    end
+    step();
+    forever begin
+      check(hreadyout && !hresp, "back-to-back STATUS read done at once with OKAY");
+      status = hrdata;
+      reads++;
+      check(status[0] || status[1], $sformatf("%s: STATUS 0x%08h, BUSY reads 0 before DONE reads 1", name, status));
+      if (!status[0] || reads >= 2000) begin
+        hsel   = 1'b0;
+        htrans = IDLE;
+        step();
+        break;
+      end
+      step();
+    end
   endtask
 
   // ==========================================================================
@@ -946,6 +1010,314 @@ module pdp_ctrl_tb;
   endtask
 
   // ==========================================================================
+  // Resets of one domain with a toggle pair at 1
+  // ==========================================================================
+
+  // Values held by the forces below, static as a force needs them
+  logic       held_request;
+  logic       held_write;
+  logic       held_ack;
+  logic       held_wait;
+  logic       held_toggle;
+  logic       held_ready;
+  logic       held_stage;
+  logic [2:0] held_seen;
+
+  // A zero-delay simulation clears both ends of a toggle pair in one step.
+  // Each test below forces one end, or the print link reset, to keep its
+  // value over one clock edge, as a skewed clear of the pair would.
+
+  task automatic test_skew_start_idle();
+    logic [31:0] status;
+    int          starts;
+
+    while (u_cdc.start_toggle !== 1'b1) begin
+      short_job();
+    end
+    check(u_cdc.start_request_sync === 1'b1 && u_cdc.start_ack_toggle === 1'b1, "START pair at 1 before hresetn");
+    starts = job_starts;
+
+    held_request = u_cdc.start_request_sync;
+    force u_cdc.start_request_sync = held_request;
+    hresetn_pin = 1'b0;
+    @(posedge pclk);
+    #1;
+    release u_cdc.start_request_sync;
+
+    fabric_release();
+    repeat (100) @(posedge pclk);
+    read_reg(12'h008, status);
+    check(job_starts == starts && status == 32'h10,
+          $sformatf("hresetn alone with the START pair at 1: %0d jobs started, STATUS 0x%08h", job_starts - starts, status));
+  endtask
+
+  task automatic test_skew_map_idle();
+    logic [31:0] first;
+    logic [31:0] last;
+    logic [31:0] rdata;
+    bit          error;
+    int          maps;
+
+    first     = 32'hA5C3_0F96;
+    last      = 32'h1E2D_3C4B;
+    map_delay = 8'd2;
+    map_access(1'b1, 9'd0, first, rdata, error);
+    map_access(1'b1, 9'd9, ~last, rdata, error);
+    map_access(1'b1, 9'd9, last, rdata, error);
+    if (u_cdc.map_toggle !== 1'b1) begin
+      map_access(1'b1, 9'd9, last, rdata, error);
+    end
+    check(u_cdc.map_toggle === 1'b1 && u_cdc.map_request_sync === 1'b1, "map pair at 1 before hresetn");
+    maps = stub_maps;
+
+    held_request = u_cdc.map_request_sync;
+    held_write   = u_cdc.map_write_hold;
+    force u_cdc.map_request_sync = held_request;
+    force u_cdc.map_write_hold   = held_write;
+    hresetn_pin = 1'b0;
+    @(posedge pclk);
+    #1;
+    release u_cdc.map_request_sync;
+    release u_cdc.map_write_hold;
+
+    fabric_release();
+    repeat (50) @(posedge pclk);
+    check(stub_maps == maps, $sformatf("hresetn alone with the map pair at 1: %0d map accesses done", stub_maps - maps));
+    map_access(1'b0, 9'd0, '0, rdata, error);
+    check(!error && rdata == first, $sformatf("map word 0 after hresetn with the map pair at 1 = 0x%08h, expected 0x%08h", rdata, first));
+    map_access(1'b0, 9'd9, '0, rdata, error);
+    check(!error && rdata == last, $sformatf("map word 9 after hresetn with the map pair at 1 = 0x%08h, expected 0x%08h", rdata, last));
+  endtask
+
+  // hresetn asserts 2 ns before each of the first four pclk edges at which
+  // the print side sees a START, and the print link reset follows 4 ns later
+  task automatic test_skew_start_edge();
+    logic [335:0] expected;
+    logic [31:0]  status;
+    int           starts;
+    int           started = 0;
+
+    for (int round = 0; round < 4; round++) begin
+      cycles_per_line = 16'd4;
+      write_job_config(8);
+      expected        = model_config();
+      shadow_expected = expected;
+      starts          = job_starts;
+
+      fork
+        write_reg(12'h004, 32'h1);
+        begin
+          do begin
+            @(negedge pclk);
+          end while ((u_cdc.start_request_sync ^ u_cdc.start_ack_toggle) !== 1'b1);
+          repeat (round) begin
+            @(negedge pclk);
+          end
+          #4;
+          force u_cdc.fabric_reset_print_n = 1'b1;
+          hresetn_pin = 1'b0;
+          #4;
+          release u_cdc.fabric_reset_print_n;
+        end
+      join
+
+      fabric_release();
+      repeat (20) @(posedge pclk);
+      if (job_starts != starts) begin
+        started++;
+        check(job_starts == starts + 1 && shadow_at_start == expected,
+              $sformatf("hresetn before edge %0d of a START: job started with WEIGHTS 0x%04h and %0d lines, written 0x%04h and %0d",
+                        round, shadow_at_start[319:304], shadow_at_start[335:320], expected[319:304], expected[335:320]));
+        wait_job_end(status);
+        write_reg(12'h008, 32'hE);
+      end else begin
+        repeat (100) @(posedge pclk);
+        read_reg(12'h008, status);
+        check(status == 32'h10, $sformatf("STATUS 0x%08h after hresetn before edge %0d of a START that started no job", status, round));
+      end
+      if (job_starts != starts) begin
+        $display("hresetn before edge %0d of a START: job started", round);
+      end else begin
+        $display("hresetn before edge %0d of a START: no job", round);
+      end
+    end
+    check(started > 0 && started < 4, $sformatf("%0d of 4 START passes cut by hresetn started a job, both outcomes wanted", started));
+  endtask
+
+  task automatic test_skew_event();
+    logic [31:0] status;
+
+    if (u_cdc.event_toggle[0] !== 1'b1) begin
+      short_job();
+    end
+    if (u_cdc.event_toggle[1] !== 1'b1) begin
+      pulse_print(0);
+    end
+    if (u_cdc.event_toggle[2] !== 1'b1) begin
+      pulse_print(1);
+    end
+    repeat (6) step();
+    write_reg(12'h008, 32'hE);
+    write_reg(12'h00C, 32'hE);
+    check(u_cdc.event_seen === 3'b111, "event pairs at 1 before prst_n");
+
+    held_seen = u_cdc.event_seen;
+    force u_cdc.event_seen = held_seen;
+    prst_n_pin = 1'b0;
+    @(posedge hclk);
+    #1;
+    release u_cdc.event_seen;
+
+    repeat (4) step();
+    read_reg(12'h008, status);
+    check(status[3:0] == 4'b0000 && !irq,
+          $sformatf("prst_n alone with the event pairs at 1: STATUS 0x%08h, irq %0d", status, irq));
+    print_release();
+    read_reg(12'h008, status);
+    check(status == 32'h10, $sformatf("STATUS 0x%08h after prst_n with the event pairs at 1", status));
+    write_reg(12'h00C, 32'h0);
+  endtask
+
+  // prst_n 2 ns into the data phase of a WEIGHTS write, with no START pass.
+  // The write is driven here, not by bus_access, so that hreadyout is taken
+  // after the assertion, in the middle of each data phase cycle.
+  task automatic test_skew_config_write();
+    logic [31:0] weights;
+    bit          error;
+    int          waits;
+
+    while (u_cdc.start_toggle !== 1'b1) begin
+      short_job();
+    end
+    check(u_cdc.start_ack_sync === 1'b1, "START pair at 1 before prst_n");
+    weights = 32'h0000_6B1D;
+
+    hsel   = 1'b1;
+    haddr  = 12'h014;
+    htrans = NONSEQ;
+    hwrite = 1'b1;
+    hsize  = 3'd2;
+    step();
+    hsel   = 1'b0;
+    htrans = IDLE;
+    hwdata = weights;
+    #1;
+    held_ack = u_cdc.start_ack_sync;
+    force u_cdc.start_ack_sync = held_ack;
+    prst_n_pin = 1'b0;
+    waits = 0;
+    fork
+      begin
+        @(posedge hclk);
+        #1;
+        release u_cdc.start_ack_sync;
+      end
+      begin
+        @(negedge hclk);
+        while (!hreadyout && waits < 20) begin
+          waits++;
+          @(negedge hclk);
+        end
+        error = hresp;
+      end
+    join
+    step();
+
+    check(!error && waits == 0,
+          $sformatf("WEIGHTS write with no START pass at prst_n: hresp %0d after %0d wait states", error, waits));
+    model_write(5, weights);
+    expect_reg(12'h014, weights);
+    print_release();
+    expect_reg(12'h014, weights);
+  endtask
+
+  // prst_n 3 ns after the third edge of a map read whose launch set the map
+  // pair to 0. PREADY's synchronizer is also held over that edge, so the
+  // read may end one edge later than the bound of four.
+  task automatic test_skew_map_cut();
+    logic [31:0] rdata;
+    bit          error;
+    int          assert_cycle;
+
+    map_delay = 8'd2;
+    map_access(1'b1, 9'd11, 32'h0F0F_3355, rdata, error);
+    if (u_cdc.map_toggle !== 1'b1) begin
+      map_access(1'b1, 9'd11, 32'h0F0F_3355, rdata, error);
+    end
+    check(u_cdc.map_toggle === 1'b1, "map pair at 1 before the cut read");
+    map_delay = 8'd60;
+
+    fork
+      map_access(1'b0, 9'd11, '0, rdata, error);
+      begin
+        repeat (4) begin
+          @(posedge hclk);
+        end
+        #3;
+        assert_cycle = hclk_cycle;
+        held_wait    = u_cdc.map_wait;
+        held_toggle  = u_cdc.map_toggle;
+        held_ready   = u_cdc.host_pready;
+        force u_cdc.map_wait    = held_wait;
+        force u_cdc.map_toggle  = held_toggle;
+        force u_cdc.host_pready = held_ready;
+        prst_n_pin = 1'b0;
+        @(posedge hclk);
+        #1;
+        release u_cdc.map_wait;
+        release u_cdc.map_toggle;
+        release u_cdc.host_pready;
+      end
+    join
+
+    check(held_wait === 1'b1 && held_toggle === 1'b0, "map read launched and waiting at prst_n");
+    check(error, $sformatf("map read cut by prst_n with the map pair at 0: hresp %0d, data 0x%08h", error, rdata));
+    check(last_commit_cycle - assert_cycle <= 5,
+          $sformatf("map read cut by prst_n ended %0d hclk edges after the assertion", last_commit_cycle - assert_cycle));
+    map_delay = 8'd2;
+    print_release();
+    map_access(1'b0, 9'd11, '0, rdata, error);
+    check(!error && rdata == 32'h0F0F_3355, "map word 11 after a read cut by prst_n");
+  endtask
+
+  // ==========================================================================
+  // DONE no later than BUSY's fall
+  // ==========================================================================
+
+  // Two jobs, STATUS read at every hclk edge over their ends. The second
+  // job's DONE toggle reaches the fabric two hclk edges late, as over a
+  // crossing path two periods slower.
+  task automatic test_done_order();
+    logic [31:0] status;
+    int          reads;
+
+    cycles_per_line = 16'd4;
+    for (int round = 0; round < 2; round++) begin
+      write_reg(12'h010, 32'd16);
+      shadow_expected = model_config();
+      if (round == 1) begin
+        fork
+          begin
+            @(u_cdc.event_toggle[0]);
+            held_stage = !u_cdc.event_toggle[0];
+            force u_cdc.g_event[0].u_event_sync.stage1 = held_stage;
+            repeat (2) begin
+              @(posedge hclk);
+            end
+            #1;
+            release u_cdc.g_event[0].u_event_sync.stage1;
+          end
+        join_none
+      end
+      write_reg(12'h004, 32'h1);
+      status_stream($sformatf("done_order job %0d", round), status, reads);
+      check(status[1:0] == 2'b10, $sformatf("done_order job %0d ends with STATUS 0x%08h", round, status));
+      $display("done_order job %0d: %0d STATUS reads over its end", round, reads);
+      write_reg(12'h008, 32'hE);
+    end
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
 
@@ -988,6 +1360,13 @@ module pdp_ctrl_tb;
     test_fabric_reset();
     test_start();
     test_map(4);
+    test_skew_start_idle();
+    test_skew_map_idle();
+    test_skew_start_edge();
+    test_skew_event();
+    test_skew_config_write();
+    test_skew_map_cut();
+    test_done_order();
 
     $display("map write wait states %0d to %0d for 0 to 6 map port cycles", map_waits_least, map_waits_most);
     $display("pdp_ctrl_tb phase_ps=%0d seed=%0d: %0d checks, %0d failures", phase_ps, seed, checks, failures);
