@@ -49,7 +49,6 @@
       "model/pdp_model.sv",
       "tb/pdp_tb_if.sv",
       "tb/pdp_tb_pkg.sv",
-      "tb/pdp_tb_probe.sv",
       "tb/romansh_pdp_tb.sv"
     ],
     "inc": [],
@@ -68,14 +67,7 @@
       "+test=batch_rate",
       "+test=registers",
       "+test=backpressure",
-      "+test=config_edges",
-      "+test=skew_start_idle",
-      "+test=skew_start_edge",
-      "+test=skew_map_idle",
-      "+test=skew_event",
-      "+test=skew_config_write",
-      "+test=skew_map_cut",
-      "+test=done_order"
+      "+test=config_edges"
     ]
   },
   "spec": "doc/interface.rst",

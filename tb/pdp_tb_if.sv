@@ -24,13 +24,4 @@ interface pdp_tb_if;
   logic        scan_en;
   logic [7:0]  scan_in;
 
-  // Reset skew probe
-  int          skew_case;
-  int          skew_edge;
-  int          job_starts;
-  logic [15:0] job_weights;
-  logic [15:0] job_lines;
-  logic        map_toggle;
-  int          busy_ends;
-
 endinterface

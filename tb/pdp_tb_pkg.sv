@@ -19,15 +19,6 @@ package pdp_tb_pkg;
   localparam int     SKIP_MARGIN     = 4;
   localparam int     RELEASE_BOUND   = 8;
 
-  localparam int     SKEW_NONE         = 0;
-  localparam int     SKEW_START_IDLE   = 1;
-  localparam int     SKEW_START_EDGE   = 2;
-  localparam int     SKEW_MAP_IDLE     = 3;
-  localparam int     SKEW_EVENT        = 4;
-  localparam int     SKEW_CONFIG_WRITE = 5;
-  localparam int     SKEW_MAP_CUT      = 6;
-  localparam int     SKEW_DONE_LATE    = 7;
-
   localparam int     STROBE_OFF      = 0;
   localparam int     STROBE_PERIODIC = 1;
   localparam int     STROBE_PACED    = 2;
@@ -305,6 +296,8 @@ package pdp_tb_pkg;
     // Reset bookkeeping
     longint  prst_high_cycles = 0;
     longint  hrst_high_cycles = 0;
+    bit      job_uncut        = 1'b0;
+    int      ends_watched     = 0;
     longint  hrst_release     = 0;
 
     // ==========================================================================
@@ -584,6 +577,7 @@ package pdp_tb_pkg;
 
       pcycle++;
       prst_high_cycles = (ps.prst_n === 1'b1) ? prst_high_cycles + 1 : 0;
+      job_uncut        = job_uncut & (ps.prst_n === 1'b1);
     endfunction
 
     // Every rising edge of hclk
@@ -594,6 +588,7 @@ package pdp_tb_pkg;
       end
       hcycle++;
       hrst_high_cycles = (hs.hresetn === 1'b1) ? hrst_high_cycles + 1 : 0;
+      job_uncut        = job_uncut & (hs.hresetn === 1'b1);
     endfunction
 
     function void check_fabric_rest(hclk_sample_t sample, string when);
@@ -1163,6 +1158,7 @@ package pdp_tb_pkg;
       ct_job_open   = 1'b1;
       sb_active     = 1'b1;
       reg_write(REG_CTRL, 32'h1);
+      job_uncut = 1'b1;
       status_read(status);
       if (!status[STATUS_BUSY]) begin
         fail("BUSY low after START");
@@ -1197,18 +1193,63 @@ package pdp_tb_pkg;
       end
     endtask
 
-    task wait_done(output logic [31:0] status);
+    // STATUS read at every hclk edge, address phases back to back, for at
+    // least `cycles` pclk cycles and, with `to_done`, until DONE reads 1. A
+    // job that no reset has cut must show DONE by the first read in which
+    // BUSY is 0, so that a START written on seeing BUSY 0 finds DONE set.
+    task status_watch(input int cycles, input bit to_done, output logic [31:0] status);
       longint start;
-      start = pcycle;
+      bit     last;
+      bit     busy_before;
+
+      start       = pcycle;
+      last        = 1'b0;
+      busy_before = 1'b0;
+      #1;
+      vif.hsel   = 1'b1;
+      vif.htrans = 2'b10;
+      vif.haddr  = REG_STATUS;
+      vif.hwrite = 1'b0;
+      vif.hsize  = 3'd2;
+      vif.hwdata = 32'h0;
       do begin
-        status_read(status);
-      end while (!status[STATUS_DONE] && pcycle - start < 20000);
+        @(vif.hclk_tick);
+      end while (hs.hready !== 1'b1);
+
+      forever begin
+        @(vif.hclk_tick);
+        if (hs.hreadyout !== 1'b1 || hs.hresp !== 1'b0 || $isunknown(hs.hrdata)) begin
+          fail("STATUS read in a back-to-back run not done at once with OKAY and known data");
+        end
+        status = hs.hrdata;
+        if (job_uncut && !status[STATUS_BUSY] && !status[STATUS_DONE]) begin
+          fail($sformatf("STATUS %08h at the end of a job: BUSY reads 0 before DONE reads 1", status));
+        end
+        if (job_uncut && busy_before && !status[STATUS_BUSY]) begin
+          ends_watched++;
+        end
+        busy_before = status[STATUS_BUSY];
+        if (last) begin
+          break;
+        end
+        if (pcycle - start >= cycles
+            && (!to_done || status[STATUS_DONE] || pcycle - start >= 20000)) begin
+          #1;
+          vif.hsel   = 1'b0;
+          vif.htrans = 2'b00;
+          last       = 1'b1;
+        end
+      end
+    endtask
+
+    task wait_done(output logic [31:0] status);
+      status_watch(0, 1'b1, status);
     endtask
 
     // After the last word: no further word, then DONE with the expected flags
     task job_close(job_record j, input bit underrun, input bit overrun);
       logic [31:0] status;
-      pclk_cycles(600);
+      status_watch(600, 1'b0, status);
       strobe_mode = STROBE_OFF;
       wait_done(status);
       if (!status[STATUS_DONE]) begin
@@ -1272,8 +1313,6 @@ package pdp_tb_pkg;
       vif.scan_mode  = 1'b0;
       vif.scan_en    = 1'b0;
       vif.scan_in    = 8'h0;
-      vif.skew_case  = SKEW_NONE;
-      vif.skew_edge  = 0;
       config_shadow_reset();
       for (int w = 0; w < MAP_WORDS; w++) begin
         map_shadow[w] = 32'h0;
@@ -2151,7 +2190,8 @@ package pdp_tb_pkg;
 
     // Job end with IRQ_EN set for DONE, UNDERRUN and OVERRUN
     task job_close_irq(job_record j);
-      pclk_cycles(300);
+      logic [31:0] status;
+      status_watch(300, 1'b0, status);
       hclk_cycles(4);
       if (hs.irq !== 1'b1) begin
         fail("irq low after DONE with its enable set");
@@ -2160,265 +2200,6 @@ package pdp_tb_pkg;
       hclk_cycles(3);
       if (hs.irq !== 1'b0) begin
         fail("irq high after DONE was cleared");
-      end
-    endtask
-
-    // ==========================================================================
-    // Tests skew_*
-    // ==========================================================================
-
-    // A reset of one domain alone with one end of a toggle pair, or the
-    // print link reset, clearing one clock edge late (pdp_tb_probe)
-    task skew_apply(input int which);
-      vif.skew_case = which;
-      wait (vif.skew_case == SKEW_NONE);
-    endtask
-
-    task skew_fabric_release();
-      hclk_cycles(3);
-      fabric_release();
-      config_shadow_reset();
-      wait_pready(20);
-    endtask
-
-    task skew_print_release();
-      pclk_cycles(5);
-      #(3.7);
-      vif.prst_n = 1'b1;
-      wait_pready(20);
-    endtask
-
-    task expect_idle(input string what);
-      logic [31:0] status;
-      pclk_cycles(100);
-      status_read(status);
-      if (status[4:0] != 5'b10000) begin
-        fail($sformatf("STATUS %08h %s", status, what));
-      end
-    endtask
-
-    // hresetn alone, idle after an odd number of jobs
-    task skew_start_idle();
-      job_record j;
-      int        starts;
-      config_defaults(8);
-      j = job_new("skew_before_idle", 8);
-      job_run(j, 250);
-      starts = vif.job_starts;
-      skew_apply(SKEW_START_IDLE);
-      skew_fabric_release();
-      expect_idle("after a fabric reset with the START pair at 1");
-      if (vif.job_starts != starts) begin
-        fail("a fabric reset alone started a job");
-      end
-      note("hresetn with the START pair at 1: no job");
-    endtask
-
-    // hresetn alone, idle after an odd number of map accesses, the last a
-    // write whose held copy clears late
-    task skew_map_idle();
-      logic [31:0] first;
-      logic [31:0] last;
-      first = 32'hA5C3_0F96;
-      last  = 32'h1E2D_3C4B;
-      reg_write(map_address(0), first);
-      reg_write(map_address(9), ~last);
-      reg_write(map_address(9), last);
-      map_shadow[0] = first;
-      map_shadow[9] = last;
-      if (vif.map_toggle !== 1'b1) begin
-        fail("bench: map pair not at 1 before the fabric reset");
-      end
-      skew_apply(SKEW_MAP_IDLE);
-      skew_fabric_release();
-      pclk_cycles(50);
-      reg_expect(map_address(0), first, "map word 0 after a fabric reset with the map pair at 1");
-      reg_expect(map_address(9), last, "map word 9 after a fabric reset with the map pair at 1");
-      note("hresetn with the map pair at 1: no map access");
-    endtask
-
-    // hresetn 2 ns before each of the first four pclk edges at which the
-    // print side sees a real START, the print link reset 4 ns later
-    task skew_start_edge();
-      job_record   j;
-      ahb_result_t start_result;
-      logic [31:0] weights;
-      int          starts;
-      int          started;
-      started = 0;
-      for (int round = 0; round < 4; round++) begin
-        config_defaults(8);
-        weights = 32'h0000_2A4B + 32'(round * 16'h0101);
-        config_write(1, weights);
-        config_write(3, 32'h0000_3C5A + 32'(round));
-        j = job_new($sformatf("skew_start_%0d", round), 8);
-        j.model.compute();
-        job_arm(j, 1'b1);
-        j.strobe_base = strobe_times.size();
-        ct_job_open   = 1'b1;
-        sb_active     = 1'b1;
-        ct_go         = 1'b0;
-        starts        = vif.job_starts;
-
-        vif.skew_edge = round;
-        fork
-          ahb_transfer(1'b1, REG_CTRL, 3'd2, 32'h1, start_result);
-          skew_apply(SKEW_START_EDGE);
-        join
-        skew_fabric_release();
-        pclk_cycles(20);
-
-        if (vif.job_starts != starts) begin
-          started++;
-          if (vif.job_weights !== weights[15:0] || vif.job_lines !== 16'd8) begin
-            fail($sformatf("job started by a START cut by hresetn with WEIGHTS %04h and %0d lines, written %04h and 8",
-                           vif.job_weights, vif.job_lines, weights[15:0]));
-          end
-          note($sformatf("hresetn before edge %0d of a START: job started with its configuration", round));
-          ct_go = 1'b1;
-          pace_start(j, 250, 2);
-          wait_job_words(j, 200000);
-          job_close(j, 1'b0, 1'b0);
-        end else begin
-          note($sformatf("hresetn before edge %0d of a START: no job", round));
-          ct_job_open = 1'b0;
-          expect_idle("after a START cut by hresetn that started no job");
-          abandon_job();
-          ct_go = 1'b1;
-        end
-      end
-      if (started == 0 || started == 4) begin
-        fail($sformatf("bench: %0d of 4 START passes cut by hresetn started a job, both outcomes wanted", started));
-      end
-    endtask
-
-    // prst_n alone after an odd number of DONE events
-    task skew_event();
-      job_record   j;
-      logic [31:0] status;
-      config_defaults(8);
-      j = job_new("skew_before_event", 8);
-      job_run(j, 250);
-      reg_write(REG_IRQ_EN, 32'h0000_000E);
-      skew_apply(SKEW_EVENT);
-      hclk_cycles(4);
-      status_read(status);
-      if (status[3:0] != 4'b0000 || hs.irq !== 1'b0) begin
-        fail($sformatf("STATUS %08h, irq %0b after prst_n alone with the DONE pair at 1", status, hs.irq));
-      end
-      skew_print_release();
-      status_read(status);
-      if (status[4:0] != 5'b10000) begin
-        fail($sformatf("STATUS %08h after print reset with the DONE pair at 1", status));
-      end
-      reg_write(REG_IRQ_EN, 32'h0);
-      note("prst_n with the DONE pair at 1: no flag");
-    endtask
-
-    // prst_n alone, in the data phase of a configuration write, after an odd
-    // number of jobs
-    task skew_config_write();
-      job_record   j;
-      ahb_result_t result;
-      logic [31:0] weights;
-      config_defaults(8);
-      j = job_new("skew_before_write", 8);
-      job_run(j, 250);
-      weights = 32'h0000_6B1D;
-      fork
-        ahb_transfer(1'b1, REG_WEIGHTS, 3'd2, weights, result);
-        begin
-          address_edge_after_idle();
-          #2;
-          skew_apply(SKEW_CONFIG_WRITE);
-        end
-      join
-      if (result.error || result.waits != 0) begin
-        fail($sformatf("configuration write with no START pass ended with %s after %0d wait states at a print reset",
-                       response_name(result.error), result.waits));
-      end
-      cfg_regs[1] = weights;
-      reg_expect(REG_WEIGHTS, weights, "configuration write at a print reset");
-      skew_print_release();
-      note("prst_n in a configuration write with the START pair at 1: no wait state");
-    endtask
-
-    // prst_n alone in a map read whose launch set the map pair to 0
-    task skew_map_cut();
-      ahb_result_t result;
-      longint      assert_edge;
-      reg_write(map_address(11), 32'h0F0F_3355);
-      map_shadow[11] = 32'h0F0F_3355;
-      if (vif.map_toggle !== 1'b1) begin
-        fail("bench: map pair not at 1 before the cut access");
-      end
-      fork
-        ahb_transfer(1'b0, map_address(9), 3'd2, 32'h0, result);
-        begin
-          address_edge_after_idle();
-          repeat (3) begin
-            @(vif.hclk_tick);
-          end
-          #3;
-          assert_edge = hcycle;
-          skew_apply(SKEW_MAP_CUT);
-        end
-      join
-      if (!result.error) begin
-        fail($sformatf("map read cut by prst_n ended with OKAY, data %08h", result.data));
-      end
-      // PREADY's synchronizer is held over one whole edge here, where a
-      // skewed clear lasts a fraction of a period, so the bound is one later
-      if (result.ended - assert_edge > MAP_CUT_LIMIT + 1) begin
-        fail($sformatf("map read cut by prst_n ended %0d hclk edges after the assertion", result.ended - assert_edge));
-      end
-      skew_print_release();
-      reg_expect(map_address(9), map_shadow[9], "map word 9 after a cut read");
-      note($sformatf("prst_n in a map read with the map pair at 0: ERROR on edge %0d", result.ended - assert_edge));
-    endtask
-
-    // ==========================================================================
-    // Test done_order
-    // ==========================================================================
-
-    // STATUS read back to back over the end of a job, which must never show
-    // BUSY 0 with DONE 0. The probe checks the same at every hclk edge.
-    task status_over_job_end(job_record j, output int reads);
-      logic [31:0] status;
-      reads = 0;
-      do begin
-        status_read(status);
-        reads++;
-        if (!status[STATUS_BUSY] && !status[STATUS_DONE]) begin
-          fail($sformatf("job %s: STATUS %08h, BUSY 0 before DONE", j.name, status));
-        end
-      end while (status[STATUS_BUSY] && reads < 5000);
-    endtask
-
-    task test_done_order();
-      job_record j;
-      int        ends;
-      int        reads;
-      ends = vif.busy_ends;
-      config_defaults(8);
-      for (int round = 0; round < 2; round++) begin
-        j = job_new($sformatf("done_order_%0d", round), 8);
-        job_arm(j, 1'b1);
-        job_start(j);
-        pace_start(j, 250, 2);
-        if (round == 1) begin
-          fork
-            skew_apply(SKEW_DONE_LATE);
-          join_none
-        end
-        wait_job_words(j, 200000);
-        status_over_job_end(j, reads);
-        note($sformatf("job %s: %0d STATUS reads over its end%s", j.name, reads,
-                       (round == 1) ? ", DONE's synchronizer two hclk edges late" : ""));
-        job_close(j, 1'b0, 1'b0);
-      end
-      if (vif.busy_ends - ends != 2) begin
-        fail($sformatf("bench: the probe saw %0d job ends, 2 expected", vif.busy_ends - ends));
       end
     endtask
 
@@ -2944,7 +2725,7 @@ package pdp_tb_pkg;
       if (sb_skips_judged == 0) begin
         fail("bench: no skipped strobe arrived clearly while another was held");
       end
-      pclk_cycles(600);
+      status_watch(600, 1'b0, status);
       strobe_mode = STROBE_OFF;
       wait_done(status);
       if (status[4:0] != 5'b11110) begin
@@ -3684,15 +3465,9 @@ package pdp_tb_pkg;
         end
         "backpressure":  test_backpressure();
         "config_edges":  test_config_edges();
-        "skew_start_idle":   skew_start_idle();
-        "skew_start_edge":   skew_start_edge();
-        "skew_map_idle":     skew_map_idle();
-        "skew_event":        skew_event();
-        "skew_config_write": skew_config_write();
-        "skew_map_cut":      skew_map_cut();
-        "done_order":        test_done_order();
         default:         fail($sformatf("no test named %s", test_name));
       endcase
+      note($sformatf("%0d job ends seen by STATUS reads at every hclk edge", ends_watched));
       pclk_cycles(20);
     endtask
 

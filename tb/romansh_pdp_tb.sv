@@ -79,14 +79,6 @@ module romansh_pdp_tb;
     .scan_out   (scan_out)
   );
 
-  pdp_tb_probe probe (
-    .bus     (bus),
-    .pclk    (pclk),
-    .hclk    (hclk),
-    .prst_n  (prst_n),
-    .hresetn (hresetn)
-  );
-
   // ==========================================================================
   // AHB-Lite interconnect
   // ==========================================================================
