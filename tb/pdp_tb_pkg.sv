@@ -226,7 +226,6 @@ package pdp_tb_pkg;
     int        pause_checked   = 0;
     int        pause_in_bound  = 0;
     int        pause_longest   = 0;
-    bit        fire_stalled    = 1'b0;
 
     // Strobes
     int        strobe_mode     = STROBE_OFF;
@@ -435,17 +434,13 @@ package pdp_tb_pkg;
 
     // Pause after the last beat of a batch: at least 7 (4 + SKEW_EXTRA)
     // cycles, and at most 64 when the ring already has the next batch's
-    // places free and fire_ready stayed high since the batch began
+    // places free, whatever the fire side does
     function void pause_monitor();
       int batch;
 
       if (ps.prst_n !== 1'b1) begin
-        pause_open   = 1'b0;
-        fire_stalled = 1'b1;
+        pause_open = 1'b0;
         return;
-      end
-      if (ps.fire_ready !== 1'b1) begin
-        fire_stalled = 1'b1;
       end
 
       if (pause_open) begin
@@ -472,7 +467,6 @@ package pdp_tb_pkg;
           && ct_index < ct_job.beats) begin
         batch = ct_index / COLUMNS;
         if (ct_index % COLUMNS == 0) begin
-          fire_stalled = (ps.fire_ready !== 1'b1);
           if (sb_job == ct_job && sb_active && !sb_allow_skip
               && sb_lines_freed < LANES * (batch + 1) - RING_LINES) begin
             fail($sformatf("batch %0d began while line %0d, in the ring place of its line %0d, was not sent",
@@ -484,7 +478,7 @@ package pdp_tb_pkg;
           pause_cycles  = 0;
           pause_batch   = batch;
           pause_low     = 7 * (4 + ct_job.model.cfg.skew_extra);
-          pause_bounded = !fire_stalled && sb_job == ct_job
+          pause_bounded = sb_job == ct_job
                           && sb_lines_freed >= LANES * (batch + 2) - RING_LINES;
         end
       end
