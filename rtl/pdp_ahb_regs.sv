@@ -218,7 +218,7 @@ module pdp_ahb_regs (
   logic [1:0]  die_stagger    [4];
   logic [7:0]  die_offset     [4];
   logic [5:0]  die_start_addr [4];
-  logic        die_blank      [4];
+  logic [3:0]  die_blank;
   logic [31:0] ramp_word      [6];
 
   logic        write_ctrl;
