@@ -821,3 +821,93 @@ testbench, which stays as it is; they stand in ``eco/tb.patch``.
        for byte.
      - ``make eco`` on the working tree (run record "Release 1.3: BLANK and
        METAL_REV in the metal masks", section 3)
+   * - 67
+     - The fire sequencer counted lines as sent in strobe order, from the
+       strobe count less the largest stagger. After strobes skipped while
+       strobe 0 waited for the fire side (STAGGER 3 on every die), or after
+       die 0 (STAGGER 1, OFFSET 0) sent line 4 at strobe 5 with the fire side
+       stopped right after it, batch 2 waited for the fire side although the
+       places of its lines were free, against the interface description,
+       section 7.5.
+     - medium
+     - Lines sent is the first line that some die has not sent or skipped,
+       for each die with its own stagger, counting the dies done in the
+       active strobe, the held strobe, skipped strobes and lines below 0.
+       The interface description states the bound from a place becoming
+       free to ``ct_ready``, eight ``pclk`` edges.
+     - batch_rate run (ring_release, fails on the old sequencer); the bench's
+       place model per die and its 64-cycle pause check, now applied with the
+       fire side stalled too
+   * - 68
+     - An IDLE whose data phase ended on the first or second ``hclk`` edge
+       after ``hresetn`` rose got a wait state, because ``hreadyout`` was
+       held low from the release until the register file left reset,
+       whether or not a transfer had been taken.
+     - medium
+     - ``hreadyout`` is held low only in the data phase of a transfer that
+       the bus interface has taken, until the register file runs. The pin
+       term is gone, and the cleared bus interface gives 1 during reset.
+     - reset_fabric run (reset_idle, cases A and B at releases 1 to 9 ns
+       after the edge, fails on the old register file); control group unit
+       test
+   * - 69
+     - The two-cycle exception from ``hresetn`` to ``hreadyout`` (the fix of
+       finding 24) rested on the claim that no data phase of the slave ends
+       on the first edge after the release. An IDLE's data phase does, and
+       the path across the die, 0.4 ns in one cycle, was left untimed.
+     - high
+     - The exception is removed. With finding 68's mend every path to
+       ``hreadyout`` in functional operation starts at an ``hclk``
+       flip-flop and is timed in one cycle (plan, sections 7.5 and 7.6).
+     - sign-off slack and exceptions checks of the release runs; reset_fabric
+       run
+   * - 70
+     - The link reset cleared both ends of each toggle pair asynchronously,
+       through different branches, so a reset of one domain alone could
+       pulse a pair's compare into logic that the reset left running: a job
+       that no START asked for, a mixed configuration, a map word written
+       with data that no access wrote, DONE and ``irq`` for a job that
+       ``prst_n`` abandoned, a split configuration write, and a map access
+       cut by ``prst_n`` ending with OKAY.
+     - high
+     - Every compare is taken into one register on the same link reset.
+       The START's configuration and a map access's held data are taken
+       two ``pclk`` edges before the request is confirmed, so a fabric
+       reset that has cleared them also clears the confirmation (plan,
+       section 7.5).
+     - control group unit test: skew_start_idle, skew_start_edge,
+       skew_map_idle, skew_event, skew_config_write and skew_map_cut, each
+       holding one end of a pair over an edge (all fail on the old crossing).
+       The sign-off bench may not reach inside the design, so these tests
+       stand in the unit test.
+   * - 71
+     - DONE before BUSY's fall at a job's end rested on DONE's crossing path
+       being less than 4 ns slower than BUSY's, which the 12.0 ns crossing
+       bound does not ensure.
+     - medium
+     - BUSY is held until the job's DONE event is recorded and falls on the
+       same ``hclk`` edge that sets DONE, whatever the crossing delays.
+     - control group unit test (done_order, DONE's synchronizer held two
+       edges late, fails on the old crossing); the bench reads STATUS at
+       every ``hclk`` edge at each job end
+   * - 72
+     - The interface description left a reader to guess thirteen bounds and
+       rules (the rated periods, CTRL's read value, wait states, event and
+       job-end latencies, the map bound outside a job, the pause condition,
+       the START to ``ct_ready`` latency, the 400-cycle ring rule, the cycle
+       at which a strobe arrives and a die line starts, the job end, the
+       configuration of a START cut by ``hresetn``), and stated that a flat
+       tone keeps v / 255 over dead columns and from the first line.
+     - low
+     - Each point is stated with the repaired design's figure, checked
+       against the RTL and measured on the bench; the density statements
+       are limited to where they hold, with the reference model's figures.
+     - none beyond the bench runs that give the figures (documents only)
+   * - 73
+     - The sign-off command's RTL check paired the elements of the one-bit
+       unpacked array ``die_blank [4]`` in the opposite order to the
+       netlist's and failed die_blank, cfg_blank and ``hrdata[24]`` on a
+       correct netlist.
+     - low
+     - BLANK is a packed vector in the register file.
+     - rtl check of the release runs
