@@ -17,7 +17,7 @@ include flow/handoff.mk
         congestion signoff-base-run signoff-north-run power-split spares
 
 help:
-	@echo "ci            what CI runs: lock, design, bench, mutants and coverage checks, flow"
+	@echo "ci            what CI runs: lock, design, bench, mutants and coverage checks, unit tests, flow"
 	@echo "              through placement, floorplan check, equivalence, early sign-off"
 	@echo "bench         every testbench run in Verilator, then in the simulator"
 	@echo "units         unit tests of the lane and the three unit groups, in both"
@@ -187,7 +187,7 @@ signoff-timing:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: signoff-ci flow-check equiv flow-early
+ci: signoff-ci flow-check equiv flow-early units
 
 clean:
 	rm -rf build/*

@@ -158,6 +158,7 @@ module pdp_back_tb;
     .cfg_offset      (cfg_offset),
     .cfg_start_addr  (cfg_start_addr),
     .cfg_rot_step    (cfg_rot_step),
+    .cfg_blank       (4'b0000),
     .line_start      (line_start),
     .fire_data       (fire_data),
     .fire_die        (fire_die),

@@ -86,6 +86,7 @@ module pdp_ctrl_tb;
   logic [31:0]  reg_offset;
   logic [23:0]  reg_start_addr;
   logic [5:0]   reg_rot_step;
+  logic [3:0]   reg_blank;
   logic [191:0] reg_ramp;
 
   logic         job_start;
@@ -100,6 +101,7 @@ module pdp_ctrl_tb;
   logic [31:0]  cfg_offset;
   logic [23:0]  cfg_start_addr;
   logic [5:0]   cfg_rot_step;
+  logic [3:0]   cfg_blank;
   logic [191:0] cfg_ramp;
   logic         job_busy;
   logic         ev_done;
@@ -156,6 +158,7 @@ module pdp_ctrl_tb;
     .reg_offset          (reg_offset),
     .reg_start_addr      (reg_start_addr),
     .reg_rot_step        (reg_rot_step),
+    .reg_blank           (reg_blank),
     .reg_ramp            (reg_ramp)
   );
 
@@ -192,6 +195,7 @@ module pdp_ctrl_tb;
     .reg_offset          (reg_offset),
     .reg_start_addr      (reg_start_addr),
     .reg_rot_step        (reg_rot_step),
+    .reg_blank           (reg_blank),
     .reg_ramp            (reg_ramp),
     .job_start           (job_start),
     .cfg_lines           (cfg_lines),
@@ -205,6 +209,7 @@ module pdp_ctrl_tb;
     .cfg_offset          (cfg_offset),
     .cfg_start_addr      (cfg_start_addr),
     .cfg_rot_step        (cfg_rot_step),
+    .cfg_blank           (cfg_blank),
     .cfg_ramp            (cfg_ramp),
     .job_busy            (job_busy),
     .ev_done             (ev_done),
