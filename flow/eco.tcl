@@ -117,8 +117,11 @@ puts "eco: [llength $npc_movers] and2_0 cells abut a logic cell"
 # ratio 1,850 against 400), though the router's own check finds it protected.
 # Such pins get a buffer beside them, and their nets are routed again. The
 # test below is stricter than sign-off's, since it takes every jumper above a
-# pin whose lower wiring reaches no cell: it named 16 pins of run R5, where
-# sign-off found the one.
+# pin whose lower wiring reaches no driver: it named 16 pins of run R5, where
+# sign-off found the one. A gate on the lower wiring is no diode: in a trial
+# of release 1.3, u_err1.u_macro/addr0[1] shared its lower wiring with a scan
+# input, climbed to 195 um of met4 towards its driver, and sign-off read a
+# ratio of 8,175 against 400.
 
 # Wire shapes of a net as {level_low level_high xl yl xh yh}
 proc wire_shapes {wire} {
@@ -172,8 +175,9 @@ proc shapes_join {a b} {
 }
 
 # Length in um of pin-layer wire reached from a macro pin only through a
-# lower layer, where the pin's lower wiring reaches no cell pin
-proc jumper_length {wire pin_box dbu} {
+# lower layer, where the pin's lower wiring reaches none of the drivers' pin
+# boxes. A net without a cell driver counts any cell pin on the lowest layer.
+proc jumper_length {wire pin_box drivers dbu} {
   set shapes [wire_shapes $wire]
   set pin [list 0 0 [$pin_box xMin] [$pin_box yMin] [$pin_box xMax] [$pin_box yMax]]
   set level 0
@@ -246,8 +250,14 @@ proc jumper_length {wire pin_box dbu} {
     }
   }
   foreach index $lower {
-    if {[lindex $shapes $index 0] == $bottom} {
+    set shape [lindex $shapes $index]
+    if {[llength $drivers] == 0 && [lindex $shape 0] == $bottom} {
       return 0.0
+    }
+    foreach driver $drivers {
+      if {[boxes_touch $shape $driver]} {
+        return 0.0
+      }
     }
   }
 
@@ -299,7 +309,14 @@ proc macro_jumpers {block} {
       if {![$iterm isInputSignal] || $net eq "NULL" || [$net getWire] eq "NULL" || [is_tied $net]} {
         continue
       }
-      set length [jumper_length [$net getWire] [$iterm getBBox] $dbu]
+      set drivers {}
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set box [$other getBBox]
+          lappend drivers [list 0 0 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      set length [jumper_length [$net getWire] [$iterm getBBox] $drivers $dbu]
       if {$length > $::env(MACRO_JUMPER_LIMIT)} {
         set name [$inst getName]/[[$iterm getMTerm] getName]
         puts [format "eco: %s has a %.1f um jumper on its pin layer" $name $length]
