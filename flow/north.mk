@@ -48,3 +48,10 @@ export HOLD_PADDING      = 0
 # Channel 0 keeps the check's value, because with both channels at 12% their
 # cells moved into the west column (run N30).
 export CHANNEL_PLACE_DENSITY = 15 13
+
+# Hold repair in the ECO to 0.10 ns. Sign-off reads the gated corner-turn
+# leaves later at the fast corner than the flow's extraction does: the shift
+# path into u_corner_turn.g_staging[11].g_row[2].shift_row[18] met the 0.05 ns
+# margin at +0.06 ns in the flow and missed by 0.008 ns in sign-off, with
+# three more ends (trial layouts of release 1.3, runs S34 and S36).
+export ECO_HOLD_MARGIN   = 0.10
