@@ -224,7 +224,11 @@ export GDS_LAYER_TECH    = $(CELL_PLATFORM)/sky130hd.lyt
 # empty, the stage extracts its own
 export ECO_SPEF_SLOW    ?=
 export ECO_SPEF_FAST    ?=
-export ECO_SETUP_MARGIN  = 0.02
+# Setup is repaired to 0.25 ns in the ECO, so that sign-off, which reads the
+# slow corner up to 0.06 ns better than the flow, keeps release 1.1's
+# +0.264 ns on the print clock. At 0.02 a stitch path of a trial layout of
+# release 1.3 ended at +0.143 ns in the flow and +0.203 ns in sign-off.
+export ECO_SETUP_MARGIN  = 0.25
 export ECO_HOLD_MARGIN   = 0.05
 # Design slew limit during the ECO, 13% under the constraints' 0.75 ns, for
 # clock nets that sign-off reads up to 15% heavier than the flow (S19, S20)
