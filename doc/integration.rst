@@ -326,72 +326,16 @@ change.
 8.1 Release 1.3
 ---------------
 
-Release 1.3 makes a functional change in the metal masks alone on both
-revisions' release 1.2 layouts: BLANK in bit 24 of DIE0 to DIE3 and METAL_REV
-in bits 1:0 of ID (interface description, sections 4.1 and 7.6). Every cell
-stays where it is, fill included. The change uses 47 spares in seven groups
-of the west column and the south band, given with the spares left in the
-following table.
-
-.. table:: Spares of release 1.3 by region
-
-   ======== ======= ====== ==============================================
-   Region   Used    Left   Used cells
-   ======== ======= ====== ==============================================
-   west     43      77     groups west_0 to west_5: 4 sdfrtp, 4 sdfxtp,
-                           3 buf, 9 inv, 6 mux2, 8 nand2, 8 nor2, a21oi
-   south    4       101    group south_0: sdfrtp, buf, mux2, nor2
-   others   0       375    street, both channels, east and north
-   Total    47      553
-   ======== ======= ====== ==============================================
-
-Each bit of METAL_REV is a NOR2 of the ID read, inverted, and a tie, so that
-a later metal change sets the field by moving the tie connection alone: a
-tie LO gives 1, a tie HI gives 0. The bits and their tie cells are given in
-the following table; the cell names are the same in both revisions.
-
-.. table:: Tie cells of METAL_REV
-
-   ===== ======= ============================ =========================
-   Bit   Value   Gate and pin                 Tie cell and pin
-   ===== ======= ============================ =========================
-   0     1       ``spare_south_0_nor21/B``    ``spare_south_0_tie0/LO``
-   1     0       ``spare_west_4_nor21/B``     ``spare_west_4_tie0/HI``
-   ===== ======= ============================ =========================
-
-The masks that the change draws are given in the following table for both
-revisions, from ``make -f tools/eco.mk eco-masks`` on run M7, as the area
-that differs from release 1.2's GDS of the same revision. Cells, diffusion,
-poly, contacts, via4 and met5 are unchanged, and no cell instance is added
-or removed.
-
-.. table:: Masks changed in release 1.3 (M7, um2)
-
-   ========= ============== ============== ============== ==============
-   Mask      base changed   base drawn     north changed  north drawn
-   ========= ============== ============== ============== ==============
-   li1       7.191          6,271.5        5.619          6,128.0
-   mcon      7.191          6,271.5        5.619          6,128.0
-   met1      1,181.626      524,845.3      1,027.811      483,987.6
-   via       54.788         8,041.1        38.767         7,642.5
-   met2      3,317.480      215,813.1      2,164.653      218,456.1
-   via2      62.278         6,040.1        37.482         5,689.2
-   met3      2,056.001      308,189.7      1,449.918      310,443.4
-   via3      2.000          4,924.4        19.408         4,444.3
-   met4      198.815        393,368.0      2,923.460      374,073.5
-   via4      0              3,241.6        0              2,823.0
-   met5      0              520,718.6      0              493,845.1
-   ========= ============== ============== ============== ==============
-
-li1 changes only by the pads of new mcon cuts at cell pins, since no wire is
-drawn on li1. The base revision's changed nets are routed on met1 to met3,
-and met4 and via3 change where a net that had wire on met4 was routed anew
-below it. The
-north revision's changed nets take met4 too. A later metal change is made
-the same way: the RTL change as a patch in ``eco/``, its gates added to the
-list in ``eco/make_edits.py``, which chooses free spares by wire length in
-the base layout, and ``make eco`` on the released layouts; the spares of
-this release count as used from then on.
+Release 1.3 is laid out anew from its RTL on both revisions, with BLANK in
+bit 24 of DIE0 to DIE3 and METAL_REV in bits 1:0 of ID (interface
+description, sections 4.1 and 7.6), so none of its 600 spare cells is used.
+METAL_REV reads 1 from logic of the netlist, and a later metal-only change
+sets it like any other function, with spares. A first attempt made the
+release as a metal-only change of release 1.2's layouts. It used 47 spares
+of the west column and the south band, and did not sign off, because four
+of the fire sequencer's UNDERRUN terms lie 137 to 175 um from the nearest
+spare (run record "Release 1.3: BLANK and METAL_REV in the metal masks").
+Its scripts run at commit 1b0db69.
 
 9 Open points
 =============

@@ -7,6 +7,13 @@
 Release 1.3: BLANK and METAL_REV in the metal masks
 =====================================================
 
+This record covers release 1.3's first attempt, a change in the metal masks
+alone. It did not sign off, and release 1.3 was then laid out anew (run
+record "Release 1.3: repairs and a new layout of both revisions"). The
+scripts, patches and configurations that it names stay in ``eco/``,
+``flow/`` and ``tools/eco.mk`` and run at commit 1b0db69, whose Makefile
+calls them.
+
 Runs: the layouts M1 to M7 of the change on both revisions, the sign-off runs
 S29 (base) and S30 (north) of M7, and the check of continuous integration
 on the edit list (C2). Every change run started from release 1.2's layouts,
