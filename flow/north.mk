@@ -43,12 +43,13 @@ export ECO_ROUNDS        = 8
 # (run N29).
 export HOLD_PADDING      = 0
 
-# Channel 1 is placed under a ceiling of 12%, so that the repairs after
-# placement stay under the check's 15% (16.08% in run N20, 15.49% in N29; at
-# 13% release 1.3 ended at 15.02% in N45 and 15.08% in N48). Channel 0 keeps
-# the check's value, because with both channels at 12% their cells moved
-# into the west column (run N30).
-export CHANNEL_PLACE_DENSITY = 15 12
+# Channel 1 is placed under a ceiling of 10%, so that the repairs after
+# placement stay under the check's 15%. The tree, its repairs, routing and the
+# ECO add about 3.7 points there: release 1.3 was placed at 11.41% under a
+# ceiling of 12% and ended at 15.06% (run N49), and at 15.02% and 15.08%
+# under 13% (N45, N48). Channel 0 keeps the check's value, because with both
+# channels at 12% their cells moved into the west column (run N30).
+export CHANNEL_PLACE_DENSITY = 15 10
 
 # Hold repair in the ECO to 0.10 ns. Sign-off reads the gated corner-turn
 # leaves later at the fast corner than the flow's extraction does: the shift
