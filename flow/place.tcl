@@ -283,6 +283,17 @@ foreach {region box} $spare_regions {
       set prefix spare_${region}_${group}
       set center_x [expr {$x1 + ($column + 0.5) * ($x2 - $x1) / $columns}]
       set center_y [expr {$y1 + ($row + 0.5) * ($y2 - $y1) / $rows}]
+      set place_box $box
+
+      # A channel listed in SPARE_STREET_CHANNELS keeps its groups in the
+      # ring street, two on each side of it, to leave the channel's rows to
+      # the repairs.
+      if {[info exists env(SPARE_STREET_CHANNELS)] && $region in $env(SPARE_STREET_CHANNELS)} {
+        set place_box [dict get $gaps street]
+        lassign $place_box - street_y1 - street_y2
+        set center_x [expr {$group % 2 ? $x2 + 30.0 : $x1 - 30.0}]
+        set center_y [expr {($street_y1 + $street_y2) / 2.0 + (($group / 2) % 2 ? 22.0 : -22.0)}]
+      }
 
       # Cells of a new group, then one tie for each SPARE_TIE_PINS inputs
       if {[dict exists $spare_groups "$region $group"]} {
@@ -328,14 +339,15 @@ foreach {region box} $spare_regions {
 
       # A block of at most three columns around the centre, which the
       # legalizer then snaps to free sites
-      set width [expr {min(3, max(1, int(($x2 - $x1) / 13.0)))}]
+      lassign $place_box place_x1 place_y1 place_x2 place_y2
+      set width [expr {min(3, max(1, int(($place_x2 - $place_x1) / 13.0)))}]
       set index 0
       foreach inst $members {
         set x [expr {$center_x + (($index % $width) - ($width - 1) / 2.0) * 13.0}]
         set y [expr {$center_y + (($index / $width) - [llength $members] / $width / 2.0) * 2.72}]
         set cell_width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
-        set x [expr {max($x1, min($x, $x2 - $cell_width))}]
-        set y [expr {max($y1, min($y, $y2 - 2.72))}]
+        set x [expr {max($place_x1, min($x, $place_x2 - $cell_width))}]
+        set y [expr {max($place_y1, min($y, $place_y2 - 2.72))}]
         $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $inst setPlacementStatus PLACED
         $inst setDoNotTouch 1
