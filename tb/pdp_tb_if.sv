@@ -11,6 +11,7 @@ interface pdp_tb_if;
   logic        hclk;
   logic        hclk_tick;
   real         hclk_stretch_ns;
+  logic        pclk_stop;
 
   logic        prst_n;
   logic        hresetn;

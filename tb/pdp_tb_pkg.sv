@@ -1707,6 +1707,8 @@ package pdp_tb_pkg;
       end
 
       start_pass_print_reset();
+      map_write_reset_stopped_clock(1'b0);
+      map_write_reset_stopped_clock(1'b1);
 
       // A full job afterwards, with the settings written during reset
       config_write(0, 32'd8);
@@ -1824,6 +1826,107 @@ package pdp_tb_pkg;
       end
       if (cut_held == 0) begin
         fail("bench: no START pass was cut while it held a write");
+      end
+    endtask
+
+    // Map write cut by a reset while pclk is stopped. The reset asserts at
+    // each pclk edge from 2 to 12 after the write's address phase, so that
+    // it meets every stage of the hand-over (synchronizer, take, load, issue,
+    // macro write, acknowledge). pclk stops from just before the assertion
+    // until the reset has been asserted for three hclk edges, because only
+    // an asynchronous clear can then empty the hand-over. Words 0 and 123
+    // are not named by the access and must keep their values.
+    task map_write_reset_stopped_clock(input bit fabric);
+      ahb_result_t result;
+      logic [31:0] data;
+      logic [31:0] new_word;
+      longint      assert_edge;
+      string       reset_name;
+      string       outcome;
+      int          kept;
+      int          written;
+      int          target;
+      int          others [2];
+
+      reset_name = fabric ? "hresetn" : "prst_n";
+      target     = 211;
+      others     = '{0, 123};
+      kept       = 0;
+      written    = 0;
+
+      reg_write(map_address(0), 32'hA5C3_3C5A);
+      map_shadow[0] = 32'hA5C3_3C5A;
+      reg_write(map_address(123), 32'h6E1B_D297);
+      map_shadow[123] = 32'h6E1B_D297;
+
+      for (int offset = 2; offset <= 12; offset++) begin
+        new_word = next_random(rng_test) | 32'h1;
+        fork
+          ahb_transfer(1'b1, map_address(target), 3'd2, new_word, result);
+          begin
+            address_edge_after_idle();
+            repeat (offset) begin
+              @(posedge vif.pclk);
+            end
+            // The pclk monitors run at its edges, so they check nothing
+            // until the restart
+            #1;
+            vif.pclk_stop = 1'b1;
+            #(5.7 + 0.4 * (offset % 8));
+            if (fabric) begin
+              vif.hresetn = 1'b0;
+            end else begin
+              vif.prst_n = 1'b0;
+            end
+            assert_edge = hcycle;
+            hclk_cycles(3);
+          end
+        join
+
+        // Restart, then release
+        vif.pclk_stop = 1'b0;
+        @(posedge vif.pclk);
+        if (fabric) begin
+          fabric_release();
+          config_shadow_reset();
+        end else begin
+          #(2.9);
+          vif.prst_n = 1'b1;
+          if (result.ended > assert_edge + MAP_CUT_LIMIT) begin
+            fail($sformatf("map write cut by print reset ended %0d hclk edges after prst_n asserted, at most %0d allowed",
+                           result.ended - assert_edge, MAP_CUT_LIMIT));
+          end
+        end
+        wait_pready(20);
+
+        // Words not named by the access keep their values
+        foreach (others[i]) begin
+          reg_expect(map_address(others[i]), map_shadow[others[i]],
+                     $sformatf("map word %0d after a write to word %0d cut by %s with pclk stopped",
+                               others[i], target, reset_name));
+        end
+        reg_read(map_address(target), data);
+        if (data !== map_shadow[target] && data !== new_word) begin
+          fail($sformatf("map word %0d holds %08h after a write of %08h cut by %s with pclk stopped, old value %08h",
+                         target, data, new_word, reset_name, map_shadow[target]));
+        end
+        if (!result.error && !fabric && data !== new_word) begin
+          fail($sformatf("map write ended with OKAY before prst_n, but word %0d holds %08h", target, data));
+        end
+        outcome = "kept";
+        if (data === new_word) begin
+          outcome = "written";
+        end
+        kept    += (data !== new_word) ? 1 : 0;
+        written += (data === new_word) ? 1 : 0;
+        note($sformatf("%s %0d pclk edges after a map write's address phase, pclk stopped: %s, word %s",
+                       reset_name, offset, response_name(result.error), outcome));
+        map_shadow[target] = data;
+      end
+
+      if (kept == 0 || written == 0) begin
+        fail($sformatf("bench: map writes cut by %s kept %0d words and wrote %0d, both outcomes wanted",
+                       reset_name, kept, written));
       end
     endtask
 

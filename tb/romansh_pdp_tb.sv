@@ -133,13 +133,20 @@ module romansh_pdp_tb;
   real hclk_period_ns = 20.0;
   real hclk_phase_ns  = 3.3;
 
+  // A stop holds pclk low from its next falling edge, and the restart gives
+  // it a whole low phase, so no short pulse reaches the design
   initial begin
     if (!$value$plusargs("period_ns=%f", pclk_period_ns)) begin
       pclk_period_ns = 12.0;
     end
-    pclk = 1'b0;
+    pclk          = 1'b0;
+    bus.pclk_stop = 1'b0;
     forever begin
       #(pclk_period_ns / 2.0);
+      if (pclk == 1'b0 && bus.pclk_stop === 1'b1) begin
+        wait (bus.pclk_stop !== 1'b1);
+        #(pclk_period_ns / 2.0);
+      end
       pclk = ~pclk;
     end
   end
