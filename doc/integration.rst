@@ -92,7 +92,7 @@ arrival at the block's registers, so the chip's clock to the block must be
 balanced against the insertion delay that the Liberty views carry.
 
 The insertion delays from each clock port, without derate, are given in the
-following table for the layouts of release 1.2 (run H7). Skew is the spread
+following table for the layouts of release 1.3 (run H8). Skew is the spread
 over every sink of the group, clock-gated registers included. Each SRAM is
 clocked through its own clock gate, enabled only in cycles with an access,
 and the SRAM rows give the arrival at the macro's clock pin. No SRAM is
@@ -104,33 +104,25 @@ have a typical view only.
    ======== ======== ====== ========== ======= ======= ======= =======
    Revision Corner   Clock  Sinks      Min     Mean    Max     Skew
    ======== ======== ====== ========== ======= ======= ======= =======
-   base     slow     pclk   registers  4.649   4.883   5.424   0.775
-   base     slow     pclk   SRAMs      4.803   4.920   5.064   0.262
-   base     slow     hclk   registers  2.800   2.815   2.827   0.027
-   base     fast     pclk   registers  1.675   1.761   1.932   0.258
-   base     fast     pclk   SRAMs      1.715   1.754   1.808   0.094
-   base     fast     hclk   registers  1.024   1.031   1.038   0.014
-   north    slow     pclk   registers  5.522   5.724   6.142   0.620
-   north    slow     pclk   SRAMs      5.668   5.759   5.839   0.170
-   north    slow     hclk   registers  2.832   2.843   2.892   0.060
-   north    fast     pclk   registers  1.977   2.058   2.172   0.194
-   north    fast     pclk   SRAMs      2.024   2.057   2.082   0.058
-   north    fast     hclk   registers  1.034   1.039   1.045   0.012
+   base     slow     pclk   registers  5.816   6.097   6.924   1.107
+   base     slow     pclk   SRAMs      5.980   6.049   6.160   0.181
+   base     slow     hclk   registers  2.716   2.735   2.748   0.032
+   base     fast     pclk   registers  2.102   2.205   2.438   0.337
+   base     fast     pclk   SRAMs      2.138   2.168   2.206   0.068
+   base     fast     hclk   registers  0.998   1.006   1.011   0.013
+   north    slow     pclk   registers  6.094   6.358   6.834   0.739
+   north    slow     pclk   SRAMs      6.330   6.542   6.840   0.510
+   north    slow     hclk   registers  2.788   2.804   2.815   0.027
+   north    fast     pclk   registers  2.172   2.266   2.437   0.265
+   north    fast     pclk   SRAMs      2.232   2.319   2.406   0.174
+   north    fast     hclk   registers  1.023   1.035   1.039   0.016
    ======== ======== ====== ========== ======= ======= ======= =======
 
-The two revisions differ by about 0.84 ns on ``pclk`` at slow, because each
-has its own tree. Against release 1.1 (run H5) the mean ``pclk`` insertion at
-slow rose by 0.02 ns in ``base`` and by 1.00 ns in ``north``. A register of
-either clock sits 13.28 buffers and gates from its clock port on average in
-the north revision, 15 at most, against 11.10 in release 1.1 (the base: 12.32
-against 12.28), counted on the finished layouts by walking each register's
-clock net back to its port (``runs/probes/clock_depth.tcl``, on the layouts
-of runs S28 and S27; release 1.1's on those of S20 and S19). Why the tree
-builder chose the deeper tree was not traced. In probes of the clock tree
-stage a wider skew limit shortened the paths with more buffers, and a wider
-cluster span saved clock buffers but added hold buffers (run record "Hold
-padding and the north floorplan check", section 4). A chip that
-switches between revisions or releases must balance its clock again.
+The two revisions differ by about 0.26 ns on ``pclk`` at slow, because each
+has its own tree. Against release 1.2 (run H7) the mean ``pclk`` insertion at
+slow rose by 1.21 ns in ``base`` and by 0.63 ns in ``north``, and why the tree
+builder built deeper trees for release 1.3's netlist was not traced. A chip
+that switches between revisions or releases must balance its clock again.
 
 The budgets are listed in the following table. Each is the time that the block
 takes of the period, outside it.
@@ -227,16 +219,16 @@ table.
    ========== ===================================== ==========================
    Revision   Outline                               Utilization
    ========== ===================================== ==========================
-   ``base``   die 2,644.54 x 1,664.64 um            42.31% routed
-   ``north``  die 2,644.54 x 1,580.32 um, a         47.25% routed
+   ``base``   die 2,644.54 x 1,664.64 um            42.72% routed
+   ``north``  die 2,644.54 x 1,580.32 um, a         47.54% routed
               full-width north strip of 84.32 um
               less
    ========== ===================================== ==========================
 
 The outline is re-fitted in release 1.2 to the routed cell area of release
-1.1's base and the spare cells (ROMANSH-PDP plan, section 10.2), and the
-utilization figures are those of the layouts of release 1.2, runs R17 and N42,
-as the floorplan check measures them.
+1.1's base and the spare cells (ROMANSH-PDP plan, section 10.2), and release
+1.3 keeps it. The utilization figures are those of the layouts of release
+1.3, runs R25 and N52, as the floorplan check measures them.
 ``north`` reuses the netlist of ``base`` with repair cells only, and every
 south, west and east pin keeps its coordinates and layer. A scripted pin comparison checks every pin of
 ``north`` against ``base`` and fails on any difference of position, size or
@@ -308,8 +300,10 @@ channels, the strip east of the macros and the north band. Every spare, with
 its master, place and tie, is listed in "ROMANSH-PDP spare cells, base
 revision" and "ROMANSH-PDP spare cells, north revision", which ``make
 spares`` writes from each finished layout with a map of the groups. In the
-base of release 1.2 every register lies within 276 um of a group centre
-(Manhattan distance, 95% within 230 um, run R17).
+base of release 1.3 every register lies within 276 um of a group centre
+(Manhattan distance, 95% within 230 um, run R25). In the north revision, whose
+channel 0 groups stand in the ring street, 95% lie within 231 um and the
+farthest, in channel 0, 595 um away (N52).
 
 A metal-only change is made on the finished database of the revision
 concerned, as a scripted ECO stage of its own. The script disconnects the
@@ -347,26 +341,22 @@ The points that stay open are listed in the following table.
    ====================================== ==========================================================
    Point                                  State
    ====================================== ==========================================================
-   Sign-off of ``base``                   SIGNOFF PASS in release run S27 (release 1.2)
-   Sign-off of ``north``                  SIGNOFF PASS in release run S28 (release 1.2)
-   North region densities                 west column 67.94% and channel 1 14.09% after the ECO,
-                                          under the floorplan check's 68% and 15% with little to
-                                          spare
-   North hold margin                      +0.025 ns at the fast corner in sign-off, with the
+   Sign-off of ``base``                   SIGNOFF PASS in release run S39 (release 1.3)
+   Sign-off of ``north``                  SIGNOFF PASS in release run S40 (release 1.3)
+   North region densities                 west column 67.68% under the floorplan check's 68% with
+                                          little to spare; channel 0 at 13.76% with its spare
+                                          groups in the ring street
+   North hold margin                      +0.053 ns at the fast corner in sign-off, with the
                                           flow's fast-corner extraction not calibrated to it
-   Pin comparison of ``north``            passes, 221 pins, on the layouts of R17 and N42
-   Pins against release 1.1               every pin moved with the re-fitted outline, by at most
-                                          24.4 um; edges, layers and south order kept
+   Pin comparison of ``north``            passes, 221 pins, on the layouts of R25 and N52
+   Pins against release 1.1               every pin moved with the re-fitted outline of release
+                                          1.2, by at most 24.4 um; edges, layers and south order
+                                          kept
    Frozen outline                         re-fitted in release 1.2 from the routed cell area of R14
-                                          and the spare cells
+                                          and the spare cells, kept in release 1.3
    Share of the IR-drop limit             block 0.44% measured, 1% proposed for the block
    SRAM timing at slow and fast corners   estimate for as long as the kit has a typical view only
    Earliest release of ``hresetn``        taken as the edge itself (0 ns), since the interface
                                           description gives only the latest, 9.0 ns
    North strip                            pending the chip floorplan review, so both revisions ship
-   Release 1.3                            not signed off (S29, S30): slew, capacitance and clock
-                                          slew limits on the change's wires in both revisions, and
-                                          hrdata[1] setup in ``north``; four of its taps lie beyond
-                                          reach of any spare, so a later metal change that taps the
-                                          fire sequencer's UNDERRUN logic needs spares beside it
    ====================================== ==========================================================

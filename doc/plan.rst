@@ -913,8 +913,11 @@ chains and fails if one is found on a chain.
 The spares belong to the base netlist. The north revision re-places every
 cell, and its placement script moves each of the base's groups to the same
 place of the grid in the cut outline's regions, the north band's groups into
-the rows that stay above the upper macro row. It adds none, and the frozen
-check holds its logic to the base's.
+the rows that stay above the upper macro row. Channel 0's four groups stand
+in the ring street instead, two on each side of the channel, because the
+tree and the repairs fill that channel in the cut outline: with them inside
+it, release 1.3 ended it at 15.02% to 15.13%, over the floorplan check's
+15%. It adds none, and the frozen check holds its logic to the base's.
 
 11 Power grid
 =============

@@ -10,12 +10,13 @@ ROMANSH-PDP release notes
 1 Contents
 ==========
 
-A release is named by its commit (section 8). Release 1.2 holds
+A release is named by its commit (section 8). Release 1.3 holds
 ``romansh_pdp``, the print-data path of one ink plane, in two revisions on one
-frozen netlist with spare cells: ``base`` (die 2,644.54 x 1,664.64 um) and
-``north`` (die 2,644.54 x 1,580.32 um, a north strip of 84.32 um ceded). The
-outline is re-fitted to 42% utilization, so every pin has moved against
-releases 1.0 and 1.1, and the hand-off check tabulates the moves. The sources,
+netlist with spare cells: ``base`` (die 2,644.54 x 1,664.64 um) and
+``north`` (die 2,644.54 x 1,580.32 um, a north strip of 84.32 um ceded). It
+keeps release 1.2's outline, re-fitted there to 42% utilization, so every pin
+stands where release 1.2 put it and has moved against releases 1.0 and 1.1;
+the hand-off check tabulates the moves. The sources,
 constraints, layout scripts and sign-off configurations are committed. The views that go to the
 chip integrator are built from them and are given in the following table, for
 each revision.
@@ -53,39 +54,124 @@ and result repeats exactly at the thread counts that the Makefile gives.
 3 Results
 =========
 
-In release 1.2 both revisions pass the sign-off command at the limits of
-the specification as release runs (S27 and S28). Both revisions of release
-1.1 pass (S19 and S20), as do both of release 1.0 (S13 and S14). The figures are those that the README gives. The
+In release 1.3 both revisions pass the sign-off command at the limits of
+the specification as release runs (S39 and S40). Both revisions of release
+1.2 pass (S27 and S28), as do both of release 1.1 (S19 and S20) and of
+release 1.0 (S13 and S14). The figures are those that the README gives. The
 release runs, the clean-clone rebuild and its wall time are recorded in the
 run records of each release.
 
-4 Release 1.3, not released
-===========================
+4 Release 1.3
+=============
 
-Release 1.3 is a late functional change in the metal masks alone, on release
-1.2's base layers: BLANK in bit 24 of DIE0 to DIE3 keeps a failed printhead
-die from firing while the fire sequence stays as it is, and METAL_REV in
-bits 1:0 of ID reads 1 (interface description, sections 4.1 and 7.6). The
-frozen RTL, model, testbench and scripts stay as they are; the change is the
-patches in ``eco/`` and a scripted stage on each revision's release 1.2
-layout, which ``make eco`` builds in ``build/eco`` (run record "Release 1.3:
-BLANK and METAL_REV in the metal masks").
+4.1 Changes
+-----------
 
-The patched copies pass the bench, the mutants (27 of 30 and 18 of 20) and
-coverage (99.47% of lines, 97.92% of branches). Both patched layouts keep
-every cell in place and route only the change's nets, and the base layout
-passes frozen, equivalence, slack and the other logic and timing checks.
-Neither revision is signed off: both miss the slew and capacitance limits
-on long wires from the spares (worst 2.716 ns in the base and 3.05 ns in the
-north revision at the slow corner), and the clock slew limit where a new
-flip-flop joins a clock leaf from afar (181.7 and 281.9 ps), and the north
-revision misses the setup target on hrdata[1] and hold on one scan input by
-0.002 ns. The sign-off runs S29 and S30 give the figures. Four of the
-change's taps are single-strength drivers 137 to 175 um from the nearest
-spare, which no spare of release 1.2's grid can join within the slew
-target, so the release needs another mapping of those taps or spares beside
-the fire sequencer's UNDERRUN logic, a change of the base layers. Until
-then, release 1.2 stays the release of both revisions.
+Release 1.3 adds two functions and repairs five faults of release 1.2, and
+lays out both revisions anew from the repaired RTL on release 1.2's outline
+and floorplan. Its changes and their reasons are given in the following
+table.
+
+.. table:: Changes of release 1.3
+
+   ====================================== ==========================================================
+   Change                                 Reason
+   ====================================== ==========================================================
+   BLANK in bit 24 of DIE0 to DIE3        a failed printhead die is kept from firing while the
+                                          press prints on (interface description, section 7.6)
+   METAL_REV in bits 1:0 of ID, reads 1   software tells the release that carries BLANK
+   Ring places freed when every die has   strobe order held batches back after an OVERRUN or a
+   sent or skipped the line               slow fire side
+   ``hreadyout`` held low only for a      an IDLE right after a fabric reset got a wait state
+   taken transfer
+   No multicycle path from ``hresetn`` to its proof was false, and it left a data phase that ends
+   ``hreadyout``                          on the first edge after the release untimed
+   Toggle-pair compares taken into        a reset of one domain alone could be taken as a request,
+   registers on the link reset, START and an acknowledge or an event
+   map data taken two edges before their
+   request is confirmed
+   BUSY falls on the edge that sets DONE  the order rested on crossing delays that no constraint
+                                          bounds
+   BLANK a packed vector                  the sign-off command's RTL check paired the unpacked
+                                          array's elements in reverse
+   Layout ECO's jumper test looks for the a gate on a macro input's lower wiring was taken as a
+   driver, setup repaired to 0.25 ns      diode (antenna ratio 8,175 in sign-off), and a stitch
+                                          path ended under release 1.1's +0.264 ns
+   North revision: ECO hold repaired to   sign-off read four corner-turn shift ends 0.066 ns worse
+   0.10 ns, channel 0's spares in the     than the flow, and channel 0 ended at 15.02% to 15.13%,
+   ring street                            over the floorplan check's 15%
+   Testbench: place model per die, pause  the tests that show the faults above fail before their
+   check with the fire side stalled,      repairs; the tests that hold one end of a toggle pair
+   STATUS watched at each job end, unit   stand in the unit test, since the sign-off command's bench
+   tests of one-domain resets in          may not reach inside the design
+   continuous integration
+   ====================================== ==========================================================
+
+Release 1.3 was first made as a change in the metal masks alone on release
+1.2's layouts, which did not sign off (run record "Release 1.3: BLANK and
+METAL_REV in the metal masks"). Its patches and scripts stay in ``eco/``,
+``flow/`` and ``tools/eco.mk``, outside the build and continuous
+integration, and run at commit 1b0db69.
+
+4.2 Figures
+-----------
+
+The main figures of releases 1.2 and 1.3 are given in the following table,
+from the release runs S27 and S28 (1.2) and S39 and S40 (1.3).
+
+.. table:: Release figures of release 1.3
+
+   ============================== ============== ============== ============== ==============
+   Figure                         base 1.2       base 1.3       north 1.2      north 1.3
+   ============================== ============== ============== ============== ==============
+   Synthesized cells              42,647         43,774         42,647         43,774
+   Utilization (plan's)           42.31%         42.72%         47.25%         47.54%
+   Global-route overflow          4,301          4,962          9,694          7,425
+   Worst slew, slow               0.663 ns       0.665 ns       0.658 ns       0.650 ns
+   Setup slack, slow              +0.400 ns      +0.357 ns      +0.389 ns      +0.374 ns
+   Hold slack, fast               +0.087 ns      +0.095 ns      +0.025 ns      +0.053 ns
+   Workload power                 118.9 mW       118.7 mW       119.6 mW       119.5 mW
+   Static IR drop                 0.42%          0.43%          0.44%          0.44%
+   DRC, LVS                       0, clean       0, clean       0, clean       0, clean
+   Mutants, all and control       26/30, 18/20   27/30, 17/20   the base's     the base's
+   Verdict                        PASS           PASS           PASS           PASS
+   ============================== ============== ============== ============== ==============
+
+4.3 Known limits
+----------------
+
+The limits and open items of release 1.3 are given in the following table.
+
+.. table:: Open items of release 1.3
+
+   ====================================== ==========================================================
+   Item                                   State
+   ====================================== ==========================================================
+   Control mutants                        17 of 20 caught, one under release 1.1's 18; survivors
+                                          10, 16 and 20 change timing within stated bounds, and 90,
+                                          102 and 103 show no difference at the ports
+   Floorplan check of ``north``           passes with little to spare: west column 67.68% against
+                                          68%; channel 0 at 13.76% only with its spare groups in
+                                          the ring street
+   Hold margin                            +0.095 ns (``base``) and +0.053 ns (``north``) at the
+                                          fast corner, where the flow's extraction is not
+                                          calibrated to sign-off's
+   Routing margin                         global route overflows the capacity that the router holds
+                                          back by 4,962 tracks (``base``) and 7,425 (``north``);
+                                          detailed routing is clean
+   Crossing bound after a fabric reset    the print link reset within two ``pclk`` edges of the
+                                          register file's clear (about 23 ns against 24 ns) rests
+                                          on the constraints and the recovery checks, not on a
+                                          timing check of its own
+   Clock insertion                        mean ``pclk`` insertion at slow 1.21 ns (``base``) and
+                                          0.63 ns (``north``) above release 1.2's, not traced
+   SRAM timing                            typical-only view with a 10% derate, so every slack
+                                          through a macro is an estimate
+   Reset crossings                        ``prst_n`` and ``hresetn`` are listed with reasons and not
+                                          verified by the sign-off command
+   IR-drop share                          1% proposed for the block, to be agreed with the chip
+   North strip                            both revisions ship until the chip floorplan is decided
+   ====================================== ==========================================================
 
 5 Release 1.2
 =============
@@ -332,10 +418,16 @@ the commit stays. The releases are given in the following table.
                                   to sign-off, fire sequencer beside its pins, pin moves against
                                   1.1, north hold repair without padding, tied SRAM pins kept on
                                   their tie cells; ``base`` and ``north`` signed off
-   1.3     none        n/a        BLANK and METAL_REV in the metal masks alone on release 1.2's
-                                  base layers (``3c29eca``), both revisions; not signed off
-                                  (S29 and S30 on ``a9cf92f``), so not released
+   1.3     ``b8c9734`` 2026-12-22 BLANK and METAL_REV, ring places freed when every die is done,
+                                  no wait state on an IDLE after a fabric reset, no multicycle
+                                  path to ``hreadyout``, one-domain resets kept off the crossing,
+                                  DONE before BUSY's fall; both revisions laid out anew on 1.2's
+                                  outline and signed off (S39, S40)
    ======= =========== ========== ================================================================
+
+Release 1.3 was first attempted as a change in the metal masks alone on
+release 1.2's base layers; that attempt was not signed off (S29 and S30 on
+a9cf92f) and is no release.
 
 Commits d9befb5 and 1605535 were release 1.2's first and second release
 commits. Both built the ``base`` layout that 3c29eca repeats, which passed in

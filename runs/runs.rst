@@ -147,6 +147,29 @@ used, and the record gives the details.
    C2     a9cf92f   CI, edit list     n/a      n/a      n/a     n/a       n/a   47 spares n/a       Release 1.3: BLANK and METAL_REV in the metal masks
    S29    a9cf92f   ECO record, FAIL  +0.394   0.00     +0.067  n/a       0     42,912    712,366   Release 1.3: BLANK and METAL_REV in the metal masks
    S30    a9cf92f   north ECO, FAIL   -0.002   n/a      -0.002  n/a       0     42,912    698,656   Release 1.3: BLANK and METAL_REV in the metal masks
+   R20    98127a2   routed, GDS       +0.638   0.00     +0.102  4,441     0     43,803    n/a       Release 1.3: repairs and a new layout of both revisions
+   N43    98127a2   north, GDS        +0.705   0.00     +0.020  5,339     0     43,803    n/a       Release 1.3: repairs and a new layout of both revisions
+   S31    98127a2   whole sign-off    +0.746   0.00     +0.102  4,441     0     43,803    715,180   Release 1.3: repairs and a new layout of both revisions
+   S32    98127a2   north sign-off    +0.739   0.00     +0.008  5,339     0     43,803    703,390   Release 1.3: repairs and a new layout of both revisions
+   R21    9053435   stopped, sign-off n/a      n/a      n/a     n/a       n/a   n/a       n/a       Release 1.3: repairs and a new layout of both revisions
+   R22    8da25a1   routed, GDS       +0.242   0.00     +0.098  4,962     0     43,774    n/a       Release 1.3: repairs and a new layout of both revisions
+   N45    8da25a1   north, GDS        +0.516   0.00     +0.056  7,806     0     43,774    n/a       Release 1.3: repairs and a new layout of both revisions
+   S33    8da25a1   whole sign-off    +0.283   0.00     +0.095  4,962     0     43,774    719,530   Release 1.3: repairs and a new layout of both revisions
+   S34    8da25a1   north sign-off    +0.660   0.00     -0.008  7,806     0     43,774    704,850   Release 1.3: repairs and a new layout of both revisions
+   R23    fd00f22   routed, GDS       +0.143   0.00     +0.098  4,962     0     43,774    n/a       Release 1.3: repairs and a new layout of both revisions
+   N46    fd00f22   north, GDS        +0.522   0.00     +0.055  7,806     0     43,774    n/a       Release 1.3: repairs and a new layout of both revisions
+   S36R   fd00f22   north, stopped    n/a      n/a      -0.008  7,806     n/a   43,774    n/a       Release 1.3: repairs and a new layout of both revisions
+   R24    c9c35cc   routed, GDS       +0.297   0.00     +0.098  4,962     0     43,774    n/a       Release 1.3: repairs and a new layout of both revisions
+   N48    c9c35cc   north, GDS        +0.521   0.00     +0.101  7,806     0     43,774    n/a       Release 1.3: repairs and a new layout of both revisions
+   S37R   c9c35cc   record, PASS      +0.357   0.00     +0.095  4,962     0     43,774    719,599   Release 1.3: repairs and a new layout of both revisions
+   N49    158eaa6   north, GDS        +0.168   0.00     +0.101  8,559     0     43,774    n/a       Release 1.3: repairs and a new layout of both revisions
+   N50    3de68d3   north, GDS        +0.747   0.00     +0.101  10,518    0     43,774    n/a       Release 1.3: repairs and a new layout of both revisions
+   N51    1e189be   north, GDS        +0.266   0.00     +0.073  7,425     0     43,774    n/a       Release 1.3: repairs and a new layout of both revisions
+   S38R   1e189be   record, north     +0.374   0.00     +0.053  7,425     0     43,774    703,021   Release 1.3: repairs and a new layout of both revisions
+   R25    b8c9734   routed, GDS       +0.297   0.00     +0.098  4,962     0     43,774    n/a       Release 1.3: repairs and a new layout of both revisions
+   N52    b8c9734   north, GDS        +0.266   0.00     +0.073  7,425     0     43,774    n/a       Release 1.3: repairs and a new layout of both revisions
+   S39    b8c9734   release, PASS     +0.357   0.00     +0.095  4,962     0     43,774    719,599   Release 1.3: repairs and a new layout of both revisions
+   S40    b8c9734   release, north    +0.374   0.00     +0.053  7,425     0     43,774    703,021   Release 1.3: repairs and a new layout of both revisions
    ====== ========= ================= ======== ======== ======= ========= ===== ========= ========= =====================
 
 Cells are those of the synthesized netlist, and area is the placed standard-cell
@@ -254,3 +277,17 @@ list on the placed netlist. S29 and S30 are the sign-off runs of M7 with the
 change's configurations; neither passes (run record "Release 1.3: BLANK and
 METAL_REV in the metal masks", section 5).
 
+
+R20 to R25 and N43 to N52 are the layouts of release 1.3, laid out anew from
+its repaired RTL, each built by ``make signoff`` from synthesis on; their flow
+figures are the finished layout's, setup at the slow corner and hold at the
+fast one. R21 and N44 were stopped in sign-off, and a north layout of
+84a2301 (N47) during the ECO, for later commits. S35R, the record run of R23,
+was stopped once S36R had failed on hold. N48 to N50 failed the floorplan
+check on channel 0, and N49's sign-off run, which passed, is not recorded.
+S37R and S38R are the record runs whose figures ``runs/signoff.csv`` holds,
+and S39 and S40, both SIGNOFF PASS, the release runs of a clean clone of
+commit b8c9734, whose layouts R25 and N52 equal R24 and N51 in the flow's slack
+and in every figure that the record holds. A first release run of that clone was cut in sign-off
+by a stop of the machine, and is not recorded (run record "Release 1.3:
+repairs and a new layout of both revisions").
