@@ -124,9 +124,10 @@ is needed.
 
 The test command is `.ci/run`. It runs the sign-off command's lock, design,
 bench, mutants and coverage checks, the unit tests in Verilator and the
-simulator, the flow through legal placement with the floorplan and scan
-check, the equivalence check of the placed netlist against the RTL and the
-sign-off command's early check on the placed design, in about CI_TIME.
+simulator, the flow through legal placement with the floorplan and scan check,
+the equivalence check of the placed netlist against the RTL and the sign-off
+command's early check on the placed design, in about 5 minutes (4 min 26 s on
+e011104).
 
 `make signoff` rebuilds both revisions from a clean checkout to GDS, the ECO
 stage included, side by side, and runs the pin comparison, the project's own
