@@ -902,7 +902,16 @@ testbench, which stays as it is; they stand in ``eco/tb.patch``.
      - Each point is stated with the repaired design's figure, checked
        against the RTL and measured on the bench; the density statements
        are limited to where they hold, with the reference model's figures.
-     - none beyond the bench runs that give the figures (documents only)
+     - documents only: the figures were measured by a bench monitor in a
+       scratch copy, which is not committed, and checked by reading the RTL
+       (run record "Release 1.3: repairs and a new layout of both
+       revisions", section 4). The committed bench checks the 40-cycle
+       map bound, the 4-edge bound on a map access cut
+       by ``prst_n``, the 400-cycle ring rule, the 8-edge place bound, the
+       64-cycle pause, DONE no later than BUSY's fall and a die line no
+       earlier than its OFFSET; the event and job-end latencies, the START
+       to ``ct_ready`` latency and a die line's exact first-word cycle rest
+       on the scratch measurement and the reading of the RTL alone
    * - 73
      - The sign-off command's RTL check paired the elements of the one-bit
        unpacked array ``die_blank [4]`` in the opposite order to the
